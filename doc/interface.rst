@@ -1,0 +1,646 @@
+Minuet-MMU interface
+====================
+
+Minuet-MMU translates the logical addresses of one core's load-store unit into
+physical addresses. This note gives everything that can be seen at its pins and
+in its AHB registers, with enough detail to verify the block from it. Cycle
+numbers count rising edges of ``clk``. A request that transfers at the edge that
+ends cycle 0 is said to be accepted in cycle 0, and its response is seen in the
+cycle in which ``rsp_<port>_valid`` is high. Latency is the difference of the
+two cycle numbers.
+
+Clocks, resets and test pins
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 850 MHz. Every port except AHB-Lite is timed on it.
+   * - ``fab_clk``
+     - in
+     - Fabric clock, 250 MHz, asynchronous to ``clk``. Clocks the AHB-Lite slave.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a
+       two-flop synchroniser on ``clk``.
+   * - ``fab_rst_n``
+     - in
+     - Fabric reset, active low, asserted asynchronously, released through a
+       two-flop synchroniser on ``fab_clk``.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Also the test enable of every clock gate. Held at 0 in
+       functional mode.
+   * - ``scan_mode``
+     - in
+     - Scan test mode. When 1 the reset synchronisers pass their pin straight
+       through. Held at 0 in functional mode.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs, one per chain. Unused in functional mode.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs. Driven low in the RTL and connected by scan stitching.
+
+Request ports
+-------------
+
+There are four request ports with identical signals. ``<port>`` is one of
+``fetch``, ``load0``, ``load1`` and ``store``. The port fixes the access type.
+Fetch is an instruction fetch (execute), the two load ports read and the store
+port writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``req_<port>_valid``
+     - in
+     - A request is offered.
+   * - ``req_<port>_ready``
+     - out
+     - The block accepts the request at this edge. Registered, and forced low
+       while ``rst_n`` is low.
+   * - ``req_<port>_base[31:0]``
+     - in
+     - Base register value.
+   * - ``req_<port>_base_en``
+     - in
+     - The base term is used. When 0 the base term is zero.
+   * - ``req_<port>_index[31:0]``
+     - in
+     - Index register value.
+   * - ``req_<port>_index_en``
+     - in
+     - The index term is used. When 0 the index term is zero.
+   * - ``req_<port>_scale[1:0]``
+     - in
+     - The index is shifted left by this amount (factor 1, 2, 4 or 8).
+   * - ``req_<port>_disp[31:0]``
+     - in
+     - Displacement, already sign-extended by the core.
+   * - ``req_<port>_seg[2:0]``
+     - in
+     - Segment register: 0 ES, 1 CS, 2 SS, 3 DS, 4 FS, 5 GS. Codes 6 and 7 are
+       reserved.
+   * - ``req_<port>_size[2:0]``
+     - in
+     - Access size as log2 of the byte count, 0 to 4 (1 to 16 bytes). Codes 5 to
+       7 are reserved.
+   * - ``req_<port>_cpl[1:0]``
+     - in
+     - Current privilege level of the access. Level 3 is user, 0 to 2 are
+       supervisor.
+
+A request transfers at a rising edge of ``clk`` at which both ``valid`` and
+``ready`` are high. The block samples the fields only then. The effective
+address is
+
+.. code-block:: none
+
+   EA = (base_en ? base : 0) + (index_en ? index << scale : 0) + disp   (mod 2^32)
+
+and the linear address is ``LA = segment base + EA`` (mod 2^32). Every address
+form, with or without base and index, takes the same pipeline.
+
+``ready`` is high whenever the port can take a request. It goes low while the
+core reset is asserted and until the synchronised reset ends (two or three
+cycles after the pin rises), from the second
+cycle after a request of that port misses the micro-TLB until that miss has been
+answered, and while a sideband or AHB command is being executed (see Ordering).
+
+Response ports
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``rsp_<port>_valid``
+     - out
+     - One cycle per accepted request.
+   * - ``rsp_<port>_paddr[31:0]``
+     - out
+     - Physical address of the first byte, or the faulting linear address when
+       ``fault`` is 1.
+   * - ``rsp_<port>_cross``
+     - out
+     - The access spans two 4 KB pages.
+   * - ``rsp_<port>_paddr_next[31:12]``
+     - out
+     - Frame of the second page, valid with ``cross``.
+   * - ``rsp_<port>_pcd``, ``rsp_<port>_pwt``
+     - out
+     - Cache attributes of the first page.
+   * - ``rsp_<port>_pcd_next``, ``rsp_<port>_pwt_next``
+     - out
+     - Cache attributes of the second page, valid with ``cross``.
+   * - ``rsp_<port>_fault``
+     - out
+     - The access faults. No byte of it may be performed.
+   * - ``rsp_<port>_fault_code[3:0]``
+     - out
+     - Reason for the fault (table below).
+
+Responses of one port return in request order, and every accepted request gets
+exactly one response. The order between ports is free. There is no back
+pressure on responses. Every response field is 0 in a cycle in which ``valid``
+is 0. When ``fault`` is 1, ``cross``, ``paddr_next``, ``pcd``, ``pwt``,
+``pcd_next`` and ``pwt_next`` are 0. When ``cross`` is 0, ``paddr_next``,
+``pcd_next`` and ``pwt_next`` are 0.
+
+.. list-table:: Fault codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - none
+     - No fault.
+   * - 1
+     - GP_LIMIT
+     - Outside the limit of a segment other than SS.
+   * - 2
+     - SS_LIMIT
+     - Outside the limit of SS.
+   * - 3
+     - GP_ACCESS
+     - Reserved segment or size code, unusable (null) segment, or an access
+       type that the segment type does not allow.
+   * - 4
+     - BUS_ERROR
+     - The L2 answered a page-table access with ``l2_rsp_error``.
+   * - 8 to 15
+     - PAGE
+     - Page fault. Bit 0 is P (0 not present, 1 protection), bit 1 is W/R (1 for
+       the store port), bit 2 is U/S (1 when ``cpl`` is 3).
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Latency (cycles)
+   * - Micro-TLB hit, any address form, paging off, or segmentation fault
+     - 4
+   * - Unified-TLB or 4 MB array hit, no other miss in flight, no page crossing
+     - 7
+   * - Miss of both, or a store to a clean page
+     - 7 plus the walk
+
+Four translations per cycle are sustained when every request hits the micro-TLB
+(and the stager, for page crossings). A miss stalls only its own port.
+
+Segmentation
+------------
+
+Six hidden descriptor registers (ES, CS, SS, DS, FS, GS) hold a selector, base,
+limit, the G and D/B bits, type, S, DPL, P and a usable bit. Each access is
+checked against the register that ``seg`` names, in this order. The first
+failing check gives the fault.
+
+1. ``seg`` of 6 or 7, or ``size`` of 5 to 7, gives GP_ACCESS.
+2. An unusable register gives GP_ACCESS.
+3. The access type must suit the segment type. Fetch needs a code segment
+   (S=1, type bit 3 set). A read needs a data segment or a readable code segment
+   (type bit 1 set). A write needs a writable data segment (type bit 3 clear, bit
+   1 set). Otherwise GP_ACCESS.
+4. Limit, with ``L = G ? {limit, 12'hFFF} : limit`` and ``last = EA + 2^size -
+   1`` computed in 33 bits. An expand-up segment (a code segment, or data with
+   type bit 2 clear) faults when ``last > L``. An expand-down data segment
+   faults when ``EA <= L`` or when ``last`` exceeds its upper bound (0xFFFFFFFF
+   with D/B set, 0xFFFF otherwise). The fault is SS_LIMIT for SS, GP_LIMIT
+   otherwise.
+
+The limit check covers every byte of the access, so an access that crosses the
+limit faults before any byte is performed. The faulting linear address reported
+in ``paddr`` is ``LA``.
+
+Paging
+------
+
+Paging is on when CR0.PG is 1. With paging off, ``paddr`` is ``LA``,
+``paddr_next`` is the page after ``LA`` and all cache attributes are 0.
+
+With paging on, the block uses the x86 32-bit two-level tables. A page
+directory entry (PDE) is read at ``{CR3[31:12], LA[31:22], 2'b00}`` and a page
+table entry (PTE) at ``{PDE[31:12], LA[21:12], 2'b00}``. Entry bits are P (0),
+R/W (1), U/S (2), PWT (3), PCD (4), A (5), D (6), PS (7, PDE only) and G (8).
+A PDE with PS=1 maps a 4 MB page when CR4.PSE is 1; with PSE 0 the PS bit is
+ignored. The frame of a 4 MB page is ``{PDE[31:22], LA[21:12]}``.
+
+For a 4 KB page the effective U/S and R/W are the AND of the PDE and PTE bits,
+and PCD and PWT come from the PTE. For a 4 MB page all come from the PDE. An
+access faults with P=0 if an entry that the walk needs has P=0. It faults with
+P=1 if ``cpl`` is 3 and U/S is 0, or if it is a store, R/W is 0 and either
+``cpl`` is 3 or CR0.WP is 1.
+
+A translation is cached only when it is present, permitted for the access that
+fetched it and has A set in every entry that the walk used. A store needs D=1
+in the leaf entry. The walker sets A and D with a 32-bit compare-and-swap
+(below) and restarts the walk from the PDE read when a compare fails. A/D bits
+are set only for an access that does not fault. The PDE's A bit is set before
+the PTE's.
+
+A global entry (G=1 in the leaf with CR4.PGE set) survives a write of CR3.
+
+A page crossing is an access with ``LA[11:0] + 2^size - 1 > 0xFFF``. Both pages
+are translated and checked. The first page's fault takes precedence, and a
+fault in the second page reports ``{VPN+1, 12'h000}`` as the faulting address.
+The linear address wraps from 0xFFFFFFFF to 0.
+
+Page tables and descriptor tables are read over the L2 port at the physical
+addresses above. GDTR and LDT bases are physical addresses, so system software
+must keep descriptor tables identity-mapped.
+
+When a response reports a page fault on page P, every cached translation of P
+and the whole page-directory cache are dropped before any request that is
+accepted after that response can look them up. A retried access therefore walks
+the tables again. Requests of other ports accepted before the fault response may
+still use the old translation.
+
+After software changes a page-table entry without an invalidation, a later
+access may use either the old or the new entry, apart from the rule above.
+
+L2 port
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``l2_req_valid``
+     - out
+     - A request is offered. Held with its fields until accepted.
+   * - ``l2_req_ready``
+     - in
+     - The L2 accepts the request at this edge.
+   * - ``l2_req_addr[31:2]``
+     - out
+     - Word address. Reads return the aligned 8 bytes and ignore bit 2.
+   * - ``l2_req_op``
+     - out
+     - 0 read 8 bytes, 1 compare-and-swap of the 32-bit word at ``addr``.
+   * - ``l2_req_wdata[63:0]``
+     - out
+     - For a compare-and-swap, bits 63:32 hold the expected value and bits 31:0
+       the new value. 0 for a read.
+   * - ``l2_rsp_valid``
+     - in
+     - A response is offered.
+   * - ``l2_rsp_ready``
+     - out
+     - The block takes the response. Registered, and forced low while ``rst_n``
+       is low.
+   * - ``l2_rsp_data[63:0]``
+     - in
+     - Read data (bits 31:0 are the word with address bit 2 clear), or the old
+       word in bits 31:0 for a compare-and-swap.
+   * - ``l2_rsp_error``
+     - in
+     - The access failed.
+
+The block keeps at most one L2 request outstanding. It offers the next request
+only after the response of the previous one has transferred. A compare-and-swap
+writes the new value only if the old word equals the expected value; the block
+takes the swap as failed when the returned word differs. Every field of
+``l2_req`` is 0 when ``l2_req_valid`` is 0. The L2 queue shares ``rst_n`` with
+the block, so no response crosses a core reset.
+
+Sideband
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``sb_cmd_valid``
+     - in
+     - A command is offered.
+   * - ``sb_cmd_ready``
+     - out
+     - The block accepts the command at this edge. Registered, and forced low
+       while ``rst_n`` is low.
+   * - ``sb_cmd_op[3:0]``
+     - in
+     - Operation (table below).
+   * - ``sb_cmd_sreg[2:0]``
+     - in
+     - Segment register, encoded as ``req_<port>_seg``.
+   * - ``sb_cmd_sel[15:0]``
+     - in
+     - Selector, or the GDT limit.
+   * - ``sb_cmd_data[31:0]``
+     - in
+     - Operand.
+   * - ``sb_rsp_valid``
+     - out
+     - One cycle per command, in command order.
+   * - ``sb_rsp_fault``
+     - out
+     - The command faulted and changed nothing.
+   * - ``sb_rsp_code[3:0]``
+     - out
+     - Fault code of a segment load (table below), 0 otherwise.
+
+The block takes one command at a time. ``sb_cmd_ready`` stays low from the cycle
+after a command is accepted until the cycle after its response.
+
+.. list-table:: Sideband operations
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Action
+   * - 0
+     - LOAD_SEG
+     - Load segment register ``sreg`` with selector ``sel``. ``data[1:0]`` is
+       the CPL that the checks use (for CS, the CPL after the transfer).
+   * - 1
+     - LOAD_LDTR
+     - Load the LDT register with selector ``sel`` from the GDT.
+   * - 2
+     - WRITE_GDTR
+     - GDT base is ``data``, GDT limit is ``sel``.
+   * - 3
+     - WRITE_CR0
+     - PE is ``data[0]``, WP is ``data[16]``, PG is ``data[31]``. A change of PG
+       or WP drops every cached translation.
+   * - 4
+     - WRITE_CR3
+     - Directory base is ``data[31:12]``. Drops every cached translation but
+       global ones, and the page-directory cache.
+   * - 5
+     - WRITE_CR4
+     - PSE is ``data[4]``, PGE is ``data[7]``. Drops every cached translation.
+   * - 6
+     - INVLPG
+     - Drops the translations of the page that holds linear address ``data``,
+       global ones too, and the whole page-directory cache.
+   * - 7
+     - FLUSH
+     - Drops every cached translation, global ones too, the page-directory cache
+       and the descriptor cache.
+   * - 8
+     - HINT_FAR
+     - A far transfer to ``sel`` is predicted. The descriptor is read into the
+       descriptor cache. Never faults and changes no architectural state.
+   * - 9 to 15
+     - reserved
+     - Answered with ``fault`` 1 and code 1. No other effect.
+
+Segment loads follow the x86 protected-mode rules when CR0.PE is 1. The
+descriptor is read over the L2 port at ``table base + 8 * sel[15:3]``, from the
+GDT when ``sel[2]`` is 0 and from the LDT when it is 1. Every segment load reads
+the descriptor from memory, so a descriptor that software has rewritten takes
+effect at the next load without an invalidation. The descriptor cache is used
+only when its copy equals the 64 bits just read. The block does not set the
+descriptor's accessed bit; system software presets it.
+
+.. list-table:: Segment load checks (CR0.PE = 1), first failing one wins
+   :header-rows: 1
+
+   * - Check
+     - Code
+   * - Null selector (``sel[15:2]`` zero with ``sel[2]`` clear) for DS, ES, FS, GS: the register becomes unusable, no fault
+     - 0
+   * - Null selector for CS or SS, reserved ``sreg``, ``sel[2]`` set with an unusable LDT, or ``8 * sel[15:3] + 7`` above the table limit
+     - 1 (GP)
+   * - ``l2_rsp_error`` on the descriptor read
+     - 4 (bus)
+   * - CS: not a code segment, or non-conforming with DPL not equal to CPL, or conforming with DPL above CPL
+     - 1 (GP)
+   * - SS: not a writable data segment, or RPL or DPL not equal to CPL
+     - 1 (GP)
+   * - DS, ES, FS, GS: a system segment or an execute-only code segment, or (data or non-conforming code) with DPL below both CPL and RPL
+     - 1 (GP)
+   * - Not present: SS gives 3 (SS), any other register 2 (NP)
+     - 2 or 3
+
+A successful load sets the selector, base ``{desc[63:56], desc[39:16]}``, limit
+``{desc[51:48], desc[15:0]}``, G (bit 55), D/B (54), type (43:40), S (44), DPL
+(46:45) and P (47), and makes the register usable. With CR0.PE 0 a segment load
+sets the selector and ``base = sel << 4`` and keeps the limit and attributes, so
+a limit set in protected mode stays in force after a return to real mode. LOAD_LDTR
+with a null selector makes the LDT unusable. Otherwise its descriptor must come
+from the GDT, be a system segment of type 2 and be present, or the load faults
+with code 1 or 2.
+
+Reset state
+-----------
+
+After ``rst_n``, CR0, CR3 and CR4 are 0, every cache is empty, the parity
+counters are 0, GDTR has base 0 and limit 0xFFFF and the LDT is unusable. CS has
+selector 0xF000, base 0xFFFF0000, limit 0xFFFF and a readable code segment type
+(0xA). Every other segment register has selector 0, base 0, limit 0xFFFF and a
+writable data segment type (0x2). Every register has S=1, P=1, DPL 0, G 0, D/B 0
+and is usable.
+
+Ordering
+--------
+
+Every sideband command and every AHB access that acts in the core domain is
+executed in the core domain only when no accepted request is still unanswered.
+Request ``ready`` is low on all four ports from the cycle after such a command
+is accepted until the cycle after its completion. A request accepted at the same
+edge as a command counts as earlier and uses the old state; a request accepted
+after the command's response (or, for AHB, after the end of its data phase) uses
+the new state. HINT_FAR is the exception: it does not stop requests.
+
+.. list-table:: Where requests meet on one address or resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two ports access one page in the same cycle
+     - Both are translated from the same tables. If both miss, misses are
+       served one at a time: the first walk caches the entry and the second
+       uses it, so the tables are walked once unless the first access
+       faulted. The order in which the two are answered is free.
+   * - A miss and an invalidation
+     - The invalidation waits until the miss has been answered. The miss
+       answers with the translation that it read. Nothing it fetched remains
+       cached after the invalidation.
+   * - A segment load and requests in flight
+     - Requests accepted up to the command's edge use the old register; later
+       ones use the new register.
+   * - Two walks on one PTE
+     - Walks run one at a time. The second finds A (and D) already set and
+       issues no compare-and-swap for them.
+   * - A compare-and-swap that fails
+     - The walk restarts from its PDE read and issues no other write.
+   * - A background (stager) walk and an invalidation
+     - The walk issues no further L2 access after the invalidation and is
+       dropped. The invalidation completes after the walk's outstanding L2
+       access has returned.
+   * - A sideband command and an AHB command at once
+     - Each executes whole, one after the other, in a free order.
+   * - A page fault and another port's fill of that page
+     - The fill answers its request but is not cached.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - Slave selected.
+   * - ``ahb_haddr[11:0]``
+     - in
+     - Byte address.
+   * - ``ahb_htrans[1:0]``
+     - in
+     - IDLE 0, BUSY 1, NONSEQ 2, SEQ 3.
+   * - ``ahb_hwrite``
+     - in
+     - Write transfer.
+   * - ``ahb_hsize[2:0]``
+     - in
+     - Transfer size. Only 2 (32 bits) is supported.
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - Write data, in the data phase.
+   * - ``ahb_hready``
+     - in
+     - The previous transfer on the bus has completed.
+   * - ``ahb_hreadyout``
+     - out
+     - This slave completes the data phase.
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - Read data.
+   * - ``ahb_hresp``
+     - out
+     - 0 OKAY, 1 ERROR.
+
+An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high
+at a rising edge of ``fab_clk``. IDLE and BUSY get a zero-wait OKAY. A transfer
+whose ``hsize`` is not 2, whose address is not word aligned, or whose address is
+unmapped gets a two-cycle ERROR response. An access to a core-domain register
+while the core reset is asserted (as seen through its synchroniser on
+``fab_clk``) gets a two-cycle ERROR. Other accesses to fabric registers
+complete with no wait state. Accesses to core-domain registers insert wait
+states until the core has completed them. ``hrdata`` is 0 except in the data
+phase of a read that completes with OKAY.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - fabric
+     - 0x4D4D5501
+   * - 0x004
+     - STATUS
+     - RO
+     - fabric
+     - Bit 0: the core reset is asserted. Bit 1: a core-domain access is in
+       progress.
+   * - 0x008
+     - FLUSH
+     - WO
+     - core
+     - Bit 0 drops every translation and cache as sideband FLUSH does. Bit 1
+       (with bit 0 clear) drops non-global translations and the page-directory
+       cache as a write of CR3 does. 0 does nothing.
+   * - 0x00C
+     - INVLPG
+     - WO
+     - core
+     - As sideband INVLPG, with the linear address as data.
+   * - 0x010
+     - PARITY_COUNT
+     - RO
+     - core
+     - Saturating parity error counts: bits 7:0 unified TLB, 15:8 page-directory
+       cache, 23:16 descriptor cache.
+   * - 0x014
+     - PARITY_CLEAR
+     - WO
+     - core
+     - Any write clears the three counts.
+   * - 0x018
+     - PARITY_INJECT
+     - WO
+     - core
+     - Bit 0, 1 or 2 arms an inverted parity bit on the next write into the
+       unified TLB, the page-directory cache or the descriptor cache. Each arm
+       clears when used.
+   * - 0x020
+     - INSPECT_INDEX
+     - RW
+     - fabric
+     - Bits 1:0 structure (0 micro-TLB, 1 4 MB array, 2 unified TLB), bits 17:8
+       entry (micro-TLB entry, 4 MB entry, or unified way in 17:16 and set in
+       15:8).
+   * - 0x024
+     - INSPECT_TAG
+     - RO
+     - core
+     - Reads the selected entry. Bit 31 valid, bit 30 global, bits 19:0 the
+       virtual page number (for a 4 MB entry, bits 19:10). Bits 29:20 are 0.
+   * - 0x028
+     - INSPECT_DATA
+     - RO
+     - fabric
+     - The rest of the entry read by the last INSPECT_TAG: bits 31:12 frame,
+       bit 4 U/S, bit 3 R/W, bit 2 D, bit 1 PCD, bit 0 PWT.
+
+A parity error found in the unified TLB, the page-directory cache or the
+descriptor cache reads as a miss, drops that entry and counts.
+
+Writes to RO registers and reads of WO registers complete with OKAY and have no
+effect (a read returns 0). A core-domain access that is in progress when the
+fabric reset is asserted completes in the core, and its result is dropped. An
+address phase taken in the first cycle after ``fab_rst_n`` rises is served.
+
+Resets alone
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side
+     - Fabric side
+   * - ``rst_n`` low, ``fab_rst_n`` high
+     - Every ready output goes low at once. All state returns to its reset
+       value. Responses of requests in flight are lost.
+     - Fabric registers keep their values. Core-domain accesses end with ERROR.
+       STATUS bit 0 reads 1.
+   * - ``fab_rst_n`` low, ``rst_n`` high
+     - Translation goes on. A command already handed to the core completes.
+       No command is issued that the fabric did not send.
+     - The slave returns to idle with ``hreadyout`` high. INSPECT_INDEX and
+       the inspection data return to 0.
+   * - Either reset ends
+     - The first request offered when ``ready`` rises is accepted and answered
+       normally.
+     - The first transfer after release is served.
