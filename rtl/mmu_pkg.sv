@@ -80,7 +80,7 @@ package mmu_pkg;
     logic        fault;
     logic [3:0]  fault_code;
     logic [31:0] paddr;
-    logic        cross;
+    logic        crossing;
     logic [19:0] paddr_next;
     logic        pcd;
     logic        pwt;

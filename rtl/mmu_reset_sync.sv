@@ -1,0 +1,32 @@
+// Reset synchroniser: asynchronous assertion, release after two edges, bypassed in scan mode.
+module mmu_reset_sync (
+  input  logic clk,
+  input  logic rst_pin_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic first_n;
+  logic second_n;
+
+  // The first stage is cleared, so its QN is high in reset and falls one edge after release.
+  DFFASRHQNx1_ASAP7_75t_L u_first (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_pin_n),
+    .SETN   (1'b1),
+    .QN     (first_n)
+  );
+
+  // The second stage is set, so its QN is low in reset and rises one edge after the first falls.
+  DFFASRHQNx1_ASAP7_75t_L u_second (
+    .CLK    (clk),
+    .D      (first_n),
+    .RESETN (1'b1),
+    .SETN   (rst_pin_n),
+    .QN     (second_n)
+  );
+
+  assign rst_sync_n = scan_mode ? rst_pin_n : second_n;
+
+endmodule
