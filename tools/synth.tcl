@@ -34,7 +34,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top {*}$::env(RTL_FILES)
+# A trial of another micro-TLB depth overrides the top's parameter; the design itself keeps its default.
+set parameters {}
+if {[info exists ::env(UTLB_ENTRIES)] && $::env(UTLB_ENTRIES) ne ""} {
+  lappend parameters -parameter UTLB_ENTRIES=$::env(UTLB_ENTRIES)
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # Synthesis aims inside the period: another 15% on late cell delays, as room for the wires, scan muxes and clock skew that

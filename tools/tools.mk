@@ -21,7 +21,7 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
 define synthesize
 	@mkdir -p $(BUILD)
 	@echo "synthesis of $(TOP) into $(BUILD)/synth.v"
-	@TOP=$(TOP) RTL_FILES="$(RTL_FILES)" LIBERTY="$(LIBERTY)" SDC=$(FUNC_SDC) OUT=$(BUILD) THREADS=$(THREADS) \
+	@TOP=$(TOP) UTLB_ENTRIES=$(UTLB_ENTRIES) RTL_FILES="$(RTL_FILES)" LIBERTY="$(LIBERTY)" SDC=$(FUNC_SDC) OUT=$(BUILD) THREADS=$(THREADS) \
 	  $(SYNTH) tools/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@grep -h -E 'FLOW-040|PROOF-001' $(BUILD)/synth.log
 	@cat $(BUILD)/synth_vt.txt
