@@ -1,0 +1,90 @@
+# SETTINGS
+THREADS ?= 4
+TOP := minuet_mmu
+# A depth trial of the micro-TLB builds apart: make place UTLB_ENTRIES=48 BUILD=build/utlb48
+UTLB_ENTRIES ?=
+BUILD := build/$(TOP)
+CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place early bench eqcheck checks signoff clean FORCE
+
+# STAMPS
+# A stage runs again when the content of its inputs changes, not their dates. Its stamp holds one hash of those files and
+# of the tool's version, and is rewritten only when that hash changes, so only then does it look newer than the result.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+
+$(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LIBERTY) $(UTLB_ENTRIES))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(synthesize)
+
+synth: $(BUILD)/synth.v
+
+# LAYOUT THROUGH DETAILED PLACEMENT
+# Each stage reads the database of the stage before it and writes its own, so a run restarts at the first stage whose
+# inputs changed.
+LAYOUT_INPUTS := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
+
+# $(call layout_stage,STAGE,INPUT)
+define layout_stage
+$(BUILD)/$(1).stamp: flow/$(1).tcl $(LAYOUT_INPUTS) $(2) FORCE
+	$$(call stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(2),$(PNR_VERSION))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$$(call layout_step,$(1))
+
+$(1): $(BUILD)/$(1).odb
+.PHONY: $(1)
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,pins,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,macros,$(BUILD)/pins.odb))
+$(eval $(call layout_stage,pdn,$(BUILD)/macros.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
+
+place: detail_place
+
+# CHECKS
+# Constraints and taps of the placed design in every mode and corner.
+early: $(BUILD)/detail_place.odb
+	signoff run $(CONFIG) --early $(BUILD)/detail_place.def -j $(THREADS)
+
+bench:
+	signoff run $(CONFIG) --only design,bench --out build/signoff_bench -j $(THREADS)
+
+eqcheck: $(BUILD)/synth.v
+	$(call prove_equal,$(BUILD)/synth.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_synth)
+
+# The project's own checks of the placed design, their bad cases, the picture and the placement timing.
+include scripts/checks.mk
+
+# The protocol models: their rules and target come with model/model.mk.
+-include model/model.mk
+
+# SIGN-OFF
+signoff: place
+	signoff run $(CONFIG) -j $(THREADS)
+
+clean::
+	rm -rf $(BUILD) build/signoff build/signoff_bench

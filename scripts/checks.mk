@@ -1,0 +1,50 @@
+# PROJECT CHECKS
+# Included by the Makefile after tools/tools.mk, which gives PNR, the layout
+# tool's command.
+PYTHON ?= python3
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(KIT_LEF)/$(macro).lef)
+PLACE_CEILING := 65
+
+.PHONY: checks check-cases picture place-report b0-trial
+
+checks: $(BUILD)/detail_place.odb
+	$(PYTHON) scripts/check_utilisation.py $(BUILD)/floorplan.def --target 50 --tolerance 1
+	$(PYTHON) scripts/check_utilisation.py $(BUILD)/detail_place.def --max $(PLACE_CEILING)
+	$(PYTHON) scripts/check_slvt.py $(BUILD)/synth.v
+	$(PYTHON) scripts/check_slvt.py $(BUILD)/detail_place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/detail_place.def
+
+# Every check must catch its bad cases.
+check-cases:
+	PYTHON=$(PYTHON) sh scripts/check_cases.sh
+
+# LAYOUT PICTURE
+picture: $(BUILD)/detail_place.png
+
+$(BUILD)/detail_place.png: $(BUILD)/detail_place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  openroad -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+
+# PLACEMENT TIMING
+# Slack by clock and unit in both modes, the congestion of a trial global route
+# and an estimate of the static drop.
+PLACE_REPORT_ENV = BUILD=$(BUILD) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
+
+place-report: $(BUILD)/detail_place.odb
+	$(PLACE_REPORT_ENV) SDC=$(FUNC_SDC) MODE=func CONGESTION=1 IR=1 \
+	  $(PNR) -exit flow/timing_report.tcl > $(BUILD)/timing_func.log 2>&1 || { tail -20 $(BUILD)/timing_func.log; exit 1; }
+	$(PLACE_REPORT_ENV) SDC=$(SHIFT_SDC) MODE=shift \
+	  $(PNR) -exit flow/timing_report.tcl > $(BUILD)/timing_shift.log 2>&1 || { tail -20 $(BUILD)/timing_shift.log; exit 1; }
+	grep -h -E '^(slack|unit|ports):|Worstcase IR drop|Percentage drop' $(BUILD)/timing_func.log $(BUILD)/timing_shift.log
+
+# B0 TRIAL
+# The L2 pins moved east on a copy of the placed A0 database.
+b0-trial: $(BUILD)/b0_trial.odb
+
+$(BUILD)/b0_trial.odb: $(BUILD)/detail_place.odb flow/b0_trial.tcl
+	BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR) -exit flow/b0_trial.tcl > $(BUILD)/b0_trial.log 2>&1 || { tail -20 $(BUILD)/b0_trial.log; exit 1; }
+	grep '^b0:' $(BUILD)/b0_trial.log

@@ -1,0 +1,90 @@
+include = "signoff/minuet_mmu.limits.toml"
+design = "design.json"
+patience = 2                         # about 50,000 cells and eight macros, flat
+
+[files]
+synth = "build/minuet_mmu/synth.v"
+def = "build/minuet_mmu/final.def"
+gds = "build/minuet_mmu/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The specification sets no driver or load. Our inputs come from registered mid-size buffers of the neighbouring units,
+# the clocks from the last buffers of the core's tree, and each output meets an abutting unit some 15 um away.
+[[timing.port]]
+name = ["clk", "fab_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# The scan pins keep a core port's budget in functional mode, where they may carry another block's chain. In shift mode
+# the tester and the core's scan routing take a quarter of the 10 ns period, and the other pins keep the tightest
+# functional budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan, and the chains are stitched by location after the first global placement"
+
+# CROSSINGS
+# Each reset pin is asserted asynchronously and released through a synchroniser of its own domain. In test mode
+# scan_mode passes the pins straight on, which shift mode holds released.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion at the pin, release through the two-flop reset synchronisers in clk and fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.u_fabric_side.cross_req", "u_ahb_core_side.cross_ack"]
+reason = "request and acknowledge of the AHB command handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.u_fabric_side.cross_reg", "u_ahb_slave.u_fabric_side.cross_vpn", "u_ahb_slave.u_fabric_side.cross_bits",
+        "u_ahb_slave.u_fabric_side.cross_index", "u_ahb_core_side.rdata_q", "u_ahb_core_side.cross_inspect"]
+reason = "held command and response words, stable while the synchronised request or acknowledge that guards them is high"
