@@ -40,10 +40,10 @@ Clocks, resets and test pins
      - in
      - Scan test mode. When 1 the reset synchronisers pass their pin straight
        through. Held at 0 in functional mode.
-   * - ``scan_in[15:0]``
+   * - ``scan_in[19:0]``
      - in
      - Scan chain inputs, one per chain. Unused in functional mode.
-   * - ``scan_out[15:0]``
+   * - ``scan_out[19:0]``
      - out
      - Scan chain outputs. Driven low in the RTL and connected by scan stitching.
 
@@ -101,9 +101,7 @@ port writes.
 
 A request transfers at a rising edge of ``clk`` at which both ``valid`` and
 ``ready`` are high. The block samples the fields only then. The effective
-address is
-
-.. code-block:: none
+address is ::
 
    EA = (base_en ? base : 0) + (index_en ? index << scale : 0) + disp   (mod 2^32)
 
@@ -112,9 +110,9 @@ form, with or without base and index, takes the same pipeline.
 
 ``ready`` is high whenever the port can take a request. It goes low while the
 core reset is asserted and until the synchronised reset ends (two or three
-cycles after the pin rises), from the second
-cycle after a request of that port misses the micro-TLB until that miss has been
-answered, and while a sideband or AHB command is being executed (see Ordering).
+cycles after the pin rises), from the cycle after
+the lookup in which a request of that port misses (cycle 4 of that request)
+until the cycle after that miss has been answered, and while a sideband or AHB command is being executed (see Ordering).
 
 Response ports
 --------------
@@ -251,10 +249,19 @@ A translation is cached only when it is present, permitted for the access that
 fetched it and has A set in every entry that the walk used. A store needs D=1
 in the leaf entry. The walker sets A and D with a 32-bit compare-and-swap
 (below) and restarts the walk from the PDE read when a compare fails. A/D bits
-are set only for an access that does not fault. The PDE's A bit is set before
-the PTE's.
+are set only for a page whose part of the access does not fault. The first page
+of a crossing access is translated, and its A and D bits set, before the second
+page is walked, so a fault in the second page can leave the first page's bits
+set. A fault in the first page stops the access before its second page is
+walked. The PDE's A bit is set before the PTE's.
 
 A global entry (G=1 in the leaf with CR4.PGE set) survives a write of CR3.
+
+An access in the last 256 bytes of a page may start a background walk of the
+next page, which the block caches ahead of a crossing. A background walk reads
+the tables but sets no A or D bit. It caches the next page only when both of its
+entries are present and already have A set, and the lanes then check the
+access against that entry as against any other.
 
 A page crossing is an access with ``LA[11:0] + 2^size - 1 > 0xFFF``. Both pages
 are translated and checked. The first page's fault takes precedence, and a
@@ -359,7 +366,9 @@ Sideband
      - out
      - Fault code of a segment load (table below), 0 otherwise.
 
-The block takes one command at a time. ``sb_cmd_ready`` stays low from the cycle
+Once ``sb_cmd_valid`` is high it stays high, with its fields unchanged, until
+the command transfers. The block takes one command at a time, and
+``sb_cmd_ready`` may wait for ``sb_cmd_valid``. ``sb_cmd_ready`` stays low from the cycle
 after a command is accepted until the cycle after its response.
 
 .. list-table:: Sideband operations
@@ -428,7 +437,7 @@ descriptor's accessed bit; system software presets it.
      - 1 (GP)
    * - SS: not a writable data segment, or RPL or DPL not equal to CPL
      - 1 (GP)
-   * - DS, ES, FS, GS: a system segment or an execute-only code segment, or (data or non-conforming code) with DPL below both CPL and RPL
+   * - DS, ES, FS, GS: a system segment or an execute-only code segment, or (data or non-conforming code) with DPL below CPL or below RPL
      - 1 (GP)
    * - Not present: SS gives 3 (SS), any other register 2 (NP)
      - 2 or 3

@@ -2,7 +2,7 @@
 module minuet_mmu
   import mmu_pkg::*;
 #(
-  parameter int UTLB_ENTRIES = 32
+  parameter int UTLB_ENTRIES = 48
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic        clk,

@@ -1,0 +1,858 @@
+Minuet-MMU plan
+===============
+
+Minuet-MMU is the segmentation and paging unit of one core. Every cycle it
+can take four logical addresses from the load-store unit, on the fetch, load0,
+load1 and store ports. For each one it forms the linear address from a hidden
+segment register, checks it against the segment, translates it and answers with
+the physical frame of every page the access touches, or with one fault for the
+whole access. A 48-entry micro-TLB in flops serves all four ports each cycle.
+Its misses go to a 1,024-entry four-way unified TLB in SRAM beside a 16-entry
+array of 4 MB pages, and from there to a two-level walker with a
+page-directory cache. The walker reads the page tables and sets the A and D
+bits over a 64-bit L2 port. Segment loads arrive on the sideband and are checked
+against descriptors read over the same port. A 256-entry descriptor cache is
+filled by far-transfer hints. An AHB-Lite slave on the fabric clock gives
+software invalidation, parity status and TLB inspection.
+
+Everything that can be seen at the pins and in the AHB registers is given in
+the interface specification, which this plan does not repeat. The block is one
+flat level, ``minuet_mmu``, timed in the modes ``func`` and ``shift``. We plan
+about 50,000 standard cells and eight SRAM macros. The cell count is an estimate
+until the first synthesis.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Work
+   * - ``mmu_lane`` (four)
+     - ``clk``
+     - Port register, effective and linear address, segment checks, micro-TLB
+       lookup, response register, miss register.
+   * - ``mmu_utlb``
+     - ``clk``
+     - 48 flop entries with four lookups and one refill a cycle, invalidation,
+       clear masks and an inspection read.
+   * - ``mmu_stager``
+     - ``clk``
+     - Eight flop entries of next-page translations, searched by every lane.
+   * - ``mmu_miss_unit``
+     - ``clk``
+     - Serves one miss at a time from the unified TLB (four way macros) and the
+       4 MB array, refills the micro-TLB and stager, takes prefetch hints,
+       checks parity and serves inspection reads of both arrays.
+   * - ``mmu_walker``
+     - ``clk``
+     - One two-level walk at a time, the page-directory cache (two macros) and
+       the compare-and-swap of A and D.
+   * - ``mmu_l2_port``
+     - ``clk``
+     - Arbitration between the walker and the descriptor loader, one
+       outstanding request, the request and response registers.
+   * - ``mmu_inval_ctrl``
+     - ``clk``
+     - Queue of fault and command invalidations, one broadcast a cycle, the
+       acknowledgement of a command.
+   * - ``mmu_cmd_unit``
+     - ``clk``
+     - Sideband commands and core-side AHB accesses, one at a time, with the
+       lane drain.
+   * - ``mmu_seg_regs``
+     - ``clk``
+     - The six hidden segment registers, LDTR, GDTR, CR0, CR3 and CR4.
+   * - ``mmu_desc_loader``, ``mmu_desc_cache``
+     - ``clk``
+     - Descriptor reads and checks of segment and LDTR loads, HINT_FAR fills,
+       256 direct-mapped descriptors (two macros).
+   * - ``mmu_ahb_slave``
+     - ``fab_clk``
+     - AHB-Lite protocol, decode, fabric registers.
+   * - crossing
+     - both
+     - Request/acknowledge handshake with held command and response registers.
+
+SRAMs, clock gates and synchronisers are used only through the wrappers
+``mmu_sram_256x64``, ``mmu_sram_256x32``, ``mmu_sram_64x28``,
+``mmu_clock_gate``, ``mmu_sync2`` and ``mmu_reset_sync``.
+
+A few rules hold in every unit:
+
+- Flops take the synchronised reset of their own domain synchronously, because
+  the kit's scan flops have no reset pin. Only the reset synchronisers have an
+  asynchronous clear.
+- Payload registers and array contents take no reset. Valid bits, state
+  machines, counters and control do.
+- Every response, L2 request and sideband response field is 0 while its valid
+  is 0.
+- Port inputs go straight into a flop and outputs come straight from one, with
+  the three exceptions given under timing budgets.
+
+Lane pipeline
+-------------
+
+Each port has its own lane of fixed length. A lane takes one request a cycle,
+so micro-TLB hits give four translations a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - pins
+     - The request is on the pins with ``req_<port>_ready`` from a flop. It is
+       captured into the port register at the edge.
+   * - 1
+     - EA
+     - ``base + (index << scale) + disp`` with one row of 3:2 carry-save adders
+       and one 32-bit adder. EA is registered with the fields that the next
+       stages need.
+   * - 2
+     - LA
+     - Linear address, limit check, segment type checks and the page-crossing
+       flag. LA, the crossing flag and any segmentation fault are registered.
+   * - 3
+     - TLB
+     - Micro-TLB match, frame select, permission check and physical address.
+       The stager is searched for the next page of a crossing access. The
+       response is built and registered.
+   * - 4
+     - out
+     - The response register drives the pins.
+
+The EA stage shifts the index by 0 to 3 bits and zeroes the base or the index
+when its enable is low. The carry-save row reduces the three operands to two, so
+the single adder serves every address form in the same cycle, and a mix of two-
+and three-operand requests keeps the full rate. The lanes read the hidden
+segment registers without a bypass. Nothing can change a segment register under
+a request in flight, because every command waits until the lanes are empty.
+
+The LA stage adds the segment base and, beside that adder, checks the limit
+without a second adder. This is the scheme of the article "The 80386 memory
+pipeline", section "Parallel relocation and limit check". With
+``L = G ? {limit, 12'hFFF} : limit``, one 33-bit subtractor forms
+``diff = L - EA``.
+
+- An expand-up access fits when ``diff`` is not negative and either
+  ``diff[31:4]`` is not zero or ``diff[3:0]`` is at least ``2^size - 1``. A wide
+  NOR over ``diff[32:4]`` and a 4-bit compare decide this. The article tests the
+  top 30 bits for an access of at most 4 bytes. We test the top 29 because an
+  access here can be 16 bytes.
+- An expand-down access faults when ``diff`` is not negative (``EA <= L``). Its
+  upper bound test applies a NOR and compare of the same form to ``~EA``, which
+  equals ``0xFFFFFFFF - EA``. With D/B clear the bound is 0xFFFF, so any set bit
+  in ``EA[31:16]`` faults and the low half uses ``~EA[15:0]``.
+- The reserved codes, the usable bit and the type checks are decoded in
+  parallel and ordered as the interface specification lists them.
+
+The access crosses a page when ``LA[11:4]`` is all ones and ``LA[3:0]`` is
+above ``16 - 2^size``, which is a small compare behind the LA adder.
+
+The TLB stage matches ``LA[31:12]`` against every micro-TLB entry, selects the
+hit entry by a one-hot AND-OR and checks U/S against ``cpl``, R/W for a store
+against ``cpl`` and CR0.WP, and D for a store. A crossing access also needs a
+stager hit on the next page. With paging off the stage answers at once with
+``paddr = LA``, the next frame when the access crosses, and attributes 0. A
+segmentation fault is answered here without a lookup, with ``paddr = LA``.
+
+Misses in a lane
+~~~~~~~~~~~~~~~~
+
+A lane never stalls from a combinational signal. When the TLB stage cannot
+answer (a micro-TLB miss, a permitted store to an entry with D=0, or a crossing
+access whose next page misses in the stager), the request goes into the lane's
+miss register at the edge that ends cycle 3, and a ``blocked`` flop is set. The
+pipeline still shifts at that edge, so the request behind enters the TLB stage
+and one more request may have been accepted in cycle 3. From cycle 4 on, every
+stage of the lane holds from the ``blocked`` flop, and ``ready`` stays low.
+
+The miss unit answers with ``miss_done`` and the response in the cycle in
+which the lane must register it. The lane loads its response register at that
+edge and clears ``blocked``. In the next cycle the held request in the TLB stage
+looks up again and sees the refill made at that same edge. A lane is busy while
+its port register, EA, LA or TLB stage holds a request or it is blocked.
+
+A miss stalls only its own lane. The other lanes go on hitting in the
+micro-TLB.
+
+Micro-TLB
+~~~~~~~~~
+
+The micro-TLB holds 48 entries in flops (the depth is a parameter, see Sizing), each a valid bit and one 4 KB
+translation (VPN, frame, U/S, R/W, D, PCD, PWT, global). Each of the four
+lookups is a 20-bit equality on every valid entry. A fifth comparator serves
+the refill port. A refill overwrites a valid entry with the same VPN,
+otherwise the first invalid entry, otherwise a round-robin victim, so the array
+holds no duplicates. A refill is written at the edge and seen by the next
+lookup. An invalidation has a comparator of its own and wins over a refill at
+the same edge. The clear mask of a fault (below) drops the entries that the
+faulting lanes hit.
+
+Miss unit and the 7-cycle unified hit
+-------------------------------------
+
+The miss unit serves one access at a time. Lane misses are taken round robin
+ahead of prefetch hints, and the unit starts nothing while invalidation events
+are queued. The unified TLB is four ways of 256 sets, set ``VPN[7:0]`` and tag
+``VPN[19:8]``, one macro a way, with the valid and global bits in flops. The
+4 MB array holds 16 flop entries keyed by ``VPN[19:10]``.
+
+.. list-table:: Unified-TLB hit
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Cycle
+     - Lane
+     - Miss unit
+   * - 3
+     - The TLB stage misses. The miss register and ``blocked`` are set at the
+       end of the cycle.
+     -
+   * - 4
+     - Holds, ``ready`` low.
+     - Arbitration. Set address and chip enable go to the four way macros and
+       are captured at the edge.
+   * - 5
+     - Holds.
+     - Read data of the four ways, tag compare with the valid flops, way
+       select, parity check, 4 MB array search beside it. Registered.
+   * - 6
+     - Holds.
+     - Permission check and response. ``miss_done`` goes to the lane, which
+       registers the response at the edge. The micro-TLB is refilled at the
+       same edge.
+   * - 7
+     - The response is on the pins and the lane moves again.
+     - Free for the next miss.
+
+A crossing access resolves the first page and then the second, refills the
+micro-TLB with the first and the stager with the second, and answers once. The
+first page's fault wins, and a fault on the second page reports
+``{VPN+1, 12'h000}``. The two lookups count as contention, so this case is
+outside the 7-cycle figure.
+
+A unified miss, a parity error or a permitted store to a clean page goes to the
+walker. Its result is written into the unified TLB (4 KB page) or the 4 MB
+array, refills the micro-TLB with the 4 KB view and answers the lane. A
+faulting result is never cached. A replaced unified entry is an invalid way of
+the set if there is one, else the way of a round-robin pointer.
+
+A parity error reads as a miss, clears that way's valid bit, counts, and lets
+the walk refetch the entry. An armed PARITY_INJECT writes inverted parity into
+the next unified write. Inspection reads of the unified TLB use the macro port
+while no lookup is in progress.
+
+Walker
+------
+
+The walker runs one walk at a time. It first looks the PDE up in the
+page-directory cache, two ways of 64 sets with set ``LA[27:22]`` and tag
+``LA[31:28]``. The cache holds only PDEs that are present, point to a page
+table and have A set. On a miss the walker reads the PDE over the L2 port at
+``{CR3[31:12], LA[31:22], 2'b00}`` and picks the 32-bit word by address bit 2.
+For a 4 KB page it then reads the PTE.
+
+When the walk finds no fault it sets the missing A and D bits in order:
+
+- The PDE is swapped to ``PDE | A`` when its A bit is clear, and a 4 MB leaf
+  gets D too for a store.
+- The PTE is swapped when A is clear, or when the access is a store and D is
+  clear.
+- Each swap carries the value read as the expected word. A returned word that
+  differs means the swap failed, and the walk restarts from the PDE read and
+  bypasses the page-directory cache.
+
+``l2_rsp_error`` ends the walk with BUS_ERROR. A PDE that was read present with
+A set fills the page-directory cache, unless the walk has been marked stale.
+The walk result carries the frame (the PTE frame, or ``{PDE[31:22], VPN[9:0]}``
+for a 4 MB page), the effective U/S and R/W, D, PCD and PWT of the leaf, and
+the global bit ``G && CR4.PGE``.
+
+Stager and prefetch
+-------------------
+
+The stager holds eight next-page translations for streams that approach the end
+of a page. When an access without fault and without crossing falls in the last
+256 bytes of its page (``LA[11:8]`` all ones) with paging on, and the stager
+misses the next page, the lane sends a one-cycle prefetch hint. The miss unit
+keeps at most one pending hint and drops it when busy. It looks the next page
+up in the unified TLB and fills the stager on a hit. On a miss it starts a
+background walk only if the walker is idle and no lane miss waits, and fills
+the stager from the result unless the result is stale or faulted.
+
+A background walk writes no memory. It reads the PDE (or takes it from the
+page-directory cache) and the PTE, and caches the next page only when both
+entries are present and already have A set. Otherwise it is dropped, so a
+prefetch never sets an A or D bit of a page that no access has touched. The
+stager entry keeps the page's U/S, R/W and D bits, and the lane checks every
+access against them. No request ever waits for a background walk.
+
+Invalidation and stale marking
+------------------------------
+
+Invalidations come from commands and from page faults. The invalidation
+controller broadcasts one event a cycle from a flop, and every structure acts
+on the event at the next edge. Fault events are never queued: one fault in a
+cycle is broadcast in the next cycle as a page event, and several faults in one
+cycle merge into one event that drops every translation and the page-directory
+cache. A command is broadcast in a cycle with no fault event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Source
+     - Event
+   * - WRITE_CR3, AHB FLUSH bit 1
+     - Non-global translations and the page-directory cache.
+   * - WRITE_CR4, a change of CR0.PG or CR0.WP
+     - All translations and the page-directory cache.
+   * - INVLPG (sideband or AHB)
+     - The page, global or not, and the page-directory cache.
+   * - FLUSH (sideband or AHB bit 0)
+     - All translations, the page-directory cache and the descriptor cache.
+   * - Page fault on page P
+     - Page P and the page-directory cache.
+
+The flop arrays compare the VPN of a page event. The unified TLB clears the
+four ways of set ``VPN[7:0]``, which can drop a neighbour and is allowed. A
+non-global event clears the unified valid bits whose global bit is 0. The 4 MB
+array compares ``VPN[19:10]``.
+
+Any broadcast marks every fill in flight as stale. A stale fill still answers
+the request that started it, which was accepted before the invalidation, but
+writes no array. This covers micro-TLB and stager refills, unified and 4 MB
+writes, page-directory fills and descriptor-cache fills. A background walk
+that sees a broadcast sends no further L2 access, and is dropped when its
+outstanding response has arrived. It answers and fills nothing. The walker is
+quiet when no L2 access is outstanding and no background walk remains.
+
+A command completes after its broadcast, once the walker is quiet. Because the
+lanes are empty when the command executes and every older walk is dropped or
+finished, a request accepted after the acknowledgement can only miss into the
+refreshed arrays, one miss at a time.
+
+A page fault is invalidated from two sides. The lane that answers a fault from
+a micro-TLB or stager hit registers the faulting VPN and the masks of the
+entries it hit, at the edge that registers the response. The masks clear those
+entries at the next edge, while the response is on the pins, and the controller
+broadcasts a page event for the unified TLB, the 4 MB array and the
+page-directory cache one cycle later. A request accepted after the response
+reaches its TLB stage only after both have acted, so a retried access walks the
+tables again.
+
+A fault answered by the miss unit raises the same page event. The micro-TLB
+can still hold that page (a store to a clean page whose walk now faults), and
+only the broadcast drops it there. Because no event waits, it acts at the
+second edge after the response is registered, before a retry can look up.
+
+We first planned a queue that broadcast one page event a cycle. With several
+faults in one cycle the third event would reach the arrays one cycle too late
+for a retry accepted right after its response, and another lane's fill could
+meanwhile write the old translation back. Merging simultaneous faults into one
+wider event closes that window, and dropping more than was asked is always
+safe.
+
+Commands and the lane drain
+---------------------------
+
+The command unit takes sideband commands and the core-side part of AHB
+accesses, one at a time. For every command but HINT_FAR it raises
+``hold_accept`` from a flop at the accepting edge, which holds ``ready`` low
+on all four ports, and waits until no lane is busy. It then executes the
+command, responds and drops ``hold_accept``. A request accepted at the same
+edge as the command is therefore older and uses the old state, and a request
+accepted after the response uses the new state.
+
+A segment load always reads its descriptor over the L2 port. The loader
+compares the 64 bits read with the descriptor cache's copy and uses the copy
+only when all 64 bits match. It then checks the descriptor and returns the new
+hidden value or a fault code. A LOAD_LDTR is handled the same way. HINT_FAR
+reads a descriptor into the cache and does not hold the lanes. The cache is
+direct mapped on ``sel[10:3]``, tagged with TI, ``sel[15:11]`` and check bits
+of the table base.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 6 11 31 12 12
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Word
+     - Parity
+     - Valid bits in flops
+   * - unified TLB, one way each
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - tag ``VPN[19:8]``, frame, U/S, R/W, D, PCD, PWT, parity (38 of 64
+       bits)
+     - even, over the word
+     - valid and global, 4 x 256 each
+   * - descriptor cache data
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - the 64-bit descriptor
+     - in the tag word
+     - valid, 256
+   * - descriptor cache tags
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - TI, ``sel[15:11]``, table base check bits, parity of both words
+     - even, over each word
+     - shares the data's
+   * - page-directory cache, one way each
+     - ``fakeram7_64x28``
+     - 2
+     - 14.63 x 6.0
+     - parity, tag ``LA[31:28]``, page-table base, U/S, R/W, a spare bit
+     - even, over the word
+     - valid, 2 x 64
+
+The macros cover 4,038 um2. Read data appear in the cycle after a cycle with
+chip enable high, and a write returns the old word. After a cycle with chip
+enable low the data are undefined, so every reader captures what it needs.
+Keeping valid and global bits in flops lets a reset or a flush clear a whole
+cache in one cycle, so no sweep holds off the ports. Parity is checked on every
+read. An error reads as a miss, drops the entry and counts in PARITY_COUNT.
+
+The flop arrays are the micro-TLB (32 x 47 bits), the stager (8 x 47) and the
+4 MB array (16 entries of VPN[19:10], frame[19:10], attributes, valid and
+global).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 1,176 ps (850 MHz)
+     - every unit but the AHB slave
+   * - ``fab_clk``
+     - 4,000 ps (250 MHz), asynchronous to ``clk``
+     - the AHB slave, the fabric registers, the fabric side of the crossing
+   * - both, in ``shift``
+     - 10 ns (100 MHz)
+     - the scan chains
+
+.. list-table:: Synchronisers
+   :header-rows: 1
+
+   * - Signal
+     - Into
+     - Wrapper
+     - Purpose
+   * - ``rst_n``
+     - ``clk``
+     - ``mmu_reset_sync``
+     - core reset release
+   * - ``rst_n``
+     - ``fab_clk``
+     - ``mmu_reset_sync``
+     - STATUS bit 0 and the ERROR of core-domain accesses
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - ``mmu_reset_sync``
+     - fabric reset release
+   * - crossing request
+     - ``clk``
+     - ``mmu_sync2``
+     - qualifies the held command register
+   * - crossing acknowledge
+     - ``fab_clk``
+     - ``mmu_sync2``
+     - qualifies the held response register
+
+Each reset is asserted asynchronously at its pin and released through its own
+synchroniser. The behaviour of each reset alone is given in the interface
+specification. The design provides it as follows.
+
+- Every ``ready`` output (``req_<port>_ready``, ``sb_cmd_ready``,
+  ``l2_rsp_ready``) is ANDed after its flop with the raw ``rst_n``, so no
+  transfer completes at an edge while the pin is low.
+- The held command and response registers of the crossing take no reset. Only
+  its request, acknowledge and state flops do. After its own reset the core
+  side takes a new command only once it has seen the request low.
+- While the synchronised ``rst_n`` is asserted on ``fab_clk``, core-domain
+  accesses end with the two-cycle ERROR.
+- The AHB slave captures an address phase in flops that the synchronised
+  fabric reset does not clear, so a transfer in the first cycle after
+  ``fab_rst_n`` rises is served once the slave leaves reset.
+- The L2 queue shares ``rst_n`` with the block, so no L2 response crosses a
+  core reset.
+
+Full scan replaces every functional flop except the reset synchronisers by a
+scan flop after the floorplan. The synchronisers stay plain flops with an
+asynchronous clear, and ``scan_mode`` makes them pass their pin straight
+through. Chains are stitched by location after the first global placement, on the 20 ``scan_in`` and ``scan_out`` pairs. Each chain holds flops of one clock
+domain, at most 500 of them, and no chain ends on the first stage of a
+synchroniser. In ``shift`` both clock pins carry 10 ns, and ``scan_en`` and
+``scan_mode`` are 1.
+
+The first synthesis has 8,136 ``clk`` flops and 131 ``fab_clk`` flops that
+take scan, besides six reset synchroniser flops. With one clock domain per
+chain and at most 500 flops a chain that needs 18 chains, so we set the scan
+ports at 20 (19 chains for ``clk`` and one for ``fab_clk``), about 430 flops a
+chain. This stays close to the planned 16 and leaves room for growth.
+
+Clock gates are kit ICG cells behind ``mmu_clock_gate``, with ``scan_en`` as
+the test enable. They gate wide register groups with one enable: every
+micro-TLB, stager and 4 MB entry, each hidden segment register and the payload
+registers of the lane stages. Valid bits stay on the free-running clock.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 at 50% starting utilisation, macros
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - standard cells
+     - about 6,500
+     - 50,000 cells at about 0.13 um2, an estimate until the first synthesis
+   * - macros
+     - 4,038
+     - 5 x 702.24, 351.12 and 2 x 87.78
+   * - core at 50%
+     - about 21,080
+     - twice the sum
+   * - outline
+     - about 205 x 103 um
+     - ``2h x h = 21,080``
+
+The floorplan script takes the cell area of the synthesized netlist, so the
+outline follows the real count.
+
+The north (long) edge abuts the load-store unit. Its pins run west to east:
+
+1. the L2 port (``l2_*``, 164 pins) in A0,
+2. for fetch, load0, load1 and store in turn, the request pins (110) and then
+   the response pins (63),
+3. the sideband (``sb_*``, 63 pins),
+4. an empty slot as wide as the L2 group, where B0 puts the L2 port.
+
+That is 919 signal pins and 164 reserved positions, 1,083 in all, or about
+0.19 um each on a 205 um edge. That is about four M5 tracks (48 nm) a pin, so
+the edge is not pin limited. The west edge holds the AHB-Lite pins (86), the
+clocks, the resets and the scan pins (38 in all), about 0.8 um each.
+
+The logic lies in a band under the north edge, about 61 um deep above the
+macro row. Each lane sits under its own pins. The micro-TLB sits in the middle
+of the band between load0 and load1, because every lane searches all its
+entries. The stager sits beside it. The walker sits at the west end near the
+page-directory macros, the command unit and descriptor loader near the
+sideband, and the AHB slave with the synchronisers at the west edge.
+
+The macros lie in one row along the south edge, behind the logic. The four
+unified-TLB ways sit under the micro-TLB. Their signal pins are all on the west
+42 um side, on M4, with ``rd_out`` at the south end. We mirror the ways in
+pairs so that each pair faces a vertical channel between its two macros, and
+flip them north to south so that ``rd_out`` comes out at the band. The west
+macro of a pair is placed ``S`` (pins east), the east one ``FS`` (pins west).
+The descriptor-cache pair sits east of the ways, near the sideband, and the two
+page-directory macros west of them, near the walker.
+
+Each channel carries the 139 signal pins of each of its two macros (278
+wires) north into the band. With half the vertical tracks of M3, M5 and M7 free
+for signals that is about 32 wires per um, so a channel needs about 9 um. This
+is an estimate, and the routed congestion sets the final width. The channel
+mouths are kept free of cells.
+
+The L2 port registers must reach both the A0 slot at the west end and the B0
+slot at the east end, because B0 moves no flop. The B0 trial on the placed A0
+database (below) shows whether they do.
+
+Power grid
+----------
+
+The block uses M1 to M7 and leaves M8 and M9 to the core.
+
+- M1 and M2 carry the rails of the standard-cell rows.
+- M5 (vertical) and M6 (horizontal) straps spread the supply over the block.
+  M5 straps cross the macros to reach their M4 supply pins.
+- M7 (vertical) straps carry the block's supply pins. The core's M8 straps land
+  on them.
+
+The sign-off limit is a static drop of 3% per rail, measured from our M7 pins,
+with the macros at 1.6 mW for each 256x64, 1.0 mW for the 256x32 and 0.4 mW for
+each 64x28 (9.8 mW, about 15.6 mA at 0.63 V). The core's M8 and M9 drop adds to
+ours, so the chip's 3% is split between the two levels. We design the block's
+grid for 2% (12.6 mV at the slow corner's 0.63 V) at the workload's power and
+leave 1% (6.3 mV) for the core's straps. The sign-off check still holds the
+block to the locked 3%. The integration notes give the split to the core team.
+The cell power, and with it the final strap pitch, comes from the workload run.
+
+Timing budgets
+--------------
+
+The core clock is 1,176 ps. Setup uncertainty takes 35 ps, leaving 1,141 ps.
+The 5% derate on cells and nets leaves about 1,087 ps, and a flop's
+clock-to-q (about 90 ps at a light load at the slow corner) and setup leave
+about 1,000 ps of logic. That is 20 to 25 gate levels, or about 44 ps a level,
+which is the basis of the stage estimates below. Hold is checked at the fast
+corner with 8 ps of uncertainty. The clock tree is built for at most 80 ps of
+skew, because B0 keeps it frozen.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - External delay (ps)
+     - Left of the period (ps)
+     - Inside, after uncertainty (ps)
+   * - request in, response out (A0)
+     - 470
+     - 706
+     - 671
+   * - L2, each way
+     - 530
+     - 646
+     - 611
+   * - sideband, each way
+     - 420
+     - 756
+     - 721
+   * - request in (B0)
+     - 590
+     - 586
+     - 551
+   * - response out (B0)
+     - 560
+     - 616
+     - 581
+   * - AHB-Lite on ``fab_clk``
+     - 1,600
+     - 2,400
+     - 2,365
+
+A registered port needs only a wire and perhaps a buffer inside, so these paths
+have ample slack. B0 adds 120 ps to the request input delay and 90 ps to the
+response output delay, and the ECO may not touch those paths. We therefore
+close them in A0 with at least 150 ps of slack, which leaves at least 30 ps on
+requests and 60 ps on responses in B0 with no cell changed.
+
+Three paths are not registered at the pin, two for the protocol and one for
+the reset.
+
+- ``l2_req_ready`` drives the load enable of the L2 request register (about 96
+  flops), since a valid/ready sender cannot hold its beat otherwise. The path
+  has 611 ps, from either end of the north edge.
+- The AHB address-phase inputs feed the decode into the registered
+  ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, because AHB-Lite needs a
+  zero-wait OKAY for IDLE and a two-cycle ERROR. The path has 4,000 - 1,600 -
+  35 = 2,365 ps.
+- Every ``ready`` output is gated after its flop by the raw ``rst_n``.
+
+The macros' read data come 218 ps after the clock. The views are typical only,
+so we derate them by 10% to 240 ps, and every figure that rests on them is an
+estimate.
+
+.. list-table:: Stage estimates (32 entries)
+   :header-rows: 1
+   :widths: 18 46 10 13 13
+
+   * - Stage
+     - Longest chain
+     - Levels
+     - Delay (ps)
+     - Margin (ps)
+   * - EA
+     - scale shift, 3:2 carry-save row, 32-bit adder
+     - 15
+     - 665
+     - 335
+   * - LA
+     - segment select by ``seg``, G mux on the limit, 33-bit subtractor, NOR of
+       ``diff[32:4]``, fault select
+     - 20
+     - 885
+     - 115
+   * - TLB lookup
+     - LA fan-out to 32 entries, 20-bit compare, 32-way AND-OR, permission
+       check, response and miss decision
+     - 20
+     - 880
+     - 120
+   * - unified read (cycle 5)
+     - macro read (240 ps), 12-bit tag compare with valid, 4-way select,
+       parity, miss decision
+     - 12
+     - 770
+     - 295
+
+The unified read starts at the macro's clock, so its margin is taken against
+1,065 ps (1,087 ps less setup), and it must also pay for the wires from the four
+ways to the band. A limit check done as a serial last-byte add and compare would
+need about 28 levels in the LA stage, more than the cycle holds, which is why
+the limit check runs beside the relocation adder. The LA stage has as little
+margin as the lookup. Selecting the segment register in the EA stage, beside
+its adder, would take about three levels off it. Every figure in this table is
+an estimate from gate levels. The placed slack of the trial syntheses replaces
+it.
+
+Micro-TLB depth
+---------------
+
+The micro-TLB depth is the one sizing parameter (``UTLB_ENTRIES``). We plan 32
+entries, and any depth from 24 to 48 is allowed. The depth costs about 310
+cells an entry. Going from 32 to 48 entries adds one level to the AND-OR
+select and one buffer level to the LA fan-out, about 90 ps on a lookup that has
+about 120 ps of margin. Both figures are estimates.
+
+The depth is set to the value within 24 to 48 that comes nearest 50,000 logic
+cells while the one-cycle lookup still closes at the slow corner. If the count
+is still off 50,000 there, the planned size is corrected. Nothing is added or
+cut to reach it.
+
+Sizing
+~~~~~~
+
+The trial syntheses and placements at 32 and 48 entries decided the depth
+(run record of 2026-12-21, placed trial). Slack is that of placement at the
+slow corner with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Cells after synthesis
+     - Registers
+     - Placed lookup slack (ps)
+   * - 32
+     - 37,948
+     - 8,273
+     - above +86 (the LA stage binds at +86)
+   * - 48
+     - 44,408
+     - 9,090
+     - +4.2
+
+Sixteen entries cost about 6,460 cells and 82 ps of the lookup. The lookup still
+closes at 48, which is the depth nearest 50,000 cells, so the micro-TLB has 48
+entries. The planned size of about 50,000 cells is corrected to about 44,400
+after synthesis. The lookup keeps only a few picoseconds at placement, so the
+clock tree and routing must be watched on this path first.
+
+B0 ECO
+------
+
+B0 is a timing ECO on the routed A0 database. The ECO script moves the L2 pins
+from the west end to the reserved slot at the east end of the north edge, then
+buffers and resizes until the B0 budgets close. The clock tree, flops, clock
+gates, macros, grid and all other pins stay fixed, and at most 4% of the
+standard cells may be added, resized or moved (about 2,000 at the planned
+count). The request and response paths need no cells, because A0 leaves them
+at least 150 ps. The L2 paths, ``l2_req_ready`` among them, are the ECO's work.
+
+The frozen A0 RTL and scripts stay as they are, so make still rebuilds the A0
+database. Any RTL or test change that B0 needs is a patch in ``eco/`` that make
+applies to a copy. B0 proves equivalent to the frozen RTL and signs off with
+its own configuration, with the same limits, a ``[frozen]`` table and its own
+budgets (request input 590 ps, response output 560 ps).
+
+Before RTL freeze a trial on the placed A0 database moves the L2 pins east,
+times the L2 paths and shows that they close with buffers alone.
+
+Verification
+------------
+
+The reference model (``tb/mmu_model_pkg.sv``) computes the architectural
+response of every request and the expected memory image from the interface
+specification alone. The self-checking testbench (``tb/minuet_mmu_tb.sv``) is
+written from the same specification, independently of the RTL. It checks every
+output against the model in every cycle, including the zero fields while a
+valid is low, and it runs in two- and four-state simulation.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - Back-to-back micro-TLB hits on all ports with a random mix of address
+       forms, a unified hit alone, the FIGURE lines and the power activity.
+   * - ``+test=random``
+     - Random traffic against the model with paging on and off, 4 KB, 4 MB and
+       global pages, attributes, crossings, limits, every fault code,
+       compare-and-swap failures, ``l2_rsp_error``, parity injection, inspection
+       and a random ``l2_req_ready``.
+   * - ``+test=segments``
+     - Segment and LDTR loads with their checks, the descriptor cache,
+       HINT_FAR and the order of loads against requests.
+   * - ``+test=walks``
+     - Word selection and order of the compare-and-swaps, restarts, bounded
+       walks and the retry after a page fault.
+   * - ``+test=inval``
+     - Invalidations swept over the cycles of a miss and a walk, and against a
+       background walk.
+   * - ``+test=resets``
+     - Each reset alone at random phases in mid-traffic, and the first access
+       after each release.
+   * - ``+test=ahb``
+     - AHB-Lite protocol assertions, the register map and ERROR responses.
+
+The workload run prints the figures that the sign-off goals read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - Meaning
+     - Goal
+   * - ``hit_translations_per_cycle``
+     - Translations per cycle over at least 1,000 cycles of back-to-back
+       micro-TLB hits on all four ports
+     - at least 4.0
+   * - ``utlb_hit_latency``
+     - Worst cycles from acceptance to response of a two-operand micro-TLB hit
+     - at most 4
+   * - ``utlb_hit_latency_3op``
+     - The same for three-operand addresses
+     - at most 5 (the design gives 4)
+   * - ``unified_hit_latency``
+     - Worst cycles for a unified-TLB hit with no other miss in flight and no
+       crossing
+     - at most 7
+
+The walker, L2 port and invalidation rules are model-checked in Murphi before
+their RTL, in a message model (walker, an L2 memory whose compare-and-swap acts
+on the addressed 32-bit word only, software and a second memory agent) and a
+cycle-by-cycle pipeline model with all its tables at the smallest size at which
+requests collide. ``make model`` runs both outside CI, and each counterexample
+becomes a directed testbench case.
+
+Sign-off is ``signoff run`` on the block's configuration in ``signoff/``, with
+the locked limits. Our own short scripts cover what it does not measure: a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, the utilisation, the SLVT share (at most
+32% of cells) and a check of the placed design against the floorplan and scan
+targets. CI runs the lock, design and bench checks (with mutants once the
+testbench passes, and coverage from RTL freeze), the flow through global
+placement, the early sign-off check and the equivalence of that netlist with
+the RTL. ``make signoff`` rebuilds A0 and B0 from a clean checkout and runs the
+whole sign-off. The findings of the design review and the test or run that
+covers each are in the design review table.

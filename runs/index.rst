@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run that reached a stage. Slacks are worst setup (WNS, TNS) and
+worst hold of ``clk`` in ``func`` at the slow corner with 5% OCV and the
+specification's uncertainty. Before the clock tree the clocks are ideal, so the
+hold column means little there. Overflow is that of a trial global route. Area
+is the placed standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - utlb32
+     - 7ca95e8
+     - detailed placement
+     - +86.1
+     - 0
+     - +0.6
+     - 0
+     - not routed
+     - 6,712
+     - `2026-12-21 placed trial <2026-12-21-placed-trial.rst>`_
+   * - utlb48
+     - 7ca95e8, depth 48
+     - detailed placement
+     - +4.2
+     - 0
+     - -1.1
+     - 0
+     - not routed
+     - 7,712
+     - `2026-12-21 placed trial <2026-12-21-placed-trial.rst>`_
+   * - b0-trial
+     - utlb48 database
+     - detailed placement, L2 pins moved
+     - +151.4 (L2 paths)
+     - 0
+     - not timed
+     - not run
+     - not routed
+     - 7,712 plus 799 buffers
+     - `2026-12-21 placed trial <2026-12-21-placed-trial.rst>`_
