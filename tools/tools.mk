@@ -54,8 +54,7 @@ define prove_equal
 	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out --threads $(THREADS) \
 	  --findings $(3)/in/reference.findings -o $(3)/in/reference.v $(RTL_FILES) > $(3)/reference.log 2>&1 \
 	  || { tail -20 $(3)/reference.log; exit 1; }
-	@sed -e '0,/);/s/ scan_out,//' -e 's/^\( *\)output \(\[[0-9]*:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' $(1) > $(3)/in/netlist.v
-	@grep -q '^ *wire \(\[[0-9]*:0\] \)\{0,1\}scan_out;' $(3)/in/netlist.v || { echo "scan_out is no port of $(1)"; exit 1; }
+	@python3 scripts/drop_port.py scan_out $(1) $(3)/in/netlist.v
 	@cp -r $(2) $(3)/in/stages
 	@golden_x=free; \
 	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(3)/in/reference.findings; then \
