@@ -68,9 +68,7 @@
       "tb/mmu_ahb_master.sv",
       "tb/minuet_mmu_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -81,7 +79,11 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5 +fab_period_ns=2.9"
     ]
   },
   "spec": "doc/interface.rst",

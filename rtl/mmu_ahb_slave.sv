@@ -77,6 +77,7 @@ module mmu_ahb_slave (
   logic       cap_index_q;
   logic       cap_read_q;
   logic [3:0] cap_reg_q;
+  logic       cap_window_q;       // taken while the synchronised reset was still low
 
   always_ff @(posedge clk) begin
     first_q <= taken;
@@ -88,6 +89,7 @@ module mmu_ahb_slave (
       cap_index_q <= ahb_hwrite && (offset == REG_INDEX) && !decode_error;
       cap_read_q  <= !ahb_hwrite;
       cap_reg_q   <= offset[3:0];
+      cap_window_q <= !rst_n;
     end
   end
 
@@ -98,7 +100,7 @@ module mmu_ahb_slave (
   logic [11:0] index_d;
   logic        index_write;
 
-  assign index_write = first_q && cap_index_q;
+  assign index_write = first_q && cap_index_q && (rst_n || cap_window_q);
   assign index_d     = index_write ? {ahb_hwdata[17:8], ahb_hwdata[1:0]} : index_q;
 
   always_ff @(posedge clk) begin
@@ -123,7 +125,8 @@ module mmu_ahb_slave (
 
   assign core_start   = first_q && cap_core_q;
   assign core_phase   = core_start || wait_q;
-  assign abort        = !rst_n && !core_start;
+  // A phase taken before the reset fell is dropped with the rest of the fabric state.
+  assign abort        = !rst_n && !(core_start && cap_window_q);
   assign finish_error = core_phase && !abort && !core_rst_n;
   assign finish_ok    = core_phase && !abort && core_rst_n && answered;
 

@@ -403,7 +403,9 @@ module mmu_lane
   );
 
   always_ff @(posedge rsp_clk) begin
-    if (blocked) begin
+    if (!rst_n) begin
+      rsp <= '0;
+    end else if (blocked) begin
       rsp <= miss_done ? miss_rsp : '0;
     end else begin
       rsp <= (la_valid & answer) ? built : '0;
