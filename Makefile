@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place early bench eqcheck checks signoff clean FORCE
+.PHONY: synth floorplan place early bench eqcheck eqcheck-place checks ci signoff clean FORCE
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds one hash of those files and
@@ -76,11 +76,29 @@ bench:
 eqcheck: $(BUILD)/synth.v
 	$(call prove_equal,$(BUILD)/synth.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_synth)
 
+# The last netlist of the placement flow, scan stitched, against the RTL.
+eqcheck-place: $(BUILD)/detail_place.odb
+	$(call prove_equal,$(BUILD)/detail_place.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_place)
+
 # The project's own checks of the placed design, their bad cases, the picture and the placement timing.
 include scripts/checks.mk
 
 # The protocol models: their rules and target come with model/model.mk.
 -include model/model.mk
+
+# CONTINUOUS INTEGRATION
+# The bench and its mutants on the RTL, the flow through placement with its own checks, the placed netlist proved equal
+# to the RTL, and the constraints held to the locked limits on the placed design. Any failure stops the run.
+CI_STEPS := bench mutants place verify verify-cases check-cases checks eqcheck-place early
+
+ci:
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	signoff lock
+	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench -j $(THREADS)
+	signoff run $(CONFIG) --only mutants --out build/ci/mutants -j $(THREADS)
+	$(MAKE) place verify verify-cases check-cases checks eqcheck-place early THREADS=$(THREADS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
 signoff: place

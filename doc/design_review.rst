@@ -3,8 +3,8 @@ Minuet-MMU design review
 
 The plan of Minuet-MMU was reviewed against its requirements before design
 work started. Each fault below was shown by a concrete case worked through the
-plan, and each is fixed in the plan. The last column holds the result of the
-test or run once it exists.
+plan, and each is fixed in the plan. The last column gives the result of the
+test or run at the commit named in the README, or says what has not run yet.
 
 Review of the plan
 ------------------
@@ -28,7 +28,7 @@ Review of the plan
        takes one cycle (about 665 ps, estimate).
      - ``+test=workload`` with a random mix of address forms, and a
        three-operand unified hit (all four FIGURE goals).
-     - planned
+     - pass: 4.000 a cycle, latency 4 and 4, unified 7
    * - DR-2
      - A first access to linear 0x0040_1000 needs A set in PDE 1 and PTE 1,
        both in the upper word of their 64-bit line. With a word address of
@@ -37,20 +37,20 @@ Review of the plan
      - serious
      - ``l2_req_addr[31:2]``, with bit 2 choosing the word of a
        compare-and-swap and the old word returned in ``l2_rsp_data[31:0]``.
-     - ``+test=walks`` with an L2 model that swaps only the addressed word,
+     - ``+test=walk`` with an L2 model that swaps only the addressed word,
        on pages with linear bits 12 and 22 set and clear. The message model
        holds two entries a word (``make model``).
-     - planned
+     - bench pass; model pending
    * - DR-3
      - A miss reads P to F1 in cycle 5, INVLPG P clears every array in cycle 6
        and is acknowledged, and the refill at edge 7 writes P to F1 back.
      - serious
      - A broadcast marks every fill in flight stale. A stale fill answers its
        own request and writes no array, and the acknowledgement comes after.
-     - ``+test=inval``, INVLPG and AHB flush at every cycle from 3 to 8 of a
+     - ``+test=invalidate``, INVLPG and AHB flush at every cycle from 3 to 8 of a
        miss and during a walk's L2 read. The same interleavings in the
        pipeline model.
-     - planned
+     - bench pass; model pending
    * - DR-4
      - A load at 0x000B_FFFC crosses from RAM (PCD 0) into a device page
        (PCD 1), and one attribute pair is wrong for half its bytes.
@@ -58,7 +58,7 @@ Review of the plan
      - ``rsp_<port>_pcd_next`` and ``pwt_next``, valid with ``cross``.
      - ``+test=random``, a directed crossing between pages of different
        attributes and random crossings.
-     - planned
+     - pass
    * - DR-5
      - With ``l2_req_ready`` into a flop, a beat accepted at an edge is still
        offered in the next cycle, so a read transfers twice and the walker
@@ -66,10 +66,10 @@ Review of the plan
      - serious
      - Named exception. ``l2_req_ready`` drives the request register's load
        enable, with 611 ps from either end of the north edge.
-     - ``+test=random`` and ``+test=walks`` with ``l2_req_ready`` held high
+     - ``+test=random`` and ``+test=walk`` with ``l2_req_ready`` held high
        for runs and toggled at random. The B0 trial times the path with the
        L2 pins at the east end.
-     - planned
+     - pass; B0 trial +151 ps
    * - DR-6
      - With ``hreadyout`` loaded at the address-phase edge, an IDLE waits, a
        read completes before its address is known, and the two-cycle ERROR
@@ -79,7 +79,7 @@ Review of the plan
        2,365 ps for the path.
      - ``+test=ahb`` with protocol assertions (zero-wait OKAY on IDLE, read
        data, two-cycle ERROR while ``rst_n`` is low).
-     - planned
+     - pass
    * - DR-7
      - ``rst_n`` falls just after an edge while the registered
        ``req_load0_ready`` is still 1. The next edge completes a transfer in
@@ -87,10 +87,10 @@ Review of the plan
        ``sb_cmd_ready`` and ``l2_rsp_ready``.
      - serious
      - Each ``ready`` output is gated after its flop by the raw ``rst_n``.
-     - ``+test=resets``, ``rst_n`` at random phases in mid-traffic. No valid
+     - ``+test=core_reset``, ``rst_n`` at random phases in mid-traffic. No valid
        and ready meet at an edge while it is low, and the first transfer
        after release is served.
-     - planned
+     - pass
    * - DR-8
      - ``rst_n`` falls while an inspection read's data is held for the fabric
        side. The held register clears, the AHB read completes OKAY with 0,
@@ -99,9 +99,10 @@ Review of the plan
      - The held registers take no reset. ``rst_n`` is synchronised into
        ``fab_clk`` and core-domain accesses end with ERROR. After its reset
        the core side waits for the request to be low.
-     - ``+test=resets``, ``rst_n`` over 16 core-cycle offsets around an
-       inspection read and ``fab_rst_n`` around an AHB invalidation.
-     - planned
+     - ``+test=core_reset``, ``rst_n`` over 16 core-cycle offsets around an
+       inspection read, and ``+test=fabric_reset``, ``fab_rst_n`` over 16
+       offsets around an AHB invalidation.
+     - pass
    * - DR-9
      - The grid was sized for the whole 3%, while the core's M8 and M9 drop
        adds to it.
@@ -110,7 +111,7 @@ Review of the plan
        the integration notes give the core its share.
      - Sign-off ``ir`` on the routed A0 database, with the drop at or below
        2% in the run record.
-     - planned
+     - not run (no routed database)
    * - DR-10
      - At about 310 cells an entry, going from 32 to 48 entries adds about
        5,000 cells and about 90 ps to a lookup with about 120 ps of margin.
@@ -119,7 +120,7 @@ Review of the plan
        to 48 nearest 50,000 logic cells at which the lookup closes, else the
        planned size is corrected.
      - The two trial syntheses and placements, in their run record.
-     - planned
+     - done: 48 entries, see Sizing in the plan
    * - DR-11
      - The macro pins were taken to be on a short side. They are on the west
        42 um side, on M4, with ``rd_out`` at its south end.
@@ -128,7 +129,7 @@ Review of the plan
        south, so ``rd_out`` meets the logic band.
      - The floorplan check of the placed A0 macro row, and the slack of the
        read-data path.
-     - planned
+     - floorplan check pass; read path +28 ps placed
    * - DR-12
      - A reset synchroniser swapped to a scan flop loses its asynchronous
        clear, and a chain that ends on a synchroniser's first stage shifts
@@ -138,7 +139,7 @@ Review of the plan
        ``scan_mode``, and no chain ends on a first stage.
      - The scan script's list of unswapped flops and chain ends, the scan
        shift simulation, and sign-off ``crossings`` on the routed database.
-     - planned
+     - scan stitch pass; crossings not run
 
 Second review of the plan
 -------------------------
@@ -157,45 +158,45 @@ Second review of the plan
        compare-and-swap a page table that software had freed.
      - Every older walk sends no further L2 access after the broadcast and is
        dropped. The acknowledgement waits for its outstanding L2 access.
-     - ``+test=inval``, with the L2 model failing any swap into the freed
+     - ``+test=invalidate``, with the L2 model failing any swap into the freed
        table after the acknowledgement. The message model.
-     - planned
+     - bench pass; model pending
    * - R2-2
      - A request accepted after the acknowledgement could join a stale walk.
      - Commands drain the lanes before they execute, older walks are dropped,
        and misses are served one at a time from the refreshed arrays.
-     - ``+test=inval``, a request to the page right after the
+     - ``+test=invalidate``, a request to the page right after the
        acknowledgement. The pipeline model.
-     - planned
+     - bench pass; model pending
    * - R2-3
      - The descriptor cache returned the old descriptor after software
        rewrote the GDT.
      - Every protected-mode segment load reads the descriptor again and uses
        the cached copy only when all 64 bits match.
-     - ``+test=segments``, a GDT entry rewritten and the segment reloaded
+     - ``+test=segment``, a GDT entry rewritten and the segment reloaded
        with no invalidation.
-     - planned
+     - pass
    * - R2-4
      - A segment load could change the base of a request accepted before it.
      - Every state-changing command waits, with request ``ready`` low, until
        every accepted request is answered. Requests accepted after its
        response use the new value.
-     - ``+test=segments``, requests in flight around a segment load.
-     - planned
+     - ``+test=segment``, requests in flight around a segment load.
+     - pass
    * - R2-5
      - A permission fault left the stale entry in place, so the retried
        access faulted forever.
      - A page-fault response drops that page in every structure and the
        page-directory cache, and marks fills in flight stale, before a retry
        can look up.
-     - ``+test=walks``, a stale read-only entry, the PTE made writable with no
-       invalidation, and a retried store that must succeed.
-     - planned
+     - ``+test=invalidate``, a stale read-only entry, the PTE made writable
+       with no invalidation, and a retried store that must succeed.
+     - pass
    * - R2-6
      - An AHB write in the first cycle after the fabric reset could be
        acknowledged and lost.
      - The address phase is captured in flops that the synchronised fabric
        reset does not clear, and the slave serves it once its own reset ends.
-     - ``+test=resets``, an INVLPG or FLUSH in the first cycle after
+     - ``+test=fabric_reset``, an INVLPG or FLUSH in the first cycle after
        ``fab_rst_n`` rises, which must take effect.
-     - planned
+     - pass

@@ -21,3 +21,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 save_stage detail_place 1
+
+# The placed netlist, scan included, for the equivalence check against the RTL.
+write_verilog $build_dir/detail_place.v

@@ -48,3 +48,24 @@ $(BUILD)/b0_trial.odb: $(BUILD)/detail_place.odb flow/b0_trial.tcl
 	BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) -exit flow/b0_trial.tcl > $(BUILD)/b0_trial.log 2>&1 || { tail -20 $(BUILD)/b0_trial.log; exit 1; }
 	grep '^b0:' $(BUILD)/b0_trial.log
+
+# FLOW VERIFICATION
+# The placed design has no unconstrained endpoint, illegal macro or open supply pin; a damaged copy of the database and
+# constraints without one port's budgets must both fail.
+.PHONY: verify verify-cases
+
+verify: $(BUILD)/detail_place.odb
+	BUILD=$(BUILD) STAGE=detail_place SDC=$(FUNC_SDC) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR) -exit flow/verify.tcl > $(BUILD)/verify.log 2>&1 || { grep -E '^(FAIL|  )' $(BUILD)/verify.log | head -20; exit 1; }
+	grep '^verify' $(BUILD)/verify.log
+
+verify-cases: $(BUILD)/detail_place.odb
+	BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit tests/cases/verify_bad_db.tcl > $(BUILD)/verify_bad_db.log 2>&1
+	! BUILD=$(BUILD) STAGE=verify_bad SDC=$(FUNC_SDC) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR) -exit flow/verify.tcl > $(BUILD)/verify_bad.log 2>&1
+	grep -q 'FAIL macros .* overlap' $(BUILD)/verify_bad.log
+	grep -q 'FAIL 1 supply pins are not connected' $(BUILD)/verify_bad.log
+	! BUILD=$(BUILD) STAGE=detail_place SDC=tests/cases/verify_unconstrained.sdc THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR) -exit flow/verify.tcl > $(BUILD)/verify_unconstrained.log 2>&1
+	grep -q 'FAIL timing setup is not clean' $(BUILD)/verify_unconstrained.log
+	@echo "verify-cases: 2 bad inputs caught"
