@@ -1,5 +1,6 @@
 # SETTINGS
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 TOP := minuet_mmu
 # A depth trial of the micro-TLB builds apart: make place UTLB_ENTRIES=48 BUILD=build/utlb48
 UTLB_ENTRIES ?=
@@ -13,7 +14,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place early bench eqcheck eqcheck-place checks ci signoff clean FORCE
+.PHONY: synth floorplan place layout early bench eqcheck eqcheck-place checks ci signoff clean FORCE
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds one hash of those files and
@@ -65,6 +66,19 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
 
 place: detail_place
 
+# CLOCK TREE, ROUTING AND FINISHING
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/route.odb))
+
+# Detailed routing alone runs on ROUTE_THREADS; the rest of the stage keeps THREADS.
+$(BUILD)/route.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
+
+# The finishing stage writes the DEF and GDS that sign-off reads beside its database.
+$(BUILD)/finish.def $(BUILD)/finish.gds: $(BUILD)/finish.odb ;
+
+layout: $(BUILD)/finish.def $(BUILD)/finish.gds
+
 # CHECKS
 # Constraints and taps of the placed design in every mode and corner.
 early: $(BUILD)/detail_place.odb
@@ -82,6 +96,7 @@ eqcheck-place: $(BUILD)/detail_place.odb
 
 # The project's own checks of the placed design, their bad cases, the picture and the placement timing.
 include scripts/checks.mk
+include scripts/sim.mk
 
 # The protocol models: their rules and target come with model/model.mk.
 -include model/model.mk
@@ -89,7 +104,7 @@ include scripts/checks.mk
 # CONTINUOUS INTEGRATION
 # The bench and its mutants on the RTL, the flow through placement with its own checks, the placed netlist proved equal
 # to the RTL, and the constraints held to the locked limits on the placed design. Any failure stops the run.
-CI_STEPS := bench mutants place verify verify-cases check-cases checks eqcheck-place early
+CI_STEPS := bench mutants xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases eqcheck-place early
 
 ci:
 	@rm -rf build/ci
@@ -97,11 +112,11 @@ ci:
 	signoff lock
 	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench -j $(THREADS)
 	signoff run $(CONFIG) --only mutants --out build/ci/mutants -j $(THREADS)
-	$(MAKE) place verify verify-cases check-cases checks eqcheck-place early THREADS=$(THREADS)
+	$(MAKE) xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases eqcheck-place early THREADS=$(THREADS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-signoff: place
+signoff: $(BUILD)/synth.v $(BUILD)/finish.def $(BUILD)/finish.gds
 	signoff run $(CONFIG) -j $(THREADS)
 
 clean::

@@ -162,6 +162,7 @@ module mmu_desc_loader
   // CACHE TAG
   // The table base is folded into the tag, so a copy from another table seldom hits.
   logic [30:0] tag;
+  logic        match_q;
 
   assign tag = {table_local, sel_q[15:11], table_base[31:7] ^ {18'd0, table_base[6:0]}};
 
@@ -240,7 +241,6 @@ module mmu_desc_loader
   logic [63:0] desc_q;
   logic        desc_complete;
   logic        cache_match;
-  logic        match_q;
   logic        take_read;
   logic        desc_clk;
 
