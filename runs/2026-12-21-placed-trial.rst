@@ -119,6 +119,32 @@ Equivalence
 ``make eqcheck`` proved the synthesized netlist equal to the RTL with
 ``scan_en`` held at 0 (``Verdict: EQUIVALENT``).
 
+After the bench's reset fixes
+-----------------------------
+
+The testbench then found two reset faults (the lanes' response fields and an
+AHB data phase taken just before a fabric reset). After their fixes (commit
+1d70df3) the same flow gave 44,572 cells and one path 5.6 ps short::
+
+   slack: func  clk      max     -5.6 ps at u_walker.pde[17]$_DFFE_PP_/D
+   unit: func  g_lane[2]             9.3 ps      0 failing
+   ports: func  req_* input     450.7 ps
+   ports: func  rsp_* output    213.5 ps
+   ports: func  l2_*  input     210.3 ps
+   ports: func  l2_*  output    182.4 ps
+
+The path starts at a page-directory macro's read data (257 ps with the 10%
+derate of its typical-only view) and runs through the parity tree, which
+synthesis built from full-adder cells, into the PDE register. It is within the
+5% of the period that placement may miss by, and the lanes' lookup kept 9 ps.
+Placing the parity check after a register, or building the parity tree from
+XOR cells, would free it; we leave that for the clock-tree run to confirm.
+Utilisation 55.9%, SLVT 7.3% of 50,982 cells, floorplan check 124 passed, no
+overflow in the trial global route. The placed netlist, scan included, was
+proved equal to the RTL (``make eqcheck-place``), and the early sign-off run of
+the constraints on this DEF passed lock, placement (taps), constrained,
+exceptions and sdc.
+
 Not run
 -------
 

@@ -31,7 +31,7 @@ is the placed standard-cell area without macros.
      - 6,712
      - `2026-12-21 placed trial <2026-12-21-placed-trial.rst>`_
    * - utlb48
-     - 7ca95e8, depth 48
+     - 17207b6
      - detailed placement
      - +4.2
      - 0
@@ -50,3 +50,13 @@ is the placed standard-cell area without macros.
      - not routed
      - 7,712 plus 799 buffers
      - `2026-12-21 placed trial <2026-12-21-placed-trial.rst>`_
+   * - a0-place-2
+     - 1d70df3
+     - detailed placement
+     - -5.6
+     - -5.6
+     - +0.7
+     - 0
+     - not routed
+     - 7,719
+     - `2026-12-21 placed trial <2026-12-21-placed-trial.rst>`_, last section

@@ -19,23 +19,23 @@ on ASAP7 at 850 MHz with eight SRAM macros, as one flat level.
 The design is **not signed off**. The RTL is complete at full size, the
 testbench passes, and the layout reaches detailed placement. Clock tree,
 routing, GDS, sign-off and the B0 ECO have not been run. Figures below come
-from commit 1d70df3 and the runs named in the last column
+from the runs named in the last column (run a0-place-2 is commit 1d70df3)
 ([runs/index.rst](runs/index.rst)).
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock (`clk`, func, slow corner) | 850 MHz, setup slack >= 0 | +4.2 ps at placement, ideal clocks | utlb48 |
-| Fabric clock (`fab_clk`) | 250 MHz | +1,379 ps at placement | utlb48 |
-| Scan shift | 100 MHz on both clocks | +6,991 ps at placement | utlb48 |
-| Request input budget, A0 (B0) | 470 ps (590 ps) | 436 ps of slack left | utlb48 |
-| Response output budget, A0 (B0) | 470 ps (560 ps) | 200 ps of slack left | utlb48 |
-| L2 budget, each way | 530 ps | +167 ps in, +218 ps out; B0 pins east +151 ps after buffering | utlb48, b0-trial |
-| Sideband / AHB budgets | 420 ps / 1.6 ns | +303 ps / +1,379 ps | utlb48 |
+| Core clock (`clk`, func, slow corner) | 850 MHz, setup slack >= 0 | -5.6 ps at placement, ideal clocks (one path) | a0-place-2 |
+| Fabric clock (`fab_clk`) | 250 MHz | +1,528 ps at placement | a0-place-2 |
+| Scan shift | 100 MHz on both clocks | +6,938 ps at placement; all 20 chains shift in simulation | a0-place-2 |
+| Request input budget, A0 (B0) | 470 ps (590 ps) | 451 ps of slack left | a0-place-2 |
+| Response output budget, A0 (B0) | 470 ps (560 ps) | 214 ps of slack left | a0-place-2 |
+| L2 budget, each way | 530 ps | +210 ps in, +182 ps out; B0 pins east +151 ps after buffering | a0-place-2, b0-trial |
+| Sideband / AHB budgets | 420 ps / 1.6 ns | +274 ps / +1,528 ps | a0-place-2 |
 | Micro-TLB hit throughput | 4 per cycle | 4.000 | bench `+test=workload` |
 | Micro-TLB hit latency, 2 / 3 operands | <= 4 / <= 5 cycles | 4 / 4 | bench `+test=workload` |
 | Unified-TLB hit latency | <= 7 cycles | 7 | bench `+test=workload` |
-| Cells | about 50,000 (corrected to 44,400) | 44,408 after synthesis, 50,937 placed | utlb48 |
-| SLVT share | <= 32% of cells | 7.2% | utlb48 |
+| Cells | about 50,000 (corrected to 44,600) | 44,572 after synthesis, 50,982 placed | a0-place-2 |
+| SLVT share | <= 32% of cells | 7.3% | a0-place-2 |
 | Outline, starting utilisation | about 2:1, 50% | 206.98 x 104.76 um (1.98), 49.9% | utlb48 |
 | Pin sides and order, routing layers | north and west as planned; signals M1 to M7 | floorplan check 124 passed, 0 failed | utlb48 |
 | Clock skew | <= 80 ps | not measured (no clock tree yet) | |
