@@ -248,7 +248,9 @@ P=1 if ``cpl`` is 3 and U/S is 0, or if it is a store, R/W is 0 and either
 A translation is cached only when it is present, permitted for the access that
 fetched it and has A set in every entry that the walk used. A store needs D=1
 in the leaf entry. The walker sets A and D with a 32-bit compare-and-swap
-(below) and restarts the walk from the PDE read when a compare fails. A/D bits
+(below) and restarts the walk from the PDE read when a compare fails. A compare
+fails only when another agent has written the entry since it was read, so the
+walk ends once those writes stop; there is no other bound on the restarts. A/D bits
 are set only for a page whose part of the access does not fault. The first page
 of a crossing access is translated, and its A and D bits set, before the second
 page is walked, so a fault in the second page can leave the first page's bits
@@ -258,10 +260,13 @@ walked. The PDE's A bit is set before the PTE's.
 A global entry (G=1 in the leaf with CR4.PGE set) survives a write of CR3.
 
 An access in the last 256 bytes of a page may start a background walk of the
-next page, which the block caches ahead of a crossing. A background walk reads
-the tables but sets no A or D bit. It caches the next page only when both of its
-entries are present and already have A set, and the lanes then check the
-access against that entry as against any other.
+next page, which the block caches ahead of a crossing. A page-crossing access
+starts no background walk. A background walk reads the tables but sets no A or D
+bit. It caches the next page only when both of its entries are present and
+already have A set, and the lanes then check the access against that entry as
+against any other. Up to eight next pages are held at once. Once the background
+walk of a page has ended, an access whose first page hits the micro-TLB and which
+crosses into that page answers in 4 cycles, as a micro-TLB hit does.
 
 A page crossing is an access with ``LA[11:0] + 2^size - 1 > 0xFFF``. Both pages
 are translated and checked. The first page's fault takes precedence, and a
@@ -275,8 +280,8 @@ must keep descriptor tables identity-mapped.
 When a response reports a page fault on page P, every cached translation of P
 and the whole page-directory cache are dropped before any request that is
 accepted after that response can look them up. A retried access therefore walks
-the tables again. Requests of other ports accepted before the fault response may
-still use the old translation.
+the tables again. Requests accepted before the fault response, on any port,
+may still use the old translation.
 
 After software changes a page-table entry without an invalidation, a later
 access may use either the old or the new entry, apart from the rule above.
@@ -419,7 +424,9 @@ descriptor is read over the L2 port at ``table base + 8 * sel[15:3]``, from the
 GDT when ``sel[2]`` is 0 and from the LDT when it is 1. Every segment load reads
 the descriptor from memory, so a descriptor that software has rewritten takes
 effect at the next load without an invalidation. The descriptor cache is used
-only when its copy equals the 64 bits just read. The block does not set the
+only when its copy equals the 64 bits just read. Such a load answers one cycle
+sooner after its descriptor read returns than a load whose descriptor is not
+cached or differs from the copy. The block does not set the
 descriptor's accessed bit; system software presets it.
 
 .. list-table:: Segment load checks (CR0.PE = 1), first failing one wins
@@ -497,7 +504,8 @@ the new state. HINT_FAR is the exception: it does not stop requests.
    * - A background (stager) walk and an invalidation
      - The walk issues no further L2 access after the invalidation and is
        dropped. The invalidation completes after the walk's outstanding L2
-       access has returned.
+       access has returned. A request counts as outstanding from the cycle in
+       which it is first offered, accepted or not.
    * - A sideband command and an AHB command at once
      - Each executes whole, one after the other, in a free order.
    * - A page fault and another port's fill of that page
@@ -624,6 +632,18 @@ phase of a read that completes with OKAY.
 
 A parity error found in the unified TLB, the page-directory cache or the
 descriptor cache reads as a miss, drops that entry and counts.
+
+The micro-TLB has 48 entries and the 4 MB array 16. After a FLUSH, the first 48
+distinct 4 KB pages cached take 48 distinct micro-TLB entries, and the first 16
+distinct 4 MB pages take all 16 entries of the 4 MB array, so inspection shows
+each of them in exactly one entry. A page cached while the micro-TLB is full
+replaces one of its entries, so a repeated access to that page answers in 4
+cycles.
+
+The unified TLB holds a 4 KB translation in set ``VPN[7:0]``. A new translation
+is written into the way that already holds its page, else into the
+lowest-numbered free way of the set, else into way N mod 4, where N is the number
+of 4 KB translations written into the unified TLB since the core reset.
 
 Writes to RO registers and reads of WO registers complete with OKAY and have no
 effect (a read returns 0). A core-domain access that is in progress when the

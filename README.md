@@ -34,7 +34,7 @@ from the runs named in the last column (run a0-place-2 is commit 1d70df3)
 | Micro-TLB hit throughput | 4 per cycle | 4.000 | bench `+test=workload` |
 | Micro-TLB hit latency, 2 / 3 operands | <= 4 / <= 5 cycles | 4 / 4 | bench `+test=workload` |
 | Unified-TLB hit latency | <= 7 cycles | 7 | bench `+test=workload` |
-| Cells | about 50,000 (corrected to 44,600) | 44,572 after synthesis, 50,982 placed | a0-place-2 |
+| Cells | about 50,000 (corrected to about 44,400) | 44,572 after synthesis, 50,982 placed | a0-place-2 |
 | SLVT share | <= 32% of cells | 7.3% | a0-place-2 |
 | Outline, starting utilisation | about 2:1, 50% | 206.98 x 104.76 um (1.98), 49.9% | utlb48 |
 | Pin sides and order, routing layers | north and west as planned; signals M1 to M7 | floorplan check 124 passed, 0 failed | utlb48 |
