@@ -424,9 +424,9 @@ descriptor is read over the L2 port at ``table base + 8 * sel[15:3]``, from the
 GDT when ``sel[2]`` is 0 and from the LDT when it is 1. Every segment load reads
 the descriptor from memory, so a descriptor that software has rewritten takes
 effect at the next load without an invalidation. The descriptor cache is used
-only when its copy equals the 64 bits just read. Such a load answers one cycle
-sooner after its descriptor read returns than a load whose descriptor is not
-cached or differs from the copy. The block does not set the
+only when its copy equals the 64 bits just read. Such a load answers at least
+one cycle sooner after its descriptor read returns than a load whose descriptor
+is not cached or differs from the copy. The block does not set the
 descriptor's accessed bit; system software presets it.
 
 .. list-table:: Segment load checks (CR0.PE = 1), first failing one wins
@@ -636,9 +636,9 @@ descriptor cache reads as a miss, drops that entry and counts.
 The micro-TLB has 48 entries and the 4 MB array 16. After a FLUSH, the first 48
 distinct 4 KB pages cached take 48 distinct micro-TLB entries, and the first 16
 distinct 4 MB pages take all 16 entries of the 4 MB array, so inspection shows
-each of them in exactly one entry. A page cached while the micro-TLB is full
-replaces one of its entries, so a repeated access to that page answers in 4
-cycles.
+each of them in exactly one entry. A page cached while a micro-TLB entry is free
+takes a free entry, and one cached while the micro-TLB is full replaces one of
+its entries, so a repeated access to that page answers in 4 cycles.
 
 The unified TLB holds a 4 KB translation in set ``VPN[7:0]``. A new translation
 is written into the way that already holds its page, else into the
