@@ -79,6 +79,14 @@ $(BUILD)/finish.def $(BUILD)/finish.gds: $(BUILD)/finish.odb ;
 
 layout: $(BUILD)/finish.def $(BUILD)/finish.gds
 
+# ROUTED PICTURE
+.PHONY: picture-route
+picture-route: $(BUILD)/finish.png
+
+$(BUILD)/finish.png: $(BUILD)/finish.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  openroad -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/picture_route.log 2>&1 || { tail -5 $(BUILD)/picture_route.log; exit 1; }
+
 # CHECKS
 # Constraints and taps of the placed design in every mode and corner.
 early: $(BUILD)/detail_place.odb

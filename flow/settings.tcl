@@ -83,3 +83,36 @@ set place_seed 1
 
 # B0 TRIAL
 set b0_setup_margin 50.0                    ;# ps the buffers aim for on the moved L2 paths
+
+# CORNERS
+# Repairs after the tree time setup at the slow corner and hold at the fast
+# one. The SRAMs have one view, which serves both.
+set fast_corner FF
+set slow_corner SS
+
+# CLOCK TREE
+# Tree wires are estimated on M5, where they will run; the platform's clock
+# value is that of M2.
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 50                       ;# ps, against 80 at the port registers
+set clock_sink_slew 70                      ;# ps at the slow corner, for 60 at typical
+set macro_clock_pin clk
+set small_clock_sinks 10                    ;# a clock with no more sinks gets one buffer
+
+# REPAIR AFTER THE TREE
+# The SRAM inputs ask about 50 ps of hold in their Liberty; the margin comes on
+# top of every check, for the routed wires.
+set setup_margin 10                         ;# ps
+set hold_margin 3                           ;# ps
+set scan_enable_slew_margin 10              ;# percent of the 320 ps limit
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow and with
+# setup slack above this mark.
+set route_start_slack -10                   ;# ps
+set route_iterations 64
+
+# FINISHING
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set gds_allow_empty {fakeram.*}             ;# the kit has no layout of its SRAMs

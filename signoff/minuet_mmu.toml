@@ -4,8 +4,15 @@ patience = 2                         # about 50,000 cells and eight macros, flat
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu/final.def"
-gds = "build/minuet_mmu/final.gds"
+def = "build/minuet_mmu/finish.def"
+gds = "build/minuet_mmu/finish.gds"
+
+# POWER
+# The workload's activity in functional mode, at the typical corner for which the grid was sized. The supply is fed over
+# the M7 straps, the block's pins, where the core's grid lands.
+[power]
+mode = "func"
+corner = "TT"
 
 # MODES
 [[mode]]
@@ -88,3 +95,19 @@ scheme = "qualified"
 from = ["u_ahb_slave.u_fabric_side.cross_reg", "u_ahb_slave.u_fabric_side.cross_vpn", "u_ahb_slave.u_fabric_side.cross_bits",
         "u_ahb_slave.u_fabric_side.cross_index", "u_ahb_core_side.rdata_q", "u_ahb_core_side.cross_inspect"]
 reason = "held command and response words, stable while the synchronised request or acknowledge that guards them is high"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["sb_rsp_code[3]"]
+reason = "segment-load fault codes run from 0 to 4, so bit 3 of the four-bit field is always 0; the width leaves room for more codes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a single-beat register slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] matters"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]"]
+reason = "no register of the map has a bit there: FLUSH and PARITY_INJECT use bits 2:0, INSPECT_INDEX bits 17:8 and 1:0, INVLPG bits 31:12"
