@@ -667,8 +667,10 @@ Resets alone
    * - ``fab_rst_n`` low, ``rst_n`` high
      - Translation goes on. A command already handed to the core completes.
        No command is issued that the fabric did not send.
-     - The slave returns to idle with ``hreadyout`` high. INSPECT_INDEX and
-       the inspection data return to 0.
+     - The slave returns to idle with ``hreadyout`` high from the first
+       ``fab_clk`` edge of the reset (from the third edge of the first reset
+       after power-up, since its response registers take the synchronised
+       reset). INSPECT_INDEX and the inspection data return to 0.
    * - Either reset ends
      - The first request offered when ``ready`` rises is accepted and answered
        normally.
