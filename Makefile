@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place layout early bench eqcheck eqcheck-place checks ci signoff clean FORCE
+.PHONY: synth floorplan place layout early bench eqcheck eqcheck-place eqcheck-final checks ci signoff clean FORCE
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds one hash of those files and
@@ -101,6 +101,10 @@ eqcheck: $(BUILD)/synth.v
 # The last netlist of the placement flow, scan stitched, against the RTL.
 eqcheck-place: $(BUILD)/detail_place.odb
 	$(call prove_equal,$(BUILD)/detail_place.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_place)
+
+# The routed netlist against the RTL.
+eqcheck-final: $(BUILD)/finish.odb
+	$(call prove_equal,$(BUILD)/finish.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_final)
 
 # The project's own checks of the placed design, their bad cases, the picture and the placement timing.
 include scripts/checks.mk

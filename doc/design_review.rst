@@ -40,7 +40,7 @@ Review of the plan
      - ``+test=walk`` with an L2 model that swaps only the addressed word,
        on pages with linear bits 12 and 22 set and clear. The message model
        holds two entries a word (``make model``).
-     - bench pass; model pending
+     - pass: bench and protocol models
    * - DR-3
      - A miss reads P to F1 in cycle 5, INVLPG P clears every array in cycle 6
        and is acknowledged, and the refill at edge 7 writes P to F1 back.
@@ -50,7 +50,7 @@ Review of the plan
      - ``+test=invalidate``, INVLPG and AHB flush at every cycle from 3 to 8 of a
        miss and during a walk's L2 read. The same interleavings in the
        pipeline model.
-     - bench pass; model pending
+     - pass: bench and protocol models
    * - DR-4
      - A load at 0x000B_FFFC crosses from RAM (PCD 0) into a device page
        (PCD 1), and one attribute pair is wrong for half its bytes.
@@ -111,7 +111,7 @@ Review of the plan
        the integration notes give the core its share.
      - Sign-off ``ir`` on the routed A0 database, with the drop at or below
        2% in the run record.
-     - not run (no routed database)
+     - pass: VDD 1.09%, VSS 0.88% (run a0-route-1)
    * - DR-10
      - At about 310 cells an entry, going from 32 to 48 entries adds about
        5,000 cells and about 90 ps to a lookup with about 120 ps of margin.
@@ -129,7 +129,7 @@ Review of the plan
        south, so ``rd_out`` meets the logic band.
      - The floorplan check of the placed A0 macro row, and the slack of the
        read-data path.
-     - floorplan check pass; read path +28 ps placed
+     - pass: floorplan check; routed setup +163 ps at SS
    * - DR-12
      - A reset synchroniser swapped to a scan flop loses its asynchronous
        clear, and a chain that ends on a synchroniser's first stage shifts
@@ -139,7 +139,7 @@ Review of the plan
        ``scan_mode``, and no chain ends on a first stage.
      - The scan script's list of unswapped flops and chain ends, the scan
        shift simulation, and sign-off ``crossings`` on the routed database.
-     - scan stitch pass; crossings not run
+     - pass: scan stitch, scan shift simulation, sign-off crossings
 
 Second review of the plan
 -------------------------
@@ -160,14 +160,14 @@ Second review of the plan
        dropped. The acknowledgement waits for its outstanding L2 access.
      - ``+test=invalidate``, with the L2 model failing any swap into the freed
        table after the acknowledgement. The message model.
-     - bench pass; model pending
+     - pass: bench and protocol models
    * - R2-2
      - A request accepted after the acknowledgement could join a stale walk.
      - Commands drain the lanes before they execute, older walks are dropped,
        and misses are served one at a time from the refreshed arrays.
      - ``+test=invalidate``, a request to the page right after the
        acknowledgement. The pipeline model.
-     - bench pass; model pending
+     - pass: bench and protocol models
    * - R2-3
      - The descriptor cache returned the old descriptor after software
        rewrote the GDT.

@@ -60,3 +60,13 @@ is the placed standard-cell area without macros.
      - not routed
      - 7,719
      - `2026-12-21 placed trial <2026-12-21-placed-trial.rst>`_, last section
+   * - a0-route-1
+     - 67f0b94 (RTL), bc45f5c (flow)
+     - GDS, whole sign-off PASS
+     - +162.8 (SS, extracted)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 8,272
+     - `2026-12-21 first sign-off <2026-12-21-first-signoff.rst>`_

@@ -69,3 +69,30 @@ verify-cases: $(BUILD)/detail_place.odb
 	  $(PNR) -exit flow/verify.tcl > $(BUILD)/verify_unconstrained.log 2>&1
 	grep -q 'FAIL timing setup is not clean' $(BUILD)/verify_unconstrained.log
 	@echo "verify-cases: 2 bad inputs caught"
+
+# ROUTED DESIGN
+# Utilisation, SLVT share and the floorplan targets of the routed DEF, and the clock insertion delay and skew at both
+# corners from the sign-off run's extracted parasitics. A limit below the measured skew must fail.
+SIGNOFF_OUT ?= build/signoff_full
+SKEW_ENV = DEF=$(BUILD)/finish.def
+
+.PHONY: checks-final clock-skew clock-skew-cases
+
+checks-final: $(BUILD)/finish.def
+	$(PYTHON) scripts/check_utilisation.py $(BUILD)/finish.def --max $(PLACE_CEILING)
+	$(PYTHON) scripts/check_slvt.py $(BUILD)/finish.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/finish.def
+
+clock-skew: $(BUILD)/finish.def
+	for corner in SS FF; do \
+	  $(SKEW_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner \
+	    openroad -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(BUILD)/clock_skew_$$corner.log 2>&1 \
+	    || { grep -E '^(clock|FAIL)' $(BUILD)/clock_skew_$$corner.log; exit 1; }; \
+	  grep -E '^clock' $(BUILD)/clock_skew_$$corner.log; \
+	done
+
+clock-skew-cases: $(BUILD)/finish.def
+	! $(SKEW_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CORNER=SS SKEW_LIMIT_PS=40 \
+	  openroad -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(BUILD)/clock_skew_bad.log 2>&1
+	grep -q 'FAIL clk: skew' $(BUILD)/clock_skew_bad.log
+	@echo "clock-skew-cases: a 40 ps limit is caught"

@@ -1,0 +1,66 @@
+# Clock insertion delay and skew of the routed design, per clock, over every register and macro clock pin, against the
+# specification's skew target. Reads the routed DEF, the functional constraints
+# with the tree built and the extracted parasitics of one corner.
+# Environment: DEF, SPEF, CORNER (SS, TT or FF), SKEW_LIMIT_PS (default 80), PLATFORM_DIR.
+
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set corner $::env(CORNER)
+set limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80.0}]
+
+# LIBRARIES AND LAYOUT
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${corner}_nldm_2*.lib*]] {
+  if {![string match *SRAM* $lib]} {
+    read_liberty $lib
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# LATENCY AND SKEW
+# The timer's latency report covers every register and macro clock pin of a clock, so its spread bounds the skew
+# between any two of them, those on port paths included.
+set failures 0
+foreach clock {clk fab_clk} {
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock
+  set text [sta::redirect_string_end]
+  set found 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $line -> low high]} {
+      set found 1
+    }
+    if {[regexp {^\s*([-0-9.]+)\s+skew} $line -> skew]} {
+      incr found
+      if {$found == 2} {
+        puts [format "clock: %-8s insertion %6.1f to %6.1f ps, skew %5.1f ps (at most %.0f)" $clock $low $high $skew $limit]
+        if {$skew > $limit} {
+          puts "FAIL $clock: skew $skew ps over $limit"
+          incr failures
+        }
+      }
+      set found 0
+    }
+  }
+  if {![regexp {skew} $text]} {
+    puts "FAIL $clock: the latency report has no skew line"
+    incr failures
+  }
+}
+
+puts "clock skew $corner: $failures failures"
+if {$failures} {
+  exit 1
+}

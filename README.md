@@ -12,47 +12,48 @@ control writes arrive on a sideband; an AHB-Lite slave on the fabric clock
 gives invalidation, parity status and TLB inspection. The block is implemented
 on ASAP7 at 850 MHz with eight SRAM macros, as one flat level.
 
-![Placed A0 trial](runs/placed_a0_trial.png)
+![Routed A0](runs/routed_a0.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size, the
-testbench passes, and the layout reaches detailed placement. Clock tree,
-routing, GDS, sign-off and the B0 ECO have not been run. Figures below come
-from the runs named in the last column (run a0-place-2 is commit 1d70df3)
-([runs/index.rst](runs/index.rst)).
+**A0 is signed off**: the whole `signoff` run on the routed A0 database gave
+SIGNOFF PASS (run a0-route-1, RTL at commit 67f0b94, flow at bc45f5c, bench at
+aa706e9; record in [runs/2026-12-21-first-signoff.rst](runs/2026-12-21-first-signoff.rst)).
+**B0 is not done**: the B0 timing ECO has not been run, so the block as a whole
+is not signed off. The RTL is frozen at commit 67f0b94; from there on every RTL
+change needs a reason from a report, a review or a failing test, and B0 changes
+no RTL.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock (`clk`, func, slow corner) | 850 MHz, setup slack >= 0 | -5.6 ps at placement, ideal clocks (one path) | a0-place-2 |
-| Fabric clock (`fab_clk`) | 250 MHz | +1,528 ps at placement | a0-place-2 |
-| Scan shift | 100 MHz on both clocks | +6,938 ps at placement; all 20 chains shift in simulation | a0-place-2 |
-| Request input budget, A0 (B0) | 470 ps (590 ps) | 451 ps of slack left | a0-place-2 |
-| Response output budget, A0 (B0) | 470 ps (560 ps) | 214 ps of slack left | a0-place-2 |
-| L2 budget, each way | 530 ps | +210 ps in, +182 ps out; B0 pins east +151 ps after buffering | a0-place-2, b0-trial |
-| Sideband / AHB budgets | 420 ps / 1.6 ns | +274 ps / +1,528 ps | a0-place-2 |
-| Micro-TLB hit throughput | 4 per cycle | 4.000 | bench `+test=workload` |
-| Micro-TLB hit latency, 2 / 3 operands | <= 4 / <= 5 cycles | 4 / 4 | bench `+test=workload` |
-| Unified-TLB hit latency | <= 7 cycles | 7 | bench `+test=workload` |
-| Cells | about 50,000 (corrected to about 44,400) | 44,572 after synthesis, 50,982 placed | a0-place-2 |
-| SLVT share | <= 32% of cells | 7.3% | a0-place-2 |
-| Outline, starting utilisation | about 2:1, 50% | 206.98 x 104.76 um (1.98), 49.9% | utlb48 |
-| Pin sides and order, routing layers | north and west as planned; signals M1 to M7 | floorplan check 124 passed, 0 failed | utlb48 |
-| Clock skew | <= 80 ps | not measured (no clock tree yet) | |
-| Setup and hold at SS and FF, extracted, 5% OCV | >= 0 | not run | |
-| Static IR drop per rail | <= 3% (designed for 2%) | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| B0 ECO changed cells | <= 4% | not run (trial added 799 buffers, 1.6%) | b0-trial |
-| Sign-off | SIGNOFF PASS | not run | |
+| Core clock (`clk`), func | 850 MHz, setup and hold >= 0 at SS and FF | setup +162.8 ps (SS), hold +10.3 ps (FF) | a0-route-1 |
+| Fabric clock (`fab_clk`) | 250 MHz | met in every corner (sign-off slack) | a0-route-1 |
+| Scan shift | 100 MHz on both clocks | setup +870.7 ps (SS), hold +10.3 ps (FF); all 20 chains shift in simulation | a0-route-1, a0-place-2 |
+| Clock skew | <= 80 ps | 69.2 ps (SS), 50.8 ps (FF) over all clock pins; 12.9 ps at port registers | a0-route-1 |
+| Insertion delay | (reported) | 196 to 265 ps (SS), 122 to 173 ps (FF) | a0-route-1 |
+| Port budgets, A0 | request and response 470 ps, L2 530 ps, sideband 420 ps, AHB 1.6 ns | all met at SS and FF | a0-route-1 |
+| Request in / response out for B0 | 590 ps / 560 ps | +451 / +214 ps of slack at placement; L2 pins moved east close with buffers (+151 ps) | a0-place-2, b0-trial |
+| Micro-TLB hit throughput | 4 per cycle | 4.000 | a0-route-1 (bench) |
+| Micro-TLB hit latency, 2 / 3 operands | <= 4 / <= 5 cycles | 4 / 4 | a0-route-1 (bench) |
+| Unified-TLB hit latency | <= 7 cycles | 7 | a0-route-1 (bench) |
+| Cells | about 50,000 (corrected to about 44,400) | 44,564 after synthesis, 57,030 placed | a0-route-1 |
+| SLVT share | <= 32% of cells | 4.4% | a0-route-1 |
+| Outline, starting utilisation | about 2:1, 50% | 207.09 x 104.76 um (1.98), 49.9%; 59.0% routed | a0-route-1 |
+| Pin sides and order, layers | north and west as planned; signals M1 to M7 | floorplan check 124 passed, 0 failed | a0-route-1 |
+| Static IR drop per rail | <= 3% (designed for 2%) | VDD 1.09%, VSS 0.88% | a0-route-1 |
+| Power | (reported) | 38.8 mW at TT on the workload | a0-route-1 |
+| DRC, LVS | clean | clean | a0-route-1 |
+| B0 ECO changed cells | <= 4% | not run | |
+| B0 sign-off | SIGNOFF PASS | not run | |
 
-Closed so far: the specification and interface, the reference model and
-testbench (twelve runs pass on the RTL in both simulators), the protocol of
-the four FIGURE goals, the micro-TLB depth decision, the floorplan through
-detailed placement with scan stitched, the equivalence of the synthesized
-netlist to the RTL, and the B0 pin-move trial. Open: clock tree, routing and
-everything that needs a routed database, coverage, and the B0 ECO. Items the
-sign-off command reports as failing stand in `signoff/pending` once a whole
-sign-off run has been made.
+Closed: specification, protocol models, reference model and testbench (twelve
+runs, mutants and coverage above the bars), the RTL at full size, the micro-TLB
+depth decision, floorplan through GDS, and the A0 sign-off with the project's
+own checks (utilisation, SLVT share, floorplan and scan targets, clock skew and
+insertion delay, scan shift, four-state reset run). Open: the B0 timing ECO
+and its sign-off configuration, the hand-off views (LEF, Liberty, SPEF, SDC
+exports), and the scan shift simulation on the routed netlist, whose filler
+cells have no model yet. `signoff/pending` is empty.
 
 ## Layout of the repository
 
@@ -85,12 +86,15 @@ rerun when the content of their inputs changes.
 | --- | --- |
 | `make synth` | synthesis into `build/minuet_mmu/synth.v` |
 | `make place` | floorplan, pins, macros, grid, scan swap, global placement, scan stitching, detailed placement |
+| `make layout` | clock tree, routing and finishing: `build/minuet_mmu/finish.{odb,def,gds,v}` |
+| `make checks-final clock-skew` | own checks of the routed design, clock skew and insertion delay at SS and FF |
 | `make checks place-report picture` | own checks, placement timing by unit and mode, layout picture |
 | `make bench` | the testbench on the RTL under sign-off |
-| `make eqcheck eqcheck-place` | synthesized and placed netlists proved equal to the RTL |
+| `make eqcheck eqcheck-place eqcheck-final` | synthesized, placed and routed netlists proved equal to the RTL |
 | `make early` | sign-off's early check of the constraints on the placed design |
 | `make b0-trial` | the placed A0 database with the L2 pins moved east, timed |
-| `make model` | the protocol models (outside CI) |
+| `make model` | the protocol models (outside CI; installs Debian's rumur if missing) |
+| `make signoff` | the whole sign-off on the routed design |
 | `make ci` | what CI runs; `.ci/run` calls it |
 
 The test command is `make ci`.
