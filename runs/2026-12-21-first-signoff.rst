@@ -143,9 +143,10 @@ layout or timing:
 Not run or not judged
 ---------------------
 
-- The scan shift simulation ran on the placed netlist (all 20 chains pass); on
-  the routed netlist it stops because the filler cells have no simulation
-  model, so it was not run there.
+- The scan shift simulation first stopped on the routed netlist because the
+  filler cells had no simulation model; with empty models for them
+  (``scripts/sim/filler_cells.sv``) all 20 chains shift with their stitched
+  lengths on the routed netlist too (``make scan-sim-final``).
 - The DRC deck ran on 47 of 231 windows, as the command draws them; 29,273
   markers of 14 rules that stock blocks also break are not judged. The SRAMs
   are black boxes with no layout.

@@ -23,7 +23,7 @@ SCAN_NETLIST ?= $(BUILD)/detail_place.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_CELLS := $(SCAN_DIR)/cells.v
-SCAN_OWN_MODELS := scripts/sim/ICGx1_ASAP7_75t_L.sv scripts/sim/TAPCELL_ASAP7_75t_R.sv
+SCAN_OWN_MODELS := scripts/sim/ICGx1_ASAP7_75t_L.sv scripts/sim/TAPCELL_ASAP7_75t_R.sv scripts/sim/filler_cells.sv
 
 $(SCAN_CELLS): $(CELL_LIBS)
 	@mkdir -p $(@D)
@@ -98,3 +98,8 @@ xprop-cases: xprop
 	@grep -E '^ERROR' $(XPROP_BAD)/zero_start.log
 	grep -q 'the start was not unknown' $(XPROP_BAD)/zero_start.log
 	@echo "xprop-cases: 2 bad inputs caught"
+
+# The same shift run on the routed netlist.
+.PHONY: scan-sim-final
+scan-sim-final: $(BUILD)/finish.odb
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/finish.v

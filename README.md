@@ -28,7 +28,7 @@ no RTL.
 | --- | --- | --- | --- |
 | Core clock (`clk`), func | 850 MHz, setup and hold >= 0 at SS and FF | setup +162.8 ps (SS), hold +10.3 ps (FF) | a0-route-1 |
 | Fabric clock (`fab_clk`) | 250 MHz | met in every corner (sign-off slack) | a0-route-1 |
-| Scan shift | 100 MHz on both clocks | setup +870.7 ps (SS), hold +10.3 ps (FF); all 20 chains shift in simulation | a0-route-1, a0-place-2 |
+| Scan shift | 100 MHz on both clocks | setup +870.7 ps (SS), hold +10.3 ps (FF); all 20 chains shift in simulation of the routed netlist | a0-route-1 |
 | Clock skew | <= 80 ps | 69.2 ps (SS), 50.8 ps (FF) over all clock pins; 12.9 ps at port registers | a0-route-1 |
 | Insertion delay | (reported) | 196 to 265 ps (SS), 122 to 173 ps (FF) | a0-route-1 |
 | Port budgets, A0 | request and response 470 ps, L2 530 ps, sideband 420 ps, AHB 1.6 ns | all met at SS and FF | a0-route-1 |
@@ -51,9 +51,9 @@ runs, mutants and coverage above the bars), the RTL at full size, the micro-TLB
 depth decision, floorplan through GDS, and the A0 sign-off with the project's
 own checks (utilisation, SLVT share, floorplan and scan targets, clock skew and
 insertion delay, scan shift, four-state reset run). Open: the B0 timing ECO
-and its sign-off configuration, the hand-off views (LEF, Liberty, SPEF, SDC
-exports), and the scan shift simulation on the routed netlist, whose filler
-cells have no model yet. `signoff/pending` is empty.
+and its sign-off configuration, and the hand-off views that the Makefile does
+not build yet (LEF, Liberty, SPEF and SDC exports; GDS, DEF and netlist exist).
+`signoff/pending` is empty.
 
 ## Layout of the repository
 
