@@ -186,7 +186,8 @@ micro-TLB.
 Micro-TLB
 ~~~~~~~~~
 
-The micro-TLB holds 48 entries in flops (the depth is a parameter, see Sizing), each a valid bit and one 4 KB
+The micro-TLB holds 48 entries in flops (the depth is a parameter, see Sizing),
+each a valid bit and one 4 KB
 translation (VPN, frame, U/S, R/W, D, PCD, PWT, global). Each of the four
 lookups is a 20-bit equality on every valid entry. A fifth comparator serves
 the refill port. A refill overwrites a valid entry with the same VPN,
@@ -503,7 +504,8 @@ specification. The design provides it as follows.
 Full scan replaces every functional flop except the reset synchronisers by a
 scan flop after the floorplan. The synchronisers stay plain flops with an
 asynchronous clear, and ``scan_mode`` makes them pass their pin straight
-through. Chains are stitched by location after the first global placement, on the 20 ``scan_in`` and ``scan_out`` pairs. Each chain holds flops of one clock
+through. Chains are stitched by location after the first global placement, on
+the 20 ``scan_in`` and ``scan_out`` pairs. Each chain holds flops of one clock
 domain, at most 500 of them, and no chain ends on the first stage of a
 synchroniser. In ``shift`` both clock pins carry 10 ns, and ``scan_en`` and
 ``scan_mode`` are 1.
