@@ -65,3 +65,11 @@ define prove_equal
 	@cd $$(realpath $(3)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status; }
 endef
+
+# TOOLS PRESENT
+# CI stops early and plainly when a tool of this layer is missing.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "tool missing: $$tool"; exit 1; }; \
+	done
