@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place layout early bench eqcheck eqcheck-place eqcheck-final checks ci signoff clean FORCE
+.PHONY: synth floorplan place layout early bench equiv equiv-place equiv-final checks ci signoff clean FORCE
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds one hash of those files and
@@ -95,15 +95,15 @@ early: $(BUILD)/detail_place.odb
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff_bench -j $(THREADS)
 
-eqcheck: $(BUILD)/synth.v
+equiv: $(BUILD)/synth.v
 	$(call prove_equal,$(BUILD)/synth.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_synth)
 
 # The last netlist of the placement flow, scan stitched, against the RTL.
-eqcheck-place: $(BUILD)/detail_place.odb
+equiv-place: $(BUILD)/detail_place.odb
 	$(call prove_equal,$(BUILD)/detail_place.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_place)
 
 # The routed netlist against the RTL.
-eqcheck-final: $(BUILD)/finish.odb
+equiv-final: $(BUILD)/finish.odb
 	$(call prove_equal,$(BUILD)/finish.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_final)
 
 # The project's own checks of the placed design, their bad cases, the picture and the placement timing.
@@ -116,7 +116,7 @@ include scripts/sim.mk
 # CONTINUOUS INTEGRATION
 # The bench and its mutants on the RTL, the flow through placement with its own checks, the placed netlist proved equal
 # to the RTL, and the constraints held to the locked limits on the placed design. Any failure stops the run.
-CI_STEPS := bench mutants xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases eqcheck-place early
+CI_STEPS := bench mutants xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early
 
 ci:
 	@rm -rf build/ci
@@ -124,7 +124,7 @@ ci:
 	signoff lock
 	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench -j $(THREADS)
 	signoff run $(CONFIG) --only mutants --out build/ci/mutants -j $(THREADS)
-	$(MAKE) xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases eqcheck-place early THREADS=$(THREADS)
+	$(MAKE) xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early THREADS=$(THREADS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF

@@ -118,7 +118,7 @@ The project's own checks on the routed design (``make checks-final clock-skew``)
 The skew script takes the spread of clock arrival over every register and
 macro clock pin of a clock, which bounds the skew between the port registers
 too; it fails on a 40 ps limit (``make clock-skew-cases``). The routed netlist
-was proved equal to the RTL with scan held off (``make eqcheck-final``:
+was proved equal to the RTL with scan held off (``make equiv-final``:
 ``Verdict: EQUIVALENT``).
 
 What the first whole run found

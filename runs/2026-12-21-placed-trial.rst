@@ -116,7 +116,7 @@ touch, but this trial did not hold the other cells fixed.
 Equivalence
 -----------
 
-``make eqcheck`` proved the synthesized netlist equal to the RTL with
+``make equiv`` proved the synthesized netlist equal to the RTL with
 ``scan_en`` held at 0 (``Verdict: EQUIVALENT``).
 
 After the bench's reset fixes
@@ -141,7 +141,7 @@ Placing the parity check after a register, or building the parity tree from
 XOR cells, would free it; we leave that for the clock-tree run to confirm.
 Utilisation 55.9%, SLVT 7.3% of 50,982 cells, floorplan check 124 passed, no
 overflow in the trial global route. The placed netlist, scan included, was
-proved equal to the RTL (``make eqcheck-place``), and the early sign-off run of
+proved equal to the RTL (``make equiv-place``), and the early sign-off run of
 the constraints on this DEF passed lock, placement (taps), constrained,
 exceptions and sdc.
 

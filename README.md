@@ -90,7 +90,7 @@ rerun when the content of their inputs changes.
 | `make checks-final clock-skew` | own checks of the routed design, clock skew and insertion delay at SS and FF |
 | `make checks place-report picture` | own checks, placement timing by unit and mode, layout picture |
 | `make bench` | the testbench on the RTL under sign-off |
-| `make eqcheck eqcheck-place eqcheck-final` | synthesized, placed and routed netlists proved equal to the RTL |
+| `make equiv equiv-place equiv-final` | synthesized, placed and routed netlists proved equal to the RTL |
 | `make early` | sign-off's early check of the constraints on the placed design |
 | `make b0-trial` | the placed A0 database with the L2 pins moved east, timed |
 | `make model` | the protocol models (outside CI; installs Debian's rumur if missing) |
