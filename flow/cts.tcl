@@ -27,9 +27,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # SRAM CLOCK PINS
 # The tree builder gives the SRAMs a tree of their own, clocked well before the
 # registers. Their clock pins come off the clock now. Once the tree stands,
-# each SRAM gets a leaf buffer of its own at its clock pin, beside the nearest
-# leaf buffer of the registers, since the pin lies at the south edge some 50 um
-# from the nearest leaf.
+# each SRAM gets a buffer of its own at its clock pin, fed from the tree some
+# levels above the nearest leaf buffer of the registers (sram_clock_levels_up),
+# since the pin lies at the south edge up to 60 um from that leaf.
 proc centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -83,10 +83,24 @@ foreach item $sram_clocks {
     error "cts: no leaf of $clock_name is left for [[$clock_pin getInst] getName]"
   }
   lappend taken [$leaf_buffer getName]
-  set parent ""
-  foreach iterm [$leaf_buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
+  set driver $leaf_buffer
+  for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+    set upper ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$level + 1 < $sram_clock_levels_up} {
+      if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+        error "cts: no clock buffer above [$driver getName]"
+      }
+      set driver $upper
     }
   }
   $clock_pin connect $parent
@@ -94,6 +108,40 @@ foreach item $sram_clocks {
   insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $sram/$macro_clock_pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
   puts [format "cts: %s clocked beside %s, %.1f um from the SRAM" $sram [$leaf_buffer getName] [expr {$best / double($dbu)}]]
+}
+
+# PORT REGISTERS
+# The clock gates of the input registers move one level up the tree.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set listed 0
+  foreach pattern $port_clock_gates {
+    if {[string match $pattern $name]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cts: no tree buffer drives $name"
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set upper [$iterm getNet]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  puts "cts: $name moved from [$net getName] to [$upper getName]"
 }
 
 # SMALL CLOCKS
@@ -130,7 +178,10 @@ report_clock_latency
 # REPAIR
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+# Delay cells serve hold repair alone.
+unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $delay_cells]
 
 # SCAN ENABLE
 # Case analysis holds scan_en in both modes, so the timer sees no edge on its

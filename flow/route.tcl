@@ -35,7 +35,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $delay_cells]
 
 # SCAN ENABLE
 # Case analysis holds scan_en in both modes, so the timer sees no edge on its

@@ -220,6 +220,44 @@ proc snake {names} {
   return $ordered
 }
 
+# GROUPS BY CLOCK GATE
+# Within a strip the flops behind one clock gate follow each other, and the
+# groups are walked in the same bands by their centres. A shift step between
+# two branches of the tree meets their skew and costs hold buffers, so the
+# chain changes branch only between groups.
+proc gate_of {name} {
+  set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+  lassign [driver_of [$net getNet]] kind driver
+  if {$kind eq "pin" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return root
+}
+proc snake_by_gate {names} {
+  set groups [dict create]
+  foreach name $names {
+    dict lappend groups [gate_of $name] $name
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $members {
+      lassign [dict get $::place_of $name] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set band [expr {int(floor($sum_y / [llength $members] / $::band_height))}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $gate]
+  }
+  set ordered {}
+  foreach item [lsort -command by_band $keyed] {
+    lappend ordered {*}[snake [dict get $groups [lindex $item 2]]]
+  }
+  return $ordered
+}
+
 set chains {}
 dict for {domain names} $by_domain {
   set leaders {}
@@ -244,7 +282,7 @@ dict for {domain names} $by_domain {
   lappend strips $strip
   foreach strip $strips {
     set chain {}
-    foreach name [snake $strip] {
+    foreach name [snake_by_gate $strip] {
       lappend chain $name
       if {[dict exists $second_of $name]} {
         lappend chain [dict get $second_of $name]

@@ -95,16 +95,29 @@ set slow_corner SS
 # value is that of M2.
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_skew 50                       ;# ps, against 80 at the port registers
+# The skew bound also limits what the builder spends on purpose, since every
+# ps between two branches returns as hold buffers at the fast corner.
+set clock_max_skew 20                       ;# ps, against 80 at the port registers
 set clock_sink_slew 70                      ;# ps at the slow corner, for 60 at typical
 set macro_clock_pin clk
+# An SRAM's clock pin lies up to 60 um from the nearest leaf, and that wire
+# clocked it some 35 ps after the registers that drive its inputs, on top of a
+# 55 ps hold check. It is fed from three levels above the leaves instead.
+set sram_clock_levels_up 3
+# Input budgets count from the tree's mean arrival. The gated branches of the
+# registers that take the request and L2 inputs came some 20 ps after it, so
+# their clock gates hang one level higher.
+set port_clock_gates {g_lane*u_p_gate.u_icg u_l2_port.u_rsp_gate.u_icg}
 set small_clock_sinks 10                    ;# a clock with no more sinks gets one buffer
 
 # REPAIR AFTER THE TREE
-# The SRAM inputs ask about 50 ps of hold in their Liberty; the margin comes on
-# top of every check, for the routed wires.
+# The SRAM inputs ask about 50 ps of hold in their Liberty. The hold repair
+# already keeps back what switching neighbours may take, so it gets no margin
+# of its own, and it may use the kit's delay cells, which give a hold path
+# more delay for their area than a buffer.
 set setup_margin 10                         ;# ps
-set hold_margin 3                           ;# ps
+set hold_margin 0                           ;# ps
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set scan_enable_slew_margin 10              ;# percent of the 320 ps limit
 
 # ROUTING
