@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(BUILD)
+set views_dir $::env(VIEWS)
+set corner $::env(CORNER)
+set model_sdc $::env(MODEL_SDC)
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# LIBRARIES
+# This corner alone: with the others loaded too, a fast model takes the slow
+# clock-to-output. The SRAMs have one view, which serves every corner.
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $corner]
+  }
+}
+foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $build_dir/finish.odb
+
+# PARASITICS
+# The kit has one set of extraction rules, which the flow uses at every corner.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/minuet_mmu_$corner.spef
+read_spef $views_dir/minuet_mmu_$corner.spef
+
+# CONSTRAINTS
+# The functional constraints without their driving cells, since the model
+# would count the clock pin's driver into every arc.
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(VIEWS_HOOKS)] && $::env(VIEWS_HOOKS) ne ""} {
+  source $::env(VIEWS_HOOKS)
+}
+
+# TIMING MODEL
+write_timing_model -library_name minuet_mmu_$corner -cell_name minuet_mmu $views_dir/minuet_mmu_$corner.lib

@@ -1,0 +1,130 @@
+# HAND-OFF VIEWS
+# Included by the Makefile after tools/tools.mk, which gives PNR, the layout tool's command. The views of a revision are
+# written from its final database into FOLDER/views, never committed, and read back before the target ends.
+PYTHON ?= python3
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEWS_HOOKS := tools/views_hooks.tcl
+B0_BUILD ?= build/$(TOP)_b0
+B0_CONFIG ?= signoff/$(TOP)_b0.toml
+# The timer's messages that fail a read-back: errors, and parasitics or cells that the netlist does not match.
+TIMER_FAULTS := '^Error|^Warning.*(\.spef|not found)'
+
+.PHONY: views views-b0 views-ports views-b0-ports views-cases
+
+# $(call views_rules,TARGET,FOLDER,CONFIG)
+define views_rules
+$(1)_FILES := $(addprefix $(2)/views/$(TOP),.gds .def .lef .v _sim.v $(VIEW_MODES:%=_%.sdc) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_%.lib))
+
+$(1): $$($(1)_FILES) $(2)/views_read.log $(VIEW_CORNERS:%=$(2)/views_spef_%.log)
+	@echo "views of $(2)/finish.odb in $(2)/views:"
+	@cd $(2)/views && ls -l $$(notdir $$($(1)_FILES)) | awk '{ printf "  %-22s %12d bytes\n", $$$$9, $$$$5 }'
+
+# LAYOUT
+$(2)/views/$(TOP).gds: $(2)/finish.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/views/$(TOP).def: $(2)/finish.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/views/$(TOP).lef $(2)/views/$(TOP).v $(2)/views/$(TOP)_sim.v &: $(2)/finish.odb flow/views_layout.tcl
+	@echo "abstract and netlists of $(2)/finish.odb"
+	@BUILD=$(2) VIEWS=$(2)/views THREADS=$(THREADS) \
+	  $(PNR) -exit flow/views_layout.tcl > $(2)/views_layout.log 2>&1 || { tail -20 $(2)/views_layout.log; exit 1; }
+	@! grep -E '^\[ERROR' $(2)/views_layout.log
+
+# CONSTRAINTS
+# Each mode's SDC as the revision's sign-off configuration names it; a revision's database comes first, since an ECO
+# writes its constraints beside it. The timing models take the functional SDC without its driving cells, since the
+# clock pin's driver would otherwise be counted into every arc.
+$(2)/views/$(TOP)_%.sdc: $(3) FORCE | $(2)/finish.odb
+	@$(PYTHON) scripts/views_sdc.py $(3) $$* $$@
+
+$(2)/views_model.sdc: $(2)/views/$(TOP)_func.sdc
+	grep -v -E '^[[:space:]]*set_driving_cell' $$< > $$@
+
+# PARASITICS AND TIMING MODELS
+# One session for each corner, with that corner's libraries alone.
+$(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/views_model.sdc flow/views_corner.tcl $(VIEWS_HOOKS)
+	@echo "parasitics and timing model of $(2)/finish.odb at $$*"
+	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* MODEL_SDC=$(2)/views_model.sdc VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
+	  $(PNR) -exit flow/views_corner.tcl > $(2)/views_corner_$$*.log 2>&1 || { tail -20 $(2)/views_corner_$$*.log; exit 1; }
+	@! grep -E '^\[ERROR' $(2)/views_corner_$$*.log
+
+# READ BACK
+# The abstract and the timing models in the layout tool, each corner's parasitics in the timer on the simulation
+# netlist. An error or a fault found stops the target.
+$(2)/views_read.log: $(2)/views/$(TOP).lef $(VIEW_CORNERS:%=$(2)/views/$(TOP)_%.lib) flow/views_read.tcl flow/settings.tcl
+	@VIEWS=$(2)/views CORNERS="$(VIEW_CORNERS)" \
+	  $(PNR) -exit flow/views_read.tcl > $$@.new 2>&1 || { grep '^views:' $$@.new || tail -20 $$@.new; exit 1; }
+	@! grep -E '^\[ERROR' $$@.new
+	@grep '^views:' $$@.new
+	@mv $$@.new $$@
+
+$(2)/views_spef_%.log: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_sim.v flow/views_spef.tcl
+	@VIEWS=$(2)/views CORNER=$$* sta -no_splash -exit flow/views_spef.tcl > $$@.new 2>&1 \
+	  || { grep '^views:' $$@.new || tail -20 $$@.new; exit 1; }
+	@! grep -E $(TIMER_FAULTS) $$@.new
+	@grep -q '^views: $$* parasitics read back' $$@.new || { tail -20 $$@.new; exit 1; }
+	@grep '^views:' $$@.new
+	@mv $$@.new $$@
+
+# PORT SLACKS OF THE MODELS
+# For the run record: at each corner, the port slacks of the block and of its Liberty cell in a wrapper, under the same
+# functional constraints.
+$(1)-ports: $(2)/views_ports.txt
+
+$(2)/views_ports_%_block.tsv: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_func.sdc flow/views_ports.tcl $(VIEWS_HOOKS)
+	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* DESIGN=block SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
+	  VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
+	  $(PNR) -exit flow/views_ports.tcl > $(2)/views_ports_$$*_block.log 2>&1 || { tail -20 $(2)/views_ports_$$*_block.log; exit 1; }
+
+$(2)/views_ports_%_model.tsv: $(2)/views/$(TOP)_%.lib $(2)/views/$(TOP).lef $(2)/views/$(TOP)_func.sdc flow/views_ports.tcl \
+  $(VIEWS_HOOKS)
+	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* DESIGN=model SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
+	  VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
+	  $(PNR) -exit flow/views_ports.tcl > $(2)/views_ports_$$*_model.log 2>&1 || { tail -20 $(2)/views_ports_$$*_model.log; exit 1; }
+
+$(2)/views_ports.txt: $(VIEW_CORNERS:%=$(2)/views_ports_%_block.tsv) $(VIEW_CORNERS:%=$(2)/views_ports_%_model.tsv) \
+  scripts/views_ports.py
+	$(PYTHON) scripts/views_ports.py $(2) $(VIEW_CORNERS) > $$@
+	@cat $$@
+endef
+
+$(eval $(call views_rules,views,$(BUILD),$(CONFIG)))
+$(eval $(call views_rules,views-b0,$(B0_BUILD),$(B0_CONFIG)))
+
+# BAD VIEWS
+# The read-back must catch an abstract with an obstruction moved from M3 to M8 and a pin moved off its layer, a timing
+# model with a pin renamed, parasitics that lack one loaded net, and the layout netlist, with its taps and fillers, in
+# place of the simulation netlist.
+CASES_DIR := $(BUILD)/views_cases
+
+views-cases: $(views_FILES)
+	@rm -rf $(CASES_DIR)
+	@mkdir -p $(CASES_DIR)
+	@sed -e '/^  OBS/,/^  END/s/LAYER M3 ;/LAYER M8 ;/' -e '0,/LAYER M4 ;/s//LAYER M6 ;/' \
+	  $(BUILD)/views/$(TOP).lef > $(CASES_DIR)/bad.lef
+	! VIEWS=$(BUILD)/views ABSTRACT=$(CASES_DIR)/bad.lef CORNERS=SS \
+	  $(PNR) -exit flow/views_read.tcl > $(CASES_DIR)/bad_lef.log 2>&1
+	grep -q 'FAIL M3 is not blocked' $(CASES_DIR)/bad_lef.log
+	grep -q 'FAIL M8 has an obstruction' $(CASES_DIR)/bad_lef.log
+	grep -q 'FAIL pin .* has a shape on M6' $(CASES_DIR)/bad_lef.log
+	@sed -e 's/pin("sb_cmd_valid")/pin("sb_cmd_valud")/' $(BUILD)/views/$(TOP)_SS.lib > $(CASES_DIR)/$(TOP)_SS.lib
+	! VIEWS=$(CASES_DIR) ABSTRACT=$(BUILD)/views/$(TOP).lef CORNERS=SS \
+	  $(PNR) -exit flow/views_read.tcl > $(CASES_DIR)/bad_lib.log 2>&1
+	grep -q 'FAIL SS model lacks pin sb_cmd_valid' $(CASES_DIR)/bad_lib.log
+	grep -q 'FAIL SS model has pin sb_cmd_valud, which the abstract lacks' $(CASES_DIR)/bad_lib.log
+	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(BUILD)/views/$(TOP)_SS.spef > $(CASES_DIR)/bad.spef
+	! VIEWS=$(BUILD)/views CORNER=SS SPEF=$(CASES_DIR)/bad.spef \
+	  sta -no_splash -exit flow/views_spef.tcl > $(CASES_DIR)/bad_spef.log 2>&1
+	grep -q 'FAIL SS net of .* has loads but no parasitics' $(CASES_DIR)/bad_spef.log
+	@ln -s $(abspath $(BUILD)/views/$(TOP).v) $(CASES_DIR)/$(TOP)_sim.v
+	@ln -s $(abspath $(BUILD)/views/$(TOP)_SS.spef) $(CASES_DIR)/$(TOP)_SS.spef
+	! VIEWS=$(CASES_DIR) CORNER=SS sta -no_splash -exit flow/views_spef.tcl > $(CASES_DIR)/bad_netlist.log 2>&1
+	grep -E $(TIMER_FAULTS) $(CASES_DIR)/bad_netlist.log | grep -q 'TAPCELL_ASAP7_75t_R not found'
+	@echo "views-cases: 4 bad inputs caught"
