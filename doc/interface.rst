@@ -424,10 +424,20 @@ descriptor is read over the L2 port at ``table base + 8 * sel[15:3]``, from the
 GDT when ``sel[2]`` is 0 and from the LDT when it is 1. Every segment load reads
 the descriptor from memory, so a descriptor that software has rewritten takes
 effect at the next load without an invalidation. The descriptor cache is used
-only when its copy equals the 64 bits just read. Such a load answers at least
-one cycle sooner after its descriptor read returns than a load whose descriptor
-is not cached or differs from the copy. The block does not set the
-descriptor's accessed bit; system software presets it.
+only when its copy equals the 64 bits just read. Its entries are dropped only by
+FLUSH (from the sideband, or from AHB with bit 0 set), by the core reset and by
+a parity error. The block does not set the descriptor's accessed bit; system
+software presets it.
+
+The latency of a protected-mode segment load is counted from the edge at which
+the response of its descriptor read transfers on the L2 port (``l2_rsp_valid``
+and ``l2_rsp_ready`` high), which ends cycle 0, to the cycle in which
+``sb_rsp_valid`` is high. When the descriptor cache holds no copy of the
+descriptor, or a copy that differs from the 64 bits read, the load answers in
+exactly 4 cycles. With an equal copy it answers in 3. Both figures hold whether
+or not the descriptor passes its checks, but not for a read answered with
+``l2_rsp_error``. A descriptor that a table base not divisible by 8 splits over
+two aligned words takes two reads, and the second one counts.
 
 .. list-table:: Segment load checks (CR0.PE = 1), first failing one wins
    :header-rows: 1
@@ -467,6 +477,40 @@ selector 0xF000, base 0xFFFF0000, limit 0xFFFF and a readable code segment type
 (0xA). Every other segment register has selector 0, base 0, limit 0xFFFF and a
 writable data segment type (0x2). Every register has S=1, P=1, DPL 0, G 0, D/B 0
 and is usable.
+
+Reset assertion
+---------------
+
+The system must hold each reset pin low across a minimum number of rising edges
+of its own clock, with that clock running. The minimum holds after power-up and
+at every later assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Minimum rising edges while low
+   * - ``rst_n``
+     - ``clk``
+     - 1
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 3
+
+Both pins act asynchronously on their synchronisers, and each synchroniser
+keeps its domain in reset for two more edges after the pin rises, so one edge of
+``rst_n`` is enough to reset the core domain.
+
+The AHB slave's response registers settle through the synchronised fabric
+reset. After power-up ``ahb_hreadyout`` is high, and ``ahb_hresp`` and
+``ahb_hrdata`` are 0, from the third rising edge of ``fab_clk`` in the first
+reset, so three edges are needed before a transfer can follow the release. At
+every later fabric reset ``ahb_hreadyout`` is high from the first edge. That
+edge can still end an ERROR response whose first cycle was given at the edge
+before the reset, so ``ahb_hresp`` is 0 from the second edge. While
+``fab_rst_n`` is low the AHB-Lite master must drive IDLE, as the protocol
+requires.
 
 Ordering
 --------
@@ -667,10 +711,9 @@ Resets alone
    * - ``fab_rst_n`` low, ``rst_n`` high
      - Translation goes on. A command already handed to the core completes.
        No command is issued that the fabric did not send.
-     - The slave returns to idle with ``hreadyout`` high from the first
-       ``fab_clk`` edge of the reset (from the third edge of the first reset
-       after power-up, since its response registers take the synchronised
-       reset). INSPECT_INDEX and the inspection data return to 0.
+     - The slave returns to idle with ``hreadyout`` high, from the edges
+       given under Reset assertion. INSPECT_INDEX and the inspection data
+       return to 0.
    * - Either reset ends
      - The first request offered when ``ready`` rises is accepted and answered
        normally.
