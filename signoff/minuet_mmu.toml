@@ -127,6 +127,11 @@ patch = "tests/faults/dr2_cas_line_address.patch"
 fails = "bench:run/test=walk"
 
 [[fault]]
+name = "dr3_stale_fill_cached"
+patch = "tests/faults/dr3_stale_fill_cached.patch"
+fails = "bench:run/test=walk"
+
+[[fault]]
 name = "dr4_one_attribute_pair"
 patch = "tests/faults/dr4_one_attribute_pair.patch"
 fails = "bench:run/test=random,seed=1"
