@@ -106,6 +106,10 @@ equiv-place: $(BUILD)/detail_place.odb
 equiv-final: $(BUILD)/finish.odb
 	$(call prove_equal,$(BUILD)/finish.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_final)
 
+# The B0 timing ECO on the routed A0 database, and the hand-off views of both revisions.
+include eco/eco.mk
+include scripts/views.mk
+
 # The project's own checks of the placed design, their bad cases, the picture and the placement timing.
 include scripts/checks.mk
 include scripts/sim.mk
@@ -114,9 +118,9 @@ include scripts/sim.mk
 -include model/model.mk
 
 # CONTINUOUS INTEGRATION
-# The bench and its mutants on the RTL, the flow through placement with its own checks, the placed netlist proved equal
+# The bench, its mutants and its coverage on the RTL, the flow through placement with its own checks, the placed netlist proved equal
 # to the RTL, and the constraints held to the locked limits on the placed design. Any failure stops the run.
-CI_STEPS := bench mutants xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early
+CI_STEPS := bench mutants coverage xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early
 
 ci:
 	@rm -rf build/ci
@@ -124,12 +128,27 @@ ci:
 	signoff lock
 	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench -j $(THREADS)
 	signoff run $(CONFIG) --only mutants --out build/ci/mutants -j $(THREADS)
+	signoff run $(CONFIG) --only coverage --out build/ci/coverage -j $(THREADS)
 	$(MAKE) xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early THREADS=$(THREADS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-signoff: $(BUILD)/synth.v $(BUILD)/finish.def $(BUILD)/finish.gds
-	signoff run $(CONFIG) -j $(THREADS)
+# Each revision is built to GDS, signed off in a whole run, and held to the project's own scripts on its routed layout.
+# Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS="--record --release" renews
+# runs/signoff.csv and applies the release bars.
+SIGNOFF_A0 := build/signoff_a0
+SIGNOFF_B0 := build/signoff_b0
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff: layout b0
+	@failed=""; \
+	signoff run $(CONFIG) --out $(SIGNOFF_A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed A0-signoff"; \
+	$(MAKE) --no-print-directory final-checks SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
+	signoff run $(B0_CONFIG) --out $(SIGNOFF_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed B0-signoff"; \
+	$(MAKE) --no-print-directory final-checks-b0 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: A0 and B0 signed off, own scripts passed"
 
 clean::
-	rm -rf $(BUILD) build/signoff build/signoff_bench
+	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0)

@@ -188,7 +188,7 @@ def pin_centre(pin):
     return (x0 + x1) / 2, (y0 + y1) / 2, layer
 
 
-def check_pins(report, layout, settings, top_layer):
+def check_pins(report, layout, settings, top_layer, l2_east=False):
     x0, y0, x1, y1 = layout.die
     north, west, elsewhere, unplaced = [], [], [], []
     for name, pin in layout.pins.items():
@@ -220,11 +220,18 @@ def check_pins(report, layout, settings, top_layer):
         report.item(ok, f"{edge} edge order {' '.join(str(run) for run in runs) if not ok else ' '.join(groups)}")
         return ok
 
-    order(north, NORTH_ORDER, "north")
-    order([(-y, name) for y, name in west], WEST_ORDER, "west")
     reserved = [x for x, name in north if matches(name, RESERVED)]
+    if l2_east:
+        # B0: the L2 group has taken the reserved slots at the east end.
+        order(north, NORTH_ORDER[1:] + [RESERVED], "north")
+        others = [x for x, name in north if not matches(name, RESERVED)]
+        report.item(bool(reserved) and bool(others) and min(reserved) > max(others),
+                    "L2 group east of every other north pin")
+    else:
+        order(north, NORTH_ORDER, "north")
+    order([(-y, name) for y, name in west], WEST_ORDER, "west")
     last = max(x for x, name in north) if north else x1
-    if reserved and len(north) > 1:
+    if reserved and len(north) > 1 and not l2_east:
         pitch = (last - min(x for x, name in north)) / (len(north) - 1)
         needed = (max(reserved) - min(reserved)) + pitch
         free = x1 - last
@@ -398,6 +405,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/minuet_mmu.limits.toml")
     parser.add_argument("--platform")
+    parser.add_argument("--l2-east", action="store_true", help="B0: the L2 group at the east end of the north edge")
     args = parser.parse_args()
     report = Report()
     try:
@@ -407,7 +415,7 @@ def main():
         lef = kit_lef({component["master"] for component in layout.components.values()}, args.platform)
         boxes = macro_boxes(layout, lef)
         check_outline(report, layout, lef, settings)
-        north = check_pins(report, layout, settings, limits.get("routing", {}).get("top_layer", "M7"))
+        north = check_pins(report, layout, settings, limits.get("routing", {}).get("top_layer", "M7"), args.l2_east)
         channels = check_macros(report, layout, lef, settings, north, boxes)
         check_keepouts(report, layout, lef, settings, boxes, channels)
         check_scan(report, layout, lef, settings)

@@ -73,23 +73,58 @@ verify-cases: $(BUILD)/detail_place.odb
 # ROUTED DESIGN
 # Utilisation, SLVT share and the floorplan targets of the routed DEF, and the clock insertion delay and skew at both
 # corners from the sign-off run's extracted parasitics. A limit below the measured skew must fail.
-SIGNOFF_OUT ?= build/signoff_full
-SKEW_ENV = DEF=$(BUILD)/finish.def
+SIGNOFF_OUT ?= build/signoff_a0
+SKEW_BUILD ?= $(BUILD)
+SKEW_ENV = DEF=$(SKEW_BUILD)/finish.def
 
-.PHONY: checks-final clock-skew clock-skew-cases
+.PHONY: checks-final clock-skew clock-skew-cases final-checks final-checks-b0 floorplan-b0-cases
 
 checks-final: $(BUILD)/finish.def
 	$(PYTHON) scripts/check_utilisation.py $(BUILD)/finish.def --max $(PLACE_CEILING)
 	$(PYTHON) scripts/check_slvt.py $(BUILD)/finish.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/finish.def
 
-clock-skew: $(BUILD)/finish.def
+clock-skew:
 	for corner in SS FF; do \
 	  $(SKEW_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner \
-	    openroad -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(BUILD)/clock_skew_$$corner.log 2>&1 \
-	    || { grep -E '^(clock|FAIL)' $(BUILD)/clock_skew_$$corner.log; exit 1; }; \
-	  grep -E '^clock' $(BUILD)/clock_skew_$$corner.log; \
+	    openroad -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(SKEW_BUILD)/clock_skew_$$corner.log 2>&1 \
+	    || { grep -E '^(clock|FAIL)' $(SKEW_BUILD)/clock_skew_$$corner.log; exit 1; }; \
+	  grep -E '^clock' $(SKEW_BUILD)/clock_skew_$$corner.log; \
 	done
+
+# OWN SCRIPTS ON A ROUTED REVISION
+# The scan shift through every chain of the routed netlist, the four-state reset run, utilisation, SLVT share, the
+# floorplan and scan targets, clock skew and insertion delay on the sign-off run's parasitics. Every script runs; any
+# failure fails the target at the end.
+final-checks: $(BUILD)/finish.def
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-sim-final || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory checks-final || failed="$$failed utilisation/SLVT/floorplan"; \
+	$(MAKE) --no-print-directory clock-skew SIGNOFF_OUT=$(SIGNOFF_OUT) || failed="$$failed clock-skew"; \
+	if [ -n "$$failed" ]; then echo "own scripts on A0 failed:$$failed"; exit 1; fi; \
+	echo "own scripts on A0: passed"
+
+# B0 keeps A0's chains, so the chain list is A0's.
+final-checks-b0: $(B0_BUILD)/finish.def
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(B0_BUILD)/finish.v CHECKS_DIR=build/checks_b0 \
+	  || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xprop CHECKS_DIR=build/checks_b0 || failed="$$failed xprop"; \
+	$(PYTHON) scripts/check_utilisation.py $(B0_BUILD)/finish.def --max $(PLACE_CEILING) || failed="$$failed utilisation"; \
+	$(PYTHON) scripts/check_slvt.py $(B0_BUILD)/finish.def || failed="$$failed SLVT"; \
+	$(PYTHON) scripts/check_floorplan.py $(B0_BUILD)/finish.def --l2-east || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory clock-skew SKEW_BUILD=$(B0_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) || failed="$$failed clock-skew"; \
+	$(MAKE) --no-print-directory $(B0_BUILD)/changed_cells.txt || failed="$$failed changed-cells"; \
+	$(MAKE) --no-print-directory changed-cells-cases floorplan-b0-cases || failed="$$failed bad-cases"; \
+	if [ -n "$$failed" ]; then echo "own scripts on B0 failed:$$failed"; exit 1; fi; \
+	echo "own scripts on B0: passed"
+
+# The A0 layout, whose L2 pins are still at the west end, must fail the B0 pin check.
+floorplan-b0-cases: $(BUILD)/finish.def
+	! $(PYTHON) scripts/check_floorplan.py $(BUILD)/finish.def --l2-east > $(BUILD)/floorplan_b0_bad.log
+	grep -q 'FAIL.*L2 group east of every other north pin' $(BUILD)/floorplan_b0_bad.log
+	@echo "floorplan-b0-cases: L2 pins at the west end are caught"
 
 clock-skew-cases: $(BUILD)/finish.def
 	! $(SKEW_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CORNER=SS SKEW_LIMIT_PS=40 \

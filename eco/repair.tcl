@@ -1,0 +1,212 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+# CORNERS
+set slow_libs {}
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[format $part $vt $slow_corner]
+    lappend fast_libs $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
+    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
+  }
+}
+foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
+  lappend slow_libs $lib_dir/$macro.lib
+  lappend fast_libs $lib_dir/$macro.lib
+}
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+
+load_stage eco_pins
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set eco_hold_margin 3                       ;# ps, for ends that the ECO makes miss
+
+# A0 CELLS
+set a0_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set a0_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# FROZEN CELLS
+# Registers, clock gates, the clock tree and the macros keep their cells, and every cell keeps its place unless it is
+# one of the L2 port buffers below or a cell that the repair adds or resizes.
+proc clock_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+set frozen 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [string match ICG* [$master getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr frozen
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [clock_net [$iterm getNet]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr frozen
+      break
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[clock_net $net]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+puts "eco: $frozen registers, clock gates, clock buffers and macros held"
+
+# L2 PORT CHAINS
+# Each L2 pin reaches its logic through a port buffer and the repeaters that A0's repairs added for the west pins.
+# The port buffers move beside the new pins; the repeaters behind them are taken out, and the repair below buffers the
+# long nets again for the east slot.
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+set port_buffers {}
+set repeaters {}
+foreach bterm [$block getBTerms] {
+  if {![string match $reserved_group [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set first 1
+  while {$net ne "NULL"} {
+    set next "NULL"
+    set members {}
+    foreach iterm [$net getITerms] {
+      if {($input && [$iterm isInputSignal]) || (!$input && [$iterm isOutputSignal])} {
+        lappend members $iterm
+      }
+    }
+    if {[llength $members] == 1} {
+      set inst [[lindex $members 0] getInst]
+      if {[repeater $inst]} {
+        if {$first} {
+          lappend port_buffers $inst
+        } else {
+          lappend repeaters $inst
+        }
+        foreach iterm [$inst getITerms] {
+          if {($input && [$iterm isOutputSignal]) || (!$input && [$iterm isInputSignal])} {
+            set next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set first 0
+    set net $next
+  }
+}
+puts "eco: [llength $port_buffers] port buffers to move, [llength $repeaters] repeaters behind them to take out"
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# PORT BUFFERS BESIDE THE NEW PINS
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $port_buffers {
+  set bterm ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+      set bterm [lindex [$net getBTerms] 0]
+    }
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] - 2 * $dbu}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+}
+
+# GLOBAL ROUTE OF THE A0 WIRES
+global_route -congestion_report_file $build_dir/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+set names {}
+foreach inst $repeaters {
+  lappend names [$inst getName]
+}
+if {[llength $names] > 0} {
+  remove_buffers {*}$names
+}
+detailed_placement
+foreach inst $port_buffers {
+  $inst setPlacementStatus LOCKED
+}
+estimate_parasitics -global_routing
+puts "eco: after the move"
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 5 -format end
+foreach kind {input output} {
+  report_checks -path_delay max -through [get_ports l2_* -filter "direction == $kind"] -format end -group_path_count 3
+}
+
+# REPAIR AT THE B0 BUDGETS
+# Buffers, sizes and swaps of like pins only, with no cell moved and the clock tree left as it is. Hold repair pads only
+# the ends that miss, since every A0 end already met hold at sign-off.
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp
+unset_dont_use [get_lib_cells $delay_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+set_dont_use [get_lib_cells $delay_cells]
+detailed_placement
+check_placement
+
+# CHANGED NETS
+# Nets of cells that are new, moved or resized, and of the moved pins, lose their wires, and the router draws them
+# again. Clock nets keep theirs.
+set changed_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $a0_cells $name] && [dict get $a0_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match $reserved_group [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    dict set changed_nets [[$bterm getNet] getName] [$bterm getNet]
+  }
+}
+foreach net [dict values $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed cells new, moved or resized; [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1
+}
+report_tns
+report_tns -min
+report_checks -path_delay max -path_group clk -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+save_stage eco_repair
