@@ -200,3 +200,64 @@ Second review of the plan
      - ``+test=fabric_reset``, an INVLPG or FLUSH in the first cycle after
        ``fab_rst_n`` rises, which must take effect.
      - pass
+
+Review of the signed-off A0
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 24 8
+
+   * - No.
+     - Case
+     - Fix adopted
+     - Test or run
+     - Result
+   * - A0-1
+     - Four mutants survived: a page-directory valid bit stuck at 1, the
+       AHB FLUSH bit-0 path, a stager clear-mask bit and a crossing's
+       prefetch hint. A directory cache that hits an invalid entry returns a
+       wrong frame.
+     - Directed cases for the first, second and fourth. The two that
+       survive can change nothing at the pins, by the reasoning in the
+       release record.
+     - ``directory_lines_after_flush`` and ``crossing_walks_once_stale``
+       (``+test=walk``), ``descriptor_cache_drops`` (``+test=segment``);
+       sign-off ``mutants``.
+     - pass, 28 of 30 caught
+   * - A0-2
+     - A segment load without a cached descriptor answered 4 cycles after
+       the read in Verilator and 5 in the four-state simulator.
+     - The bench rounded the measured gap twice, so an exact 4-cycle gap was
+       a tie; it now counts edges. The specification states 4 cycles, and 3
+       with an equal cached copy.
+     - ``+test=segment`` in both simulators and sign-off ``gatesim``, checked
+       exactly.
+     - pass
+   * - A0-3
+     - Hold repair added 5,195 buffers for 9,091 registers.
+     - Chains by clock-gate group, a 20 ps skew bound, SRAMs and input
+       registers clocked earlier, delay cells and no double margin.
+     - Run a0-route-2, hold cells by class before and after.
+     - 2,762 cells
+   * - A0-4
+     - The AHB slave drove ``hreadyout`` high in reset only from the third
+       ``fab_clk`` edge after power-up.
+     - The specification states each reset's minimum assertion (``rst_n`` 1
+       ``clk`` edge, ``fab_rst_n`` 3 ``fab_clk`` edges) as a requirement on
+       the system.
+     - Every bench run powers up with exactly the minimum, with core and
+       fabric resets of exactly that length in mid-traffic.
+     - pass
+   * - A0-5
+     - CI did not run coverage, and ``make signoff`` ran no own script.
+     - CI runs ``--only coverage``. ``make signoff`` runs both revisions'
+       whole sign-off and the own scripts, and fails if any fails.
+     - CI, and the release run of ``make signoff``.
+     - see the README
+   * - A0-6
+     - No sign-off run showed that the bench still catches the review's
+       findings.
+     - A ``[[fault]]`` entry for each finding whose test is in the bench.
+     - Sign-off ``faults`` at every whole run.
+     - see the README
