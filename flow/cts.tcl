@@ -110,40 +110,6 @@ foreach item $sram_clocks {
   puts [format "cts: %s clocked beside %s, %.1f um from the SRAM" $sram [$leaf_buffer getName] [expr {$best / double($dbu)}]]
 }
 
-# PORT REGISTERS
-# The clock gates of the input registers move one level up the tree.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set listed 0
-  foreach pattern $port_clock_gates {
-    if {[string match $pattern $name]} {
-      set listed 1
-    }
-  }
-  if {!$listed} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "cts: no tree buffer drives $name"
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set upper [$iterm getNet]
-    }
-  }
-  $clock_pin disconnect
-  $clock_pin connect $upper
-  puts "cts: $name moved from [$net getName] to [$upper getName]"
-}
-
 # SMALL CLOCKS
 # The tree builder may leave a gated clock of a few registers on its gate; each
 # such net gets one buffer of the tree.

@@ -100,14 +100,11 @@ set clock_wire_layer M5
 set clock_max_skew 20                       ;# ps, against 80 at the port registers
 set clock_sink_slew 70                      ;# ps at the slow corner, for 60 at typical
 set macro_clock_pin clk
-# An SRAM's clock pin lies up to 60 um from the nearest leaf, and that wire
-# clocked it some 35 ps after the registers that drive its inputs, on top of a
-# 55 ps hold check. It is fed from three levels above the leaves instead.
-set sram_clock_levels_up 3
-# Input budgets count from the tree's mean arrival. The gated branches of the
-# registers that take the request and L2 inputs came some 20 ps after it, so
-# their clock gates hang one level higher.
-set port_clock_gates {g_lane*u_p_gate.u_icg u_l2_port.u_rsp_gate.u_icg}
+# An SRAM's clock buffer hangs from the net this many levels above the nearest
+# leaf of the registers. Three levels clocked the SRAMs ahead of their input
+# registers and saved hold buffers, but made them the earliest pins of the tree
+# and took the skew to 98 ps, so they stay one level up.
+set sram_clock_levels_up 1
 set small_clock_sinks 10                    ;# a clock with no more sinks gets one buffer
 
 # REPAIR AFTER THE TREE
