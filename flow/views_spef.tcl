@@ -37,7 +37,8 @@ foreach line [split $report \n] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {[llength $net] == 0} continue
+  # An output pin left unconnected has no net, which the timer gives as NULL.
+  if {[llength $net] == 0 || $net eq "NULL"} continue
   set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
   if {$ends > 1} {
     lappend missing $name
