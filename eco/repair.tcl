@@ -165,6 +165,87 @@ repair_timing -setup -setup_margin $setup_margin -sequence "buffer,size,unbuffer
 unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $delay_cells]
+
+# HOLD CELLS ON LATE PATHS
+# A0's hold cells on the shared tail of a request input path guard a short path
+# from another input. At the B0 input budget they make the long path miss, and
+# setup repair takes back what it would gain there, for its cost in hold. They
+# come out, and hold repair pads the short paths where setup allows.
+set late_cells {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set name [file dirname [get_full_name [get_property $point pin]]]
+    if {[string match hold* $name]} {
+      lappend late_cells $name
+    }
+  }
+}
+set late_cells [lsort -unique $late_cells]
+puts "eco: [llength $late_cells] hold cells on paths that miss setup"
+if {[llength $late_cells] > 0} {
+  remove_buffers {*}$late_cells
+  unset_dont_use [get_lib_cells $delay_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  set_dont_use [get_lib_cells $delay_cells]
+  repair_timing -setup -setup_margin $setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp
+}
+
+# DRIVERS OF PATHS THAT STILL MISS
+# The port buffer and the gates behind it on such a path drive long wires with
+# small cells. Each takes the strongest cell of its kind and threshold up to
+# three times its drive, and hold is repaired again where that costs hold slack.
+proc strongest {master} {
+  if {![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
+    return $master
+  }
+  set best $master
+  set best_size [string map {p .} $size]
+  set limit [expr {3 * $best_size}]
+  foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {[regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_} $name -> other other_size] && $other eq $kind
+        && [string map {p .} $other_size] > $best_size && [string map {p .} $other_size] <= $limit
+        && ![dont_use_cell $name]} {
+      set best $name
+      set best_size [string map {p .} $other_size]
+    }
+  }
+  return $best
+}
+proc dont_use_cell {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set sized 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [file dirname [get_full_name $pin]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match hold* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set target [strongest $master]
+    if {$target ne $master} {
+      replace_cell [$inst getName] $target
+      $inst setPlacementStatus PLACED
+      puts "eco: [$inst getName] $master to $target"
+      incr sized
+    }
+  }
+}
+if {$sized > 0} {
+  unset_dont_use [get_lib_cells $delay_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  set_dont_use [get_lib_cells $delay_cells]
+}
 detailed_placement
 check_placement
 
