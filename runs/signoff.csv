@@ -3,16 +3,34 @@ minuet_mmu,bench_hit_translations_per_cycle,4
 minuet_mmu,bench_unified_hit_latency,7
 minuet_mmu,bench_utlb_hit_latency,4
 minuet_mmu,bench_utlb_hit_latency_3op,4
-minuet_mmu,cell_area_um2,8271.53
+minuet_mmu,cell_area_um2,8101.14
 minuet_mmu,core_area_um2,21025.8
 minuet_mmu,die_area_um2,21694.7
 minuet_mmu,excepted_endpoints,392
 minuet_mmu,exceptions,17
-minuet_mmu,hold_slack_ns,0.010304
+minuet_mmu,hold_slack_ns,0.013515
 minuet_mmu,max_delays_ns,1.764
 minuet_mmu,period_ns,1.176
-minuet_mmu,power_mw,38.7612
-minuet_mmu,setup_slack_ns,0.162751
+minuet_mmu,power_mw,38.9313
+minuet_mmu,setup_slack_ns,0.125844
 minuet_mmu,synth_cells,44564
 minuet_mmu,timed_endpoints,38121
-minuet_mmu,wire_length_um,483338
+minuet_mmu,wire_length_um,495679
+minuet_mmu_b0,bench_hit_translations_per_cycle,4
+minuet_mmu_b0,bench_unified_hit_latency,7
+minuet_mmu_b0,bench_utlb_hit_latency,4
+minuet_mmu_b0,bench_utlb_hit_latency_3op,4
+minuet_mmu_b0,cell_area_um2,8106.76
+minuet_mmu_b0,core_area_um2,21025.8
+minuet_mmu_b0,die_area_um2,21694.7
+minuet_mmu_b0,excepted_endpoints,392
+minuet_mmu_b0,exceptions,17
+minuet_mmu_b0,frozen_changed_pct,0.817787
+minuet_mmu_b0,hold_slack_ns,0.013515
+minuet_mmu_b0,max_delays_ns,1.764
+minuet_mmu_b0,period_ns,1.176
+minuet_mmu_b0,power_mw,39.0404
+minuet_mmu_b0,setup_slack_ns,0.116097
+minuet_mmu_b0,synth_cells,44564
+minuet_mmu_b0,timed_endpoints,38121
+minuet_mmu_b0,wire_length_um,498619
