@@ -236,8 +236,9 @@ Review of the signed-off A0
      - pass
    * - A0-3
      - Hold repair added 5,195 buffers for 9,091 registers.
-     - Chains by clock-gate group, a 20 ps skew bound, SRAMs and input
-       registers clocked earlier, delay cells and no double margin.
+     - Chains by clock-gate group, a 20 ps skew bound, delay cells and no
+       double margin. Clocking SRAMs and input registers earlier was tried
+       and dropped, since it broke the 80 ps skew target.
      - Run a0-route-2, hold cells by class before and after.
      - 2,762 cells
    * - A0-4
@@ -254,10 +255,11 @@ Review of the signed-off A0
      - CI runs ``--only coverage``. ``make signoff`` runs both revisions'
        whole sign-off and the own scripts, and fails if any fails.
      - CI, and the release run of ``make signoff``.
-     - see the README
+     - pass
    * - A0-6
      - No sign-off run showed that the bench still catches the review's
        findings.
      - A ``[[fault]]`` entry for each finding whose test is in the bench.
-     - Sign-off ``faults`` at every whole run.
-     - see the README
+     - Sign-off ``faults`` at every whole run of A0; DR-3 needed a new
+       directed case in ``+test=walk``.
+     - pass, 14 of 14

@@ -4,121 +4,109 @@ Minuet-MMU integration notes
 Minuet-MMU is delivered to the core as one flat hard block, ``minuet_mmu``, in
 two revisions. A0 is built with the base port budgets. B0 is a timing ECO on the
 routed A0 database that moves the L2 port to the east end of the north edge for
-the core's B0 floorplan. Both revisions have the same function, pins (apart from
-the L2 group's position), clocks, resets and scan chains. The pins and their
-behaviour are given in the interface specification.
+the core's B0 floorplan and meets the B0 request and response budgets. Both
+revisions have the same function, clocks, resets, scan chains and pins, apart
+from the L2 group's position. The pins and their behaviour are given in the
+interface specification.
 
-Figures marked "to be measured" do not exist yet. They are filled in from the
-signed-off runs of each revision.
+Every figure below comes from the release runs recorded in ``runs/signoff.csv``
+(A0: run a0-route-3, ``make signoff`` from a clean checkout of commit 1f31e86;
+B0: run b0-eco-1, the ECO of commit 3406089 on that A0 database) or from the
+project's own scripts on the same layouts, unless another run is named.
 
 Views
 -----
 
+``make views`` (A0) and ``make views-b0`` (B0) write the views of a revision
+into ``build/minuet_mmu/views`` and ``build/minuet_mmu_b0/views``, and read each
+one back before they end. None of them is committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 20 80
 
    * - View
      - Content
-     - A0
-     - B0
-   * - GDS
-     - Merged layout of the block, macros as black boxes.
-     - built (``build/minuet_mmu/finish.gds``)
-     - to be built
-   * - LEF
-     - Abstract with the outline, pins, M1 to M7 obstructions and the supply
-       pins on M7.
-     - to be built
-     - to be built
-   * - Liberty
-     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-       (FF, 0.77 V, 0 C).
-     - to be built
-     - to be built
-   * - netlist
-     - Final Verilog netlist with scan stitched.
-     - built (``build/minuet_mmu/finish.v``)
-     - to be built
-   * - SPEF
-     - Parasitics extracted from the final layout, at both corners.
-     - to be built
-     - to be built
-   * - SDC
-     - One file per mode (``func``, ``shift``) with the budgets of the
-       revision.
-     - to be built
-     - to be built
+   * - ``minuet_mmu.gds``, ``.def``
+     - Final layout. The SRAMs are black boxes, since the kit has no layout of
+       them.
+   * - ``minuet_mmu.lef``
+     - Abstract with the outline, every pin on its layer and edge, obstructions
+       over the whole block on M1 to M7 and none on M8 or M9, and the supply
+       pins as M7 straps.
+   * - ``minuet_mmu.v``, ``minuet_mmu_sim.v``
+     - Final netlist with scan, as laid out, and the same without fill, taps
+       and other cells that have no function.
+   * - ``minuet_mmu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models, each written in a session with that corner alone, from
+       the functional SDC without its driving cells.
+   * - ``minuet_mmu_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics extracted from the final layout.
+   * - ``minuet_mmu_func.sdc``, ``_shift.sdc``
+     - The constraints of each mode as the revision was signed off (B0: A0's
+       with ``eco/func_b0.patch`` applied).
    * - database
-     - Routed database.
-     - built (``build/minuet_mmu/finish.odb`` and ``.def``)
-     - to be built
-   * - ECO
-     - The ECO script on the A0 database and its changed-cell count (at most
-       4% of standard cells).
-     - none
-     - to be measured
+     - ``build/minuet_mmu/finish.odb`` and ``build/minuet_mmu_b0/finish.odb``.
 
-The die is 207.09 x 104.76 um (21,695 um2) and the core 204.93 x 102.60 um,
-from the first synthesis at 50% starting utilisation (run a0-route-1 in the
-run table). LEF, Liberty, SPEF and SDC exports are not yet written by the
-Makefile.
+The timing models carry the block's 5% OCV in their checks but not in their
+delay arcs, so the core applies its own derate to them. They have no arcs from
+``rst_n`` and ``fab_rst_n`` to the reset synchronisers; the core treats both
+pins as asynchronous. The models count the outside delays from the ``clk``
+pin, where the block's sign-off counts them from the mean arrival of the tree.
+The run record of the release compares the two.
 
 Pins
 ----
 
-The north (long) edge abuts the load-store unit. Its pin groups run west to
-east as follows.
+The die is 207.09 x 104.76 um and the core 204.93 x 102.60 um. The north (long)
+edge abuts the load-store unit. All its pins are on M5, 0.188 um apart, in the
+order below from west to east.
 
 .. list-table::
    :header-rows: 1
 
-   * - Slot
+   * - Group
      - Pins
-     - A0
-     - B0
-   * - 1 (west end)
+     - A0, x (um)
+     - B0, x (um)
+   * - L2 port (``l2_*``)
      - 164
-     - L2 port (``l2_*``)
-     - empty
-   * - 2
-     - 173
-     - ``req_fetch_*`` then ``rsp_fetch_*``
+     - 1.98 to 32.60
+     - 174.49 to 205.07
+   * - ``req_fetch_*``, ``rsp_fetch_*``
+     - 110, 63
+     - 32.80 to 65.05
      - same
-   * - 3
-     - 173
-     - ``req_load0_*`` then ``rsp_load0_*``
+   * - ``req_load0_*``, ``rsp_load0_*``
+     - 110, 63
+     - 65.24 to 97.55
      - same
-   * - 4
-     - 173
-     - ``req_load1_*`` then ``rsp_load1_*``
+   * - ``req_load1_*``, ``rsp_load1_*``
+     - 110, 63
+     - 97.74 to 130.00
      - same
-   * - 5
-     - 173
-     - ``req_store_*`` then ``rsp_store_*``
+   * - ``req_store_*``, ``rsp_store_*``
+     - 110, 63
+     - 130.19 to 162.49
      - same
-   * - 6
+   * - sideband (``sb_*``)
      - 63
-     - sideband (``sb_*``)
+     - 162.68 to 174.30
      - same
-   * - 7 (east end)
-     - 164
-     - empty
-     - L2 port (``l2_*``)
 
-Only the L2 group moves in B0. Every other pin keeps its A0 position. The west
-edge holds the AHB-Lite pins (``ahb_*``), ``clk``, ``fab_clk``, ``rst_n``,
-``fab_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. The exact pin positions and layers are those of the LEF of
-each revision.
+In A0 the slots from 174.49 um to the east end are empty, and in B0 those west
+of 32.80 um. Only the L2 group moves in B0, in the same order and on the same
+layer. The west edge holds, on M4 from north to south, the AHB-Lite pins
+(``ahb_*``, 86 pins, y from 102.78 down to 37.40 um), ``clk``, ``fab_clk``,
+``rst_n``, ``fab_rst_n`` and the scan pins (42 pins, y from 33.52 down to 1.98
+um). The exact shapes are those of each revision's LEF.
 
 Port budgets
 ------------
 
-The budgets are external delays, in ps, from the core's launching flop to our
-pin or from our pin to the core's capturing flop. Every port is registered at
-the pin except the three paths listed below the table. The minimum delay for
-hold is 0 on every port.
+The budgets are external delays, in ps, counted from the mean clock arrival of
+the block's registers. Every port is registered at the pin except the three
+paths listed below the table. The minimum delay for hold is 0 on every port.
 
 .. list-table::
    :header-rows: 1
@@ -168,54 +156,162 @@ Three paths pass through logic between a pin and a flop.
   ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``.
 - Every ready output (``req_<port>_ready``, ``sb_cmd_ready``,
   ``l2_rsp_ready``) is ANDed after its flop with the ``rst_n`` pin, so it falls
-  as soon as ``rst_n`` is asserted. This is an asynchronous path from
-  ``rst_n`` to those pins.
+  as soon as ``rst_n`` is asserted.
 
-Clocks and resets
------------------
+Clocks
+------
+
+``clk`` runs at 850 MHz (1,176 ps) in ``func``, ``fab_clk`` at 250 MHz
+(4,000 ps), asynchronous to ``clk``. Both run at 100 MHz in ``shift``. The
+tree was built once for A0 and is frozen, so B0 has the same insertion delay
+and skew within the wires that the ECO rerouted. The figures are the latency
+over every register and macro clock pin, with the release run's extracted
+parasitics (``make clock-skew`` at SS and FF, the same script by hand at TT),
+over both clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - A0 insertion (ps)
+     - A0 skew (ps)
+     - B0 insertion (ps)
+     - B0 skew (ps)
+   * - ``clk``, SS
+     - 203 to 273
+     - 68.5
+     - 203 to 273
+     - 68.5
+   * - ``clk``, TT
+     - 150 to 210
+     - 57.0
+     - 150 to 210
+     - 57.0
+   * - ``clk``, FF
+     - 121 to 175
+     - 50.5
+     - 121 to 175
+     - 50.5
+   * - ``fab_clk``, SS
+     - 147 to 182
+     - 33.1
+     - 147 to 182
+     - 33.2
+   * - ``fab_clk``, TT
+     - 114 to 141
+     - 23.3
+     - 114 to 141
+     - 23.2
+   * - ``fab_clk``, FF
+     - 93 to 119
+     - 22.1
+     - 93 to 119
+     - 22.1
+
+The skew target is 80 ps. The skew between the registers at the ports, which
+the budgets depend on, is 13.8 ps in A0 and 14.8 ps in B0
+(sign-off figure ``port_skew_ns``).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+synchronisers inside the block. The system must hold each one low for a
+minimum number of rising edges of its own clock, with that clock running, after
+power-up and at every later assertion.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - The core provides
-   * - ``clk``
-     - 850 MHz (1,176 ps) in ``func``, 100 MHz in ``shift``.
-   * - ``fab_clk``
-     - 250 MHz (4,000 ps), asynchronous to ``clk``, in ``func``. 100 MHz in
-       ``shift``.
+     - Minimum assertion
+     - What it does alone
    * - ``rst_n``
-     - Core reset, active low, asserted at any time. The block synchronises
-       its release on ``clk`` and on ``fab_clk``. The core's L2 queue must be
-       reset by the same ``rst_n``, because no L2 response may cross a core
-       reset.
+     - 1 edge of ``clk``
+     - Every ready output goes low at once, all core-domain state returns to
+       its reset value and responses in flight are lost. The fabric side keeps
+       its registers, and AHB accesses to the core domain end with ERROR. The
+       core's L2 queue must take the same ``rst_n``, because no L2 response may
+       cross a core reset.
    * - ``fab_rst_n``
-     - Fabric reset, active low, asserted at any time. The block synchronises
-       its release on ``fab_clk``.
-   * - ``scan_en``, ``scan_mode``
-     - 0 in functional mode. Both 1 in ``shift``.
+     - 3 edges of ``fab_clk``
+     - The AHB slave returns to idle; translation goes on. After power-up
+       ``ahb_hreadyout`` is high only from the third edge, so the minimum is
+       three edges. At a later fabric reset it is high from the first edge.
+       The AHB-Lite master must drive IDLE while ``fab_rst_n`` is low.
 
-Each reset can be asserted alone, and the interface specification gives what
-each side does then. Inside the block the clock tree is built for 80 ps of
-skew. The insertion delay of each clock at each corner, which the core needs to
-time the ports, is 196 to 265 ps at SS and 122 to 173 ps at FF for ``clk``,
-and 126 to 161 ps at SS for ``fab_clk``; the skew over all clock pins is 69 ps
-at SS (run a0-route-1).
+A request offered in the first cycle in which ``ready`` rises after either
+reset, and an AHB transfer in the first cycle after ``fab_rst_n`` rises, are
+served normally. ``scan_en`` and ``scan_mode`` are 0 in functional mode.
+
+Scan
+----
+
+Full scan covers every flop except the reset synchronisers' own stages. The
+chains are stitched by location after the first global placement, each in one
+clock domain, and follow the clock-gate groups so that a shift step seldom
+changes branch of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Ports
+   * - 0 to 18
+     - ``clk``
+     - 471 or 472
+     - ``scan_in[18:0]``, ``scan_out[18:0]``
+   * - 19
+     - ``fab_clk``
+     - 125
+     - ``scan_in[19]``, ``scan_out[19]``
+
+``scan_en`` is the shift enable and the test enable of every clock gate.
+``scan_mode`` makes the reset synchronisers pass their pin straight through.
+Shift runs at 100 MHz on both clock pins, with 2.5 ns of the period outside the
+block on each scan pin. Each scan flop passes its bit on inverted, so a chain
+of odd length delivers its input inverted (the shift simulation of the routed
+netlist, ``make scan-sim-final``, prints each chain's polarity). B0 keeps the
+chains of A0.
 
 IR drop
 -------
 
 The block is designed for a static drop of 2% per rail, measured from its M7
-supply pins, at the workload's power. The sign-off limit of the block is 3% per
-rail from those same pins. The drop in the core's M8 and M9 straps, from the
-chip's supply down to our M7 pins, adds to ours, so the core's grid must keep
-its own share for the sum to stay within the chip's 3%. With the block at its
-2% (12.6 mV at 0.63 V), that share is 1% (6.3 mV). If the measured drop of the
-block is above 2%, the core's share is 3% less the measured figure.
+supply pins, at the workload's power. Its sign-off limit is 3% per rail from
+those pins. The drop in the core's M8 and M9 straps adds to the block's, so the
+core's grid must keep its share within what is left of the chip's 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - A0
+     - B0
+     - Left to the core's grid (worse revision)
+   * - VDD
+     - 1.09% (7.6 mV)
+     - 1.09% (7.6 mV)
+     - 1.91%
+   * - VSS
+     - 0.88% (6.2 mV)
+     - 0.88% (6.2 mV)
+     - 2.12%
 
 The block has no metal on M8 or M9. Its supply pins are vertical M7 straps
-over the whole block, and the core's horizontal M8 straps feed them through
-vias where they cross.
+over the whole block, which the core's horizontal M8 straps feed through vias
+where they cross.
+
+Power
+-----
+
+The power is taken on the testbench's workload run at the signed-off period,
+with the final netlist and its parasitics, at TT. The SRAM figures are the
+specification's (1.6 mW for each 256x64, 1.0 mW for the 256x32 and 0.4 mW for
+each 64x28, 9.8 mW in all), since the SRAMs have typical views only. Every
+figure that rests on them, the IR drop included, is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -223,69 +319,52 @@ vias where they cross.
    * - Figure
      - A0
      - B0
-   * - static drop, VDD
-     - 1.09% (7.6 mV)
-     - to be measured
-   * - static drop, VSS
-     - 0.88% (6.2 mV)
-     - to be measured
-
-Power
------
-
-The power is taken on the testbench's workload run at the signed-off period,
-with the final netlist and its parasitics. The macro figures are those of the
-specification, and the IR-drop analysis uses them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - unified TLB and descriptor data macros (5 x 256x64)
-     - 1.6 mW each
-   * - descriptor tag macro (256x32)
-     - 1.0 mW
-   * - page-directory macros (2 x 64x28)
-     - 0.4 mW each
-   * - all macros
-     - 9.8 mW
-   * - standard cells and macros, internal
-     - 24.9 mW (sign-off, TT, run a0-route-1)
+   * - total at the workload
+     - 38.9 mW
+     - 39.0 mW
+   * - of which in the macros (sign-off, Liberty and the figures above)
+     - 29.2 mW
+     - 29.2 mW
+   * - internal
+     - 25.0 mW
+     - 25.0 mW
    * - switching
      - 3.0 mW
+     - 3.1 mW
    * - leakage
      - 1.1 mW
-   * - total at the workload
-     - 38.8 mW, of which the sign-off counts 29.2 mW in the macros
+     - 1.1 mW
 
-Scan
-----
+B0 ECO
+------
 
-Full scan covers every flop of the block except the reset synchronisers. The
-20 chains are stitched by location, each in one clock domain: chains 0 to 18
-on ``clk`` with 471 or 472 flops, chain 19 on ``fab_clk`` with 125.
+The ECO is a set of Tcl stages in ``eco/`` that start from A0's final database;
+``make b0`` runs them, and A0's own scripts and RTL stay as they are.
+
+#. ``eco/pins.tcl`` moves the L2 pins by query into the reserved east slots,
+   keeping their order and layer, and checks that no slot is shared.
+#. ``eco/repair.tcl`` holds registers, clock gates, clock tree and macros,
+   locks every other cell in place, moves the L2 port buffers beside their new
+   pins, takes out the repeaters that A0 placed for the west pins, and repairs
+   setup and hold at the B0 budgets with buffers, sizes and swaps of like pins.
+   Nets of new, moved or resized cells lose their wires.
+#. ``eco/route.tcl`` routes those nets in detail, and A0's finishing stage
+   fills, checks and writes the DEF, GDS and netlist.
+
+The B0 constraints are A0's with ``eco/func_b0.patch`` applied to a copy in the
+B0 build folder. ``eco/changed_cells.py`` counts the standard cells that the
+ECO changed against A0 and fails above 4%:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Use
-   * - ``scan_in[19:0]``
-     - Chain inputs, one per chain.
-   * - ``scan_out[19:0]``
-     - Chain outputs, one per chain.
-   * - ``scan_en``
-     - Shift enable, and the test enable of every clock gate.
-   * - ``scan_mode``
-     - Makes the reset synchronisers pass their pin straight through.
-
-Shift runs at 100 MHz on both clock pins. The plan allows at most 500 flops a
-chain.
-
-Not yet measured
-----------------
-
-- Everything of B0: slack at the B0 budgets, the static drop and the
-  changed-cell count of the ECO.
-- LEF, Liberty, SPEF and SDC exports of A0.
+   * - Added
+     - Removed
+     - Resized
+     - Moved
+     - Changed, share of 54,794 standard cells
+   * - 133
+     - 145
+     - 3
+     - 164
+     - 445 (0.81%)

@@ -70,3 +70,33 @@ is the placed standard-cell area without macros.
      - 0
      - 8,272
      - `2026-12-21 first sign-off <2026-12-21-first-signoff.rst>`_
+   * - a0-route-2
+     - f10efde
+     - GDS, sign-off timing only
+     - +150.6 (SS, extracted)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 8,178
+     - `2026-12-21 hold buffers <2026-12-21-a0-hold-repair.rst>`_; clock skew 97.8 ps, over the target
+   * - a0-route-3
+     - 1f31e86
+     - GDS, whole sign-off PASS
+     - +125.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-21 release <2026-12-21-release.rst>`_, `hold buffers <2026-12-21-a0-hold-repair.rst>`_
+   * - b0-eco-1
+     - 3406089
+     - ECO to GDS, whole sign-off PASS
+     - +116.1 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-21 B0 ECO <2026-12-21-b0-eco.rst>`_
