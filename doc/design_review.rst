@@ -239,8 +239,8 @@ Review of the signed-off A0
      - Chains by clock-gate group, a 20 ps skew bound, delay cells and no
        double margin. Clocking SRAMs and input registers earlier was tried
        and dropped, since it broke the 80 ps skew target.
-     - Run a0-route-2, hold cells by class before and after.
-     - 2,762 cells
+     - Run a0-route-3, hold cells by class before and after.
+     - 2,840 cells
    * - A0-4
      - The AHB slave drove ``hreadyout`` high in reset only from the third
        ``fab_clk`` edge after power-up.
