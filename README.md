@@ -10,50 +10,70 @@ a page-directory cache, which sets the accessed and dirty bits by
 compare-and-swap over a 64-bit L2 port. Segment loads, invalidations and
 control writes arrive on a sideband; an AHB-Lite slave on the fabric clock
 gives invalidation, parity status and TLB inspection. The block is implemented
-on ASAP7 at 850 MHz with eight SRAM macros, as one flat level.
+on ASAP7 at 850 MHz with eight SRAM macros, as one flat level, in two
+revisions: A0, and B0, a timing ECO on the routed A0 that moves the L2 port to
+the east end of the north edge and meets tighter request and response budgets.
 
-![Routed A0](runs/routed_a0.png)
+| A0 | B0 |
+| --- | --- |
+| ![Routed A0](runs/routed_a0.png) | ![Routed B0](runs/routed_b0.png) |
 
 ## Status
 
-**A0 is signed off**: the whole `signoff` run on the routed A0 database gave
-SIGNOFF PASS (run a0-route-1, RTL at commit 67f0b94, flow at bc45f5c, bench at
-aa706e9; record in [runs/2026-12-21-first-signoff.rst](runs/2026-12-21-first-signoff.rst)).
-**B0 is not done**: the B0 timing ECO has not been run, so the block as a whole
-is not signed off. The RTL is frozen at commit 67f0b94; from there on every RTL
-change needs a reason from a report, a review or a failing test, and B0 changes
-no RTL.
+**A0 and B0 are signed off.** Each revision's whole `signoff` run gave
+SIGNOFF PASS (29 checks passed each) and the project's own scripts passed on
+each routed layout: scan shift through all 20 chains of the routed netlist,
+the four-state reset run, utilisation, SLVT share, floorplan and scan targets,
+clock skew and insertion delay, and for B0 the changed-cell count.
+`signoff run --release` then gave SIGNOFF PASS on both configurations (30
+checks each, the record included). The RTL is frozen at commit 67f0b94; B0 changes no RTL.
 
-| Target | Required | Measured | Run |
+Every figure below comes from the release runs, recorded in
+[runs/signoff.csv](runs/signoff.csv): A0 is run a0-route-3, a clean checkout's
+`make signoff` at commit 1f31e86 (`build/signoff_a0`); B0 is run b0-eco-1, the
+ECO of commit 3406089 on that A0 database in the same checkout
+(`build/signoff_b0`). The release bars ran at commit 9e13d51, which holds that
+record. Records: [release](runs/2026-12-21-release.rst),
+[B0 ECO](runs/2026-12-21-b0-eco.rst),
+[hold buffers](runs/2026-12-21-a0-hold-repair.rst).
+
+| Target | Required | A0 | B0 |
 | --- | --- | --- | --- |
-| Core clock (`clk`), func | 850 MHz, setup and hold >= 0 at SS and FF | setup +162.8 ps (SS), hold +10.3 ps (FF) | a0-route-1 |
-| Fabric clock (`fab_clk`) | 250 MHz | met in every corner (sign-off slack) | a0-route-1 |
-| Scan shift | 100 MHz on both clocks | setup +870.7 ps (SS), hold +10.3 ps (FF); all 20 chains shift in simulation of the routed netlist | a0-route-1 |
-| Clock skew | <= 80 ps | 69.2 ps (SS), 50.8 ps (FF) over all clock pins; 12.9 ps at port registers | a0-route-1 |
-| Insertion delay | (reported) | 196 to 265 ps (SS), 122 to 173 ps (FF) | a0-route-1 |
-| Port budgets, A0 | request and response 470 ps, L2 530 ps, sideband 420 ps, AHB 1.6 ns | all met at SS and FF | a0-route-1 |
-| Request in / response out for B0 | 590 ps / 560 ps | +451 / +214 ps of slack at placement; L2 pins moved east close with buffers (+151 ps) | a0-place-2, b0-trial |
-| Micro-TLB hit throughput | 4 per cycle | 4.000 | a0-route-1 (bench) |
-| Micro-TLB hit latency, 2 / 3 operands | <= 4 / <= 5 cycles | 4 / 4 | a0-route-1 (bench) |
-| Unified-TLB hit latency | <= 7 cycles | 7 | a0-route-1 (bench) |
-| Cells | about 50,000 (corrected to about 44,400) | 44,564 after synthesis, 57,030 placed | a0-route-1 |
-| SLVT share | <= 32% of cells | 4.4% | a0-route-1 |
-| Outline, starting utilisation | about 2:1, 50% | 207.09 x 104.76 um (1.98), 49.9%; 59.0% routed | a0-route-1 |
-| Pin sides and order, layers | north and west as planned; signals M1 to M7 | floorplan check 124 passed, 0 failed | a0-route-1 |
-| Static IR drop per rail | <= 3% (designed for 2%) | VDD 1.09%, VSS 0.88% | a0-route-1 |
-| Power | (reported) | 38.8 mW at TT on the workload | a0-route-1 |
-| DRC, LVS | clean | clean | a0-route-1 |
-| B0 ECO changed cells | <= 4% | not run | |
-| B0 sign-off | SIGNOFF PASS | not run | |
+| Core clock (`clk`), func | 850 MHz; setup and hold >= 0 at SS, TT and FF, 5% OCV | setup +125.8 ps (SS), hold +13.5 ps (FF) | +116.1 ps (SS), +13.5 ps (FF) |
+| Fabric clock (`fab_clk`) | 250 MHz | met at every corner | met at every corner |
+| Scan shift | 100 MHz | setup +843.9 ps (SS), hold +13.5 ps (FF); all 20 chains shift in simulation of the routed netlist | setup +844.5 ps (SS), hold +13.5 ps (FF); all 20 chains shift |
+| Clock skew (own script, all clock pins) | <= 80 ps | 68.5 ps (SS), 50.5 ps (FF) | 68.5 ps (SS), 50.5 ps (FF) |
+| Insertion delay (own script) | (reported) | 203 to 273 ps (SS), 121 to 175 ps (FF) | 203 to 273 ps (SS), 121 to 175 ps (FF) |
+| Skew at port registers (sign-off) | (reported) | 13.8 ps | 14.8 ps |
+| Port budgets | A0: request and response 470 ps; B0: request in 590 ps, response out 560 ps; L2 530 ps, sideband 420 ps, AHB 1.6 ns | all met at every corner | all met at every corner, at the B0 budgets |
+| Micro-TLB hit throughput | 4 per cycle | 4.000 | 4.000 |
+| Micro-TLB hit latency, 2 / 3 operands | <= 4 / <= 5 cycles | 4 / 4 | 4 / 4 |
+| Unified-TLB hit latency | <= 7 cycles | 7 | 7 |
+| Cells | about 50,000 (corrected to about 44,400 after the depth trial) | 44,564 after synthesis, 54,794 placed | 54,782 placed |
+| Hold cells | (finding of the A0 review) | 2,840 (5,195 before) | 2,833 |
+| SLVT share | <= 32% of cells | 10.3% | 10.2% |
+| Outline, starting utilisation | about 2:1, 50% | 207.09 x 104.76 um (1.98), 49.9%; 58.2% routed | same outline; 58.2% routed |
+| Pins and layers | north and west as planned, signals on M1 to M7 | floorplan check 124 passed | L2 group at the east end; 124 passed |
+| Static IR drop per rail | <= 3% (designed for 2%) | VDD 1.09%, VSS 0.88% | VDD 1.09%, VSS 0.88% |
+| Power at the workload, TT | (reported) | 38.9 mW (SRAMs at the specification's figures) | 39.0 mW |
+| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20; lines 98.3%, branches 96.7% | same RTL and bench; 28 of 30 and 20 of 20; lines 98.3%, branches 96.7% |
+| Design-review faults | each caught by its bench run | 14 of 14 | not repeated (same RTL and bench) |
+| DRC, LVS, routing | clean | clean | clean |
+| ECO changed cells | <= 4% of standard cells | - | 445 of 54,794 (0.81%) |
+| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (29 passed); own scripts passed | SIGNOFF PASS (29 passed); own scripts passed |
 
 Closed: specification, protocol models, reference model and testbench (twelve
-runs, mutants and coverage above the bars), the RTL at full size, the micro-TLB
-depth decision, floorplan through GDS, and the A0 sign-off with the project's
-own checks (utilisation, SLVT share, floorplan and scan targets, clock skew and
-insertion delay, scan shift, four-state reset run). Open: the B0 timing ECO
-and its sign-off configuration, and the hand-off views that the Makefile does
-not build yet (LEF, Liberty, SPEF and SDC exports; GDS, DEF and netlist exist).
-`signoff/pending` is empty.
+runs; mutants, coverage and the design-review faults under sign-off), the RTL
+at full size (frozen at commit 67f0b94), floorplan through GDS, the review
+findings of the signed-off A0 (see the design review), the B0 ECO and its
+sign-off configuration, the hand-off views, and the project's own checks on
+both revisions. Open: nothing in `signoff/pending`, which is empty, but a
+clean checkout's `make signoff` has not run from start to end at the release
+commit, since B0 was rebuilt and signed off in the release checkout after the
+ECO fix of commit 3406089. The known
+limitations and the listed misses (two surviving mutants, a review variant
+that the bench cannot tell apart, an unsettled case of the page-directory
+cache, an untested descriptor path) are in the [release note](doc/release.rst).
 
 ## Layout of the repository
 
@@ -64,20 +84,21 @@ not build yet (LEF, Liberty, SPEF and SDC exports; GDS, DEF and netlist exist).
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models of the walker and invalidation protocol (`make model`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
-| `flow/` | layout stages in Tcl, one per stage, each saving its database |
+| `flow/` | layout stages in Tcl, one per stage, each saving its database; the views' scripts |
+| `eco/` | the B0 ECO: its stages, the B0 constraint patch and the changed-cell count |
 | `tools/` | everything that names the tools: synthesis script, make include, hooks, equivalence job, tool versions |
-| `scripts/` | the project's own checks (utilisation, SLVT share, floorplan and scan), the layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface specification, design review, integration notes |
-| `runs/` | run table and run records |
-| `tests/cases/` | inputs the project writes for its own checks |
+| `scripts/` | the project's own checks (utilisation, SLVT share, floorplan and scan, clock skew, scan shift, four-state reset run), the hold-buffer breakdown, the layout picture |
+| `signoff/` | sign-off configurations of A0 and B0 and the locked limits |
+| `doc/` | plan, interface specification, design review, integration notes, release note |
+| `runs/` | run table, run records and `signoff.csv` |
+| `tests/cases/`, `tests/faults/` | inputs the project writes for its own checks; the faults that sign-off puts back |
 
 ## Building
 
-Tools needed: the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Verilator, and the machine's
-`signoff` command, which is the project's sign-off. The ASAP7 platform is read
-from `$FLOW_HOME/platforms/asap7`.
+Tools needed: the machine's `signoff` command, which is the project's sign-off;
+the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst); OpenROAD, Verilator and KLayout. The
+ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 `build/` holds every result; link it to a folder outside the checkout. Stages
 rerun when the content of their inputs changes.
@@ -87,14 +108,15 @@ rerun when the content of their inputs changes.
 | `make synth` | synthesis into `build/minuet_mmu/synth.v` |
 | `make place` | floorplan, pins, macros, grid, scan swap, global placement, scan stitching, detailed placement |
 | `make layout` | clock tree, routing and finishing: `build/minuet_mmu/finish.{odb,def,gds,v}` |
-| `make checks-final clock-skew` | own checks of the routed design, clock skew and insertion delay at SS and FF |
-| `make checks place-report picture` | own checks, placement timing by unit and mode, layout picture |
+| `make b0` | the B0 ECO on A0's final database: `build/minuet_mmu_b0/finish.*` and the changed-cell count |
+| `make signoff` | both revisions to GDS, the whole sign-off of each and the own scripts on each; fails if any fails |
+| `make views views-b0` | hand-off views of each revision (GDS, DEF, LEF, netlists, SPEF and Liberty at SS, TT and FF, SDC per mode), read back |
+| `make final-checks final-checks-b0` | the own scripts on a routed revision |
+| `make checks place-report picture` | own checks of the placement, placement timing, layout picture |
 | `make bench` | the testbench on the RTL under sign-off |
 | `make equiv equiv-place equiv-final` | synthesized, placed and routed netlists proved equal to the RTL |
 | `make early` | sign-off's early check of the constraints on the placed design |
-| `make b0-trial` | the placed A0 database with the L2 pins moved east, timed |
 | `make model` | the protocol models (outside CI; installs Debian's rumur if missing) |
-| `make signoff` | the whole sign-off on the routed design |
 | `make ci` | what CI runs; `.ci/run` calls it |
 
 The test command is `make ci`.
