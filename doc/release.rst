@@ -87,6 +87,13 @@ Known limitations
 Listed misses
 -------------
 
+- A clean checkout's ``make signoff`` has not run from start to end at the
+  release commit. The clean run at commit 1f31e86 signed off A0; its B0 ended
+  the ECO's repair with three request-valid paths missing, the ECO was fixed
+  (commit 3406089), and B0 was rebuilt from the same A0 database and signed off
+  in that checkout.
+- The B0 configuration lists no faults; they run with A0's, on the same RTL and
+  bench.
 - Two mutants survive the bench. One (the non-global flush term with FLUSH
   bit 0) is equivalent; the other (bit 3 of the stager's clear mask) can only
   differ for requests that the specification lets use either translation. The
