@@ -159,12 +159,18 @@ foreach kind {input output} {
 
 # REPAIR AT THE B0 BUDGETS
 # Buffers, sizes and swaps of like pins only, with no cell moved and the clock tree left as it is. Hold repair pads only
-# the ends that miss, since every A0 end already met hold at sign-off.
+# the ends that miss, since every A0 end already met hold at sign-off, and it alone may use the delay cells.
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp
+}
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells $::delay_cells]
+  repair_timing -hold -hold_margin $::eco_hold_margin -hold_missed_only
+  set_dont_use [get_lib_cells $::delay_cells]
+}
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp
-unset_dont_use [get_lib_cells $delay_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-set_dont_use [get_lib_cells $delay_cells]
+repair_setup
+repair_hold
 
 # HOLD CELLS ON LATE PATHS
 # A0's hold cells on the shared tail of a request input path guard a short path
@@ -184,10 +190,8 @@ set late_cells [lsort -unique $late_cells]
 puts "eco: [llength $late_cells] hold cells on paths that miss setup"
 if {[llength $late_cells] > 0} {
   remove_buffers {*}$late_cells
-  unset_dont_use [get_lib_cells $delay_cells]
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-  set_dont_use [get_lib_cells $delay_cells]
-  repair_timing -setup -setup_margin $setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp
+  repair_hold
+  repair_setup
 }
 
 # DRIVERS OF PATHS THAT STILL MISS
@@ -242,9 +246,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
   }
 }
 if {$sized > 0} {
-  unset_dont_use [get_lib_cells $delay_cells]
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-  set_dont_use [get_lib_cells $delay_cells]
+  repair_hold
 }
 detailed_placement
 check_placement
