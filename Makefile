@@ -41,7 +41,7 @@ synth: $(BUILD)/synth.v
 # LAYOUT THROUGH DETAILED PLACEMENT
 # Each stage reads the database of the stage before it and writes its own, so a run restarts at the first stage whose
 # inputs changed.
-LAYOUT_INPUTS := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
+LAYOUT_INPUTS := flow/setup.tcl flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 
 # $(call layout_stage,STAGE,INPUT)
 define layout_stage

@@ -13,7 +13,7 @@ $(B0_SDC): $(FUNC_SDC) eco/func_b0.patch
 	patch --quiet -o - $(FUNC_SDC) < eco/func_b0.patch > $@.new
 	@mv $@.new $@
 
-ECO_INPUTS := flow/setup.tcl flow/settings.tcl $(B0_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
+ECO_INPUTS := flow/setup.tcl flow/settings.tcl flow/libraries.tcl $(B0_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 
 # $(call eco_step,STAGE,SCRIPT)
 define eco_step

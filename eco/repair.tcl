@@ -1,23 +1,6 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-# CORNERS
-set slow_libs {}
-set fast_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    lappend slow_libs $lib_dir/asap7sc7p5t_[format $part $vt $slow_corner]
-    lappend fast_libs $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
-    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
-  }
-}
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  lappend slow_libs $lib_dir/$macro.lib
-  lappend fast_libs $lib_dir/$macro.lib
-}
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+define_corner_scenes
 
 load_stage eco_pins
 set ::clock_tree_built 1
@@ -164,9 +147,7 @@ proc repair_setup {} {
   repair_timing -setup -setup_margin $::setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp
 }
 proc repair_hold {} {
-  unset_dont_use [get_lib_cells $::delay_cells]
-  repair_timing -hold -hold_margin $::eco_hold_margin -hold_missed_only
-  set_dont_use [get_lib_cells $::delay_cells]
+  repair_hold_with_delay_cells -hold_margin $::eco_hold_margin -hold_missed_only
 }
 repair_design -case_ports
 repair_setup

@@ -1,23 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# CORNERS
-set slow_libs {}
-set fast_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    lappend slow_libs $lib_dir/asap7sc7p5t_[format $part $vt $slow_corner]
-    lappend fast_libs $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
-    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
-  }
-}
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  lappend slow_libs $lib_dir/$macro.lib
-  lappend fast_libs $lib_dir/$macro.lib
-}
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+define_corner_scenes
 
 load_stage detail_place
 read_constraints
@@ -144,10 +127,7 @@ report_clock_latency
 # REPAIR
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-# Delay cells serve hold repair alone.
-unset_dont_use [get_lib_cells $delay_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $delay_cells]
+repair_hold_with_delay_cells -hold_margin $hold_margin
 
 # SCAN ENABLE
 # Case analysis holds scan_en in both modes, so the timer sees no edge on its

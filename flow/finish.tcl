@@ -1,23 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# CORNERS
-set slow_libs {}
-set fast_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    lappend slow_libs $lib_dir/asap7sc7p5t_[format $part $vt $slow_corner]
-    lappend fast_libs $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
-    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $fast_corner]
-  }
-}
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  lappend slow_libs $lib_dir/$macro.lib
-  lappend fast_libs $lib_dir/$macro.lib
-}
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+define_corner_scenes
 
 load_stage route
 set ::clock_tree_built 1
@@ -51,13 +34,7 @@ write_verilog $build_dir/finish.v
 # The cells stay instances of the kit's layouts. The SRAMs have no layout in
 # the kit and stay empty. LEF paths in the technology file are absolute,
 # since KLayout reads relative ones from the DEF's folder.
-set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  lappend lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  lappend lefs $platform_dir/lef/$macro.lef
-}
+set lefs [layout_lefs $platform_dir]
 set template [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $template]
 close $template

@@ -25,27 +25,28 @@ set_thread_count $threads
 # LIBRARIES
 # Placement is timed at the slow corner only. The SRAM views are typical-only;
 # the constraints derate them.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib
-                SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt]
+source $flow_dir/libraries.tcl
+read_libraries $platform_dir $slow_corner
+
+# Stages after the tree time hold at the fast corner in a scene of its own.
+proc define_corner_scenes {} {
+  foreach file [cell_libraries $::platform_dir $::fast_corner] {
+    read_liberty $file
   }
+  set macros [macro_libraries $::platform_dir]
+  define_scene slow -liberty [concat [cell_libraries $::platform_dir $::slow_corner] $macros]
+  define_scene fast -liberty [concat [cell_libraries $::platform_dir $::fast_corner] $macros]
 }
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  read_liberty $lib_dir/$macro.lib
+
+# Delay cells serve hold repair alone.
+proc repair_hold_with_delay_cells {args} {
+  unset_dont_use [get_lib_cells $::delay_cells]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $::delay_cells]
 }
 
 proc load_netlist {} {
-  set lef_dir $::platform_dir/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro [lsort -unique [list $::way_master $::desc_data_master $::desc_tag_master $::pdc_master]] {
-    read_lef $lef_dir/$macro.lef
-  }
+  read_layout_lefs $::platform_dir
   read_verilog $::netlist_file
   link_design minuet_mmu
 }

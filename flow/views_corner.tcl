@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 set build_dir $::env(BUILD)
 set views_dir $::env(VIEWS)
@@ -10,17 +11,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # LIBRARIES
 # This corner alone: with the others loaded too, a fast model takes the slow
 # clock-to-output. The SRAMs have one view, which serves every corner.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $corner]
-  }
-}
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  read_liberty $lib_dir/$macro.lib
-}
+read_libraries $platform_dir $corner
 
 read_db $build_dir/finish.odb
 

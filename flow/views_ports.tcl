@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 set build_dir $::env(BUILD)
 set views_dir $::env(VIEWS)
@@ -9,17 +10,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # LIBRARIES
 # The cells of this corner give the drivers of the constraints in both cases.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $corner]
-  }
-}
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  read_liberty $lib_dir/$macro.lib
-}
+read_libraries $platform_dir $corner
 
 # DESIGN
 # The block is the routed database with its extracted wires. The model is the

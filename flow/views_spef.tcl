@@ -1,21 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 set views_dir $::env(VIEWS)
 set corner $::env(CORNER)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$views_dir/minuet_mmu_$corner.spef"}]
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $part $vt $corner]
-  }
-}
-foreach macro [lsort -unique [list $way_master $desc_data_master $desc_tag_master $pdc_master]] {
-  read_liberty $lib_dir/$macro.lib
-}
+read_libraries $platform_dir $corner
 read_verilog $views_dir/minuet_mmu_sim.v
 link_design minuet_mmu
 read_spef $spef

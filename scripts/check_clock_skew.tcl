@@ -8,21 +8,10 @@ set corner $::env(CORNER)
 set limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80.0}]
 
 # LIBRARIES AND LAYOUT
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${corner}_nldm_2*.lib*]] {
-  if {![string match *SRAM* $lib]} {
-    read_liberty $lib
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_libraries $platform $corner
+read_layout_lefs $platform
 read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -9,24 +9,13 @@ set prefix [expr {[info exists ::env(PREFIX)] ? $::env(PREFIX) : "hold"}]
 # LIBRARIES AND LAYOUT
 # A routed DEF is timed with its extracted SPEF; a stage database (ODB) of the layout tool with wires estimated from the
 # placement.
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_FF_nldm_2*.lib*]] {
-  if {![string match *250407* $lib]} {
-    read_liberty $lib
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_libraries $platform FF
 if {[info exists ::env(ODB)]} {
   read_db $::env(ODB)
 } else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-    read_lef $platform/lef/$macro.lef
-  }
+  read_layout_lefs $platform
   read_def $::env(DEF)
 }
 set ::clock_tree_built 1

@@ -5,6 +5,7 @@ PYTHON ?= python3
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEWS_HOOKS := tools/views_hooks.tcl
+VIEWS_LIBRARIES := flow/settings.tcl flow/libraries.tcl
 B0_BUILD ?= build/$(TOP)_b0
 B0_CONFIG ?= signoff/$(TOP)_b0.toml
 # The timer's messages that fail a read-back: errors, and parasitics or cells that the netlist does not match.
@@ -48,7 +49,8 @@ $(2)/views_model.sdc: $(2)/views/$(TOP)_func.sdc
 
 # PARASITICS AND TIMING MODELS
 # One session for each corner, with that corner's libraries alone.
-$(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/views_model.sdc flow/views_corner.tcl $(VIEWS_HOOKS)
+$(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/views_model.sdc flow/views_corner.tcl $(VIEWS_HOOKS) \
+  $(VIEWS_LIBRARIES)
 	@echo "parasitics and timing model of $(2)/finish.odb at $$*"
 	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* MODEL_SDC=$(2)/views_model.sdc VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
 	  $(PNR) -exit flow/views_corner.tcl > $(2)/views_corner_$$*.log 2>&1 || { tail -20 $(2)/views_corner_$$*.log; exit 1; }
@@ -64,7 +66,7 @@ $(2)/views_read.log: $(2)/views/$(TOP).lef $(VIEW_CORNERS:%=$(2)/views/$(TOP)_%.
 	@grep '^views:' $$@.new
 	@mv $$@.new $$@
 
-$(2)/views_spef_%.log: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_sim.v flow/views_spef.tcl
+$(2)/views_spef_%.log: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_sim.v flow/views_spef.tcl $(VIEWS_LIBRARIES)
 	@VIEWS=$(2)/views CORNER=$$* sta -no_splash -exit flow/views_spef.tcl > $$@.new 2>&1 \
 	  || { grep '^views:' $$@.new || tail -20 $$@.new; exit 1; }
 	@! grep -E $(TIMER_FAULTS) $$@.new
@@ -77,13 +79,14 @@ $(2)/views_spef_%.log: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_sim.v flow/vie
 # functional constraints.
 $(1)-ports: $(2)/views_ports.txt
 
-$(2)/views_ports_%_block.tsv: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_func.sdc flow/views_ports.tcl $(VIEWS_HOOKS)
+$(2)/views_ports_%_block.tsv: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_func.sdc flow/views_ports.tcl $(VIEWS_HOOKS) \
+  $(VIEWS_LIBRARIES)
 	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* DESIGN=block SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
 	  VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
 	  $(PNR) -exit flow/views_ports.tcl > $(2)/views_ports_$$*_block.log 2>&1 || { tail -20 $(2)/views_ports_$$*_block.log; exit 1; }
 
 $(2)/views_ports_%_model.tsv: $(2)/views/$(TOP)_%.lib $(2)/views/$(TOP).lef $(2)/views/$(TOP)_func.sdc flow/views_ports.tcl \
-  $(VIEWS_HOOKS)
+  $(VIEWS_HOOKS) $(VIEWS_LIBRARIES)
 	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* DESIGN=model SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
 	  VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
 	  $(PNR) -exit flow/views_ports.tcl > $(2)/views_ports_$$*_model.log 2>&1 || { tail -20 $(2)/views_ports_$$*_model.log; exit 1; }
