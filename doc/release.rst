@@ -107,9 +107,11 @@ Listed misses
   counts as a fill of the faulted page, which must not be cached, is not
   settled in the specification; the bench case for DR-3 changes only the PTE
   and so does not meet it.
-- The descriptor loader's path for a table base not divisible by 8 never runs
-  in the bench, since the model reads aligned words only. Its sentence in the
-  specification comes from the RTL, not from a test.
+- Descriptor tables at bases not divisible by 8 are tested with paging off,
+  so the loader's second read never waits for the L2 port behind a walk, and
+  that branch of the loader is not covered. The order of the two reads, a read
+  after an error on the first one and a table that wraps past address
+  0xFFFFFFF8 are not stated in the specification and are not checked.
 - An AHB transfer offered while ``fab_rst_n`` is low would be served as if it
   came in the first cycle after release. AHB-Lite forbids it, so it is not
   tested.

@@ -105,6 +105,79 @@ what = "unread_input"
 names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]"]
 reason = "no register of the map has a bit there: FLUSH and PARITY_INJECT use bits 2:0, INSPECT_INDEX bits 17:8 and 1:0, INVLPG bits 31:12"
 
+# FAULTS
+# B0 runs the RTL and bench of A0, so the same findings must fail the same runs.
+
+[[fault]]
+name = "dr1_three_operand_stall"
+patch = "tests/faults/dr1_three_operand_stall.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "dr2_cas_line_address"
+patch = "tests/faults/dr2_cas_line_address.patch"
+fails = "bench:run/test=walk"
+
+[[fault]]
+name = "dr3_stale_fill_cached"
+patch = "tests/faults/dr3_stale_fill_cached.patch"
+fails = "bench:run/test=walk"
+
+[[fault]]
+name = "dr4_one_attribute_pair"
+patch = "tests/faults/dr4_one_attribute_pair.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "dr5_registered_l2_ready"
+patch = "tests/faults/dr5_registered_l2_ready.patch"
+fails = "bench:run/test=walk"
+
+[[fault]]
+name = "dr6_read_data_late"
+patch = "tests/faults/dr6_read_data_late.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+name = "dr7_ungated_load0_ready"
+patch = "tests/faults/dr7_ungated_load0_ready.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "dr8_held_response_reset"
+patch = "tests/faults/dr8_held_response_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "r2_1_early_acknowledge"
+patch = "tests/faults/r2_1_early_acknowledge.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "r2_2_held_walk_survives"
+patch = "tests/faults/r2_2_held_walk_survives.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "r2_3_descriptor_unchecked"
+patch = "tests/faults/r2_3_descriptor_unchecked.patch"
+fails = "bench:run/test=segment"
+
+[[fault]]
+name = "r2_4_no_lane_drain"
+patch = "tests/faults/r2_4_no_lane_drain.patch"
+fails = "bench:run/test=segment"
+
+[[fault]]
+name = "r2_5_fault_keeps_entry"
+patch = "tests/faults/r2_5_fault_keeps_entry.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "r2_6_window_access_dropped"
+patch = "tests/faults/r2_6_window_access_dropped.patch"
+fails = "bench:run/test=fabric_reset"
+
 # ECO
 # The A0 layout is the start. The clock tree, the registers and the logic, the ports and the outline stay; every pin but
 # those of the L2 group keeps its shape.
