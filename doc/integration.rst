@@ -9,10 +9,11 @@ revisions have the same function, clocks, resets, scan chains and pins, apart
 from the L2 group's position. The pins and their behaviour are given in the
 interface specification.
 
-Every figure below comes from the release runs recorded in ``runs/signoff.csv``
-(A0: run a0-route-3, ``make signoff`` from a clean checkout of commit 1f31e86;
-B0: run b0-eco-1, the ECO of commit 3406089 on that A0 database) or from the
-project's own scripts on the same layouts, unless another run is named.
+Every figure below comes from the release run recorded in ``runs/signoff.csv``
+(runs a0-release and b0-release, one ``make signoff`` from a clean checkout of
+commit d5cfd5d) or from the project's own scripts on the same layouts, unless
+another run is named. The layouts, and so the figures, are the same as those of
+the earlier runs a0-route-3 and b0-eco-1.
 
 Views
 -----

@@ -24,18 +24,19 @@ Contents
 Figures of the release run
 --------------------------
 
-The release runs are recorded in ``runs/signoff.csv`` and in the run record of
-the release.
+The release run, one ``make signoff`` from a clean checkout of commit d5cfd5d,
+is recorded in ``runs/signoff.csv`` and in the run record of the clean release
+run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - A0 (run a0-route-3)
-     - B0 (run b0-eco-1)
+     - A0 (run a0-release)
+     - B0 (run b0-release)
    * - sign-off
      - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
    * - worst setup, SS / hold, FF
      - +125.8 / +13.5 ps
      - +116.1 / +13.5 ps
@@ -61,8 +62,11 @@ the release.
      - 4.0; 4, 4, 7 cycles
      - 4.0; 4, 4, 7 cycles
    * - mutants, coverage
-     - 28 of 30, 20 of 20; 98.3% lines, 96.7% branches
+     - 28 of 30, 20 of 20; 99.5% lines, 99.1% branches
      - same
+   * - design-review faults caught
+     - 14 of 14
+     - 14 of 14
 
 Known limitations
 -----------------
@@ -87,17 +91,10 @@ Known limitations
 Listed misses
 -------------
 
-- A clean checkout's ``make signoff`` has not run from start to end at the
-  release commit. The clean run at commit 1f31e86 signed off A0; its B0 ended
-  the ECO's repair with three request-valid paths missing, the ECO was fixed
-  (commit 3406089), and B0 was rebuilt from the same A0 database and signed off
-  in that checkout.
-- The B0 configuration lists no faults; they run with A0's, on the same RTL and
-  bench.
 - Two mutants survive the bench. One (the non-global flush term with FLUSH
   bit 0) is equivalent; the other (bit 3 of the stager's clear mask) can only
   differ for requests that the specification lets use either translation. The
-  reasoning is in the run record of the release.
+  reasoning is in the run record of the first release runs (2026-12-21).
 - A variant of review row DR-3, the walker's directory-cache fill ignoring the
   stale mark, passes the bench: the PDE it caches was read after the broadcast,
   and the specification allows a later access to use either the old or the new

@@ -20,20 +20,21 @@ the east end of the north edge and meets tighter request and response budgets.
 
 ## Status
 
-**A0 and B0 are signed off.** Each revision's whole `signoff` run gave
-SIGNOFF PASS (29 checks passed each) and the project's own scripts passed on
-each routed layout: scan shift through all 20 chains of the routed netlist,
-the four-state reset run, utilisation, SLVT share, floorplan and scan targets,
-clock skew and insertion delay, and for B0 the changed-cell count.
-`signoff run --release` then gave SIGNOFF PASS on both configurations (30
-checks each, the record included). The RTL is frozen at commit 67f0b94; B0 changes no RTL.
+**A0 and B0 are signed off.** One `make signoff` from a clean checkout of
+commit d5cfd5d, with `build/` empty, built both revisions to GDS and ended
+with SIGNOFF PASS for each whole `signoff` run (A0 29 checks passed, B0 30)
+and with the project's own scripts passed on each routed layout: scan shift
+through all 20 chains of the routed netlist, the four-state reset run,
+utilisation, SLVT share, floorplan and scan targets, clock skew and insertion
+delay, and for B0 the changed-cell count. `make views views-b0` built and read
+back the hand-off views of both in the same checkout. The RTL is frozen at
+commit 67f0b94; B0 changes no RTL.
 
-Every figure below comes from the release runs, recorded in
-[runs/signoff.csv](runs/signoff.csv): A0 is run a0-route-3, a clean checkout's
-`make signoff` at commit 1f31e86 (`build/signoff_a0`); B0 is run b0-eco-1, the
-ECO of commit 3406089 on that A0 database in the same checkout
-(`build/signoff_b0`). The release bars ran at commit 9e13d51, which holds that
-record. Records: [release](runs/2026-12-21-release.rst),
+Every figure below comes from that run (A0 run a0-release, B0 run b0-release),
+recorded in [runs/signoff.csv](runs/signoff.csv) and in the
+[clean release run](runs/2026-12-22-release.rst). Its layouts are the same as
+those of the earlier runs a0-route-3 and b0-eco-1, whose records hold the
+details: [first release runs](runs/2026-12-21-release.rst),
 [B0 ECO](runs/2026-12-21-b0-eco.rst),
 [hold buffers](runs/2026-12-21-a0-hold-repair.rst).
 
@@ -56,24 +57,22 @@ record. Records: [release](runs/2026-12-21-release.rst),
 | Pins and layers | north and west as planned, signals on M1 to M7 | floorplan check 124 passed | L2 group at the east end; 124 passed |
 | Static IR drop per rail | <= 3% (designed for 2%) | VDD 1.09%, VSS 0.88% | VDD 1.09%, VSS 0.88% |
 | Power at the workload, TT | (reported) | 38.9 mW (SRAMs at the specification's figures) | 39.0 mW |
-| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20; lines 98.3%, branches 96.7% | same RTL and bench; 28 of 30 and 20 of 20; lines 98.3%, branches 96.7% |
-| Design-review faults | each caught by its bench run | 14 of 14 | not repeated (same RTL and bench) |
+| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20; lines 99.5%, branches 99.1% | same RTL and bench; 28 of 30 and 20 of 20; lines 99.5%, branches 99.1% |
+| Design-review faults | each caught by its bench run | 14 of 14 | 14 of 14 |
 | DRC, LVS, routing | clean | clean | clean |
 | ECO changed cells | <= 4% of standard cells | - | 445 of 54,794 (0.81%) |
-| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (29 passed); own scripts passed | SIGNOFF PASS (29 passed); own scripts passed |
+| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (29 passed); own scripts passed | SIGNOFF PASS (30 passed); own scripts passed |
 
 Closed: specification, protocol models, reference model and testbench (twelve
 runs; mutants, coverage and the design-review faults under sign-off), the RTL
 at full size (frozen at commit 67f0b94), floorplan through GDS, the review
 findings of the signed-off A0 (see the design review), the B0 ECO and its
 sign-off configuration, the hand-off views, and the project's own checks on
-both revisions. Open: nothing in `signoff/pending`, which is empty, but a
-clean checkout's `make signoff` has not run from start to end at the release
-commit, since B0 was rebuilt and signed off in the release checkout after the
-ECO fix of commit 3406089. The known
+both revisions. Open: nothing in `signoff/pending`, which is empty. The known
 limitations and the listed misses (two surviving mutants, a review variant
 that the bench cannot tell apart, an unsettled case of the page-directory
-cache, an untested descriptor path) are in the [release note](doc/release.rst).
+cache, a descriptor-loader branch that the bench does not reach) are in the
+[release note](doc/release.rst).
 
 ## Layout of the repository
 
