@@ -437,8 +437,9 @@ descriptor, or a copy that differs from the 64 bits read, the load answers in
 exactly 4 cycles. With an equal copy it answers in 3. Both figures hold whether
 or not the descriptor passes its checks, but not for a read answered with
 ``l2_rsp_error``. A descriptor that a table base not divisible by 8 splits over
-two aligned words takes one read of each word, and its latency is counted from
-the response of the second read. An ``l2_rsp_error`` on either read faults the
+two aligned words takes one read of each word, the lower word first, and its
+latency is counted from the response of the second read. Walker requests may be
+served between the two reads. An ``l2_rsp_error`` on either read faults the
 load with code 4.
 
 .. list-table:: Segment load checks (CR0.PE = 1), first failing one wins

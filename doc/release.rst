@@ -104,11 +104,13 @@ Listed misses
   counts as a fill of the faulted page, which must not be cached, is not
   settled in the specification; the bench case for DR-3 changes only the PTE
   and so does not meet it.
-- Descriptor tables at bases not divisible by 8 are tested with paging off,
-  so the loader's second read never waits for the L2 port behind a walk, and
-  that branch of the loader is not covered. The order of the two reads, a read
-  after an error on the first one and a table that wraps past address
-  0xFFFFFFF8 are not stated in the specification and are not checked.
+- A walker read or compare-and-swap can fall between the two reads of a
+  descriptor that a table base not divisible by 8 splits, and the bench makes
+  it happen. A descriptor that another agent rewrites in that window is read
+  half old and half new. The specification does not say whether a split read
+  must be consistent, and the bench does not test it. Whether a second read
+  follows an error on the first, and a table that wraps past address
+  0xFFFFFFF8, are not stated either and are not checked.
 - An AHB transfer offered while ``fab_rst_n`` is low would be served as if it
   came in the first cycle after release. AHB-Lite forbids it, so it is not
   tested.
