@@ -11,7 +11,7 @@ interface specification.
 
 Every figure below comes from the release run recorded in ``runs/signoff.csv``
 (runs a0-release and b0-release, one ``make signoff`` from a clean checkout of
-commit d5cfd5d) or from the project's own scripts on the same layouts, unless
+commit fc07a6f) or from the project's own scripts on the same layouts, unless
 another run is named. The layouts, and so the figures, are the same as those of
 the earlier runs a0-route-3 and b0-eco-1.
 

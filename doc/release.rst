@@ -24,7 +24,7 @@ Contents
 Figures of the release run
 --------------------------
 
-The release run, one ``make signoff`` from a clean checkout of commit d5cfd5d,
+The release run, one ``make signoff`` from a clean checkout of commit fc07a6f,
 is recorded in ``runs/signoff.csv`` and in the run record of the clean release
 run.
 
@@ -37,6 +37,9 @@ run.
    * - sign-off
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
    * - worst setup, SS / hold, FF
      - +125.8 / +13.5 ps
      - +116.1 / +13.5 ps
@@ -62,7 +65,7 @@ run.
      - 4.0; 4, 4, 7 cycles
      - 4.0; 4, 4, 7 cycles
    * - mutants, coverage
-     - 28 of 30, 20 of 20; 99.5% lines, 99.1% branches
+     - 28 of 30, 20 of 20; 99.5% lines, 99.3% branches
      - same
    * - design-review faults caught
      - 14 of 14

@@ -100,7 +100,7 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-21 B0 ECO <2026-12-21-b0-eco.rst>`_
-   * - a0-release
+   * - a0-clean-1
      - d5cfd5d
      - clean checkout to GDS, whole sign-off PASS
      - +125.8 (SS, extracted)
@@ -109,10 +109,30 @@ is the placed standard-cell area without macros.
      - 0
      - 0
      - 8,101
-     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as a0-route-3
-   * - b0-release
+     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as a0-route-3; bars not run
+   * - b0-clean-1
      - d5cfd5d
      - ECO to GDS in that checkout, whole sign-off PASS
+     - +116.1 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as b0-eco-1; bars not run
+   * - a0-release
+     - fc07a6f
+     - clean checkout to GDS, whole sign-off PASS, release bars
+     - +125.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as a0-route-3
+   * - b0-release
+     - fc07a6f
+     - ECO to GDS in that checkout, whole sign-off PASS, release bars
      - +116.1 (SS, extracted)
      - 0
      - +13.5 (FF)

@@ -21,14 +21,16 @@ the east end of the north edge and meets tighter request and response budgets.
 ## Status
 
 **A0 and B0 are signed off.** One `make signoff` from a clean checkout of
-commit d5cfd5d, with `build/` empty, built both revisions to GDS and ended
+commit fc07a6f, with `build/` empty, built both revisions to GDS and ended
 with SIGNOFF PASS for each whole `signoff` run (A0 29 checks passed, B0 30)
 and with the project's own scripts passed on each routed layout: scan shift
 through all 20 chains of the routed netlist, the four-state reset run,
 utilisation, SLVT share, floorplan and scan targets, clock skew and insertion
 delay, and for B0 the changed-cell count. `make views views-b0` built and read
-back the hand-off views of both in the same checkout. The RTL is frozen at
-commit 67f0b94; B0 changes no RTL.
+back the hand-off views of both in the same checkout, and `signoff run
+--release` there gave SIGNOFF PASS on both configurations (A0 30 checks
+passed, B0 31, the record included). The RTL is frozen at commit 67f0b94; B0
+changes no RTL.
 
 Every figure below comes from that run (A0 run a0-release, B0 run b0-release),
 recorded in [runs/signoff.csv](runs/signoff.csv) and in the
@@ -57,7 +59,7 @@ details: [first release runs](runs/2026-12-21-release.rst),
 | Pins and layers | north and west as planned, signals on M1 to M7 | floorplan check 124 passed | L2 group at the east end; 124 passed |
 | Static IR drop per rail | <= 3% (designed for 2%) | VDD 1.09%, VSS 0.88% | VDD 1.09%, VSS 0.88% |
 | Power at the workload, TT | (reported) | 38.9 mW (SRAMs at the specification's figures) | 39.0 mW |
-| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20; lines 99.5%, branches 99.1% | same RTL and bench; 28 of 30 and 20 of 20; lines 99.5%, branches 99.1% |
+| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20; lines 99.5%, branches 99.3% | same RTL and bench; 28 of 30 and 20 of 20; lines 99.5%, branches 99.3% |
 | Design-review faults | each caught by its bench run | 14 of 14 | 14 of 14 |
 | DRC, LVS, routing | clean | clean | clean |
 | ECO changed cells | <= 4% of standard cells | - | 445 of 54,794 (0.81%) |
@@ -71,7 +73,7 @@ sign-off configuration, the hand-off views, and the project's own checks on
 both revisions. Open: nothing in `signoff/pending`, which is empty. The known
 limitations and the listed misses (two surviving mutants, a review variant
 that the bench cannot tell apart, an unsettled case of the page-directory
-cache, a descriptor-loader branch that the bench does not reach) are in the
+cache, the unstated consistency of a descriptor read in two halves) are in the
 [release note](doc/release.rst).
 
 ## Layout of the repository
