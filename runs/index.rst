@@ -109,7 +109,7 @@ is the placed standard-cell area without macros.
      - 0
      - 0
      - 8,101
-     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as a0-route-3; bars not run
+     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as a0-route-3; release bars stopped after eight minutes
    * - b0-clean-1
      - d5cfd5d
      - ECO to GDS in that checkout, whole sign-off PASS
@@ -119,7 +119,7 @@ is the placed standard-cell area without macros.
      - 0
      - 0
      - 8,107
-     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as b0-eco-1; bars not run
+     - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as b0-eco-1; release bars not reached
    * - a0-release
      - fc07a6f
      - clean checkout to GDS, whole sign-off PASS, release bars
