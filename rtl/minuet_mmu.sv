@@ -675,6 +675,9 @@ module minuet_mmu
   logic        cross_ack;
   logic [31:0] cross_rdata;
   logic [24:0] cross_inspect;
+  logic        slave_hreadyout;
+  logic [31:0] slave_hrdata;
+  logic        slave_hresp;
 
   mmu_ahb_slave u_ahb_slave (
     .clk           (fab_clk),
@@ -688,9 +691,9 @@ module minuet_mmu
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hresp     (ahb_hresp),
+    .ahb_hreadyout (slave_hreadyout),
+    .ahb_hrdata    (slave_hrdata),
+    .ahb_hresp     (slave_hresp),
     .cross_req     (cross_req),
     .cross_reg     (cross_reg),
     .cross_vpn     (cross_vpn),
@@ -700,6 +703,13 @@ module minuet_mmu
     .cross_rdata   (cross_rdata),
     .cross_inspect (cross_inspect)
   );
+
+  // AHB RESPONSE IN RESET
+  // The response registers take no reset, so that the first transfer after the release is served. While the
+  // synchronised fabric reset is low every transfer gets a zero-wait OKAY with read data 0 and has no effect.
+  assign ahb_hreadyout = slave_hreadyout || !fab_sync_rst_n;
+  assign ahb_hresp     = slave_hresp && fab_sync_rst_n;
+  assign ahb_hrdata    = slave_hrdata & {32{fab_sync_rst_n}};
 
   logic        ahb_cmd_valid;
   logic [3:0]  ahb_cmd_reg;
