@@ -236,14 +236,17 @@ power-up and at every later assertion.
        cross a core reset.
    * - ``fab_rst_n``
      - 3 edges of ``fab_clk``
-     - The AHB slave returns to idle; translation goes on. After power-up
-       ``ahb_hreadyout`` is high only from the third edge, so the minimum is
-       three edges. At a later fabric reset it is high from the first edge.
-       The AHB-Lite master must drive IDLE while ``fab_rst_n`` is low.
+     - The AHB slave returns to idle; translation goes on. From the fall of
+       the pin until the synchronised reset ends, every AHB transfer gets a
+       zero-wait OKAY with ``hrdata`` 0 and has no effect.
 
-A request offered in the first cycle in which ``ready`` rises after either
-reset, and an AHB transfer in the first cycle after ``fab_rst_n`` rises, are
-served normally. ``scan_en`` and ``scan_mode`` are 0 in functional mode.
+``fab_rst_n`` must rise just after a rising edge of ``fab_clk`` (edge R), and
+the AHB-Lite master may take its first address phase at R+2 at the earliest,
+which a master with registered outputs on the same reset does. That transfer
+is served; one taken at R+1 or earlier is not. A request offered in the first
+cycle in which ``ready`` rises after a core reset is served normally. The
+interface specification gives each port's behaviour in its section Resets
+alone. ``scan_en`` and ``scan_mode`` are 0 in functional mode.
 
 Scan
 ----

@@ -108,11 +108,11 @@ address is ::
 and the linear address is ``LA = segment base + EA`` (mod 2^32). Every address
 form, with or without base and index, takes the same pipeline.
 
-``ready`` is high whenever the port can take a request. It goes low while the
-core reset is asserted and until the synchronised reset ends (two or three
-cycles after the pin rises), from the cycle after
-the lookup in which a request of that port misses (cycle 4 of that request)
-until the cycle after that miss has been answered, and while a sideband or AHB command is being executed (see Ordering).
+``ready`` is high whenever the port can take a request. It is low while the
+core reset is asserted and in the first cycles after its release (see Resets
+alone), from the cycle after the lookup in which a request of that port misses
+(cycle 4 of that request) until the cycle after that miss has been answered,
+and while a sideband or AHB command is being executed (see Ordering).
 
 Response ports
 --------------
@@ -300,7 +300,7 @@ L2 port
      - A request is offered. Held with its fields until accepted.
    * - ``l2_req_ready``
      - in
-     - The L2 accepts the request at this edge.
+     - The L2 accepts the request at this edge. Ignored in the core reset.
    * - ``l2_req_addr[31:2]``
      - out
      - Word address. Reads return the aligned 8 bytes and ignore bit 2.
@@ -330,8 +330,7 @@ The block keeps at most one L2 request outstanding. It offers the next request
 only after the response of the previous one has transferred. A compare-and-swap
 writes the new value only if the old word equals the expected value; the block
 takes the swap as failed when the returned word differs. Every field of
-``l2_req`` is 0 when ``l2_req_valid`` is 0. The L2 queue shares ``rst_n`` with
-the block, so no response crosses a core reset.
+``l2_req`` is 0 when ``l2_req_valid`` is 0.
 
 Sideband
 --------
@@ -505,15 +504,12 @@ Both pins act asynchronously on their synchronisers, and each synchroniser
 keeps its domain in reset for two more edges after the pin rises, so one edge of
 ``rst_n`` is enough to reset the core domain.
 
-The AHB slave's response registers settle through the synchronised fabric
-reset. After power-up ``ahb_hreadyout`` is high, and ``ahb_hresp`` and
-``ahb_hrdata`` are 0, from the third rising edge of ``fab_clk`` in the first
-reset, so three edges are needed before a transfer can follow the release. At
-every later fabric reset ``ahb_hreadyout`` is high from the first edge. That
-edge can still end an ERROR response whose first cycle was given at the edge
-before the reset, so ``ahb_hresp`` is 0 from the second edge. While
-``fab_rst_n`` is low the AHB-Lite master must drive IDLE, as the protocol
-requires.
+``fab_rst_n`` must rise just after a rising edge of ``fab_clk``, as HRESETn
+does in AHB-Lite. We call that edge R. A master released by ``fab_rst_n`` must
+start its first address phase only after R+1, the first rising edge at which
+the pin is high, so the earliest address phase it can offer is taken at R+2. A
+master with registered outputs that is reset by the same signal behaves this
+way.
 
 Ordering
 --------
@@ -601,9 +597,7 @@ AHB-Lite slave
 An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high
 at a rising edge of ``fab_clk``. IDLE and BUSY get a zero-wait OKAY. A transfer
 whose ``hsize`` is not 2, whose address is not word aligned, or whose address is
-unmapped gets a two-cycle ERROR response. An access to a core-domain register
-while the core reset is asserted (as seen through its synchroniser on
-``fab_clk``) gets a two-cycle ERROR. Other accesses to fabric registers
+unmapped gets a two-cycle ERROR response. Other accesses to fabric registers
 complete with no wait state. Accesses to core-domain registers insert wait
 states until the core has completed them. ``hrdata`` is 0 except in the data
 phase of a read that completes with OKAY.
@@ -693,31 +687,81 @@ lowest-numbered free way of the set, else into way N mod 4, where N is the numbe
 of 4 KB translations written into the unified TLB since the core reset.
 
 Writes to RO registers and reads of WO registers complete with OKAY and have no
-effect (a read returns 0). A core-domain access that is in progress when the
-fabric reset is asserted completes in the core, and its result is dropped. An
-address phase taken in the first cycle after ``fab_rst_n`` rises is served.
+effect (a read returns 0). The slave's behaviour in and after each reset is
+given under Resets alone.
 
 Resets alone
 ------------
 
-.. list-table::
-   :header-rows: 1
+Either reset can be asserted while the other domain runs. The request,
+sideband and L2 ports belong to the core domain. AHB-Lite belongs to the fabric
+domain, but its core-domain registers are served by the core.
 
-   * - Event
-     - Core side
-     - Fabric side
-   * - ``rst_n`` low, ``fab_rst_n`` high
-     - Every ready output goes low at once. All state returns to its reset
-       value. Responses of requests in flight are lost.
-     - Fabric registers keep their values. Core-domain accesses end with ERROR.
-       STATUS bit 0 reads 1.
-   * - ``fab_rst_n`` low, ``rst_n`` high
-     - Translation goes on. A command already handed to the core completes.
-       No command is issued that the fabric did not send.
-     - The slave returns to idle with ``hreadyout`` high, from the edges
-       given under Reset assertion. INSPECT_INDEX and the inspection data
-       return to 0.
-   * - Either reset ends
-     - The first request offered when ``ready`` rises is accepted and answered
-       normally.
-     - The first transfer after release is served.
+A core reset returns every core-domain register and cache to the values under
+Reset state. Requests, sideband commands and L2 accesses in flight are dropped
+without a response. The fabric registers keep their values. The L2 queue
+shares ``rst_n`` with the block, so it takes no request at an edge at which
+``rst_n`` is low and no L2 response crosses a core reset.
+
+A fabric reset clears INSPECT_INDEX and INSPECT_DATA. Translation goes on. A
+core-domain command that was handed to the core before the reset completes
+there and its result is dropped, and no command is issued that the fabric did
+not send.
+
+No port accepts a transfer while the logic behind it is in reset. The table
+gives what each port does with a transfer offered then. After a core reset the
+rising edges of ``clk`` are counted from the first at which ``rst_n`` is high
+(edge 1). Edge R of ``fab_clk`` is defined under Reset assertion.
+
+.. list-table:: Transfers offered during a reset
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Port
+     - Under ``rst_n`` alone
+     - Under ``fab_rst_n`` alone
+     - First transfer after the release
+   * - Requests (``req_<port>_*``)
+     - ``ready`` is low from the fall of the pin, so no request transfers.
+     - Not affected.
+     - ``ready`` rises after edge 3, so the first request transfers at edge
+       4 and is answered normally.
+   * - Sideband (``sb_cmd_*``)
+     - ``sb_cmd_ready`` is low from the fall of the pin, so no command
+       transfers.
+     - Not affected.
+     - A command offered from the release on transfers at edge 5, because
+       ``sb_cmd_ready`` waits for ``sb_cmd_valid``.
+   * - L2 request (``l2_req_ready``)
+     - Ignored. A request on the pins when ``rst_n`` falls stays there until
+       the next rising edge of ``clk``, which clears it whatever
+       ``l2_req_ready`` is, and none is offered until the release.
+     - Not affected.
+     - The first request offered is a new one, made by the first miss or
+       segment load after the release.
+   * - L2 response (``l2_rsp_*``)
+     - ``l2_rsp_ready`` is low from the fall of the pin, so no response
+       transfers.
+     - Not affected.
+     - ``l2_rsp_ready`` rises after edge 3. The first response is that of the
+       first request offered after the release.
+   * - AHB-Lite (``ahb_h*``)
+     - An access to a core-domain register gets the two-cycle ERROR, and so
+       does one that is waiting for the core when ``rst_n`` falls. Fabric
+       registers are served, and STATUS bit 0 reads 1.
+     - From the fall of ``fab_rst_n``, at once, until edge R+2,
+       ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. An address phase
+       taken at R+1 or earlier gets this zero-wait OKAY and has no effect.
+     - After ``rst_n``, a core-domain access is served when its address phase
+       is taken at the third rising edge of ``fab_clk`` at which ``rst_n`` is
+       high or later. After ``fab_rst_n``, the address phase taken at R+2 is
+       served, with wait states until any command handed to the core before
+       the reset has completed.
+
+The address phase taken at R+2 is served although the synchronised fabric
+reset is still low at that edge, because the address-phase flops take no reset
+and the data phase acts once the reset has ended. The phase taken at R+1 is not
+served. The slave sees ``fab_rst_n`` only through its two-flop synchroniser,
+so its registers are in the same state at R and at R+1, and serving R+1 would
+need a wait state at R as well, which AHB-Lite forbids in reset. A master
+released by ``fab_rst_n`` does not offer that phase (see Reset assertion).

@@ -495,9 +495,12 @@ specification. The design provides it as follows.
   side takes a new command only once it has seen the request low.
 - While the synchronised ``rst_n`` is asserted on ``fab_clk``, core-domain
   accesses end with the two-cycle ERROR.
-- The AHB slave captures an address phase in flops that the synchronised
-  fabric reset does not clear, so a transfer in the first cycle after
-  ``fab_rst_n`` rises is served once the slave leaves reset.
+- While the synchronised fabric reset is low, ``ahb_hreadyout`` is forced
+  high and ``ahb_hresp`` and ``ahb_hrdata`` low after their flops, and a data
+  phase acts only if that reset is high in its first cycle. The address-phase
+  flops take no reset, so the phase taken at the edge that ends the
+  synchronised reset, the second after ``fab_rst_n`` rises, is served and
+  every earlier one has no effect.
 - The L2 queue shares ``rst_n`` with the block, so no L2 response crosses a
   core reset.
 
