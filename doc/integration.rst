@@ -240,10 +240,15 @@ power-up and at every later assertion.
        the pin until the synchronised reset ends, every AHB transfer gets a
        zero-wait OKAY with ``hrdata`` 0 and has no effect.
 
-``fab_rst_n`` must rise just after a rising edge of ``fab_clk`` (edge R), and
-the AHB-Lite master may take its first address phase at R+2 at the earliest,
-which a master with registered outputs on the same reset does. That transfer
-is served; one taken at R+1 or earlier is not. A request offered in the first
+``fab_rst_n`` must be the HRESETn of the AHB-Lite interconnect and of every
+master that can select the slave, and must rise just after a rising edge of
+``fab_clk`` (edge R). A master may then take its first address phase at R+2 at
+the earliest, which a master with registered outputs on the same reset does.
+That transfer is served; one taken at R+1 or earlier is not. This is narrower
+than AHB-Lite, which lets a master start in the first cycle after HRESETn
+rises, so a master whose HTRANS follows its reset combinationally must not be
+connected. The load-store unit, the sideband sender and the L2 queue must take
+``rst_n``. A request offered in the first
 cycle in which ``ready`` rises after a core reset is served normally. The
 interface specification gives each port's behaviour in its section Resets
 alone. ``scan_en`` and ``scan_mode`` are 0 in functional mode.

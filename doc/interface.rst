@@ -504,8 +504,9 @@ Both pins act asynchronously on their synchronisers, and each synchroniser
 keeps its domain in reset for two more edges after the pin rises, so one edge of
 ``rst_n`` is enough to reset the core domain.
 
-``fab_rst_n`` must rise just after a rising edge of ``fab_clk``, as HRESETn
-does in AHB-Lite. We call that edge R. A master released by ``fab_rst_n`` must
+``fab_rst_n`` is the HRESETn of the AHB-Lite interconnect and of every master
+that can select the slave. It must rise just after a rising edge of
+``fab_clk``, as HRESETn does in AHB-Lite. We call that edge R. A master must
 start its first address phase only after R+1, the first rising edge at which
 the pin is high, so the earliest address phase it can offer is taken at R+2. A
 master with registered outputs that is reset by the same signal behaves this
@@ -699,14 +700,21 @@ domain, but its core-domain registers are served by the core.
 
 A core reset returns every core-domain register and cache to the values under
 Reset state. Requests, sideband commands and L2 accesses in flight are dropped
-without a response. The fabric registers keep their values. The L2 queue
-shares ``rst_n`` with the block, so it takes no request at an edge at which
-``rst_n`` is low and no L2 response crosses a core reset.
+without a response. The fabric registers keep their values. The load-store
+unit, the sideband sender and the L2 queue must take the same ``rst_n``, so no
+request, command or L2 access is left waiting for a response across a core
+reset, and the rules that each accepted request and command gets one response
+hold between core resets. The L2 queue takes no request at an edge at which
+``rst_n`` is low.
 
 A fabric reset clears INSPECT_INDEX and INSPECT_DATA. Translation goes on. A
-core-domain command that was handed to the core before the reset completes
-there and its result is dropped, and no command is issued that the fabric did
-not send.
+core-domain access is handed to the core at the ``fab_clk`` edge at which the
+slave raises its crossing request, in the data phase of that access. A fabric
+reset that falls before that edge drops the access. One that falls after it
+does not withdraw the request: the core completes the command and its result
+is dropped. A core-domain access taken after the reset waits until that
+handshake has returned to idle. No command is issued that the fabric did not
+send.
 
 No port accepts a transfer while the logic behind it is in reset. The table
 gives what each port does with a transfer offered then. After a core reset the
@@ -751,7 +759,9 @@ rising edges of ``clk`` are counted from the first at which ``rst_n`` is high
        registers are served, and STATUS bit 0 reads 1.
      - From the fall of ``fab_rst_n``, at once, until edge R+2,
        ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. An address phase
-       taken at R+1 or earlier gets this zero-wait OKAY and has no effect.
+       taken from the fall of the pin to R+1 gets this zero-wait OKAY and has
+       no effect. A data phase under way when the pin falls ends at the next
+       edge with this OKAY, and a read then returns 0.
      - After ``rst_n``, a core-domain access is served when its address phase
        is taken at the third rising edge of ``fab_clk`` at which ``rst_n`` is
        high or later. After ``fab_rst_n``, the address phase taken at R+2 is
@@ -761,7 +771,11 @@ rising edges of ``clk`` are counted from the first at which ``rst_n`` is high
 The address phase taken at R+2 is served although the synchronised fabric
 reset is still low at that edge, because the address-phase flops take no reset
 and the data phase acts once the reset has ended. The phase taken at R+1 is not
-served. The slave sees ``fab_rst_n`` only through its two-flop synchroniser,
-so its registers are in the same state at R and at R+1, and serving R+1 would
-need a wait state at R as well, which AHB-Lite forbids in reset. A master
-released by ``fab_rst_n`` does not offer that phase (see Reset assertion).
+served. The slave's registers see ``fab_rst_n`` only through its two-flop
+synchroniser, so they take the same state at every edge of the reset up to
+R+1. A wait state given to a phase taken at R+1 would then also be given to one
+taken in reset, which AHB-Lite forbids, unless the pin itself forced
+``hreadyout``, and the read data of such a phase would have to be kept from its
+address phase. We keep the release rule under Reset assertion instead. It is
+narrower than AHB-Lite, which lets a master start in the first cycle after
+HRESETn rises.
