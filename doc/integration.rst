@@ -228,7 +228,7 @@ power-up and at every later assertion.
      - Minimum assertion
      - What it does alone
    * - ``rst_n``
-     - 1 edge of ``clk``
+     - 2 edges of ``clk``
      - Every ready output goes low at once, all core-domain state returns to
        its reset value and responses in flight are lost. The fabric side keeps
        its registers, and AHB accesses to the core domain end with ERROR. The

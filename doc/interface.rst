@@ -300,7 +300,7 @@ L2 port
      - A request is offered. Held with its fields until accepted.
    * - ``l2_req_ready``
      - in
-     - The L2 accepts the request at this edge. Ignored in the core reset.
+     - The L2 accepts the request at this edge. Ignored while ``rst_n`` is low.
    * - ``l2_req_addr[31:2]``
      - out
      - Word address. Reads return the aligned 8 bytes and ignore bit 2.
@@ -495,14 +495,16 @@ at every later assertion.
      - Minimum rising edges while low
    * - ``rst_n``
      - ``clk``
-     - 1
+     - 2
    * - ``fab_rst_n``
      - ``fab_clk``
      - 3
 
 Both pins act asynchronously on their synchronisers, and each synchroniser
-keeps its domain in reset for two more edges after the pin rises, so one edge of
-``rst_n`` is enough to reset the core domain.
+keeps its domain in reset for two more edges after the pin rises. A pin that
+falls just before an edge can reach the registers after it, so ``rst_n`` must
+be low across two edges: the registers are then reset at the second while the
+pin, which also holds every ``ready`` low, is still low.
 
 ``fab_rst_n`` is the HRESETn of the AHB-Lite interconnect and of every master
 that can select the slave. It must rise just after a rising edge of
@@ -521,7 +523,9 @@ Request ``ready`` is low on all four ports from the cycle after such a command
 is accepted until the cycle after its completion. A request accepted at the same
 edge as a command counts as earlier and uses the old state; a request accepted
 after the command's response (or, for AHB, after the end of its data phase) uses
-the new state. HINT_FAR is the exception: it does not stop requests.
+the new state. A command whose data phase a fabric reset ends early takes
+effect when the core takes it, and requests accepted up to that edge may use
+the old state. HINT_FAR is the exception: it does not stop requests.
 
 .. list-table:: Where requests meet on one address or resource
    :header-rows: 1
@@ -598,7 +602,9 @@ AHB-Lite slave
 An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high
 at a rising edge of ``fab_clk``. IDLE and BUSY get a zero-wait OKAY. A transfer
 whose ``hsize`` is not 2, whose address is not word aligned, or whose address is
-unmapped gets a two-cycle ERROR response. Other accesses to fabric registers
+unmapped gets a two-cycle ERROR response. After a fabric reset the master
+must take no address phase before R+2 (see Reset assertion). Other accesses to
+fabric registers
 complete with no wait state. Accesses to core-domain registers insert wait
 states until the core has completed them. ``hrdata`` is 0 except in the data
 phase of a read that completes with OKAY.
@@ -719,7 +725,13 @@ send.
 No port accepts a transfer while the logic behind it is in reset. The table
 gives what each port does with a transfer offered then. After a core reset the
 rising edges of ``clk`` are counted from the first at which ``rst_n`` is high
-(edge 1). Edge R of ``fab_clk`` is defined under Reset assertion.
+(edge 1), and those of ``fab_clk`` likewise (edge F1). Edge R of ``fab_clk`` is
+defined under Reset assertion. The edge numbers hold for a pin that rises at
+least a setup time before the next edge. Since ``rst_n`` is asynchronous,
+each of its events may otherwise come one edge later. The response outputs
+(``rsp_<port>_*``, ``sb_rsp_*``) carry no transfer at an edge at which
+``rst_n`` is low, and ``sb_cmd_valid`` may fall without a transfer when the
+sender is reset.
 
 .. list-table:: Transfers offered during a reset
    :header-rows: 1
@@ -762,20 +774,16 @@ rising edges of ``clk`` are counted from the first at which ``rst_n`` is high
        taken from the fall of the pin to R+1 gets this zero-wait OKAY and has
        no effect. A data phase under way when the pin falls ends at the next
        edge with this OKAY, and a read then returns 0.
-     - After ``rst_n``, a core-domain access is served when its address phase
-       is taken at the third rising edge of ``fab_clk`` at which ``rst_n`` is
-       high or later. After ``fab_rst_n``, the address phase taken at R+2 is
-       served, with wait states until any command handed to the core before
-       the reset has completed.
+     - After ``rst_n``, a core-domain access taken at F1 or F2 gets the
+       ERROR, one taken at F3 gets the ERROR or is served (the synchroniser
+       may miss F1), and one taken at F4 or later is served. STATUS bit 0
+       falls after F2 or F3 in the same way. After ``fab_rst_n``, the address
+       phase taken at R+2 is served. A core-domain access waits until any
+       command handed to the core before the reset has completed, and STATUS
+       bit 1 reads 1 until then.
 
-The address phase taken at R+2 is served although the synchronised fabric
-reset is still low at that edge, because the address-phase flops take no reset
-and the data phase acts once the reset has ended. The phase taken at R+1 is not
-served. The slave's registers see ``fab_rst_n`` only through its two-flop
-synchroniser, so they take the same state at every edge of the reset up to
-R+1. A wait state given to a phase taken at R+1 would then also be given to one
-taken in reset, which AHB-Lite forbids, unless the pin itself forced
-``hreadyout``, and the read data of such a phase would have to be kept from its
-address phase. We keep the release rule under Reset assertion instead. It is
-narrower than AHB-Lite, which lets a master start in the first cycle after
-HRESETn rises.
+The phase taken at R+1 is not served, because the slave's registers see
+``fab_rst_n`` only through the synchroniser and are in the same state at every
+edge of the reset up to R+1 (the plan gives the design). The release rule under
+Reset assertion is therefore narrower than AHB-Lite, which lets a master start
+in the first cycle after HRESETn rises.

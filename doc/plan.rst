@@ -490,9 +490,12 @@ specification. The design provides it as follows.
 - Every ``ready`` output (``req_<port>_ready``, ``sb_cmd_ready``,
   ``l2_rsp_ready``) is ANDed after its flop with the raw ``rst_n``, so no
   transfer completes at an edge while the pin is low.
-- The held command and response registers of the crossing take no reset. Only
-  its request, acknowledge and state flops do. After its own reset the core
-  side takes a new command only once it has seen the request low.
+- The held command and response registers of the crossing take no reset. Its
+  request flop is cleared only by the core reset, so a command handed to the
+  core completes across a fabric reset, and a new one waits until the
+  handshake is idle. The acknowledge and state flops take their own domain's
+  reset. After its own reset the core side takes a new command only once it
+  has seen the request low.
 - While the synchronised ``rst_n`` is asserted on ``fab_clk``, core-domain
   accesses end with the two-cycle ERROR.
 - While the synchronised fabric reset is low, ``ahb_hreadyout`` is forced
@@ -500,7 +503,12 @@ specification. The design provides it as follows.
   phase acts only if that reset is high in its first cycle. The address-phase
   flops take no reset, so the phase taken at the edge that ends the
   synchronised reset, the second after ``fab_rst_n`` rises, is served and
-  every earlier one has no effect.
+  every earlier one has no effect. The registers see the pin only through the
+  synchroniser, so they are in the same state at every edge of the reset up to
+  the first after the rise. Serving a phase taken at that edge would need its
+  wait state forced off by the pin itself at earlier edges, and its read data
+  kept from its address phase, so the interface specification sets a release
+  rule for the master instead.
 - The L2 queue shares ``rst_n`` with the block, so no L2 response crosses a
   core reset.
 
