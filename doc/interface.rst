@@ -279,12 +279,37 @@ must keep descriptor tables identity-mapped.
 
 When a response reports a page fault on page P, every cached translation of P
 and the whole page-directory cache are dropped before any request that is
-accepted after that response can look them up. A retried access therefore walks
-the tables again. Requests accepted before the fault response, on any port,
-may still use the old translation.
+accepted after that response can look them up. A fault answered in cycle R is
+broadcast in cycle R+1. Requests accepted before the fault response, on any
+port, may still use the old translation.
+
+A retried access uses no entry that was cached before the fault. It can still
+meet an entry that a walk read from memory after the broadcast. If software
+changed that entry after the read and did not invalidate it, the retry may
+fault once more, and that fault drops the entry again. x86 allows this
+spurious fault after a table change made without INVLPG.
+
+A miss of another port can be in flight across the broadcast. With no other
+miss in flight and no background walk, the miss of a request accepted in cycle
+0 begins its unified-TLB lookup in cycle 4 and, if that lookup misses, starts
+its walk in cycle 7. What the miss caches then follows two rules.
+
+- A walk that starts in or after the broadcast cycle caches its PDE in the
+  page-directory cache as usual, also when its miss began before the broadcast.
+  Its PDE read is issued after the broadcast, so the entry is as current as
+  memory, which is all that x86 asks of a paging-structure cache. A walk that
+  started before the broadcast caches no PDE, although it completes and
+  answers.
+- A miss caches its translation only if no broadcast falls after the cycle in
+  which its lookup began and before the cycle of its response. Otherwise it
+  answers with what it read and writes no array, even when its walk started
+  after the broadcast and cached its PDE. We keep one stale mark per miss
+  because its lookup, or the first page of a crossing access, may have read
+  an entry from before the broadcast. Not caching is always allowed, and the
+  cost is one walk at the next access to the page.
 
 After software changes a page-table entry without an invalidation, a later
-access may use either the old or the new entry, apart from the rule above.
+access may use either the old or the new entry, apart from the rules above.
 
 L2 port
 -------
@@ -436,10 +461,26 @@ descriptor, or a copy that differs from the 64 bits read, the load answers in
 exactly 4 cycles. With an equal copy it answers in 3. Both figures hold whether
 or not the descriptor passes its checks, but not for a read answered with
 ``l2_rsp_error``. A descriptor that a table base not divisible by 8 splits over
-two aligned words takes one read of each word, the lower word first, and its
-latency is counted from the response of the second read. Walker requests may be
-served between the two reads. An ``l2_rsp_error`` on either read faults the
-load with code 4.
+two aligned 8-byte words takes one read of each word, the lower word first, and
+its latency is counted from the response of the second read. Walker requests may
+be served between the two reads. An ``l2_rsp_error`` on either read faults the
+load with code 4. After an error on the first read the second read is not
+issued.
+
+The two reads of a split descriptor are not one atomic access. The load takes
+the descriptor bytes below the word boundary from the first read and the rest
+from the second, then checks and uses that descriptor. If another agent
+rewrites the descriptor between the reads, the load therefore gets the lower
+bytes of the old version and the upper bytes of the new one, which may describe
+a segment that neither version does. Only a descriptor at an address divisible
+by 8 is read in one access. We accept this because a 32-bit x86 gives no more.
+It reads a descriptor with ordinary reads and locks the bus only to set the
+accessed bit, which this block never sets. System software must therefore not
+rewrite a descriptor that a segment load may be reading.
+
+Descriptor addresses are computed mod 2^32, as linear addresses are. A
+descriptor that starts above 0xFFFFFFF8 takes its upper bytes from address 0,
+and a table whose base plus ``8 * sel[15:3]`` passes 0xFFFFFFFF continues at 0.
 
 .. list-table:: Segment load checks (CR0.PE = 1), first failing one wins
    :header-rows: 1
@@ -556,8 +597,11 @@ the old state. HINT_FAR is the exception: it does not stop requests.
        which it is first offered, accepted or not.
    * - A sideband command and an AHB command at once
      - Each executes whole, one after the other, in a free order.
-   * - A page fault and another port's fill of that page
-     - The fill answers its request but is not cached.
+   * - A page fault and another port's miss in flight
+     - The miss answers its request. Its translation is not cached if the
+       fault's broadcast fell between the start of its lookup and its
+       response, and its walk caches the PDE only if it started in or after
+       the broadcast cycle (see Paging).
 
 AHB-Lite slave
 --------------

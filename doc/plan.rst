@@ -347,8 +347,9 @@ entries it hit, at the edge that registers the response. The masks clear those
 entries at the next edge, while the response is on the pins, and the controller
 broadcasts a page event for the unified TLB, the 4 MB array and the
 page-directory cache one cycle later. A request accepted after the response
-reaches its TLB stage only after both have acted, so a retried access walks the
-tables again.
+reaches its TLB stage only after both have acted, so a retried access uses no
+entry cached before the fault. It can meet one that a walk of another port read
+after the broadcast, which the interface specification allows.
 
 A fault answered by the miss unit raises the same page event. The micro-TLB
 can still hold that page (a store to a clean page whose walk now faults), and
