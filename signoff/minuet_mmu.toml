@@ -113,8 +113,8 @@ names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ah
 reason = "no register of the map has a bit there: FLUSH and PARITY_INJECT use bits 2:0, INSPECT_INDEX bits 17:8 and 1:0, INVLPG bits 31:12"
 
 # FAULTS
-# Each patch puts one design-review finding back into the RTL, and the bench run that
-# covers its row must then fail.
+# Each patch puts one design-review finding, or the reset behaviour of release 1.0, back
+# into the RTL, and the bench run that covers it must then fail.
 
 [[fault]]
 name = "dr1_three_operand_stall"
@@ -185,3 +185,18 @@ fails = "bench:run/test=invalidate"
 name = "r2_6_window_access_dropped"
 patch = "tests/faults/r2_6_window_access_dropped.patch"
 fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "g1_reset_transfer_served"
+patch = "tests/faults/g1_reset_transfer_served.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "g2_pde_fill_ignores_stale"
+patch = "tests/faults/g2_pde_fill_ignores_stale.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "g2_descriptor_no_wrap"
+patch = "tests/faults/g2_descriptor_no_wrap.patch"
+fails = "bench:run/test=segment"

@@ -178,6 +178,21 @@ name = "r2_6_window_access_dropped"
 patch = "tests/faults/r2_6_window_access_dropped.patch"
 fails = "bench:run/test=fabric_reset"
 
+[[fault]]
+name = "g1_reset_transfer_served"
+patch = "tests/faults/g1_reset_transfer_served.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "g2_pde_fill_ignores_stale"
+patch = "tests/faults/g2_pde_fill_ignores_stale.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "g2_descriptor_no_wrap"
+patch = "tests/faults/g2_descriptor_no_wrap.patch"
+fails = "bench:run/test=segment"
+
 # ECO
 # The A0 layout is the start. The clock tree, the registers and the logic, the ports and the outline stay; every pin but
 # those of the L2 group keeps its shape.
