@@ -197,8 +197,10 @@ Second review of the plan
        acknowledged and lost.
      - The address phase is captured in flops that the synchronised fabric
        reset does not clear, and the slave serves it once its own reset ends.
-     - ``+test=fabric_reset``, an INVLPG or FLUSH in the first cycle after
-       ``fab_rst_n`` rises, which must take effect.
+       Since 1.1 the first cycle in which a master may start is the one after
+       edge R+1 (RR-1), so the phase is taken at R+2.
+     - ``+test=fabric_reset``, an INVLPG or FLUSH taken at R+2, which must
+       take effect, and the fault ``r2_6_window_access_dropped``.
      - pass
 
 Review of the signed-off A0
@@ -263,3 +265,144 @@ Review of the signed-off A0
      - Sign-off ``faults`` at every whole run of A0; DR-3 needed a new
        directed case in ``+test=walk``.
      - pass, 14 of 14
+
+Review of the reset change
+--------------------------
+
+The specification of transfers offered during a reset (interface
+specification, Resets alone) was reviewed twice against the requirements by
+reviewers who had no part in the change and read neither RTL nor bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 24 8
+
+   * - No.
+     - Case
+     - Fix adopted
+     - Test or run
+     - Result
+   * - RR-1
+     - A master whose HTRANS follows its reset combinationally offers a FLUSH
+       taken at R+1. It gets a zero-wait OKAY and the FLUSH never runs,
+       although AHB-Lite lets a master start then.
+     - None in the RTL. The registers see the pin only through the
+       synchroniser, so they are in the same state at every edge of the reset
+       up to R+1; serving R+1 would need ``hreadyout`` forced by the raw pin
+       and the read data kept from the address phase. The release rule
+       (first phase at R+2) is stated as narrower than AHB-Lite in the
+       specification and the integration notes.
+     - ``held_through_fabric_reset`` from R+1 in ``+test=fabric_reset``:
+       no effect; the bench's master starts after R+1.
+     - pass, rule stated
+   * - RR-2
+     - A master or interconnect not reset by ``fab_rst_n`` sees a read in
+       wait states end with OKAY and 0, or an ERROR cut to one cycle, when
+       the pin falls.
+     - ``fab_rst_n`` is stated as the HRESETn of the interconnect and of
+       every master that can select the slave.
+     - Stated only; a master outside the reset is not modelled.
+     - stated
+   * - RR-3
+     - A request or sideband command accepted just before ``rst_n`` falls gets
+       no response, against the one-response rules.
+     - The load-store unit and the sideband sender must take ``rst_n``, and
+       the one-response rules hold between core resets.
+     - ``+test=core_reset``, resets in mid-traffic.
+     - pass
+   * - RR-4
+     - A core-domain access taken at R+2 while a command handed before the
+       fabric reset still runs in the core could take that command's
+       acknowledge.
+     - The crossing's request flop is cleared only by the core reset, so a new
+       command waits until the handshake is idle. The specification now says
+       so, and that STATUS bit 1 reads 1 until then.
+     - The DR-8 sweep in ``+test=fabric_reset`` resets across a running
+       INVLPG or FLUSH; an access at R+2 while the command still runs is not
+       a directed case.
+     - open
+   * - RR-5
+     - "Handed to the core" was undefined, so a FLUSH whose data phase a
+       fabric reset ends could both act and not act.
+     - Defined as the edge at which the crossing request rises, with the
+       outcome on each side of it, and the ordering of such a command.
+     - The DR-8 sweep in ``+test=fabric_reset``.
+     - pass
+   * - RR-6
+     - ``rst_n`` low across one edge, falling just before it, can leave a
+       ready flop high for a cycle after the pin rises, so a request is
+       taken while the lanes are still in reset and dropped.
+     - The minimum assertion of ``rst_n`` becomes two edges of ``clk``.
+     - Every run powers up with exactly two edges, and core resets in
+       mid-traffic last exactly that long.
+     - pass
+   * - RR-7
+     - A core-domain access taken at the third ``fab_clk`` edge after
+       ``rst_n`` rises can get ERROR if the synchroniser misses the first.
+     - Edges F1 and F2 get ERROR, F3 either, F4 and later are served; every
+       edge number may come one edge later when a pin rises inside the setup
+       time.
+     - ``ahb_in_core_reset`` in ``+test=core_reset``: ERROR at F2, OKAY at
+       F3 with a release that meets setup.
+     - pass
+   * - RR-8
+     - The response outputs could show a valid at an edge at which ``rst_n``
+       is low, and ``sb_cmd_valid`` had no exception for the sender's reset.
+     - Neither carries a transfer while ``rst_n`` is low, and the sender may
+       drop ``sb_cmd_valid`` in its reset.
+     - Stated only.
+     - stated
+   * - RR-9
+     - A phase taken at R+1 could be answered with ERROR from a flop on the
+       raw pin.
+     - Not adopted: a flop on the raw pin is a first synchroniser stage that
+       feeds logic. The master's rule is repeated in the AHB-Lite section.
+     - As RR-1.
+     - rule stated
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 24 8
+
+   * - No.
+     - Case
+     - Fix adopted
+     - Test or run
+     - Result
+   * - G-1
+     - A NONSEQ write to FLUSH or INSPECT_INDEX offered in mid fabric reset
+       and held to the release was performed after the release.
+     - RTL 1.1: a data phase acts only if the synchronised fabric reset is
+       high in its first cycle, and the response outputs are held at a
+       zero-wait OKAY while it is low. Functional ECO on both routed
+       databases.
+     - ``held_through_fabric_reset`` and ``core_ports_in_fabric_reset``
+       (``+test=fabric_reset``), ``held_through_core_reset`` and
+       ``ahb_in_core_reset`` (``+test=core_reset``); fault
+       ``g1_reset_transfer_served``; runs a0-eco-1.1 and b0-eco-1.1.
+     - see runs
+   * - G-2
+     - A walk whose miss began before a page-fault broadcast, and split
+       descriptor reads (torn, after an error, wrapping), were unstated.
+     - Stated with no RTL change (interface specification, Paging and
+       Sideband).
+     - ``fault_beside_walk`` (``+test=invalidate``), ``split_read_rewritten``,
+       ``descriptor_table_wrap`` and the first-read error counts
+       (``+test=segment``); faults ``g2_pde_fill_ignores_stale`` and
+       ``g2_descriptor_no_wrap``.
+     - see runs
+   * - G-3
+     - Release 1.0 signed off at the default seed only.
+     - A whole sign-off of each 1.1 revision at another seed.
+     - Runs a0-seed-1.1 and b0-seed-1.1.
+     - see runs
+   * - G-4
+     - The timing models count from the ``clk`` pin, so a port slack in them
+       reads differently from the block's.
+     - The integration notes give the insertion of ``clk`` and ``fab_clk``
+       per corner and how the models relate to it.
+     - ``make clock-insertion`` on the routed 1.1 databases.
+     - see runs
