@@ -52,9 +52,10 @@ one back before they end. None of them is committed.
 The timing models carry the block's 5% OCV in their checks but not in their
 delay arcs, so the core applies its own derate to them. They have no arcs from
 ``rst_n`` and ``fab_rst_n`` to the reset synchronisers; the core treats both
-pins as asynchronous. The models count the outside delays from the ``clk``
-pin, where the block's sign-off counts them from the mean arrival of the tree.
-The run record of the release compares the two.
+pins as asynchronous. The models count every delay from the clock pins, where
+the block's own constraints count the outside delays from the mean arrival of
+its registers. Timing models, under Clocks, gives that arrival and how to read
+a model's port slack.
 
 Pins
 ----
@@ -212,6 +213,102 @@ over both clock edges.
 The skew target is 80 ps. The skew between the registers at the ports, which
 the budgets depend on, is 13.8 ps in A0 and 14.8 ps in B0
 (sign-off figure ``port_skew_ns``).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean arrival of the block's registers behind
+each clock pin, so that mean is the insertion delay against which the core's
+tree balances ``clk`` and ``fab_clk``. The core must clock each pin that much
+ahead of its own registers at the block's ports. The mean is taken over the
+rising-edge registers of the clock (the SRAMs aside), each midway between its
+early and late arrival, with the constraints' BUFx8 driver at the pin, and the
+earliest and latest registers are measured in the same way. The figures come
+from ``make clock-insertion`` (A0) and ``make clock-insertion-b0`` (B0) on the
+release layouts, with the release sign-off runs' parasitics. The target stops
+without a figure where the parasitics miss a clock net, or where its mean
+differs from the reference that sign-off counts the budgets from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - A0 mean (ps)
+     - A0 registers (ps)
+     - B0 mean (ps)
+     - B0 registers (ps)
+   * - ``clk``, SS
+     - 231.0
+     - 221.0 to 244.9
+     - 231.6
+     - 221.1 to 246.4
+   * - ``clk``, TT
+     - 172.3
+     - 163.0 to 183.9
+     - 172.7
+     - 163.1 to 184.0
+   * - ``clk``, FF
+     - 139.8
+     - 130.8 to 151.5
+     - 140.1
+     - 130.8 to 151.6
+   * - ``fab_clk``, SS
+     - 161.7
+     - 158.2 to 167.5
+     - 161.7
+     - 158.2 to 167.5
+   * - ``fab_clk``, TT
+     - 124.2
+     - 122.8 to 125.3
+     - 124.2
+     - 122.8 to 125.3
+   * - ``fab_clk``, FF
+     - 103.2
+     - 100.1 to 104.4
+     - 103.2
+     - 100.2 to 104.4
+
+Timing models
+~~~~~~~~~~~~~
+
+The timing models count every arc and check from the edge at the block's
+clock pin, and their arcs include the tree inside the block. In the core, a
+port slack read from a model is the real slack for the arrival that the core's
+tree gives the pin. A model timed alone, with the clock ideal at its pin and
+the outside delays counted from the same edge, gives the slack for a core that
+clocks its registers at the ports together with the pin. Against the block's
+own constraints its outputs then lose about the mean insertion and its inputs
+gain about as much (outputs 222 ps and inputs 252 ps at SS in the release
+run's ``make views-ports``). The B0 response outputs read -16.7 ps in the SS model
+for this reason alone. Counted from the mean arrival, as the budgets are, the
+same outputs have 211.2 ps in the block.
+
+The models carry the tree only as its ends. Each has a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on ``clk`` and on
+``fab_clk``, for the earliest and latest clock pin of registers and SRAMs,
+without OCV and over the pin's transition. In the release run's SS model the
+``clk`` arcs read 200.9 and 241.0 ps for a rising edge at zero transition.
+They bracket the mean but do not give it, so the core's tree must take the
+mean from the table above, not from these arcs.
+
+The layout tool can't write the mean into the views. We tried the following by
+hand in the layout tool, on the A0 release database at SS with the views'
+parasitics and model constraints.
+
+- ``write_timing_model`` takes only the corner or scene and the library and
+  cell names, and refuses any other option.
+- A source latency of 231 ps on ``clk`` (``set_clock_latency -source``)
+  before ``write_timing_model`` leaves every arc of the model as it was.
+- A network latency of 231 ps on ``clk`` makes both clock-tree arcs 231 ps,
+  but the clock is then ideal, with every register clocked at 231 ps and no
+  slew from the tree. Every arc and check changes with it, at the smallest
+  transitions by 9.8 ps on the rising arc of ``rsp_load0_paddr[0]`` and by
+  26.7 ps on the setup check of ``req_load0_base[0]``. Such a model no longer
+  describes the layout, and we don't ship it.
+- The SDC views are the block's own constraints as signed off, which the
+  project writes, not the tool. The tool's ``write_sdc`` does keep a
+  ``set_clock_latency -source``, but a source latency moves the block's launch
+  and capture together and tells the core nothing about the tree inside.
 
 Resets
 ------

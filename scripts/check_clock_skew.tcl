@@ -3,20 +3,8 @@
 # with the tree built and the extracted parasitics of one corner.
 # Environment: DEF, SPEF, CORNER (SS, TT or FF), SKEW_LIMIT_PS (default 80), PLATFORM_DIR.
 
-set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-set corner $::env(CORNER)
 set limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80.0}]
-
-# LIBRARIES AND LAYOUT
-source [file join [file dirname [info script]] .. flow settings.tcl]
-source [file join [file dirname [info script]] .. flow libraries.tcl]
-read_libraries $platform $corner
-read_layout_lefs $platform
-read_def $::env(DEF)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] routed_corner.tcl]
 
 # LATENCY AND SKEW
 # The timer's latency report covers every register and macro clock pin of a clock, so its spread bounds the skew

@@ -131,3 +131,41 @@ clock-skew-cases: $(BUILD)/finish.def
 	  openroad -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(BUILD)/clock_skew_bad.log 2>&1
 	grep -q 'FAIL clk: skew' $(BUILD)/clock_skew_bad.log
 	@echo "clock-skew-cases: a 40 ps limit is caught"
+
+# CLOCK INSERTION
+# The mean register arrival of each clock, from which the port budgets count, with the earliest and latest register, at
+# every corner on the sign-off run's parasitics, for the integration notes. It judges no limit, and fails only where the
+# layout or its parasitics can't be read, or where its mean is not the one that the budgets count from.
+INSERTION_CORNERS := SS TT FF
+
+.PHONY: clock-insertion clock-insertion-b0 clock-insertion-cases
+
+clock-insertion:
+	@rm -f $(SKEW_BUILD)/clock_insertion.txt
+	@for corner in $(INSERTION_CORNERS); do \
+	  echo "clock insertion of $(SKEW_BUILD)/finish.def at $$corner"; \
+	  $(SKEW_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner \
+	    openroad -threads $(THREADS) -exit scripts/clock_insertion.tcl > $(SKEW_BUILD)/clock_insertion_$$corner.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(SKEW_BUILD)/clock_insertion_$$corner.log || tail -5 $(SKEW_BUILD)/clock_insertion_$$corner.log; \
+	         exit 1; }; \
+	  grep '^insertion:' $(SKEW_BUILD)/clock_insertion_$$corner.log >> $(SKEW_BUILD)/clock_insertion.txt; \
+	done
+	@cat $(SKEW_BUILD)/clock_insertion.txt
+
+clock-insertion-b0:
+	$(MAKE) --no-print-directory clock-insertion SKEW_BUILD=$(B0_BUILD) SIGNOFF_OUT=$(SIGNOFF_B0)
+
+# The sign-off parasitics without the net of the clock's first buffer must stop the script before any figure.
+INSERTION_CASES := $(BUILD)/clock_insertion_cases
+
+clock-insertion-cases:
+	@rm -rf $(INSERTION_CASES)
+	@mkdir -p $(INSERTION_CASES)
+	awk '$$1 == "*NAME_MAP" { map = 1 } map && $$2 == "clknet_0_clk" { id = $$1 } \
+	  /^\*D_NET/ && $$2 == id { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(SIGNOFF_OUT)/parasitics/SS.spef > $(INSERTION_CASES)/SS.spef
+	! $(SKEW_ENV) SPEF=$(INSERTION_CASES)/SS.spef CORNER=SS \
+	  openroad -threads $(THREADS) -exit scripts/clock_insertion.tcl > $(INSERTION_CASES)/bad_spef.log 2>&1
+	grep -q 'FAIL clock net of clkbuf_0_clk/Y has no parasitics' $(INSERTION_CASES)/bad_spef.log
+	! grep -q '^insertion:' $(INSERTION_CASES)/bad_spef.log
+	@echo "clock-insertion-cases: parasitics without the clock's first net are caught"
