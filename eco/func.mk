@@ -66,11 +66,11 @@ $(1)/finish.def $(1)/finish.v $(1)/finish.gds: $(1)/finish.odb ;
 
 # The chain list of the 1.0 layout, with the removed scan flop taken out of its chain's length.
 $(1)/scan_chains.txt: $(1)/finish.v eco/scan_chains_after.py
-	$(PYTHON) eco/scan_chains_after.py $(2)/scan_chains.txt $(2)/finish.v $(1)/finish.v > $$@.new || { rm -f $$@.new; exit 1; }
+	$$(PYTHON) eco/scan_chains_after.py $(2)/scan_chains.txt $(2)/finish.v $(1)/finish.v > $$@.new || { rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 
 $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
-	$(PYTHON) eco/changed_cells.py $(2)/finish.def $(1)/finish.def --max-pct $(FUNC_MAX_PCT) \
+	$$(PYTHON) eco/changed_cells.py $(2)/finish.def $(1)/finish.def --max-pct $(FUNC_MAX_PCT) \
 	  --list $(1)/changed_cells.tsv > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@

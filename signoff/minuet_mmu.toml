@@ -4,8 +4,8 @@ patience = 2                         # about 50,000 cells and eight macros, flat
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu/finish.def"
-gds = "build/minuet_mmu/finish.gds"
+def = "build/minuet_mmu_a0_1.1/finish.def"
+gds = "build/minuet_mmu_a0_1.1/finish.gds"
 
 # POWER
 # The workload's activity in functional mode, at the typical corner for which the grid was sized. The supply is fed over
@@ -200,3 +200,12 @@ fails = "bench:run/test=invalidate"
 name = "g2_descriptor_no_wrap"
 patch = "tests/faults/g2_descriptor_no_wrap.patch"
 fails = "bench:run/test=segment"
+
+# RELEASE 1.1
+# A0 1.1 is the routed 1.0 A0 with the functional ECO (eco/func_edit.tcl). The clock tree, the cells and places, the ports,
+# pins and outline stay, but for the cells that the change needs.
+[frozen]
+start = "build/release_1.0/build/minuet_mmu/finish.def"
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+except = ["u_ahb_slave.cap_window_q*", "eco_*", "_52826_", "_52829_", "_76973_", "output81*", "output819*", "_45435_", "_61252_", "_52832_"]
+reason = "release 1.1 drops the release-window flop u_ahb_slave.cap_window_q (with its next-state gate _76973_ and the inverter _52826_ and AND3 _52829_ that only it fed; OA211 _61252_ and OA21 _52832_ lose its input and become AND3 and AND2), gates error_first_q with the synchronised fabric reset (eco_error_first_gate, eco_error_first_gate_n) and gates the 34 AHB response ports after their drivers (port buffers output8161 to output8194 become AND2, inverter _45435_ becomes NAND2, buffer eco_fabric_reset_buffer)"

@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_b0/finish.def"
-gds = "build/minuet_mmu_b0/finish.gds"
+def = "build/minuet_mmu_b0_1.1/finish.def"
+gds = "build/minuet_mmu_b0_1.1/finish.gds"
 
 [power]
 mode = "func"
@@ -193,11 +193,11 @@ name = "g2_descriptor_no_wrap"
 patch = "tests/faults/g2_descriptor_no_wrap.patch"
 fails = "bench:run/test=segment"
 
-# ECO
-# The A0 layout is the start. The clock tree, the registers and the logic, the ports and the outline stay; every pin but
-# those of the L2 group keeps its shape.
+# RELEASE 1.1
+# B0 1.1 is the routed 1.0 B0 with the same functional ECO as A0 1.1 (eco/func_edit.tcl); the B0 timing ECO stays as it
+# was. The clock tree, the cells and places, the ports, pins and outline stay, but for the cells that the change needs.
 [frozen]
-start = "build/minuet_mmu/finish.def"
-keep = ["clock_tree", "logic", "ports", "outline", "pins"]
-except = ["l2_*"]
-reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge"
+start = "build/release_1.0/build/minuet_mmu_b0/finish.def"
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+except = ["u_ahb_slave.cap_window_q*", "eco_*", "_52826_", "_52829_", "_76973_", "output81*", "output819*", "_45435_", "_61252_", "_52832_"]
+reason = "release 1.1 drops the release-window flop u_ahb_slave.cap_window_q (with its next-state gate _76973_ and the inverter _52826_ and AND3 _52829_ that only it fed; OA211 _61252_ and OA21 _52832_ lose its input and become AND3 and AND2), gates error_first_q with the synchronised fabric reset (eco_error_first_gate, eco_error_first_gate_n) and gates the 34 AHB response ports after their drivers (port buffers output8161 to output8194 become AND2, inverter _45435_ becomes NAND2, buffer eco_fabric_reset_buffer)"

@@ -20,6 +20,22 @@ the east end of the north edge and meets tighter request and response budgets.
 
 ## Status
 
+**Release 1.1 is open, not signed off.** Release 1.1 changes the RTL so that no AHB transfer taken during the
+fabric reset has an effect (RTL commit 416e3cd; the specification's reset tables in doc/interface.rst), settles two
+specification gaps (the page-directory cache across a page-fault broadcast, split descriptor reads), and makes the
+change on both routed 1.0 databases by a functional ECO (`make release-1.1`, eco/func_edit.tcl). State at commit
+0590549 and after:
+
+- `make release-1.0` rebuilt both 1.0 layouts from the committed files, with the RTL change reversed from
+  eco/rtl_1.1.patch; the final DEF and netlist of A0 and B0 matched the checksums of release 1.0.
+- The ECO on A0 changed 43 of 54,794 standard cells (3 added, 4 removed, 36 resized, none moved: 0.08%, goal 0.5%),
+  routed with no antenna violation and passed the finishing stage; scan chain 19 is one flop shorter (124).
+- Not yet run to the end: the whole sign-off of A0 1.1 and B0 1.1, the release bars, the own scripts on the 1.1
+  layouts, the second-seed runs, the 1.1 views and the clean-checkout `make signoff`. The figures below are those
+  of release 1.0.
+
+Release 1.0:
+
 **A0 and B0 are signed off.** One `make signoff` from a clean checkout of
 commit fc07a6f, with `build/` empty, built both revisions to GDS and ended
 with SIGNOFF PASS for each whole `signoff` run (A0 29 checks passed, B0 30)
