@@ -88,3 +88,30 @@ $(B0_11)/changed_from_a0.txt: $(A0_11)/finish.def $(B0_11)/finish.def eco/change
 
 release-1.1: $(BUILD)/synth.v $(A0_11)/finish.gds $(B0_11)/finish.gds $(A0_11)/scan_chains.txt $(B0_11)/scan_chains.txt \
   $(A0_11)/changed_cells.txt $(B0_11)/changed_cells.txt $(B0_11)/changed_from_a0.txt
+
+# OWN SCRIPTS ON A 1.1 REVISION
+# As for release 1.0: the scan shift through every chain of the routed netlist (with the 1.1 chain list), the four-state
+# reset run, utilisation, SLVT share, floorplan and scan targets, clock skew and insertion delay on the sign-off run's
+# parasitics, and the changed cells against the 1.0 database; for B0 also against A0 1.1 at the late-change limit.
+# $(call func_checks,FOLDER,FLOORPLAN_FLAGS,SIGNOFF_OUT)
+define func_checks
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(1)/finish.v SCAN_CHAINS=$(1)/scan_chains.txt \
+	  CHECKS_DIR=$(1)/checks || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xprop CHECKS_DIR=$(1)/checks || failed="$$failed xprop"; \
+	$(PYTHON) scripts/check_utilisation.py $(1)/finish.def --max $(PLACE_CEILING) || failed="$$failed utilisation"; \
+	$(PYTHON) scripts/check_slvt.py $(1)/finish.def || failed="$$failed SLVT"; \
+	$(PYTHON) scripts/check_floorplan.py $(1)/finish.def $(2) || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory clock-skew SKEW_BUILD=$(1) SIGNOFF_OUT=$(3) || failed="$$failed clock-skew"; \
+	$(MAKE) --no-print-directory $(1)/changed_cells.txt --assume-old=release-1.0 || failed="$$failed changed-cells"; \
+	$(4) \
+	if [ -n "$$failed" ]; then echo "own scripts on $(1) failed:$$failed"; exit 1; fi; \
+	echo "own scripts on $(1): passed"
+endef
+
+.PHONY: final-checks-a0-1.1 final-checks-b0-1.1
+final-checks-a0-1.1:
+	$(call func_checks,$(A0_11),,$(SIGNOFF_OUT))
+
+final-checks-b0-1.1:
+	$(call func_checks,$(B0_11),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_11)/changed_from_a0.txt --assume-old=release-1.0 || failed="$$$$failed changed-from-A0";)
