@@ -64,9 +64,9 @@ $(1)/finish.odb: $(1)/finish.stamp
 
 $(1)/finish.def $(1)/finish.v $(1)/finish.gds: $(1)/finish.odb ;
 
-# The chain list of the 1.0 layout, with the removed scan flop taken out of its chain's length.
+# The chain list of the 1.0 A0 layout (B0 kept its chains), with the removed scan flop taken out of its chain's length.
 $(1)/scan_chains.txt: $(1)/finish.v eco/scan_chains_after.py
-	$$(PYTHON) eco/scan_chains_after.py $(2)/scan_chains.txt $(2)/finish.v $(1)/finish.v > $$@.new || { rm -f $$@.new; exit 1; }
+	$$(PYTHON) eco/scan_chains_after.py $(REL10_A0)/scan_chains.txt $(2)/finish.v $(1)/finish.v > $$@.new || { rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 
 $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
@@ -115,3 +115,14 @@ final-checks-a0-1.1:
 
 final-checks-b0-1.1:
 	$(call func_checks,$(B0_11),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_11)/changed_from_a0.txt --assume-old=release-1.0 || failed="$$$$failed changed-from-A0";)
+
+# Bad inputs: the chain check given the netlists the wrong way round (a 1.0 chain one flop shorter than its list) must fail, and the
+# A0 1.1 changed cells at a goal below their share must fail.
+.PHONY: func-cases
+func-cases:
+	! $(PYTHON) eco/scan_chains_after.py $(REL10_A0)/scan_chains.txt $(A0_11)/finish.v $(REL10_A0)/finish.v \
+	  > $(A0_11)/scan_chains_bad.txt 2> $(A0_11)/scan_chains_bad.log
+	grep -q 'chain 19 of the 1.0 netlist has 124 flops, its list says 125' $(A0_11)/scan_chains_bad.log
+	! $(PYTHON) eco/changed_cells.py $(REL10_A0)/finish.def $(A0_11)/finish.def --max-pct 0.05 > $(A0_11)/changed_cells_bad.txt
+	grep -q '^FAIL' $(A0_11)/changed_cells_bad.txt
+	@echo "func-cases: a chain shorter than its list and a share over its goal are caught"

@@ -1,0 +1,103 @@
+Release 1.1, functional ECO
+===========================
+
+Release 1.1 makes the RTL change "no AHB transfer taken during the fabric reset
+has an effect" (RTL commit 416e3cd) on the routed 1.0 database of each
+revision. This record gives what was run in the checkout of commit 0590549 and
+its successors, and what was not.
+
+Release 1.0 rebuilt
+-------------------
+
+``make release-1.0`` reversed ``eco/rtl_1.1.patch`` on a copy of ``rtl/`` in
+``build/release_1.0``, beside links to every other file of the repository, and
+built A0 and B0 there with the copy's own make, at ``THREADS=4
+ROUTE_THREADS=8``. The checksums of the final DEF and netlist of both
+revisions matched ``eco/release_1.0.sha256``, which was written from a build of
+commit fdfa97f (release 1.0) in a folder of its own on the same day::
+
+   minuet_mmu/finish.def: OK
+   minuet_mmu/finish.v: OK
+   minuet_mmu_b0/finish.def: OK
+   minuet_mmu_b0/finish.v: OK
+   release-1.0: the final DEF and netlist of A0 and B0 have the checksums of release 1.0
+
+The build of fdfa97f also repeated the first eight hex digits of the
+checksums of the 1.0 release run (A0 DEF 64fb9192, netlist 3380ad4f; B0 DEF
+5787bc2e, netlist bf342799).
+
+The ECO
+-------
+
+``eco/func_edit.tcl`` works on each 1.0 final database by query from the
+registers that the RTL change names, never from gate names; it stops on any
+structure that its rules do not cover. Unchanged cells are locked. Then
+``eco/func_route.tcl`` routes the nets that lost their wires (the router keeps
+all others) and checks antennas, and the flow's own finishing stage places
+fill and writes the DEF, netlist and GDS. No setup or hold repair ran: the
+change did not need it (see the slacks below). The clock tree, the macros, the
+grid, the pins and the outline were not touched; no register was added.
+
+Changed cells of A0 1.1 against A0 1.0, from ``func_changes.txt`` and
+``eco/changed_cells.py`` (B0 1.1 against B0 1.0 gave the same cells under the
+same names):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Change
+     - RTL diff
+   * - ``u_ahb_slave.cap_window_q`` (SDFHx1), ``_76973_`` (AO32, its next
+       state), ``_52826_`` (INV of its output), ``_52829_`` (AND3 that only
+       it fed)
+     - removed
+     - ``cap_window_q`` and its assignment deleted in ``mmu_ahb_slave.sv``
+   * - ``_61252_`` OA211x2 to AND3x2
+     - resized (the input from ``cap_window_q`` gone)
+     - ``index_write = first_q && cap_index_q && rst_n``
+   * - ``_52832_`` OA21x2 to AND2x2
+     - resized (the input from the removed AND3 gone)
+     - ``abort = !rst_n``
+   * - ``eco_error_first_gate`` (AND2x2), ``eco_error_first_gate_n``
+       (NAND2xp5)
+     - added; the three loads of ``error_first_q`` and the one load of its
+       inverse now read it gated by ``fab_sync_rst_n``
+     - ``else if (error_first_q && rst_n)``
+   * - ``output8161`` to ``output8192`` and ``output8194`` BUFx2 to AND2x2
+     - resized in place (one, ``output8164``, placed again beside its place)
+     - ``ahb_hrdata = slave_hrdata & {32{fab_sync_rst_n}}``,
+       ``ahb_hresp = slave_hresp && fab_sync_rst_n`` in ``minuet_mmu.sv``
+   * - ``_45435_`` INVx1 to NAND2xp5
+     - resized (the inverter between the ``hreadyout`` flop and its port buffer)
+     - ``ahb_hreadyout = slave_hreadyout || !fab_sync_rst_n``
+   * - ``eco_fabric_reset_buffer`` (BUFx4f)
+     - added; drives the 34 port gates from ``fab_sync_rst_n``
+     - the same three lines
+
+Totals: 3 added, 4 removed, 36 resized, 0 moved, 43 of 54,794 standard cells
+(0.08%, goal 0.5%) on each revision. 88 nets lost their wires and were routed
+again; the scan chain that ran through ``cap_window_q`` (chain 19, on
+``fab_clk``) was joined across it and is 124 flops long, as
+``eco/scan_chains_after.py`` found by walking both netlists. Routing found no
+antenna violation on either revision. Estimated after the edit (global route),
+A0 1.1 had a worst setup slack of +13.1 ps over all groups and a worst hold
+slack of +1.3 ps in the layout tool.
+
+B0 1.1 is B0 1.0 plus the same functional ECO, not the timing ECO rerun on A0
+1.1: the change lies in the AHB slave and its ports on ``fab_clk``, which the
+B0 timing ECO did not touch, so B0's tested timing repair stays as it was and
+the two revisions differ by the same cells as in release 1.0. B0 1.1 against
+A0 1.1: 445 of 54,794 standard cells changed (0.81%, limit 4%), the same count
+as B0 1.0 against A0 1.0.
+
+Sign-off
+--------
+
+The equivalence check of the A0 1.1 routed netlist with the resynthesised 1.1
+RTL passed in a partial run (``--only frozen,equiv,rtl,slack``, 6 of 6 items);
+that run's frozen check failed on the fill, which the finishing stage places
+again under new names, and the fill became an exception of both frozen tables.
+Slack passed there (39 of 39 items).
+
+The whole runs are recorded below as they end.
