@@ -135,8 +135,8 @@ ci:
 
 # SIGN-OFF
 # Release 1.0 of each revision is rebuilt and checked, release 1.1 made from it by the functional ECO, signed off in a whole run, and held to the project's own scripts on its routed layout.
-# Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS="--record --release" renews
-# runs/signoff.csv and applies the release bars.
+# Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv; the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
 SIGNOFF_B0 := build/signoff_b0
 SIGNOFF_FLAGS ?=
