@@ -6,6 +6,41 @@ integration: A0 with the base port budgets, and B0, the timing ECO on the
 routed A0 that moves the L2 port to the east end of the north edge for the
 core's B0 floorplan and meets the B0 request and response budgets.
 
+Release 1.1 (open)
+------------------
+
+Release 1.1 changes one function on both revisions and settles two gaps of the
+specification. It is not signed off yet; this section says what was run, and
+the sections after it keep the figures of release 1.0 for comparison.
+
+- The change. An AHB-Lite transfer that a master offers while ``fab_rst_n`` is
+  low, and holds to the release, was performed after the release in 1.0. In
+  1.1 a data phase acts only if the synchronised fabric reset is high in its
+  first cycle, an ERROR whose first cycle fell in the reset gets no second
+  one, and while the synchronised reset is low the response outputs show a
+  zero-wait OKAY with read data 0 (RTL commit 416e3cd). The interface
+  specification's tables give, for every input port and each reset alone,
+  what a transfer offered during the reset gets, and the system's rule for the
+  release of ``fab_rst_n``. The 1.0 listed miss "an AHB transfer offered while
+  ``fab_rst_n`` is low" is closed by it.
+- The gaps. A walk whose miss began before a page-fault broadcast may cache
+  its page-directory entry only if the walker read it after the broadcast; the
+  two reads of a split descriptor need not be consistent, no second read
+  follows an error on the first, and a table wraps modulo 2^32. No RTL change
+  was needed; the bench tests each statement, and two faults put the other
+  behaviour back. The 1.0 listed misses on the page-directory cache across a
+  broadcast and on split descriptor reads are closed by these statements and
+  tests.
+- The ECO. Each revision's routed 1.0 database, rebuilt byte for byte from the
+  committed files (``make release-1.0``), gets the change by query
+  (``make release-1.1``): on each, 3 cells added, 4 removed, 36 resized and
+  none moved, 43 of 54,794 standard cells (0.08%); 88 nets routed again; the
+  clock tree, macros, grid, pins and outline held. B0 1.1 is B0 1.0 with the
+  same ECO, 445 cells (0.81%) from A0 1.1. The cells, nets and their RTL lines
+  are in the run record of release 1.1.
+- Not yet done: see the README's status and the run record of release 1.1 for
+  which sign-off runs ended, and with what.
+
 Contents
 --------
 
