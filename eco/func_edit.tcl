@@ -5,8 +5,8 @@
 #   1. u_ahb_slave.cap_window_q goes. Its value is taken as 0: every gate that reads it is simplified, gates left with
 #      no load are removed, and the scan chain that ran through it is joined across it.
 #   2. Every use of u_ahb_slave.error_first_q in the response logic becomes error_first_q && fab_sync_rst_n.
-#   3. The AHB response ports are gated by fab_sync_rst_n after their port drivers: hrdata and hresp by an AND2 in the
-#      port buffer's place, hreadyout by a NAND2 in place of the inverter behind its port buffer.
+#   3. The AHB response ports are gated by fab_sync_rst_n ahead of their port buffers, which stay: the inverter from
+#      each response flop becomes a NOR2 (hrdata, hresp) or a NAND2 (hreadyout).
 # Unchanged cells are locked; a resized cell keeps its place and orientation where its row has room; added cells are
 # placed beside their pins. The nets whose pins changed lose their wires for the routing stage.
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -333,8 +333,10 @@ add eco_error_first_gate_n NAND2xp5_ASAP7_75t_R [dict create A $true_net B $sync
 puts "func: error_first_q gated for [llength $true_loads] true and [llength $inverted_loads] inverted loads"
 
 # 3. AHB RESPONSE PORTS
-# One buffer of fab_sync_rst_n feeds the 34 port gates.
-set port_reset [odb::dbNet_create $block eco_fabric_reset]
+# Each response port keeps its port buffer; the inverter between its response flop and that buffer takes the gate:
+# hrdata and hresp = !QN && fab_sync_rst_n, a NOR2 of QN and the inverted reset; hreadyout = !QN || !fab_sync_rst_n,
+# a NAND2 of QN and the reset. One inverter of fab_sync_rst_n feeds the 33 NOR2 gates.
+set port_reset_n [odb::dbNet_create $block eco_fabric_reset_n]
 set port_gates {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -351,29 +353,27 @@ foreach bterm [$block getBTerms] {
   if {[llength $drivers] != 1 || [kind [lindex $drivers 0]] ne "BUF"} {
     fail "port $name has no single port buffer"
   }
-  set buffer [lindex $drivers 0]
-  set in_net [[$buffer findITerm A] getNet]
-  if {$name ne "ahb_hreadyout"} {
-    lappend port_gates [replace $buffer AND2x2_ASAP7_75t_[flavour $buffer] [dict create A $in_net B $port_reset Y $net]]
+  set in_net [[[lindex $drivers 0] findITerm A] getNet]
+  set inverter ""
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inverter [$iterm getInst]
+    }
+  }
+  if {$inverter eq "" || [kind $inverter] ne "INV" || [llength [loads $in_net]] != 1} {
+    fail "$name has no inverter of its own behind the port buffer"
+  }
+  set flop_net [[$inverter findITerm A] getNet]
+  if {$name eq "ahb_hreadyout"} {
+    lappend port_gates [replace $inverter NAND2xp5_ASAP7_75t_[flavour $inverter] [dict create A $flop_net B $sync_net Y $in_net]]
   } else {
-    # hreadyout = !QN || !fab_sync_rst_n: the inverter from the response flop becomes a NAND2.
-    set inverter ""
-    foreach iterm [$in_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inverter [$iterm getInst]
-      }
-    }
-    if {$inverter eq "" || [kind $inverter] ne "INV" || [llength [loads $in_net]] != 1} {
-      fail "$name has no inverter of its own behind the port buffer"
-    }
-    set flop_net [[$inverter findITerm A] getNet]
-    lappend port_gates [replace $inverter NAND2xp5_ASAP7_75t_[flavour $inverter] [dict create A $flop_net B $port_reset Y $in_net]]
+    lappend port_gates [replace $inverter NOR2xp33_ASAP7_75t_[flavour $inverter] [dict create A $flop_net B $port_reset_n Y $in_net]]
   }
 }
 if {[llength $port_gates] != 34} {
   fail "[llength $port_gates] AHB response ports gated, not 34"
 }
-add eco_fabric_reset_buffer BUFx4f_ASAP7_75t_R [dict create A $sync_net Y $port_reset]
+add eco_fabric_reset_inverter INVx4_ASAP7_75t_R [dict create A $sync_net Y $port_reset_n]
 
 # PLACEMENT
 # Only added cells and resized cells that did not fit move; every other cell is locked.

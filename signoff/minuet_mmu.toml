@@ -207,5 +207,5 @@ fails = "bench:run/test=segment"
 [frozen]
 start = "build/release_1.0/build/minuet_mmu/finish.def"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["u_ahb_slave.cap_window_q*", "eco_*", "_52826_", "_52829_", "_76973_", "output81*", "output819*", "_45435_", "_61252_", "_52832_", "FILLER*"]
-reason = "release 1.1 drops the release-window flop u_ahb_slave.cap_window_q (with its next-state gate _76973_ and the inverter _52826_ and AND3 _52829_ that only it fed; OA211 _61252_ and OA21 _52832_ lose its input and become AND3 and AND2), gates error_first_q with the synchronised fabric reset (eco_error_first_gate, eco_error_first_gate_n) and gates the 34 AHB response ports after their drivers (port buffers output8161 to output8194 become AND2, inverter _45435_ becomes NAND2, buffer eco_fabric_reset_buffer); the fill cells are taken out before the edit and placed again by the finishing stage, under new names"
+except = ["u_ahb_slave.cap_window_q*", "_52826_", "_52829_", "_76973_", "_45172_", "_45178_", "_45181_", "_45183_", "_45184_"]
+reason = "release 1.1 drops the release-window flop u_ahb_slave.cap_window_q (a sink of the fab_clk tree), with its next-state gate _76973_ and the inverter _52826_ and AND3 _52829_ that only it fed; the inverters _45172_, _45178_, _45181_, _45183_ and _45184_ behind AHB read-data port buffers become NOR2 gates of the reset and, one site wider, are placed again beside their places. The cells that the change resizes in place or adds change no start cell's place"
