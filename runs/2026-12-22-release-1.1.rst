@@ -64,19 +64,30 @@ same names):
      - added; the three loads of ``error_first_q`` and the one load of its
        inverse now read it gated by ``fab_sync_rst_n``
      - ``else if (error_first_q && rst_n)``
-   * - ``output8161`` to ``output8192`` and ``output8194`` BUFx2 to AND2x2
-     - resized in place (one, ``output8164``, placed again beside its place)
+   * - ``_45165_`` to ``_45196_`` (hrdata 0 to 31) and ``_45434_`` (hresp),
+       INVx1 to NOR2xp33
+     - resized: the inverter from each response flop to its port buffer now
+       takes the inverted reset; five of them, one site wider
+       (``_45172_``, ``_45178_``, ``_45181_``, ``_45183_``, ``_45184_``), were
+       placed again beside their places, the rest kept their places
      - ``ahb_hrdata = slave_hrdata & {32{fab_sync_rst_n}}``,
        ``ahb_hresp = slave_hresp && fab_sync_rst_n`` in ``minuet_mmu.sv``
    * - ``_45435_`` INVx1 to NAND2xp5
      - resized (the inverter between the ``hreadyout`` flop and its port buffer)
      - ``ahb_hreadyout = slave_hreadyout || !fab_sync_rst_n``
-   * - ``eco_fabric_reset_buffer`` (BUFx4f)
-     - added; drives the 34 port gates from ``fab_sync_rst_n``
-     - the same three lines
+   * - ``eco_fabric_reset_inverter`` (INVx4)
+     - added; drives the 33 NOR2 gates from ``fab_sync_rst_n``
+     - the same lines
 
-Totals: 3 added, 4 removed, 36 resized, 0 moved, 43 of 54,794 standard cells
-(0.08%, goal 0.5%) on each revision. 88 nets lost their wires and were routed
+The port buffers themselves are unchanged. A first form of the ECO put AND2
+gates in the port buffers' places; its whole sign-off (below) failed the
+electrical check on 33 ports that then met logic with no buffer between, and
+the gates moved behind the buffers.
+
+Totals: 3 added, 4 removed, 36 resized, 43 of 54,794 standard cells (0.08%,
+goal 0.5%) on each revision. ``eco/changed_cells.py`` reports 0 moved, since
+it counts a resized cell as resized whether or not it moved; five resized
+cells moved, as above, and no unchanged cell moved. 88 nets lost their wires and were routed
 again; the scan chain that ran through ``cap_window_q`` (chain 19, on
 ``fab_clk``) was joined across it and is 124 flops long, as
 ``eco/scan_chains_after.py`` found by walking both netlists. Routing found no
@@ -94,10 +105,21 @@ as B0 1.0 against A0 1.0.
 Sign-off
 --------
 
-The equivalence check of the A0 1.1 routed netlist with the resynthesised 1.1
-RTL passed in a partial run (``--only frozen,equiv,rtl,slack``, 6 of 6 items);
-that run's frozen check failed on the fill, which the finishing stage places
-again under new names, and the fill became an exception of both frozen tables.
-Slack passed there (39 of 39 items).
+First form of the ECO (AND2 gates in the port buffers' places), whole run of
+A0 1.1 with ``--record`` at commit f731d97 plus the first frozen exceptions::
 
-The whole runs are recorded below as they end.
+   PASS  equiv        6 of 6 items passed, 220 s
+   FAIL  electrical   12 of 13 items passed, 212 s
+         port_buffers: 33 ports meet logic with no buffer or pad between: ahb_hrdata[0], ...
+   FAIL  frozen       6 of 7 items passed, 237 s
+         listed: 6 frozen.except names that match no change: eco_*, output819*, _45435_, _61252_, _52832_ and 1 more
+   PASS  faults       17 of 17 items passed, 320 s
+   SIGNOFF FAIL minuet_mmu (not signed off): 28 passed; failed: frozen, electrical
+
+Its faults check ran the bench on the RTL with each fault patch; the fault
+``g1_reset_transfer_served``, which puts back the 1.0 behaviour of the AHB
+slave, was caught there, that is, the AHB reset cases fail on it. The frozen
+exceptions then named only what changed in the kept kinds (clock tree and
+placement), and the gates moved behind the port buffers (commit ae48beb).
+
+The whole runs of the second form are recorded below as they end.
