@@ -20,19 +20,22 @@ the east end of the north edge and meets tighter request and response budgets.
 
 ## Status
 
-**Release 1.1 is open, not signed off.** Release 1.1 changes the RTL so that no AHB transfer taken during the
-fabric reset has an effect (RTL commit 416e3cd; the specification's reset tables in doc/interface.rst), settles two
-specification gaps (the page-directory cache across a page-fault broadcast, split descriptor reads), and makes the
-change on both routed 1.0 databases by a functional ECO (`make release-1.1`, eco/func_edit.tcl). State at commit
-0590549 and after:
+**Release 1.1 is open.** Release 1.1 changes the RTL so that no AHB transfer taken during the fabric reset has an
+effect (RTL commit 416e3cd; the specification's reset tables in doc/interface.rst), settles two specification gaps
+(the page-directory cache across a page-fault broadcast, split descriptor reads), and makes the change on both routed
+1.0 databases by a functional ECO (`make release-1.1`, eco/func_edit.tcl). Figures from commit ae48beb and the
+[release 1.1 run record](runs/2026-12-22-release-1.1.rst):
 
 - `make release-1.0` rebuilt both 1.0 layouts from the committed files, with the RTL change reversed from
   eco/rtl_1.1.patch; the final DEF and netlist of A0 and B0 matched the checksums of release 1.0.
-- The ECO on A0 changed 43 of 54,794 standard cells (3 added, 4 removed, 36 resized, none moved: 0.08%, goal 0.5%),
-  routed with no antenna violation and passed the finishing stage; scan chain 19 is one flop shorter (124).
-- Not yet run to the end: the whole sign-off of A0 1.1 and B0 1.1, the release bars, the own scripts on the 1.1
-  layouts, the second-seed runs, the 1.1 views and the clean-checkout `make signoff`. The figures below are those
-  of release 1.0.
+- The ECO changed 43 of 54,794 standard cells on each revision (3 added, 4 removed, 36 resized, five of them placed
+  again one site over: 0.08%, goal 0.5%) and routed 88 nets again; B0 1.1 is 445 cells (0.81%, limit 4%) from A0 1.1.
+- **A0 1.1: SIGNOFF PASS** in a whole run with `--record` (30 passed), and the own scripts passed on its layout
+  (`make final-checks-a0-1.1`): setup +125.8 ps (SS), hold +13.5 ps (FF), equivalence of the routed netlist with
+  the resynthesised 1.1 RTL, 17 of 17 faults caught (among them the 1.0 AHB behaviour), all 20 scan chains shift.
+- B0 1.1: its whole sign-off is recorded in the run record if it ended; see there.
+- Open: `signoff run --release` on both 1.1 revisions, the second-seed runs, the 1.1 hand-off views, and a
+  clean-checkout `make signoff` of 1.1 have not been run. The figures in the table below are those of release 1.0.
 
 Release 1.0:
 
