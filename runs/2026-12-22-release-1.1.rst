@@ -122,4 +122,49 @@ slave, was caught there, that is, the AHB reset cases fail on it. The frozen
 exceptions then named only what changed in the kept kinds (clock tree and
 placement), and the gates moved behind the port buffers (commit ae48beb).
 
-The whole runs of the second form are recorded below as they end.
+Second form, A0 1.1 (run a0-eco-1.1), whole run with ``--record`` at commit
+ae48beb, ``build/signoff_a0``::
+
+   PASS  electrical   13 of 13 items passed, 213 s
+   PASS  slack        39 of 39 items passed, 218 s
+   PASS  frozen       7 of 7 items passed, 234 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 9 changes
+   PASS  coverage     3 of 3 items passed, 253 s
+   PASS  bench        16 of 16 items passed, 262 s
+   PASS  equiv        6 of 6 items passed, 388 s
+   PASS  rtl          7 of 7 items passed, 536 s
+           note: not a full proof: 1 of 28156 compare points rest on 20000 random cycles (u_desc_cache.u_tag.u_macro/wd_in[0])
+   PASS  drc          3 of 3 items passed, 813 s
+           note: the deck ran on 47 of the die's 231 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 919 s
+   PASS  faults       17 of 17 items passed, 279 s
+   SIGNOFF PASS minuet_mmu: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its figures: worst setup slack +125.8 ps (SS), worst hold slack +13.5 ps (FF),
+both as in release 1.0; sign-off counts 3 cells added, 4 removed, 36 resized
+and 5 moved; mutants 29 of 30 caught (96.7%; one more, ``mmu_cmd_unit.sv:144``, proved
+equivalent, and one set aside), the one survivor being the known
+``minuet_mmu.sv:326`` mutant whose reasoning is in the record of 2026-12-21;
+control mutants 20 of 20; static IR drop 1.09%.
+``runs/signoff.csv`` took the A0 1.1 figures (its diff: cell area 8,101.23
+um2, synthesised cells 44,506, timed endpoints 38,117, wire length 495,788
+um).
+
+``make final-checks-a0-1.1 SIGNOFF_OUT=build/signoff_a0`` then passed::
+
+   scan: chain 19  124 flops  true      as stitched
+   scan: PASS, 20 chains shift 536 cycles with the stitched lengths
+   xprop: PASS, every output known in every sample after reset
+   utilisation: cells 8199.5 um2, macros 4037.9 um2, core 21025.8 um2, 58.2%
+   slvt: L 5687, R 43454, SL 5652, SLVT 10.3% of 54793 cells
+   floorplan: 124 passed, 0 failed
+   clock: clk      insertion  204.7 to  273.2 ps, skew  68.5 ps (at most 80)   (SS)
+   clock: clk      insertion  124.3 to  174.8 ps, skew  50.5 ps (at most 80)   (FF)
+   own scripts on build/minuet_mmu_a0_1.1: passed
+
+``make clock-insertion SKEW_BUILD=build/minuet_mmu_a0_1.1
+SIGNOFF_OUT=build/signoff_a0`` gave ``clk`` 231.0, 172.3 and 139.8 ps and
+``fab_clk`` 161.8, 124.3 and 103.3 ps at SS, TT and FF (128 ``fab_clk``
+registers, one fewer than in 1.0).
+
