@@ -383,7 +383,8 @@ Release 1.1
        (``+test=fabric_reset``), ``held_through_core_reset`` and
        ``ahb_in_core_reset`` (``+test=core_reset``); fault
        ``g1_reset_transfer_served``; runs a0-eco-1.1 and b0-eco-1.1.
-     - see runs
+     - closed on A0 1.1: whole sign-off passed (a0-eco-1.1), the fault
+       caught there; B0 1.1 in its run record
    * - G-2
      - A walk whose miss began before a page-fault broadcast, and split
        descriptor reads (torn, after an error, wrapping), were unstated.
@@ -393,16 +394,16 @@ Release 1.1
        ``descriptor_table_wrap`` and the first-read error counts
        (``+test=segment``); faults ``g2_pde_fill_ignores_stale`` and
        ``g2_descriptor_no_wrap``.
-     - see runs
+     - bench passed and both faults caught in a0-eco-1.1
    * - G-3
      - Release 1.0 signed off at the default seed only.
      - A whole sign-off of each 1.1 revision at another seed.
      - Runs a0-seed-1.1 and b0-seed-1.1.
-     - see runs
+     - open: not run
    * - G-4
      - The timing models count from the ``clk`` pin, so a port slack in them
        reads differently from the block's.
      - The integration notes give the insertion of ``clk`` and ``fab_clk``
        per corner and how the models relate to it.
      - ``make clock-insertion`` on the routed 1.1 databases.
-     - see runs
+     - A0 1.1 measured (run record of release 1.1); B0 1.1 not yet
