@@ -168,3 +168,25 @@ SIGNOFF_OUT=build/signoff_a0`` gave ``clk`` 231.0, 172.3 and 139.8 ps and
 ``fab_clk`` 161.8, 124.3 and 103.3 ps at SS, TT and FF (128 ``fab_clk``
 registers, one fewer than in 1.0).
 
+B0 1.1 (run b0-eco-1.1), whole run with ``--record`` at commit ae48beb and
+later record-only commits, ``build/signoff_b0``::
+
+   PASS  frozen       7 of 7 items passed, 162 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 9 changes
+   PASS  mutants      2 of 2 items passed, 831 s
+   PASS  faults       17 of 17 items passed, 279 s
+   figures: ... cell_area_um2=8106.8 ... power_mw=39.041 period_ns=1.176 setup_slack_ns=0.1161
+            hold_slack_ns=0.013515 timed_endpoints=38117 ... frozen_changed_pct=0.087622
+   SIGNOFF PASS minuet_mmu_b0: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Worst setup slack +116.1 ps (SS) and worst hold slack +13.5 ps (FF), as in
+release 1.0.
+
+Not run
+-------
+
+- ``signoff run --release`` on either 1.1 configuration.
+- The second-seed whole runs (``--seed``) of either revision.
+- The 1.1 hand-off views, and ``make clock-insertion`` on B0 1.1.
+- A clean-checkout ``make signoff`` of the 1.1 revisions.
