@@ -183,6 +183,9 @@ later record-only commits, ``build/signoff_b0``::
 Worst setup slack +116.1 ps (SS) and worst hold slack +13.5 ps (FF), as in
 release 1.0.
 
+Layout pictures of the signed-off 1.1 layouts: ``runs/routed_a0_1.1.png`` and
+``runs/routed_b0_1.1.png`` (drawn by ``scripts/picture.tcl`` from each final DEF).
+
 Not run
 -------
 
