@@ -183,6 +183,12 @@ later record-only commits, ``build/signoff_b0``::
 Worst setup slack +116.1 ps (SS) and worst hold slack +13.5 ps (FF), as in
 release 1.0.
 
+``make final-checks-b0-1.1 SIGNOFF_OUT=build/signoff_b0`` passed: all 20
+chains shift (chain 19 at 124 flops), four-state reset run, utilisation 58.2%,
+SLVT, floorplan with the L2 group east (124 passed), clock skew 68.5 ps (SS)
+and 50.5 ps (FF), changed cells 43 against B0 1.0 and 445 (0.81%, limit 4%)
+against A0 1.1.
+
 Layout pictures of the signed-off 1.1 layouts: ``runs/routed_a0_1.1.png`` and
 ``runs/routed_b0_1.1.png`` (drawn by ``scripts/picture.tcl`` from each final DEF).
 

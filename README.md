@@ -34,7 +34,8 @@ effect (RTL commit 416e3cd; the specification's reset tables in doc/interface.rs
   (`make final-checks-a0-1.1`): setup +125.8 ps (SS), hold +13.5 ps (FF), equivalence of the routed netlist with
   the resynthesised 1.1 RTL, 17 of 17 faults caught (among them the 1.0 AHB behaviour), all 20 scan chains shift.
 - **B0 1.1: SIGNOFF PASS** in a whole run with `--record` (30 passed): setup +116.1 ps (SS), hold +13.5 ps (FF),
-  equivalence with the 1.1 RTL, frozen against B0 1.0 with its exceptions, 17 of 17 faults.
+  equivalence with the 1.1 RTL, frozen against B0 1.0 with its exceptions, 17 of 17 faults; own scripts passed
+  (`make final-checks-b0-1.1`).
 - Open: `signoff run --release` on both 1.1 revisions, the second-seed runs, the 1.1 hand-off views, and a
   clean-checkout `make signoff` of 1.1 have not been run. The figures in the table below are those of release 1.0.
 
