@@ -48,6 +48,8 @@ def main():
     resized = sorted(name for name in set(start) & set(final) if start[name][0] != final[name][0])
     moved = sorted(name for name in set(start) & set(final)
                    if start[name][0] == final[name][0] and start[name][1:] != final[name][1:])
+    # A resized cell that also moved counts once, as resized, and is named again here.
+    resized_moved = [name for name in resized if start[name][1:] != final[name][1:]]
     changed = len(added) + len(removed) + len(resized) + len(moved)
     share = 100.0 * changed / len(start)
 
@@ -56,10 +58,12 @@ def main():
     print(f"removed: {len(removed)}")
     print(f"resized: {len(resized)}")
     print(f"moved:   {len(moved)}")
+    print(f"resized and moved: {len(resized_moved)} (counted as resized)")
     print(f"changed: {changed} ({share:.2f}%, at most {args.max_pct:g}%)")
     if args.list:
         with open(args.list, "w") as handle:
-            for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+            for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
+                                ("resized-moved", resized_moved)):
                 for name in names:
                     before = start.get(name, ("-",))[0]
                     after = final.get(name, ("-",))[0]

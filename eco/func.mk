@@ -31,7 +31,7 @@ B0_11 := build/$(TOP)_b0_1.1
 # The goal on each revision's changed cells against its 1.0 database, and B0 1.1 against A0 1.1 (the late-change terms).
 FUNC_MAX_PCT := 0.5
 
-.PHONY: release-1.1 func-checks
+.PHONY: release-1.1
 
 # $(call func_rules,FOLDER,START,SDC)
 define func_rules
@@ -96,8 +96,8 @@ release-1.1: $(BUILD)/synth.v $(A0_11)/finish.gds $(B0_11)/finish.gds $(A0_11)/s
 # $(call func_checks,FOLDER,FLOORPLAN_FLAGS,SIGNOFF_OUT)
 define func_checks
 	@failed=""; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(1)/finish.v SCAN_CHAINS=$(1)/scan_chains.txt \
-	  CHECKS_DIR=$(1)/checks || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory --assume-old=release-1.0 scan-sim SCAN_NETLIST=$(1)/finish.v SCAN_CHAINS=$(1)/scan_chains.txt \
+	  SCAN_DEPS="$(1)/finish.v $(1)/scan_chains.txt" CHECKS_DIR=$(1)/checks || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xprop CHECKS_DIR=$(1)/checks || failed="$$failed xprop"; \
 	$(PYTHON) scripts/check_utilisation.py $(1)/finish.def --max $(PLACE_CEILING) || failed="$$failed utilisation"; \
 	$(PYTHON) scripts/check_slvt.py $(1)/finish.def || failed="$$failed SLVT"; \

@@ -21,6 +21,8 @@ endef
 # of their own.
 SCAN_NETLIST ?= $(BUILD)/detail_place.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+# What makes the netlist and the chain list: the placement stage, or for a released layout its own files.
+SCAN_DEPS ?= $(BUILD)/detail_place.odb
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_CELLS := $(SCAN_DIR)/cells.v
 SCAN_OWN_MODELS := scripts/sim/ICGx1_ASAP7_75t_L.sv scripts/sim/TAPCELL_ASAP7_75t_R.sv scripts/sim/filler_cells.sv
@@ -38,7 +40,7 @@ define scan_files
 	@{ printf '%s\n' $(SCAN_CELLS) $(SCAN_OWN_MODELS) $(MACRO_MODELS) $(1) tests/scan_tb.sv; cat $(2)/lengths.f; } > $(2)/files.f
 endef
 
-scan-sim: $(BUILD)/detail_place.odb $(SCAN_CELLS)
+scan-sim: $(SCAN_DEPS) $(SCAN_CELLS)
 	@printf '%s\n' $(SCAN_CELLS) $(SCAN_OWN_MODELS) tests/scan_cells_tb.sv > $(SCAN_DIR)/cells.f
 	$(call own_run,$(SCAN_DIR)/cells.f,scan_cells_tb,$(SCAN_DIR)/cells_sim.log)
 	$(call scan_files,$(SCAN_NETLIST),$(SCAN_DIR))
