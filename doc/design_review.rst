@@ -107,8 +107,8 @@ Review of the plan
      - The grid was sized for the whole 3%, while the core's M8 and M9 drop
        adds to it.
      - serious
-     - The locked 3% from our M7 pins stays. The grid is designed for 2%, and
-       the integration notes give the core its share.
+     - The locked 3% from the block's M7 pins stays. The grid is designed for
+       2%, and the integration notes give the core its share.
      - Sign-off ``ir`` on the routed A0 database, with the drop at or below
        2% in the run record.
      - pass: VDD 1.09%, VSS 0.88% (run a0-route-1)

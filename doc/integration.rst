@@ -291,8 +291,8 @@ without OCV and over the pin's transition. In the release run's SS model the
 They bracket the mean but do not give it, so the core's tree must take the
 mean from the table above, not from these arcs.
 
-The layout tool can't write the mean into the views. We tried the following by
-hand in the layout tool, on the A0 release database at SS with the views'
+The layout tool can't write the mean into the views. The following was tried
+in the layout tool, on the A0 1.0 release database at SS with the views'
 parasitics and model constraints.
 
 - ``write_timing_model`` takes only the corner or scene and the library and
@@ -304,7 +304,7 @@ parasitics and model constraints.
   slew from the tree. Every arc and check changes with it, at the smallest
   transitions by 9.8 ps on the rising arc of ``rsp_load0_paddr[0]`` and by
   26.7 ps on the setup check of ``req_load0_base[0]``. Such a model no longer
-  describes the layout, and we don't ship it.
+  describes the layout, and it is not shipped.
 - The SDC views are the block's own constraints as signed off, which the
   project writes, not the tool. The tool's ``write_sdc`` does keep a
   ``set_clock_latency -source``, but a source latency moves the block's launch

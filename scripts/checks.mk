@@ -84,8 +84,10 @@ checks-final: $(BUILD)/finish.def
 	$(PYTHON) scripts/check_slvt.py $(BUILD)/finish.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/finish.def
 
+# The own scripts judge SS and FF; SKEW_CORNERS=TT gives the typical figures for the integration notes.
+SKEW_CORNERS ?= SS FF
 clock-skew:
-	for corner in SS FF; do \
+	for corner in $(SKEW_CORNERS); do \
 	  $(SKEW_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner \
 	    openroad -threads $(THREADS) -exit scripts/check_clock_skew.tcl > $(SKEW_BUILD)/clock_skew_$$corner.log 2>&1 \
 	    || { grep -E '^(clock|FAIL)' $(SKEW_BUILD)/clock_skew_$$corner.log; exit 1; }; \
