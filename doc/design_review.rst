@@ -383,8 +383,9 @@ Release 1.1
        (``+test=fabric_reset``), ``held_through_core_reset`` and
        ``ahb_in_core_reset`` (``+test=core_reset``); fault
        ``g1_reset_transfer_served``; runs a0-eco-1.1 and b0-eco-1.1.
-     - closed on A0 1.1: whole sign-off passed (a0-eco-1.1), the fault
-       caught there; B0 1.1 in its run record
+     - closed: whole sign-offs of A0 1.1 and B0 1.1 passed (a0-eco-1.1,
+       b0-eco-1.1) and at the release bars (a0-release-1.1,
+       b0-release-1.1); the fault caught in each
    * - G-2
      - A walk whose miss began before a page-fault broadcast, and split
        descriptor reads (torn, after an error, wrapping), were unstated.
@@ -394,7 +395,8 @@ Release 1.1
        ``descriptor_table_wrap`` and the first-read error counts
        (``+test=segment``); faults ``g2_pde_fill_ignores_stale`` and
        ``g2_descriptor_no_wrap``.
-     - bench passed and both faults caught in a0-eco-1.1
+     - closed: bench passed and both faults caught in a0-eco-1.1,
+       b0-eco-1.1 and both release-bar runs
    * - G-3
      - Release 1.0 signed off at the default seed only.
      - A whole sign-off of each 1.1 revision at another seed.
@@ -405,5 +407,7 @@ Release 1.1
        reads differently from the block's.
      - The integration notes give the insertion of ``clk`` and ``fab_clk``
        per corner and how the models relate to it.
-     - ``make clock-insertion`` on the routed 1.1 databases.
-     - A0 1.1 measured (run record of release 1.1); B0 1.1 not yet
+     - ``make clock-insertion`` on the routed 1.1 databases, with the
+       parasitics of a0-release-1.1 and b0-release-1.1.
+     - closed: both measured, in the integration notes (Clocks, Insertion
+       delay); the layout tool cannot write the latency into the models

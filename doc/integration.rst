@@ -9,17 +9,18 @@ revisions have the same function, clocks, resets, scan chains and pins, apart
 from the L2 group's position. The pins and their behaviour are given in the
 interface specification.
 
-Every figure below comes from the release run recorded in ``runs/signoff.csv``
-(runs a0-release and b0-release, one ``make signoff`` from a clean checkout of
-commit fc07a6f) or from the project's own scripts on the same layouts, unless
-another run is named. The layouts, and so the figures, are the same as those of
-the earlier runs a0-route-3 and b0-eco-1.
+These notes describe release 1.1. Every figure below comes from the release-bar
+runs of 1.1 (a0-release-1.1 and b0-release-1.1, ``signoff run --release`` on
+the 1.1 layouts built at commit 0db0127) or from the project's own scripts and
+views on the same layouts, unless another run is named. The layouts are those
+of the recorded runs a0-eco-1.1 and b0-eco-1.1. Where a figure is still that of
+release 1.0, the text says so.
 
 Views
 -----
 
 ``make views`` (A0) and ``make views-b0`` (B0) write the views of a revision
-into ``build/minuet_mmu/views`` and ``build/minuet_mmu_b0/views``, and read each
+into ``build/minuet_mmu_a0_1.1/views`` and ``build/minuet_mmu_b0_1.1/views``, and read each
 one back before they end. None of them is committed.
 
 .. list-table::
@@ -47,7 +48,8 @@ one back before they end. None of them is committed.
      - The constraints of each mode as the revision was signed off (B0: A0's
        with ``eco/func_b0.patch`` applied).
    * - database
-     - ``build/minuet_mmu/finish.odb`` and ``build/minuet_mmu_b0/finish.odb``.
+     - ``build/minuet_mmu_a0_1.1/finish.odb`` and
+       ``build/minuet_mmu_b0_1.1/finish.odb``.
 
 The timing models carry the block's 5% OCV in their checks but not in their
 delay arcs, so the core applies its own derate to them. They have no arcs from
@@ -167,9 +169,9 @@ Clocks
 (4,000 ps), asynchronous to ``clk``. Both run at 100 MHz in ``shift``. The
 tree was built once for A0 and is frozen, so B0 has the same insertion delay
 and skew within the wires that the ECO rerouted. The figures are the latency
-over every register and macro clock pin, with the release run's extracted
-parasitics (``make clock-skew`` at SS and FF, the same script by hand at TT),
-over both clock edges.
+over every register and macro clock pin, with the release-bar runs' extracted
+parasitics (``make clock-skew`` at SS and FF, ``make clock-skew
+SKEW_CORNERS=TT`` at TT), over both clock edges.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +198,9 @@ over both clock edges.
      - 50.5
    * - ``fab_clk``, SS
      - 147 to 182
-     - 33.1
+     - 33.0
      - 147 to 182
-     - 33.2
+     - 33.0
    * - ``fab_clk``, TT
      - 114 to 141
      - 23.3
@@ -224,8 +226,9 @@ ahead of its own registers at the block's ports. The mean is taken over the
 rising-edge registers of the clock (the SRAMs aside), each midway between its
 early and late arrival, with the constraints' BUFx8 driver at the pin, and the
 earliest and latest registers are measured in the same way. The figures come
-from ``make clock-insertion`` (A0) and ``make clock-insertion-b0`` (B0) on the
-release layouts, with the release sign-off runs' parasitics. The target stops
+from ``make clock-insertion SKEW_BUILD=build/minuet_mmu_a0_1.1`` and
+``SKEW_BUILD=build/minuet_mmu_b0_1.1`` on the 1.1 layouts, with the parasitics
+of the release-bar runs. The target stops
 without a figure where the parasitics miss a clock net, or where its mean
 differs from the reference that sign-off counts the budgets from.
 
@@ -239,34 +242,34 @@ differs from the reference that sign-off counts the budgets from.
      - B0 registers (ps)
    * - ``clk``, SS
      - 231.0
-     - 221.0 to 244.9
+     - 221.0 to 244.8
      - 231.6
      - 221.1 to 246.4
    * - ``clk``, TT
      - 172.3
      - 163.0 to 183.9
      - 172.7
-     - 163.1 to 184.0
+     - 163.1 to 184.1
    * - ``clk``, FF
      - 139.8
      - 130.8 to 151.5
      - 140.1
      - 130.8 to 151.6
    * - ``fab_clk``, SS
-     - 161.7
-     - 158.2 to 167.5
-     - 161.7
-     - 158.2 to 167.5
+     - 161.8
+     - 158.4 to 167.5
+     - 161.8
+     - 158.4 to 167.5
    * - ``fab_clk``, TT
-     - 124.2
-     - 122.8 to 125.3
-     - 124.2
-     - 122.8 to 125.3
+     - 124.3
+     - 122.9 to 125.3
+     - 124.3
+     - 122.9 to 125.3
    * - ``fab_clk``, FF
-     - 103.2
-     - 100.1 to 104.4
-     - 103.2
-     - 100.2 to 104.4
+     - 103.3
+     - 100.1 to 104.5
+     - 103.3
+     - 100.2 to 104.5
 
 Timing models
 ~~~~~~~~~~~~~
@@ -278,15 +281,15 @@ tree gives the pin. A model timed alone, with the clock ideal at its pin and
 the outside delays counted from the same edge, gives the slack for a core that
 clocks its registers at the ports together with the pin. Against the block's
 own constraints its outputs then lose about the mean insertion and its inputs
-gain about as much (outputs 222 ps and inputs 252 ps at SS in the release
-run's ``make views-ports``). The B0 response outputs read -16.7 ps in the SS model
+gain about as much (outputs 222 ps and inputs 252 ps at SS in ``make
+views-ports`` on A0 1.1). The B0 response outputs read -16.7 ps in the SS model
 for this reason alone. Counted from the mean arrival, as the budgets are, the
 same outputs have 211.2 ps in the block.
 
 The models carry the tree only as its ends. Each has a
 ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on ``clk`` and on
 ``fab_clk``, for the earliest and latest clock pin of registers and SRAMs,
-without OCV and over the pin's transition. In the release run's SS model the
+without OCV and over the pin's transition. In A0 1.1's SS model the
 ``clk`` arcs read 200.9 and 241.0 ps for a rising edge at zero transition.
 They bracket the mean but do not give it, so the core's tree must take the
 mean from the table above, not from these arcs.
@@ -371,7 +374,7 @@ changes branch of the tree.
      - ``scan_in[18:0]``, ``scan_out[18:0]``
    * - 19
      - ``fab_clk``
-     - 125
+     - 124 (125 in release 1.0)
      - ``scan_in[19]``, ``scan_out[19]``
 
 ``scan_en`` is the shift enable and the test enable of every clock gate.
@@ -417,7 +420,9 @@ The power is taken on the testbench's workload run at the signed-off period,
 with the final netlist and its parasitics, at TT. The SRAM figures are the
 specification's (1.6 mW for each 256x64, 1.0 mW for the 256x32 and 0.4 mW for
 each 64x28, 9.8 mW in all), since the SRAMs have typical views only. Every
-figure that rests on them, the IR drop included, is an estimate.
+figure that rests on them, the IR drop included, is an estimate. The totals are
+those of the 1.1 release-bar runs (38.93 and 39.04 mW); the split below it was
+taken on release 1.0 (runs a0-release and b0-release) and not again for 1.1.
 
 .. list-table::
    :header-rows: 1
