@@ -140,3 +140,53 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-22 clean release run <2026-12-22-release.rst>`_; same layout as b0-eco-1
+   * - a0-eco-1.1-first
+     - f731d97
+     - functional ECO on the 1.0 A0 database, whole sign-off FAIL (electrical, frozen)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_; first form of the ECO, replaced
+   * - a0-eco-1.1
+     - ae48beb
+     - functional ECO on the 1.0 A0 database, whole sign-off PASS with the record
+     - +125.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - b0-eco-1.1
+     - ae48beb
+     - functional ECO on the 1.0 B0 database, whole sign-off PASS with the record
+     - +116.1 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - a0-release-1.1
+     - 0db0127
+     - 1.0 rebuilt and ECO in a new build folder, release bars PASS
+     - +125.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_; rebuilt, with the changed cells and figures of a0-eco-1.1
+   * - b0-release-1.1
+     - 0db0127
+     - as a0-release-1.1, B0, release bars PASS
+     - +116.1 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_; rebuilt, with the changed cells and figures of b0-eco-1.1
