@@ -303,7 +303,7 @@ its walk in cycle 7. What the miss caches then follows two rules.
 - A miss caches its translation only if no broadcast falls after the cycle in
   which its lookup began and before the cycle of its response. Otherwise it
   answers with what it read and writes no array, even when its walk started
-  after the broadcast and cached its PDE. One stale mark is kept per miss
+  after the broadcast and cached its PDE. We keep one stale mark per miss
   because its lookup, or the first page of a crossing access, may have read
   an entry from before the broadcast. Not caching is always allowed, and the
   cost is one walk at the next access to the page.
@@ -473,7 +473,7 @@ from the second, then checks and uses that descriptor. If another agent
 rewrites the descriptor between the reads, the load therefore gets the lower
 bytes of the old version and the upper bytes of the new one, which may describe
 a segment that neither version does. Only a descriptor at an address divisible
-by 8 is read in one access. This is accepted because a 32-bit x86 gives no more.
+by 8 is read in one access. We accept this because a 32-bit x86 gives no more.
 It reads a descriptor with ordinary reads and locks the bus only to set the
 accessed bit, which this block never sets. System software must therefore not
 rewrite a descriptor that a segment load may be reading.
@@ -549,7 +549,7 @@ pin, which also holds every ``ready`` low, is still low.
 
 ``fab_rst_n`` is the HRESETn of the AHB-Lite interconnect and of every master
 that can select the slave. It must rise just after a rising edge of
-``fab_clk``, as HRESETn does in AHB-Lite. That edge is called R. A master must
+``fab_clk``, as HRESETn does in AHB-Lite. We call that edge R. A master must
 start its first address phase only after R+1, the first rising edge at which
 the pin is high, so the earliest address phase it can offer is taken at R+2. A
 master with registered outputs that is reset by the same signal behaves this

@@ -17,9 +17,9 @@ software invalidation, parity status and TLB inspection.
 
 Everything that can be seen at the pins and in the AHB registers is given in
 the interface specification, which this plan does not repeat. The block is one
-flat level, ``minuet_mmu``, timed in the modes ``func`` and ``shift``. The plan
-is about 50,000 standard cells and eight SRAM macros. The cell count is an
-estimate until the first synthesis.
+flat level, ``minuet_mmu``, timed in the modes ``func`` and ``shift``. We plan
+about 50,000 standard cells and eight SRAM macros. The cell count is an estimate
+until the first synthesis.
 
 Units
 -----
@@ -144,8 +144,8 @@ pipeline", section "Parallel relocation and limit check". With
 - An expand-up access fits when ``diff`` is not negative and either
   ``diff[31:4]`` is not zero or ``diff[3:0]`` is at least ``2^size - 1``. A wide
   NOR over ``diff[32:4]`` and a 4-bit compare decide this. The article tests the
-  top 30 bits for an access of at most 4 bytes. The block tests the top 29
-  because an access here can be 16 bytes.
+  top 30 bits for an access of at most 4 bytes. We test the top 29 because an
+  access here can be 16 bytes.
 - An expand-down access faults when ``diff`` is not negative (``EA <= L``). Its
   upper bound test applies a NOR and compare of the same form to ``~EA``, which
   equals ``0xFFFFFFFF - EA``. With D/B clear the bound is 0xFFFF, so any set bit
@@ -356,7 +356,7 @@ can still hold that page (a store to a clean page whose walk now faults), and
 only the broadcast drops it there. Because no event waits, it acts at the
 second edge after the response is registered, before a retry can look up.
 
-The first plan was a queue that broadcast one page event a cycle. With several
+We first planned a queue that broadcast one page event a cycle. With several
 faults in one cycle the third event would reach the arrays one cycle too late
 for a retry accepted right after its response, and another lane's fill could
 meanwhile write the old translation back. Merging simultaneous faults into one
@@ -524,8 +524,8 @@ synchroniser. In ``shift`` both clock pins carry 10 ns, and ``scan_en`` and
 
 The first synthesis has 8,136 ``clk`` flops and 131 ``fab_clk`` flops that
 take scan, besides six reset synchroniser flops. With one clock domain per
-chain and at most 500 flops a chain that needs 18 chains, so the scan ports
-are set at 20 (19 chains for ``clk`` and one for ``fab_clk``), about 430 flops a
+chain and at most 500 flops a chain that needs 18 chains, so we set the scan
+ports at 20 (19 chains for ``clk`` and one for ``fab_clk``), about 430 flops a
 chain. This stays close to the planned 16 and leaves room for growth.
 
 Clock gates are kit ICG cells behind ``mmu_clock_gate``, with ``scan_en`` as
@@ -583,9 +583,9 @@ sideband, and the AHB slave with the synchronisers at the west edge.
 
 The macros lie in one row along the south edge, behind the logic. The four
 unified-TLB ways sit under the micro-TLB. Their signal pins are all on the west
-42 um side, on M4, with ``rd_out`` at the south end. The ways are mirrored in
+42 um side, on M4, with ``rd_out`` at the south end. We mirror the ways in
 pairs so that each pair faces a vertical channel between its two macros, and
-flipped north to south so that ``rd_out`` comes out at the band. The west
+flip them north to south so that ``rd_out`` comes out at the band. The west
 macro of a pair is placed ``S`` (pins east), the east one ``FS`` (pins west).
 The descriptor-cache pair sits east of the ways, near the sideband, and the two
 page-directory macros west of them, near the walker.
@@ -611,14 +611,13 @@ The block uses M1 to M7 and leaves M8 and M9 to the core.
 - M7 (vertical) straps carry the block's supply pins. The core's M8 straps land
   on them.
 
-The sign-off limit is a static drop of 3% per rail, measured from the block's
-M7 pins, with the macros at 1.6 mW for each 256x64, 1.0 mW for the 256x32 and
-0.4 mW for each 64x28 (9.8 mW, about 15.6 mA at 0.63 V). The core's M8 and M9
-drop adds to the block's, so the chip's 3% is split between the two levels. The
-block's grid is designed for 2% (12.6 mV at the slow corner's 0.63 V) at the
-workload's power, and 1% (6.3 mV) is left for the core's straps. The sign-off
-check still holds the block to the locked 3%. The integration notes give the
-split to the core team.
+The sign-off limit is a static drop of 3% per rail, measured from our M7 pins,
+with the macros at 1.6 mW for each 256x64, 1.0 mW for the 256x32 and 0.4 mW for
+each 64x28 (9.8 mW, about 15.6 mA at 0.63 V). The core's M8 and M9 drop adds to
+ours, so the chip's 3% is split between the two levels. We design the block's
+grid for 2% (12.6 mV at the slow corner's 0.63 V) at the workload's power and
+leave 1% (6.3 mV) for the core's straps. The sign-off check still holds the
+block to the locked 3%. The integration notes give the split to the core team.
 The cell power, and with it the final strap pitch, comes from the workload run.
 
 Timing budgets
@@ -666,9 +665,9 @@ skew, because B0 keeps it frozen.
 
 A registered port needs only a wire and perhaps a buffer inside, so these paths
 have ample slack. B0 adds 120 ps to the request input delay and 90 ps to the
-response output delay, and the ECO may not touch those paths. They are
-therefore closed in A0 with at least 150 ps of slack, which leaves at least
-30 ps on requests and 60 ps on responses in B0 with no cell changed.
+response output delay, and the ECO may not touch those paths. We therefore
+close them in A0 with at least 150 ps of slack, which leaves at least 30 ps on
+requests and 60 ps on responses in B0 with no cell changed.
 
 Three paths are not registered at the pin, two for the protocol and one for
 the reset.
@@ -683,7 +682,7 @@ the reset.
 - Every ``ready`` output is gated after its flop by the raw ``rst_n``.
 
 The macros' read data come 218 ps after the clock. The views are typical only,
-so they are derated by 10% to 240 ps, and every figure that rests on them is an
+so we derate them by 10% to 240 ps, and every figure that rests on them is an
 estimate.
 
 .. list-table:: Stage estimates (32 entries)
@@ -732,8 +731,8 @@ it.
 Micro-TLB depth
 ---------------
 
-The micro-TLB depth is the one sizing parameter (``UTLB_ENTRIES``). The plan
-is 32 entries, and any depth from 24 to 48 is allowed. The depth costs about 310
+The micro-TLB depth is the one sizing parameter (``UTLB_ENTRIES``). We plan 32
+entries, and any depth from 24 to 48 is allowed. The depth costs about 310
 cells an entry. Going from 32 to 48 entries adds one level to the AND-OR
 select and one buffer level to the LA fan-out, about 90 ps on a lookup that has
 about 120 ps of margin. Both figures are estimates.
@@ -861,13 +860,13 @@ requests collide. ``make model`` runs both outside CI, and each counterexample
 becomes a directed testbench case.
 
 Sign-off is ``signoff run`` on the block's configuration in ``signoff/``, with
-the locked limits. The project's own short scripts cover what it does not
-measure: a scan shift simulation through every chain, a four-state simulation
-in which no control output is unknown after reset, the utilisation, the SLVT
-share (at most 32% of cells) and a check of the placed design against the
-floorplan and scan targets. CI runs the lock, design and bench checks (with
-mutants once the testbench passes, and coverage from RTL freeze), the flow
-through global placement, the early sign-off check and the equivalence of that
-netlist with the RTL. ``make signoff`` rebuilds A0 and B0 from a clean checkout
-and runs the whole sign-off. The findings of the design review and the test or
-run that covers each are in the design review table.
+the locked limits. Our own short scripts cover what it does not measure: a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, the utilisation, the SLVT share (at most
+32% of cells) and a check of the placed design against the floorplan and scan
+targets. CI runs the lock, design and bench checks (with mutants once the
+testbench passes, and coverage from RTL freeze), the flow through global
+placement, the early sign-off check and the equivalence of that netlist with
+the RTL. ``make signoff`` rebuilds A0 and B0 from a clean checkout and runs the
+whole sign-off. The findings of the design review and the test or run that
+covers each are in the design review table.

@@ -2,10 +2,10 @@ Hold buffers of A0 by cause
 ===========================
 
 The first routed A0 (run a0-route-1) carried 5,195 hold buffers for 9,091
-registers, about 9% of the placed cells. Every one of them was sorted by the
-endpoint it serves, and each class was fixed where the flow caused it, as long
-as the tree stayed within the 80 ps skew target. The routed A0 of the release
-run (run a0-route-3, flow commit 1f31e86) carries 2,840 hold cells.
+registers, about 9% of the placed cells. We sorted every one of them by the
+endpoint it serves and fixed each class where the flow caused it, as long as
+the tree stayed within the 80 ps skew target. The routed A0 of the release run
+(run a0-route-3, flow commit 1f31e86) carries 2,840 hold cells.
 
 Method
 ------
@@ -129,7 +129,7 @@ stage's hold cell count.
 
 Trial t1 ended with a 23 ps hold miss at two SRAM address pins, which the hold
 repair had met before the scan-enable repair and legalisation that follow it;
-the later trials did not show it, and its cause was not found. In t2 the wire
+the later trials did not show it, and we did not find its cause. In t2 the wire
 from the new buffer to the SRAM was slower than the wire on the tree net had
 been, so the SRAMs came later still. Feeding the SRAMs higher up (t4) took
 their spread from 38 to 6 ps and their hold cells from 391 to 236, but loaded
@@ -138,7 +138,7 @@ Chains by clock-gate group (t3) cut the scan steps' hold cells from 1,922 to
 525. Moving the input registers' gates up (t6) took those branches to the mean
 arrival, at some cost in paths from those registers to the next stage.
 
-All of t6 was first kept and routed (run a0-route-2, flow commit f10efde):
+We first kept all of t6 and routed it (run a0-route-2, flow commit f10efde):
 2,762 hold cells, setup +150.6 ps at SS and hold +12.1 ps at FF in sign-off
 timing (``build/signoff_timing_a0``), but the clock skew script read 97.8 ps at
 SS, against the 80 ps target:
@@ -149,12 +149,11 @@ SS, against the 80 ps target:
    FAIL clk: skew 97.77 ps over 80.0
 
 The earliest pin was an SRAM fed three levels up, the latest a lane's EA
-register. Trials t7 (t3's changes alone) and t8 (SRAMs two levels up) were
-routed on the same placement and their trees timed on the layout tool's
-extraction: 64.1 ps and 70.4 ps of skew at SS. Trial t7 was kept: chains by
-clock-gate group, the 20 ps skew bound, delay cells and the single hold margin
-(``flow/settings.tcl``, ``flow/scan_stitch.tcl``, ``flow/cts.tcl``,
-``flow/route.tcl``).
+register. We routed t7 (t3's changes alone) and t8 (SRAMs two levels up) on the
+same placement and timed their trees on the layout tool's extraction: 64.1 ps
+and 70.4 ps of skew at SS. We kept t7: chains by clock-gate group, the 20 ps
+skew bound, delay cells and the single hold margin (``flow/settings.tcl``,
+``flow/scan_stitch.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``).
 
 After
 -----

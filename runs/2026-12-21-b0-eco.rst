@@ -3,8 +3,8 @@ B0 timing ECO
 
 The core's B0 floorplan moves its L2 queue, so B0 moves the L2 port from the
 west end of the north edge to the slots that A0 left free at the east end, and
-meets the B0 budgets: request inputs 590 ps, response outputs 560 ps. It was
-run as ``make b0`` on the routed A0 database of the release checkout (commit
+meets the B0 budgets: request inputs 590 ps, response outputs 560 ps. We ran it
+as ``make b0`` on the routed A0 database of the release checkout (commit
 3406089, run b0-eco-1), with the clock tree, registers, clock gates,
 macros, grid and every other pin held.
 
@@ -77,10 +77,10 @@ left), and A0's finishing stage found no wiring fault or rule marker. At the
 global-route estimate the worst setup slack was +7.3 ps and hold +2.7 ps.
 
 The first release build of B0 (commit 1f31e86) ended its repair with those
-three paths missing by 70.8 ps at the estimate, and the release run was
-stopped before B0's sign-off. The steps for paths that still miss were added
-then (commit 3406089), and B0 was built again in the same checkout from the
-same A0 database. An earlier trial on another A0 placed the port
+three paths missing by 70.8 ps at the estimate, and we stopped the release run
+before B0's sign-off. The steps for paths that still miss were added then
+(commit 3406089), and B0 was built again in the same checkout from the same A0
+database. An earlier trial on another A0 placed the port
 buffers beside the supply pins, because the script took the first block pin on
 any of a buffer's nets; it takes signal nets only.
 

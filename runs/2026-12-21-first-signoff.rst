@@ -1,10 +1,10 @@
 First routed A0 and whole sign-off
 ==================================
 
-The 48-entry design was taken from detailed placement through the clock tree,
+We took the 48-entry design from detailed placement through the clock tree,
 routing and finishing (``make layout``: ``flow/cts.tcl``, ``flow/route.tcl``,
-``flow/finish.tcl``), and the whole sign-off was run twice in both modes at SS,
-TT and FF. The second run, ``signoff run signoff/minuet_mmu.toml --out
+``flow/finish.tcl``) and ran the whole sign-off twice in both modes at SS, TT
+and FF. The second run, ``signoff run signoff/minuet_mmu.toml --out
 build/signoff_full2 --record -j 8`` on RTL commit 67f0b94 and flow commit
 bc45f5c with the bench of aa706e9, gave **SIGNOFF PASS** (28 checks passed;
 frozen, antenna, rebuilt, levels, faults and record not applicable) and wrote

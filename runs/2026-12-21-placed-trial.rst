@@ -1,7 +1,7 @@
 Placed trial at 32 and 48 micro-TLB entries
 ===========================================
 
-The full RTL was synthesized and taken through detailed placement twice, once
+We synthesized the full RTL and took it through detailed placement twice, once
 at the planned 32 micro-TLB entries and once at 48, with the same scripts
 (``make place checks place-report``, 4 threads). The 48-entry build set the
 top's parameter (``make place UTLB_ENTRIES=48 BUILD=build/utlb48``); the
@@ -47,7 +47,7 @@ Sizing
 Sixteen more entries cost 6,460 cells and about 82 ps of the one-cycle lookup.
 The rule of the plan takes the depth within 24 to 48 that comes nearest 50,000
 logic cells while the lookup still closes at the slow corner. At 48 it closes
-by 4.2 ps at placement, so the depth was set to 48. The planned size of about
+by 4.2 ps at placement, so we set the depth to 48. The planned size of about
 50,000 cells is corrected to 44,400 after synthesis (51,000 placed, with the
 buffers and repairs of placement). The margin of the lookup is now small: the
 clock tree's skew and routed wires will eat into it, and the next run must
@@ -138,7 +138,7 @@ derate of its typical-only view) and runs through the parity tree, which
 synthesis built from full-adder cells, into the PDE register. It is within the
 5% of the period that placement may miss by, and the lanes' lookup kept 9 ps.
 Placing the parity check after a register, or building the parity tree from
-XOR cells, would free it; that is left for the clock-tree run to confirm.
+XOR cells, would free it; we leave that for the clock-tree run to confirm.
 Utilisation 55.9%, SLVT 7.3% of 50,982 cells, floorplan check 124 passed, no
 overflow in the trial global route. The placed netlist, scan included, was
 proved equal to the RTL (``make equiv-place``), and the early sign-off run of

@@ -1,14 +1,14 @@
 Release 1.0 runs
 ================
 
-Commit 1f31e86 was cloned into an empty folder with an empty ``build/``, and
-``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--record`` ran there. It built A0 from the RTL to GDS (run
-a0-route-3) in about 9 minutes, ran the B0 ECO on it, and gave A0's whole
-sign-off and own scripts. Its B0 had ended the ECO's repair with three
-request-valid paths missing by 70.8 ps at the estimate, so the run was stopped
-before B0's sign-off, the steps for paths that still miss were added (commit
-3406089), and the same checkout ran ``make b0``, B0's whole sign-off with ``--record`` and
+We cloned commit 1f31e86 into an empty folder with an empty ``build/`` and
+ran ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record``. It built A0 from the RTL to GDS (run a0-route-3) in
+about 9 minutes, ran the B0 ECO on it, and gave A0's whole sign-off and own
+scripts. Its B0 had ended the ECO's repair with three request-valid paths
+missing by 70.8 ps at the estimate, so we stopped the run before B0's
+sign-off, added the steps for paths that still miss (commit 3406089), and in
+the same checkout ran ``make b0``, B0's whole sign-off with ``--record`` and
 ``make final-checks-b0`` (run b0-eco-1). With the record committed (commit
 9e13d51), ``signoff run --release`` ran on both configurations on the same
 build. ``make views views-b0`` built and read back the hand-off views there

@@ -1,9 +1,9 @@
 Release 1.0, clean run
 ======================
 
-Commit fc07a6f was cloned into an empty folder with an empty ``build/``, and
+We cloned commit fc07a6f into an empty folder with an empty ``build/`` and ran
 ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
-ran once there, from start to end. It built A0 from the RTL to GDS (run a0-release), ran
+once, from start to end. It built A0 from the RTL to GDS (run a0-release), ran
 the B0 ECO on it (run b0-release), gave the whole sign-off of each with the
 record, and ran the project's own scripts on each routed layout. It ended with
 ``signoff: A0 and B0 signed off, own scripts passed`` after 89 minutes. In the
