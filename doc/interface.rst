@@ -811,8 +811,9 @@ sender is reset.
        first request offered after the release.
    * - AHB-Lite (``ahb_h*``)
      - An access to a core-domain register gets the two-cycle ERROR, and so
-       does one that is waiting for the core when ``rst_n`` falls. Fabric
-       registers are served, and STATUS bit 0 reads 1.
+       does one that is waiting for the core when ``rst_n`` falls. Such an
+       access has no effect, before or after the release. Fabric registers
+       are served, and STATUS bit 0 reads 1.
      - From the fall of ``fab_rst_n``, at once, until edge R+2,
        ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. An address phase
        taken from the fall of the pin to R+1 gets this zero-wait OKAY and has
