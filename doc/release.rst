@@ -1,17 +1,17 @@
-Minuet-MMU release 1.0
+Minuet-MMU release 1.1
 ======================
 
-Release 1.0 delivers both revisions of the Minuet-MMU hard block to core
+Release 1.1 delivers both revisions of the Minuet-MMU hard block to core
 integration: A0 with the base port budgets, and B0, the timing ECO on the
 routed A0 that moves the L2 port to the east end of the north edge for the
 core's B0 floorplan and meets the B0 request and response budgets.
 
-Release 1.1 (open)
-------------------
+Changes from release 1.0
+------------------------
 
 Release 1.1 changes one function on both revisions and settles two gaps of the
-specification. It is not signed off yet; this section says what was run, and
-the sections after it keep the figures of release 1.0 for comparison.
+specification. The sections after this one keep the figures of release 1.0
+for comparison.
 
 - The change. An AHB-Lite transfer that a master offers while ``fab_rst_n`` is
   low, and holds to the release, was performed after the release in 1.0. In
@@ -21,45 +21,82 @@ the sections after it keep the figures of release 1.0 for comparison.
   zero-wait OKAY with read data 0 (RTL commit 416e3cd). The interface
   specification's tables give, for every input port and each reset alone,
   what a transfer offered during the reset gets, and the system's rule for the
-  release of ``fab_rst_n``. The 1.0 listed miss "an AHB transfer offered while
-  ``fab_rst_n`` is low" is closed by it.
+  release of ``fab_rst_n``. The bench's reset cases fail on the 1.0 RTL (the
+  fault ``g1_reset_transfer_served`` is caught in every sign-off run of 1.1).
 - The gaps. A walk whose miss began before a page-fault broadcast may cache
   its page-directory entry only if the walker read it after the broadcast; the
   two reads of a split descriptor need not be consistent, no second read
   follows an error on the first, and a table wraps modulo 2^32. No RTL change
-  was needed; the bench tests each statement, and two faults put the other
-  behaviour back. The 1.0 listed misses on the page-directory cache across a
-  broadcast and on split descriptor reads are closed by these statements and
-  tests.
+  was needed. The bench tests each statement, and two faults put the other
+  behaviour back.
 - The ECO. Each revision's routed 1.0 database, rebuilt byte for byte from the
   committed files (``make release-1.0``), gets the change by query
-  (``make release-1.1``): on each, 3 cells added, 4 removed, 36 resized and
-  none moved, 43 of 54,794 standard cells (0.08%); 88 nets routed again; the
-  clock tree, macros, grid, pins and outline held. B0 1.1 is B0 1.0 with the
-  same ECO, 445 cells (0.81%) from A0 1.1. The cells, nets and their RTL lines
-  are in the run record of release 1.1.
-- Not yet done: see the README's status and the run record of release 1.1 for
-  which sign-off runs ended, and with what.
+  (``make release-1.1``). On each revision the ECO adds 3 cells, removes 4 and
+  resizes 36, five of which move one site, for 43 of 54,794 standard cells
+  (0.08%, goal 0.5%). 88 nets are routed again. The clock tree, macros, grid,
+  pins and outline are held. B0 1.1 is B0 1.0 with the same ECO, 445 cells
+  (0.81%, limit 4%) from A0 1.1. The run record of release 1.1 lists the cells
+  and nets against the RTL diff.
+- The second seed. A whole sign-off of each revision at ``--seed 7`` found no
+  DRC marker in 47 other windows and no other fault, but its mutant draw
+  left 6 of 30 mutants and 4 of 20 control mutants alive (80%, bar 85%). The
+  bench gained cases for them; see the run record of the second seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 1.1
+     - B0 1.1
+   * - whole sign-off with the record
+     - SIGNOFF PASS, 30 passed (a0-eco-1.1)
+     - SIGNOFF PASS, 30 passed (b0-eco-1.1)
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 passed (a0-release-1.1)
+     - SIGNOFF PASS, 31 passed (b0-release-1.1)
+   * - worst setup, SS / hold, FF
+     - +125.8 / +13.5 ps
+     - +116.1 / +13.5 ps
+   * - changed cells against 1.0
+     - 43 of 54,794 (0.08%)
+     - 43 of 54,794 (0.08%); 445 (0.81%) against A0 1.1
+   * - mutants at the default seed, control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - design-review faults caught
+     - 17 of 17
+     - 17 of 17
+   * - clock skew, SS (own script)
+     - 68.5 ps
+     - 68.5 ps
+   * - static IR drop, VDD / VSS
+     - 1.09% / 0.88%
+     - 1.09% / 0.88%
+   * - power at the workload, TT
+     - 38.9 mW
+     - 39.0 mW
 
 Contents
 --------
 
-- RTL (frozen at commit 67f0b94), testbench, reference model and protocol
+- RTL (release 1.1 frozen at commit 416e3cd; release 1.0 at 67f0b94, which
+  ``eco/rtl_1.1.patch`` gives back), testbench, reference model and protocol
   models.
 - Constraints by mode, the synthesis script, the layout stages in ``flow/`` and
-  the ECO stages in ``eco/``, which rebuild both routed databases with
-  ``make signoff`` from a clean checkout.
+  the ECO stages in ``eco/``, which rebuild both 1.0 databases and the 1.1
+  functional ECO on each with ``make signoff`` from a clean checkout.
 - Sign-off configurations of A0 (``signoff/minuet_mmu.toml``) and B0
   (``signoff/minuet_mmu_b0.toml``), with the locked limits.
 - The hand-off views, built by ``make views views-b0``: GDS, DEF, LEF abstract,
   netlists, SPEF and Liberty at SS, TT and FF, and the SDC of each mode. The
   integration notes describe them.
-- The B0 ECO script and its changed-cell count.
+- The B0 ECO script, the 1.1 functional ECO script, and their changed-cell
+  counts.
 
-Figures of the release run
---------------------------
+Figures of the release 1.0 run
+------------------------------
 
-The release run, one ``make signoff`` from a clean checkout of commit fc07a6f,
+The release 1.0 run, one ``make signoff`` from a clean checkout of commit fc07a6f,
 is recorded in ``runs/signoff.csv`` and in the run record of the clean release
 run.
 
@@ -129,28 +166,31 @@ Known limitations
 Listed misses
 -------------
 
-- Two mutants survive the bench. One (the non-global flush term with FLUSH
-  bit 0) is equivalent; the other (bit 3 of the stager's clear mask) can only
-  differ for requests that the specification lets use either translation. The
-  reasoning is in the run record of the first release runs (2026-12-21).
-- A variant of review row DR-3, the walker's directory-cache fill ignoring the
-  stale mark, passes the bench: the PDE it caches was read after the broadcast,
-  and the specification allows a later access to use either the old or the new
-  entry after a table change without invalidation.
-- A walk whose miss began before a page-fault broadcast but whose walker
-  started after it caches its PDE in the page-directory cache. Whether that
-  counts as a fill of the faulted page, which must not be cached, is not
-  settled in the specification; the bench case for DR-3 changes only the PTE
-  and so does not meet it.
-- A walker read or compare-and-swap can fall between the two reads of a
-  descriptor that a table base not divisible by 8 splits, and the bench makes
-  it happen. A descriptor that another agent rewrites in that window is read
-  half old and half new. The specification does not say whether a split read
-  must be consistent, and the bench does not test it. Whether a second read
-  follows an error on the first, and a table that wraps past address
-  0xFFFFFFF8, are not stated either and are not checked.
-- An AHB transfer offered while ``fab_rst_n`` is low would be served as if it
-  came in the first cycle after release. AHB-Lite forbids it, so it is not
-  tested.
+- At the default seed two mutants survive the bench. One (the non-global
+  flush term with FLUSH bit 0) is equivalent, and the A0 run proves it so;
+  the other (bit 3 of the stager's clear mask) can only differ for requests
+  that the specification lets use either translation. The reasoning is in the
+  run record of the first release runs (2026-12-21).
+- The second seed's draw left ten mutants alive. Seven now fail new bench
+  cases; three are left with equivalence reasoning in the run record of the
+  second seed: bit 241 of the fetch lane's segment registers (DS.S, which no
+  reachable state clears), the load enable of the page-directory cache's
+  index register, and the edge detect of the inspection request, which only
+  delays an inspection read by one cycle. The last is equivalent only
+  because the specification bounds no wait states of a core-domain access.
+- Bench weaknesses that a further draw may find: the unified-TLB and
+  descriptor-cache parity counts never pass 2, expand-up limits are met near
+  the limit but not bit by bit below it, nothing looks for a tag held twice in
+  a unified-TLB set outside one directed case, the workload's unified-TLB
+  probes see way 0 only, a PARITY_INJECT held through a fabric reset and an
+  INVLPG alone have not been seen failing a fault, and the reset cases depend
+  on the timing of the bench's clocks.
+- RR-4 of the design review: a core-domain access at R+2 while a command
+  handed before the fabric reset still runs is stated (it waits) but not a
+  directed case. RR-2 and RR-8 are stated rules on the system and are not
+  modelled.
+- The minimum ``fab_rst_n`` length of 3 ``fab_clk`` edges is kept from
+  release 1.0. The 1.1 RTL no longer needs the third edge, but the limit was
+  not shortened.
 - Hold repair still adds 2,840 cells. The input registers take one or two
   delay cells each, since their budget allows a minimum input delay of 0.

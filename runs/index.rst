@@ -190,3 +190,23 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_; rebuilt, with the changed cells and figures of b0-eco-1.1
+   * - a0-seed-1.1
+     - 0db0127
+     - whole sign-off at seed 7, FAIL (mutants 24 of 30)
+     - +125.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-22 second seed <2026-12-22-second-seed.rst>`_; layout of a0-release-1.1
+   * - b0-seed-1.1
+     - 0db0127
+     - whole sign-off at seed 7, FAIL (mutants 24 of 30)
+     - +116.1 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-22 second seed <2026-12-22-second-seed.rst>`_; layout of b0-release-1.1
