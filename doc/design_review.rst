@@ -400,8 +400,11 @@ Release 1.1
    * - G-3
      - Release 1.0 signed off at the default seed only.
      - A whole sign-off of each 1.1 revision at another seed.
-     - Runs a0-seed-1.1 and b0-seed-1.1.
-     - open: not run
+     - Runs a0-seed-1.1 and b0-seed-1.1; the same draw again after the new
+       bench cases (record of the second seed).
+     - closed: DRC clean on 47 other windows; the draw left 10 mutants
+       alive (80%, bar 85%), seven now caught by new cases and three with
+       equivalence reasoning (29 of 30 and 18 of 20 at that seed)
    * - G-4
      - The timing models count from the ``clk`` pin, so a port slack in them
        reads differently from the block's.
