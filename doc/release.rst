@@ -39,8 +39,13 @@ for comparison.
   and nets against the RTL diff.
 - The second seed. A whole sign-off of each revision at ``--seed 7`` found no
   DRC marker in 47 other windows and no other fault, but its mutant draw
-  left 6 of 30 mutants and 4 of 20 control mutants alive (80%, bar 85%). The
-  bench gained cases for them; see the run record of the second seed.
+  left 6 of 30 mutants and 4 of 20 control mutants alive (80% each, bar 85%
+  for all mutants). The bench gained cases for seven of them and the other
+  three have equivalence reasoning; the same draw then caught 29 of 30 and 18
+  of 20. The run record of the second seed gives each mutant.
+- Release 1.1 was signed off by one ``make signoff SIGNOFF_FLAGS=--release``
+  from a clean checkout of commit e78aca5 (runs a0-clean-1.1 and
+  b0-clean-1.1), whose figures are those below.
 
 .. list-table::
    :header-rows: 1
@@ -48,10 +53,13 @@ for comparison.
    * - Figure
      - A0 1.1
      - B0 1.1
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout of e78aca5
+     - SIGNOFF PASS, 30 passed (a0-clean-1.1); own scripts passed
+     - SIGNOFF PASS, 30 passed (b0-clean-1.1); own scripts passed
    * - whole sign-off with the record
      - SIGNOFF PASS, 30 passed (a0-eco-1.1)
      - SIGNOFF PASS, 30 passed (b0-eco-1.1)
-   * - ``signoff run --release``
+   * - ``signoff run --release``, commit 0db0127
      - SIGNOFF PASS, 31 passed (a0-release-1.1)
      - SIGNOFF PASS, 31 passed (b0-release-1.1)
    * - worst setup, SS / hold, FF
@@ -60,9 +68,9 @@ for comparison.
    * - changed cells against 1.0
      - 43 of 54,794 (0.08%)
      - 43 of 54,794 (0.08%); 445 (0.81%) against A0 1.1
-   * - mutants at the default seed, control
+   * - mutants at the default seed, control (clean run)
      - 29 of 30, 20 of 20
-     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
    * - design-review faults caught
      - 17 of 17
      - 17 of 17

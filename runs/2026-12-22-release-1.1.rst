@@ -192,10 +192,86 @@ against A0 1.1.
 Layout pictures of the signed-off 1.1 layouts: ``runs/routed_a0_1.1.png`` and
 ``runs/routed_b0_1.1.png`` (drawn by ``scripts/picture.tcl`` from each final DEF).
 
+Release bars, views and clock insertion
+---------------------------------------
+
+On a new machine, in a checkout of commit 0db0127 with an empty ``build/``,
+``make release-1.1 THREADS=4 ROUTE_THREADS=8`` rebuilt both 1.0 layouts (the
+checksums matched again) and made the ECO on each in 10.5 minutes, with the
+same 43 changed cells and 88 rerouted nets as above and the 445 cells between
+B0 1.1 and A0 1.1. The final files then had these checksums::
+
+   6c45b5a7f614282473daacc0ba6525f75112d9db3bf4140c2e9b561ba1884189  minuet_mmu_a0_1.1/finish.def
+   75df978f607df177dd195821b21275c54d4681eeb286bfed8cbb5e77bd996d4b  minuet_mmu_a0_1.1/finish.v
+   844b16fa0f2dfd5f67224394c17f4b2cf7a37f986374ccde4fb6e45b7b3c0f4a  minuet_mmu_b0_1.1/finish.def
+   250dd371494d5e8a6543bdc9dc6cfc56d9545b2c7bb5cbea21463ecc2822dadb  minuet_mmu_b0_1.1/finish.v
+
+``signoff run --release`` then passed on both (runs a0-release-1.1 in
+``build/signoff_a0_release`` and b0-release-1.1 in ``build/signoff_b0_release``)::
+
+   A0  PASS  mutants      2 of 2 items passed   (29 of 30, control 20 of 20)
+       PASS  faults       17 of 17 items passed
+       PASS  record       19 of 19 items passed
+       SIGNOFF PASS minuet_mmu: 31 passed; not applicable: antenna, rebuilt, levels
+   B0  PASS  mutants      2 of 2 items passed   (28 of 30, control 20 of 20)
+       PASS  faults       17 of 17 items passed
+       PASS  record       20 of 20 items passed
+       SIGNOFF PASS minuet_mmu_b0: 31 passed; not applicable: antenna, rebuilt, levels
+
+Their figures equal the recorded ones of a0-eco-1.1 and b0-eco-1.1 (setup
++125.8 and +116.1 ps at SS, hold +13.5 ps at FF, power 38.93 and 39.04 mW, IR
+drop 1.09% on VDD). B0's draw has one more survivor than A0's, the FLUSH-bit-0
+mutant of ``mmu_cmd_unit.sv:144``, which A0's run proves equivalent and B0's
+counts as a survivor (none proved equivalent there). ``make final-checks-a0-1.1`` and ``final-checks-b0-1.1`` passed
+with those runs' parasitics.
+
+``make views views-b0`` (now pointing at the 1.1 folders) wrote and read back
+the views of both 1.1 layouts, one timing session per corner; the FF model's
+latest ``clk`` arc reads 152.5 ps against 241.0 ps at SS, so no corner took
+another's delays. ``make views-cases`` caught its four bad inputs, and ``make
+views-ports views-b0-ports`` gave the B0 response outputs 211.2 ps in the
+block and -16.7 ps in the SS model, as in 1.0.
+
+``make clock-insertion`` on B0 1.1 with b0-release-1.1's parasitics gave ``clk``
+231.6, 172.7 and 140.1 ps and ``fab_clk`` 161.8, 124.3 and 103.3 ps at SS, TT and
+FF; A0 1.1 repeated the figures above. The integration notes carry both.
+
+A second seed of each revision is in its own record (second seed).
+
+Clean release run
+-----------------
+
+Commit e78aca5, which holds the second seed's bench cases, was cloned into an
+empty folder with an empty ``build/``, and ``make signoff THREADS=4
+ROUTE_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran once there, from
+start to end, in 49 minutes (runs a0-clean-1.1 and b0-clean-1.1). It rebuilt
+both 1.0 layouts (checksums matched), made the ECO on each, gave the whole
+sign-off of each at the release bars, and ran the own scripts on each::
+
+   release-1.0: the final DEF and netlist of A0 and B0 have the checksums of release 1.0
+   changed: 43 (0.08%, at most 0.5%)                      (A0 1.1 and B0 1.1 against 1.0)
+   changed: 445 (0.81%, at most 4%)                       (B0 1.1 against A0 1.1)
+   A0  PASS  mutants      2 of 2 items passed             (29 of 30, control 20 of 20)
+       PASS  faults       17 of 17 items passed
+       SIGNOFF PASS minuet_mmu: 30 passed; not applicable: lock, antenna, rebuilt, levels
+       own scripts on build/minuet_mmu_a0_1.1: passed
+   B0  PASS  mutants      2 of 2 items passed             (29 of 30, control 20 of 20)
+       PASS  faults       17 of 17 items passed
+       SIGNOFF PASS minuet_mmu_b0: 30 passed; not applicable: lock, antenna, rebuilt, levels
+       own scripts on build/minuet_mmu_b0_1.1: passed
+   signoff: A0 1.1 and B0 1.1 signed off, own scripts passed
+
+The final DEF and netlist of both 1.1 revisions had the checksums listed above,
+so the layouts are those of the release-bar runs. Every figure equals theirs.
+At the default seed one mutant survives on each revision, the known
+``minuet_mmu.sv:326``; the FLUSH-bit-0 mutant was proved equivalent on both
+this time. The ``lock`` check was not applicable in that clone, which has no
+locked copy beside it; ``signoff lock`` passed in the main checkout on the same
+limits files. ``make views views-b0`` then built and read back the views of
+both revisions in the same clone.
+
 Not run
 -------
 
-- ``signoff run --release`` on either 1.1 configuration.
-- The second-seed whole runs (``--seed``) of either revision.
-- The 1.1 hand-off views, and ``make clock-insertion`` on B0 1.1.
-- A clean-checkout ``make signoff`` of the 1.1 revisions.
+- A whole sign-off at seed 7 after the new bench cases (the mutants alone were
+  run; see the second-seed record), and any third seed.

@@ -210,3 +210,23 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-22 second seed <2026-12-22-second-seed.rst>`_; layout of b0-release-1.1
+   * - a0-clean-1.1
+     - e78aca5
+     - clean checkout: 1.0 rebuilt, ECO to GDS, whole sign-off PASS at the release bars
+     - +125.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_; layout of a0-release-1.1, byte for byte
+   * - b0-clean-1.1
+     - e78aca5
+     - the same checkout, B0, whole sign-off PASS at the release bars
+     - +116.1 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_; layout of b0-release-1.1, byte for byte

@@ -14,88 +14,70 @@ on ASAP7 at 850 MHz with eight SRAM macros, as one flat level, in two
 revisions: A0, and B0, a timing ECO on the routed A0 that moves the L2 port to
 the east end of the north edge and meets tighter request and response budgets.
 
-| A0 | B0 |
+| A0 1.1 | B0 1.1 |
 | --- | --- |
-| ![Routed A0](runs/routed_a0.png) | ![Routed B0](runs/routed_b0.png) |
+| ![Routed A0 1.1](runs/routed_a0_1.1.png) | ![Routed B0 1.1](runs/routed_b0_1.1.png) |
 
 ## Status
 
-**Release 1.1 is open.** Release 1.1 changes the RTL so that no AHB transfer taken during the fabric reset has an
-effect (RTL commit 416e3cd; the specification's reset tables in doc/interface.rst), settles two specification gaps
-(the page-directory cache across a page-fault broadcast, split descriptor reads), and makes the change on both routed
-1.0 databases by a functional ECO (`make release-1.1`, eco/func_edit.tcl). Figures from commit ae48beb and the
-[release 1.1 run record](runs/2026-12-22-release-1.1.rst):
+**Release 1.1: A0 1.1 and B0 1.1 are signed off.** Release 1.1 changes the RTL so that no AHB transfer taken
+during the fabric reset has an effect (RTL commit 416e3cd, to which the freeze moved; the reset tables of
+doc/interface.rst), settles two specification gaps (the page-directory cache across a page-fault broadcast, split
+descriptor reads), and makes the change on both routed 1.0 databases by a functional ECO (`make release-1.1`,
+eco/func_edit.tcl). One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit e78aca5, with
+`build/` empty, rebuilt both 1.0 layouts byte for byte, made the ECO on each, and ended with SIGNOFF PASS at the
+release bars for each whole run and with the own scripts passed on each routed layout (runs a0-clean-1.1 and
+b0-clean-1.1). Details are in the [release 1.1 run record](runs/2026-12-22-release-1.1.rst) and the
+[second-seed record](runs/2026-12-22-second-seed.rst); the [release note](doc/release.rst) lists the changed cells
+and what is left.
 
-- `make release-1.0` rebuilt both 1.0 layouts from the committed files, with the RTL change reversed from
-  eco/rtl_1.1.patch; the final DEF and netlist of A0 and B0 matched the checksums of release 1.0.
-- The ECO changed 43 of 54,794 standard cells on each revision (3 added, 4 removed, 36 resized, five of them placed
-  again one site over: 0.08%, goal 0.5%) and routed 88 nets again; B0 1.1 is 445 cells (0.81%, limit 4%) from A0 1.1.
-- **A0 1.1: SIGNOFF PASS** in a whole run with `--record` (30 passed), and the own scripts passed on its layout
-  (`make final-checks-a0-1.1`): setup +125.8 ps (SS), hold +13.5 ps (FF), equivalence of the routed netlist with
-  the resynthesised 1.1 RTL, 17 of 17 faults caught (among them the 1.0 AHB behaviour), all 20 scan chains shift.
-- **B0 1.1: SIGNOFF PASS** in a whole run with `--record` (30 passed): setup +116.1 ps (SS), hold +13.5 ps (FF),
-  equivalence with the 1.1 RTL, frozen against B0 1.0 with its exceptions, 17 of 17 faults; own scripts passed
-  (`make final-checks-b0-1.1`).
-- Open: `signoff run --release` on both 1.1 revisions, the second-seed runs, the 1.1 hand-off views, and a
-  clean-checkout `make signoff` of 1.1 have not been run. The figures in the table below are those of release 1.0.
+- The ECO changed 43 of 54,794 standard cells on each revision (3 added, 4 removed, 36 resized, five of them
+  placed again one site over: 0.08%, goal 0.5%) and routed 88 nets again; B0 1.1 is 445 cells (0.81%, limit 4%)
+  from A0 1.1. The clock tree, macros, grid, pins, outline and every other register are held.
+- A whole sign-off of each revision at a second seed (`--seed 7`) found no DRC marker in 47 other windows, but
+  its mutant draw left 10 mutants alive (80%, bar 85%). Seven now fail new bench cases and three have
+  equivalence reasoning; the same draw then gave 29 of 30 and 18 of 20.
+- `make views views-b0` built and read back the hand-off views of both 1.1 layouts in the same clean checkout.
+- The `lock` check was not applicable in that clone, which has no locked copy beside it; `signoff lock` passed on the
+  same limits files in the working checkout, and the release-bar runs there (a0-release-1.1, b0-release-1.1) passed
+  it.
+- Open: see the release note's listed misses (equivalence-argued mutants, bench weaknesses, RR-4 not directed).
+  No sign-off item is pending.
 
-Release 1.0:
+Every figure below comes from runs a0-clean-1.1 and b0-clean-1.1 (commit e78aca5), recorded in
+[runs/signoff.csv](runs/signoff.csv), or from the own scripts and views on the same layouts. The 1.0 figures are
+kept in the release note.
 
-**A0 and B0 are signed off.** One `make signoff` from a clean checkout of
-commit fc07a6f, with `build/` empty, built both revisions to GDS and ended
-with SIGNOFF PASS for each whole `signoff` run (A0 29 checks passed, B0 30)
-and with the project's own scripts passed on each routed layout: scan shift
-through all 20 chains of the routed netlist, the four-state reset run,
-utilisation, SLVT share, floorplan and scan targets, clock skew and insertion
-delay, and for B0 the changed-cell count. `make views views-b0` built and read
-back the hand-off views of both in the same checkout, and `signoff run
---release` there gave SIGNOFF PASS on both configurations (A0 30 checks
-passed, B0 31, the record included). The RTL is frozen at commit 67f0b94; B0
-changes no RTL.
-
-Every figure below comes from that run (A0 run a0-release, B0 run b0-release),
-recorded in [runs/signoff.csv](runs/signoff.csv) and in the
-[clean release run](runs/2026-12-22-release.rst). Its layouts are the same as
-those of the earlier runs a0-route-3 and b0-eco-1, whose records hold the
-details: [first release runs](runs/2026-12-21-release.rst),
-[B0 ECO](runs/2026-12-21-b0-eco.rst),
-[hold buffers](runs/2026-12-21-a0-hold-repair.rst).
-
-| Target | Required | A0 | B0 |
+| Target | Required | A0 1.1 | B0 1.1 |
 | --- | --- | --- | --- |
 | Core clock (`clk`), func | 850 MHz; setup and hold >= 0 at SS, TT and FF, 5% OCV | setup +125.8 ps (SS), hold +13.5 ps (FF) | +116.1 ps (SS), +13.5 ps (FF) |
 | Fabric clock (`fab_clk`) | 250 MHz | met at every corner | met at every corner |
 | Scan shift | 100 MHz | setup +843.9 ps (SS), hold +13.5 ps (FF); all 20 chains shift in simulation of the routed netlist | setup +844.5 ps (SS), hold +13.5 ps (FF); all 20 chains shift |
 | Clock skew (own script, all clock pins) | <= 80 ps | 68.5 ps (SS), 50.5 ps (FF) | 68.5 ps (SS), 50.5 ps (FF) |
-| Insertion delay (own script) | (reported) | 203 to 273 ps (SS), 121 to 175 ps (FF) | 203 to 273 ps (SS), 121 to 175 ps (FF) |
+| Insertion delay (own script) | (reported) | 203 to 273 ps (SS), 121 to 175 ps (FF); mean `clk` 231.0 ps (SS) | 203 to 273 ps (SS), 121 to 175 ps (FF); mean `clk` 231.6 ps (SS) |
 | Skew at port registers (sign-off) | (reported) | 13.8 ps | 14.8 ps |
 | Port budgets | A0: request and response 470 ps; B0: request in 590 ps, response out 560 ps; L2 530 ps, sideband 420 ps, AHB 1.6 ns | all met at every corner | all met at every corner, at the B0 budgets |
 | Micro-TLB hit throughput | 4 per cycle | 4.000 | 4.000 |
 | Micro-TLB hit latency, 2 / 3 operands | <= 4 / <= 5 cycles | 4 / 4 | 4 / 4 |
 | Unified-TLB hit latency | <= 7 cycles | 7 | 7 |
-| Cells | about 50,000 (corrected to about 44,400 after the depth trial) | 44,564 after synthesis, 54,794 placed | 54,782 placed |
+| Cells | about 50,000 (corrected to about 44,400 after the depth trial) | 44,506 after synthesis, 54,793 placed | 54,781 placed |
 | Hold cells | (finding of the A0 review) | 2,840 (5,195 before) | 2,833 |
 | SLVT share | <= 32% of cells | 10.3% | 10.2% |
-| Outline, starting utilisation | about 2:1, 50% | 207.09 x 104.76 um (1.98), 49.9%; 58.2% routed | same outline; 58.2% routed |
+| Outline, utilisation | about 2:1, 50% at the start | 207.09 x 104.76 um (1.98), 49.9%; 58.2% routed | same outline; 58.2% routed |
 | Pins and layers | north and west as planned, signals on M1 to M7 | floorplan check 124 passed | L2 group at the east end; 124 passed |
 | Static IR drop per rail | <= 3% (designed for 2%) | VDD 1.09%, VSS 0.88% | VDD 1.09%, VSS 0.88% |
 | Power at the workload, TT | (reported) | 38.9 mW (SRAMs at the specification's figures) | 39.0 mW |
-| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20; lines 99.5%, branches 99.3% | same RTL and bench; 28 of 30 and 20 of 20; lines 99.5%, branches 99.3% |
-| Design-review faults | each caught by its bench run | 14 of 14 | 14 of 14 |
+| Mutants, coverage | sign-off bars | 29 of 30 and 20 of 20; lines 99.5%, branches 99.3% | 29 of 30 and 20 of 20; lines 99.5%, branches 99.3% |
+| Design-review faults | each caught by its bench run | 17 of 17 | 17 of 17 |
 | DRC, LVS, routing | clean | clean | clean |
-| ECO changed cells | <= 4% of standard cells | - | 445 of 54,794 (0.81%) |
-| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (29 passed); own scripts passed | SIGNOFF PASS (30 passed); own scripts passed |
+| Functional ECO changed cells | goal 0.5% against 1.0 | 43 of 54,794 (0.08%) | 43 of 54,794 (0.08%) |
+| B0 changed cells | <= 4% against the A0 it derives from | - | 445 (0.81%) |
+| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS at the release bars (30 passed); own scripts passed | SIGNOFF PASS at the release bars (30 passed); own scripts passed |
 
-Closed: specification, protocol models, reference model and testbench (twelve
-runs; mutants, coverage and the design-review faults under sign-off), the RTL
-at full size (frozen at commit 67f0b94), floorplan through GDS, the review
-findings of the signed-off A0 (see the design review), the B0 ECO and its
-sign-off configuration, the hand-off views, and the project's own checks on
-both revisions. Open: nothing in `signoff/pending`, which is empty. The known
-limitations and the listed misses (two surviving mutants, a review variant
-that the bench cannot tell apart, an unsettled case of the page-directory
-cache, the unstated consistency of a descriptor read in two halves) are in the
-[release note](doc/release.rst).
+Closed: specification, protocol models, reference model and testbench, the RTL at full size (1.1 frozen at
+commit 416e3cd), floorplan through GDS, the design-review findings (G-1 to G-4 included), the B0 ECO, the 1.1
+functional ECO on both revisions, the hand-off views and the project's own checks on both revisions. Open: the
+listed misses in the [release note](doc/release.rst).
 
 ## Layout of the repository
 
@@ -107,7 +89,7 @@ cache, the unstated consistency of a descriptor read in two halves) are in the
 | `model/` | Murphi models of the walker and invalidation protocol (`make model`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | layout stages in Tcl, one per stage, each saving its database; the views' scripts |
-| `eco/` | the B0 ECO: its stages, the B0 constraint patch and the changed-cell count |
+| `eco/` | the B0 ECO and the 1.1 functional ECO: their stages, the B0 constraint patch, the 1.1 RTL patch, the 1.0 checksums and the changed-cell count |
 | `tools/` | everything that names the tools: synthesis script, make include, hooks, equivalence job, tool versions |
 | `scripts/` | the project's own checks (utilisation, SLVT share, floorplan and scan, clock skew, scan shift, four-state reset run), the hold-buffer breakdown, the layout picture |
 | `signoff/` | sign-off configurations of A0 and B0 and the locked limits |
@@ -131,9 +113,12 @@ rerun when the content of their inputs changes.
 | `make place` | floorplan, pins, macros, grid, scan swap, global placement, scan stitching, detailed placement |
 | `make layout` | clock tree, routing and finishing: `build/minuet_mmu/finish.{odb,def,gds,v}` |
 | `make b0` | the B0 ECO on A0's final database: `build/minuet_mmu_b0/finish.*` and the changed-cell count |
-| `make signoff` | both revisions to GDS, the whole sign-off of each and the own scripts on each; fails if any fails |
-| `make views views-b0` | hand-off views of each revision (GDS, DEF, LEF, netlists, SPEF and Liberty at SS, TT and FF, SDC per mode), read back |
-| `make final-checks final-checks-b0` | the own scripts on a routed revision |
+| `make release-1.0` | both 1.0 layouts rebuilt in `build/release_1.0` with the 1.1 RTL change reversed, held to the 1.0 checksums |
+| `make release-1.1` | the functional ECO on each 1.0 database: `build/minuet_mmu_a0_1.1/finish.*`, `build/minuet_mmu_b0_1.1/finish.*`, changed cells |
+| `make signoff` | release 1.0 rebuilt, release 1.1 made from it, the whole sign-off of each 1.1 revision and the own scripts on each; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make views views-b0` | hand-off views of A0 1.1 and B0 1.1 (GDS, DEF, LEF, netlists, SPEF and Liberty at SS, TT and FF, SDC per mode), read back |
+| `make final-checks-a0-1.1 final-checks-b0-1.1` | the own scripts on a released 1.1 layout |
+| `make final-checks final-checks-b0` | the own scripts on the layouts of the RTL flow and the B0 ECO |
 | `make checks place-report picture` | own checks of the placement, placement timing, layout picture |
 | `make bench` | the testbench on the RTL under sign-off |
 | `make equiv equiv-place equiv-final` | synthesized, placed and routed netlists proved equal to the RTL |
