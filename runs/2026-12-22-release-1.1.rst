@@ -270,6 +270,21 @@ locked copy beside it; ``signoff lock`` passed in the main checkout on the same
 limits files. ``make views views-b0`` then built and read back the views of
 both revisions in the same clone.
 
+AHB cases on the 1.0 RTL
+------------------------
+
+Besides the fault ``g1_reset_transfer_served``, the bench of commit aa3840a
+ran on the 1.0 RTL itself: ``signoff run signoff/minuet_mmu.toml --only bench``
+in ``build/release_1.0``, whose ``rtl/`` is the 1.1 RTL with
+``eco/rtl_1.1.patch`` reversed (only ``minuet_mmu.sv`` and ``mmu_ahb_slave.sv``
+differ). The fabric reset run failed and every other run passed::
+
+   FAIL  bench        15 of 16 items passed, 29 s
+         fail run/test=fabric_reset: BENCH FAIL
+   [7078.112 ns] ERROR AHB write 0x008 held through the fabric reset got a wait state
+   [7078.112 ns] ERROR hreadyout is 0 during the fabric reset, after 3 of its edges
+   [7094.113 ns] ERROR AHB transfer to 0x008 (write 1) held through the fabric reset took 2 address phases, not 4
+
 Not run
 -------
 
