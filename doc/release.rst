@@ -21,8 +21,9 @@ for comparison.
   zero-wait OKAY with read data 0 (RTL commit 416e3cd). The interface
   specification's tables give, for every input port and each reset alone,
   what a transfer offered during the reset gets, and the system's rule for the
-  release of ``fab_rst_n``. The bench's reset cases fail on the 1.0 RTL (the
-  fault ``g1_reset_transfer_served`` is caught in every sign-off run of 1.1).
+  release of ``fab_rst_n``. The bench's fabric reset run fails on the 1.0
+  RTL (run record of release 1.1), and the fault ``g1_reset_transfer_served``,
+  which puts the 1.0 behaviour back, is caught in every sign-off run of 1.1.
 - The gaps. A walk whose miss began before a page-fault broadcast may cache
   its page-directory entry only if the walker read it after the broadcast; the
   two reads of a split descriptor need not be consistent, no second read
