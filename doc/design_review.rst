@@ -404,7 +404,8 @@ Release 1.1
        bench cases (record of the second seed).
      - closed: DRC clean on 47 other windows; the draw left 10 mutants
        alive (80%, bar 85%), seven now caught by new cases and three with
-       equivalence reasoning (29 of 30 and 18 of 20 at that seed)
+       equivalence reasoning; the whole runs at that seed then passed on
+       both revisions (29 of 30 and 18 of 20; a0-seed2-1.1, b0-seed2-1.1)
    * - G-4
      - The timing models count from the ``clk`` pin, so a port slack in them
        reads differently from the block's.

@@ -42,8 +42,9 @@ for comparison.
   DRC marker in 47 other windows and no other fault, but its mutant draw
   left 6 of 30 mutants and 4 of 20 control mutants alive (80% each, bar 85%
   for all mutants). The bench gained cases for seven of them and the other
-  three have equivalence reasoning; the same draw then caught 29 of 30 and 18
-  of 20. The run record of the second seed gives each mutant.
+  three have equivalence reasoning. The whole sign-off of each revision at
+  that seed then passed (29 of 30 and 18 of 20). The run record of the second
+  seed gives each mutant.
 - Release 1.1 was signed off by one ``make signoff SIGNOFF_FLAGS=--release``
   from a clean checkout of commit e78aca5 (runs a0-clean-1.1 and
   b0-clean-1.1), whose figures are those below.

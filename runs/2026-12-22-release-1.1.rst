@@ -288,5 +288,5 @@ differ). The fabric reset run failed and every other run passed::
 Not run
 -------
 
-- A whole sign-off at seed 7 after the new bench cases (the mutants alone were
-  run; see the second-seed record), and any third seed.
+- Any third seed. (The whole sign-offs at seed 7 with the new bench cases
+  passed on both revisions; see the second-seed record.)

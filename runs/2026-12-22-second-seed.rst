@@ -153,11 +153,17 @@ alone at the same seed, on that commit (``signoff run signoff/minuet_mmu.toml
      - 16 of 20 (80%)
      - 18 of 20 (90%)
 
-The three survivors are those with equivalence reasoning above. B0's draw is
-the same and was not run again alone; the whole runs of the clean release run
-take the new bench on both revisions at the default seed.
+The three survivors are those with equivalence reasoning above. We then ran
+the whole sign-off of each revision at seed 7 again, at commit 3f677e5 (the
+bench of e78aca5, the same layouts; runs a0-seed2-1.1 and b0-seed2-1.1 in
+``build/signoff_a0_seed2`` and ``build/signoff_b0_seed2``)::
 
-Not run: a whole sign-off at seed 7 after the new cases, and any third seed.
+   A0  PASS  mutants      2 of 2 items passed   (29 of 30, control 18 of 20)
+       SIGNOFF PASS minuet_mmu: 31 passed; not applicable: antenna, rebuilt, levels
+   B0  PASS  mutants      2 of 2 items passed   (29 of 30, control 18 of 20)
+       SIGNOFF PASS minuet_mmu_b0: 31 passed; not applicable: antenna, rebuilt, levels
+
+Not run: any third seed.
 Weaknesses that the new cases left, found while writing them: the unified-TLB
 and descriptor-cache parity counts never pass 2, expand-up limits are not swept
 bit by bit below the limit, nothing but the new directed case looks for a tag

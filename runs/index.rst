@@ -230,3 +230,23 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-22 release 1.1 <2026-12-22-release-1.1.rst>`_; layout of b0-release-1.1, byte for byte
+   * - a0-seed2-1.1
+     - 3f677e5
+     - whole sign-off at seed 7 with the new bench cases, PASS
+     - +125.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-22 second seed <2026-12-22-second-seed.rst>`_; layout of a0-clean-1.1
+   * - b0-seed2-1.1
+     - 3f677e5
+     - whole sign-off at seed 7 with the new bench cases, PASS
+     - +116.1 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-22 second seed <2026-12-22-second-seed.rst>`_; layout of b0-clean-1.1

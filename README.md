@@ -36,7 +36,8 @@ and what is left.
   from A0 1.1. The clock tree, macros, grid, pins, outline and every other register are held.
 - A whole sign-off of each revision at a second seed (`--seed 7`) found no DRC marker in 47 other windows, but
   its mutant draw left 10 mutants alive (80%, bar 85%). Seven now fail new bench cases and three have
-  equivalence reasoning; the same draw then gave 29 of 30 and 18 of 20.
+  equivalence reasoning. The whole sign-off of each revision at that seed then gave SIGNOFF PASS (29 of 30 and
+  18 of 20; runs a0-seed2-1.1 and b0-seed2-1.1).
 - `make views views-b0` built and read back the hand-off views of both 1.1 layouts in the same clean checkout.
 - The `lock` check was not applicable in that clone, which has no locked copy beside it; `signoff lock` passed on the
   same limits files in the working checkout, and the release-bar runs there (a0-release-1.1, b0-release-1.1) passed
