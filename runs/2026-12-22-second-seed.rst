@@ -164,6 +164,7 @@ bench of e78aca5, the same layouts; runs a0-seed2-1.1 and b0-seed2-1.1 in
        SIGNOFF PASS minuet_mmu_b0: 31 passed; not applicable: antenna, rebuilt, levels
 
 Not run: any third seed.
+
 Weaknesses that the new cases left, found while writing them: the unified-TLB
 and descriptor-cache parity counts never pass 2, expand-up limits are not swept
 bit by bit below the limit, nothing but the new directed case looks for a tag
