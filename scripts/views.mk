@@ -7,8 +7,6 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEWS_HOOKS := tools/views_hooks.tcl
 VIEWS_LIBRARIES := flow/settings.tcl flow/libraries.tcl
-B0_BUILD ?= build/$(TOP)_b0
-B0_CONFIG ?= signoff/$(TOP)_b0.toml
 # The timer's messages that fail a read-back: errors, and parasitics or cells that the netlist does not match.
 TIMER_FAULTS := '^Error|^Warning.*(\.spef|not found)'
 
