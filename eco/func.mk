@@ -12,7 +12,15 @@ REL10_ITEMS := $(filter-out build rtl,$(wildcard *))
 
 .PHONY: release-1.0
 
-release-1.0:
+# The copy's own make runs again when the content of any file that it reads changes; its stages then redo only what
+# changed, and the checksums are compared again.
+REL10_INPUTS := Makefile design.json $(sort $(shell find rtl flow constraints tools -type f)) $(wildcard eco/*.mk scripts/*.mk model/*.mk) \
+  eco/rtl_1.1.patch eco/release_1.0.sha256 eco/pins.tcl eco/repair.tcl eco/route.tcl eco/func_b0.patch eco/changed_cells.py
+
+$(REL10)/release.stamp: $(REL10_INPUTS) FORCE
+	$(call stamp,$(REL10_INPUTS),$(SYNTH_VERSION) $(PNR_VERSION))
+
+$(REL10)/release.done: $(REL10)/release.stamp
 	@mkdir -p $(REL10)/build
 	@for item in $(REL10_ITEMS); do ln -sfn $(abspath .)/$$item $(REL10)/$$item; done
 	@rm -rf $(REL10)/rtl.new && mkdir -p $(REL10)/rtl.new && cp -r rtl $(REL10)/rtl.new/
@@ -22,6 +30,9 @@ release-1.0:
 	$(MAKE) -C $(REL10) --no-print-directory layout b0 THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
 	grep -v "^#" eco/release_1.0.sha256 | (cd $(REL10)/build && sha256sum --check --strict -)
 	@echo "release-1.0: the final DEF and netlist of A0 and B0 have the checksums of release 1.0"
+	@touch $@
+
+release-1.0: $(REL10)/release.done
 
 # Release 1.1 of each revision is its 1.0 final database with the RTL change made by query (eco/func_edit.tcl), the
 # nets that it touched routed again (eco/func_route.tcl), and the finishing stage of the flow. The sign-off
@@ -33,9 +44,22 @@ FUNC_MAX_PCT := 0.5
 
 .PHONY: release-1.1
 
+# $(call finish_stage,FOLDER,SDC): the flow's finishing stage on FOLDER/route.odb.
+define finish_stage
+$(1)/finish.stamp: flow/finish.tcl $(ECO_INPUTS) $(1)/route.odb FORCE
+	$$(call stamp,flow/finish.tcl $(ECO_INPUTS) $(1)/route.odb,$(PNR_VERSION))
+
+$(1)/finish.odb: $(1)/finish.stamp
+	@echo "finishing stage into $$@"
+	@BUILD=$(1) SDC=$(2) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR) -exit flow/finish.tcl > $(1)/finish.log 2>&1 || { tail -30 $(1)/finish.log; exit 1; }
+
+$(1)/finish.def $(1)/finish.v $(1)/finish.gds: $(1)/finish.odb ;
+endef
+
 # $(call func_rules,FOLDER,START,SDC)
 define func_rules
-$(1)/func_edit.stamp: eco/func_edit.tcl $(ECO_INPUTS) $(3) FORCE | release-1.0
+$(1)/func_edit.stamp: eco/func_edit.tcl $(ECO_INPUTS) $(3) $(REL10)/release.done FORCE
 	$$(call stamp,eco/func_edit.tcl $(ECO_INPUTS) $(3) $(2)/finish.def $(2)/finish.v,$(PNR_VERSION))
 
 $(1)/func_edit.odb: $(1)/func_edit.stamp
@@ -54,15 +78,7 @@ $(1)/route.odb: $(1)/route.stamp
 	  $(PNR) -exit eco/func_route.tcl > $(1)/route.log 2>&1 || { tail -30 $(1)/route.log; exit 1; }
 	@grep '^func:' $(1)/route.log
 
-$(1)/finish.stamp: flow/finish.tcl $(ECO_INPUTS) $(1)/route.odb FORCE
-	$$(call stamp,flow/finish.tcl $(ECO_INPUTS) $(1)/route.odb,$(PNR_VERSION))
-
-$(1)/finish.odb: $(1)/finish.stamp
-	@echo "finishing stage into $$@"
-	@BUILD=$(1) SDC=$(3) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
-	  $(PNR) -exit flow/finish.tcl > $(1)/finish.log 2>&1 || { tail -30 $(1)/finish.log; exit 1; }
-
-$(1)/finish.def $(1)/finish.v $(1)/finish.gds: $(1)/finish.odb ;
+$(call finish_stage,$(1),$(3))
 
 # The chain list of the 1.0 A0 layout (B0 kept its chains), with the removed scan flop taken out of its chain's length.
 $(1)/scan_chains.txt: $(1)/finish.v eco/scan_chains_after.py
@@ -96,14 +112,14 @@ release-1.1: $(BUILD)/synth.v $(A0_11)/finish.gds $(B0_11)/finish.gds $(A0_11)/s
 # $(call func_checks,FOLDER,FLOORPLAN_FLAGS,SIGNOFF_OUT)
 define func_checks
 	@failed=""; \
-	$(MAKE) --no-print-directory --assume-old=release-1.0 scan-sim SCAN_NETLIST=$(1)/finish.v SCAN_CHAINS=$(1)/scan_chains.txt \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(1)/finish.v SCAN_CHAINS=$(1)/scan_chains.txt \
 	  SCAN_DEPS="$(1)/finish.v $(1)/scan_chains.txt" CHECKS_DIR=$(1)/checks || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xprop CHECKS_DIR=$(1)/checks || failed="$$failed xprop"; \
 	$(PYTHON) scripts/check_utilisation.py $(1)/finish.def --max $(PLACE_CEILING) || failed="$$failed utilisation"; \
 	$(PYTHON) scripts/check_slvt.py $(1)/finish.def || failed="$$failed SLVT"; \
 	$(PYTHON) scripts/check_floorplan.py $(1)/finish.def $(2) || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory clock-skew SKEW_BUILD=$(1) SIGNOFF_OUT=$(3) || failed="$$failed clock-skew"; \
-	$(MAKE) --no-print-directory $(1)/changed_cells.txt --assume-old=release-1.0 || failed="$$failed changed-cells"; \
+	$(MAKE) --no-print-directory $(1)/changed_cells.txt || failed="$$failed changed-cells"; \
 	$(4) \
 	if [ -n "$$failed" ]; then echo "own scripts on $(1) failed:$$failed"; exit 1; fi; \
 	echo "own scripts on $(1): passed"
@@ -114,7 +130,7 @@ final-checks-a0-1.1:
 	$(call func_checks,$(A0_11),,$(SIGNOFF_OUT))
 
 final-checks-b0-1.1:
-	$(call func_checks,$(B0_11),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_11)/changed_from_a0.txt --assume-old=release-1.0 || failed="$$$$failed changed-from-A0";)
+	$(call func_checks,$(B0_11),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_11)/changed_from_a0.txt || failed="$$$$failed changed-from-A0";)
 
 # Bad inputs: the chain check given the netlists the wrong way round (a 1.0 chain one flop shorter than its list) must fail, and the
 # A0 1.1 changed cells at a goal below their share must fail.
