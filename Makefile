@@ -114,6 +114,7 @@ include scripts/views.mk
 # The project's own checks of the placed design, their bad cases, the picture and the placement timing.
 include scripts/checks.mk
 include scripts/sim.mk
+include scripts/bench.mk
 
 # The protocol models: their rules and target come with model/model.mk.
 -include model/model.mk
@@ -121,7 +122,7 @@ include scripts/sim.mk
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and its coverage on the RTL, the flow through placement with its own checks, the placed netlist proved equal
 # to the RTL, and the constraints held to the locked limits on the placed design. Any failure stops the run.
-CI_STEPS := bench mutants coverage xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early
+CI_STEPS := bench mutants coverage bench-run-cases xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early
 
 ci:
 	@rm -rf build/ci
@@ -130,7 +131,7 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench -j $(THREADS)
 	signoff run $(CONFIG) --only mutants --out build/ci/mutants -j $(THREADS)
 	signoff run $(CONFIG) --only coverage --out build/ci/coverage -j $(THREADS)
-	$(MAKE) xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early THREADS=$(THREADS)
+	$(MAKE) bench-run-cases xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early THREADS=$(THREADS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
