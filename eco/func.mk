@@ -102,6 +102,12 @@ $(B0_11)/changed_from_a0.txt: $(A0_11)/finish.def $(B0_11)/finish.def eco/change
 	@mv $@.new $@
 	@cat $@
 
+# The final DEF and netlist of both revisions must have the checksums of release 1.1.
+.PHONY: release-1.1-check
+release-1.1-check: $(A0_11)/finish.def $(A0_11)/finish.v $(B0_11)/finish.def $(B0_11)/finish.v
+	grep -v "^#" eco/release_1.1.sha256 | (cd build && sha256sum --check --strict -)
+	@echo "release-1.1-check: the final DEF and netlist of A0 and B0 have the checksums of release 1.1"
+
 release-1.1: $(BUILD)/synth.v $(A0_11)/finish.gds $(B0_11)/finish.gds $(A0_11)/scan_chains.txt $(B0_11)/scan_chains.txt \
   $(A0_11)/changed_cells.txt $(B0_11)/changed_cells.txt $(B0_11)/changed_from_a0.txt
 
