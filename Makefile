@@ -109,6 +109,8 @@ equiv-final: $(BUILD)/finish.odb
 # The B0 timing ECO on the routed A0 database, and the hand-off views of both revisions.
 include eco/eco.mk
 include eco/func.mk
+include eco/vt.mk
+include scripts/leakage.mk
 include scripts/views.mk
 
 # The project's own checks of the placed design, their bad cases, the picture and the placement timing.

@@ -33,12 +33,18 @@ def components(path):
     return cells
 
 
+def flavourless(master):
+    return re.sub(r"_(SL|L|R)$", "", master)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start", help="DEF of the database the ECO started from")
     parser.add_argument("final", help="DEF of the ECO's result")
     parser.add_argument("--max-pct", type=float, required=True, help="largest share of changed standard cells")
     parser.add_argument("--list", help="file that gets every changed cell")
+    parser.add_argument("--flavour-only", action="store_true",
+                        help="fail unless every change is a cell swapped in place for another flavour of itself")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -68,6 +74,12 @@ def main():
                     before = start.get(name, ("-",))[0]
                     after = final.get(name, ("-",))[0]
                     handle.write(f"{kind}\t{name}\t{before}\t{after}\n")
+    if args.flavour_only:
+        other = added + removed + moved + resized_moved
+        other += [name for name in resized if flavourless(start[name][0]) != flavourless(final[name][0])]
+        if other:
+            print(f"FAIL: {len(other)} changes are not flavour swaps in place, the first {sorted(other)[0]}")
+            return 1
     if share > args.max_pct:
         print(f"FAIL: {share:.2f}% of the standard cells changed")
         return 1
