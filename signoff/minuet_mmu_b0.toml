@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_b0_1.1/finish.def"
-gds = "build/minuet_mmu_b0_1.1/finish.gds"
+def = "build/minuet_mmu_b0_1.2/finish.def"
+gds = "build/minuet_mmu_b0_1.2/finish.gds"
 
 [power]
 mode = "func"
@@ -193,11 +193,30 @@ name = "g2_descriptor_no_wrap"
 patch = "tests/faults/g2_descriptor_no_wrap.patch"
 fails = "bench:run/test=segment"
 
-# RELEASE 1.1
-# B0 1.1 is the routed 1.0 B0 with the same functional ECO as A0 1.1 (eco/func_edit.tcl); the B0 timing ECO stays as it
-# was. The clock tree, the cells and places, the ports, pins and outline stay, but for the cells that the change needs.
+# RELEASE 1.2
+# B0 1.2 is the routed B0 1.1 with logic cells swapped to slower flavours of themselves (eco/vt_swap.tcl), tried in
+# the order of A0 1.2's swaps and each checked at the B0 budgets. The flavours of a cell share footprint and pins, so the clock tree, every place, the ports, pins and outline and
+# every wire and via stay as they were.
 [frozen]
-start = "build/release_1.0/build/minuet_mmu_b0/finish.def"
+start = "build/minuet_mmu_b0_1.1/finish.def"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["u_ahb_slave.cap_window_q*", "_52826_", "_52829_", "_76973_", "_45172_", "_45178_", "_45181_", "_45183_", "_45184_"]
-reason = "release 1.1 drops the release-window flop u_ahb_slave.cap_window_q (a sink of the fab_clk tree), with its next-state gate _76973_ and the inverter _52826_ and AND3 _52829_ that only it fed; the inverters _45172_, _45178_, _45181_, _45183_ and _45184_ behind AHB read-data port buffers become NOR2 gates of the reset and, one site wider, are placed again beside their places. The cells that the change resizes in place or adds change no start cell's place"
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+
+# A flavour swap neither adds nor removes a cell.
+[[goal]]
+figure = "cells_added_removed"
+value = "cells_added + cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_swapped"
+value = "cells_resized"
+
+# Leakage and power of the TT workload no higher than release 1.1's (b0-release-1.1).
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.1256
+
+[[goal]]
+figure = "power_mw"
+max = 39.04
