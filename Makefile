@@ -137,7 +137,8 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Release 1.0 of each revision is rebuilt and checked, release 1.1 made from it by the functional ECO, signed off in a whole run, and held to the project's own scripts on its routed layout.
+# Release 1.0 of each revision is rebuilt and checked, release 1.1 made from it by the functional ECO and checked, release 1.2
+# made from that by the threshold-voltage swap, signed off in a whole run, and held to the project's own scripts on its layout.
 # Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv; the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
@@ -145,14 +146,14 @@ SIGNOFF_B0 := build/signoff_b0
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: release-1.1
+signoff: release-1.2
 	@failed=""; \
 	signoff run $(CONFIG) --out $(SIGNOFF_A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed A0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-a0-1.1 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-a0-1.2 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
 	signoff run $(B0_CONFIG) --out $(SIGNOFF_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed B0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-b0-1.1 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-b0-1.2 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: A0 1.1 and B0 1.1 signed off, own scripts passed"
+	echo "signoff: A0 1.2 and B0 1.2 signed off, own scripts passed"
 
 clean::
 	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0)

@@ -791,6 +791,74 @@ budgets (request input 590 ps, response output 560 ps).
 Before RTL freeze a trial on the placed A0 database moves the L2 pins east,
 times the L2 paths and shows that they close with buffers alone.
 
+Release 1.2: leakage by threshold-voltage swap
+----------------------------------------------
+
+Release 1.1 meets setup at SS with over 100 ps to spare on both revisions, yet
+a tenth of its logic cells are SLVT. At SS an SLVT cell leaks roughly 50 times
+as much as the same cell in RVT, so these cells carry about 70% of the
+standard-cell leakage. Release 1.2 gives the spare slack back as leakage. The
+three flavours of a kit cell share footprint and pins, so each revision's
+routed 1.1 database takes slower flavours in place, with no cell moved and no
+wire changed. The RTL stays frozen.
+
+The swap (``eco/vt_swap.tcl``) times the functional mode at SS on the 1.1
+layout's extracted wires, with the sign-off's uncertainty and 5% OCV. We
+extract with the sign-off's own extractor from the DEF, because the layout
+tool's extraction read the worst B0 path 8.5 ps below sign-off's. Each logic
+cell of SLVT or LVT is tried at RVT, and an SLVT cell then at LVT. It keeps
+the first flavour under which every path through it still has the setup
+guard. SLVT cells go first, since each saves several times what an LVT cell
+does, and within a flavour the cells with most slack go first. A swap also
+changes the load on its driver and the slew into the next cell, so paths that
+avoid a swapped cell can lose a little too. Swaps on any path that falls below
+the guard go back, and so does any swapped driver of a net over its slew or
+load limit. Each mode is then timed at SS and FF in a session of its own.
+Slower data cells only add hold slack, so hold needs no guard.
+
+The setup guard is 25 ps. A later timing ECO on this database, such as B0's,
+needs the following from the paths that its own change does not reach:
+
+* They must not fall under its repair's aim. The flow's repairs, and the B0
+  ECO's, aim 10 ps above zero. A path that the swap left below that would be
+  repaired too, and each cell mended so counts against the 4% of the late
+  change.
+* They must survive its side effects, which are new wires beside them and new
+  loads and slews at the cells that it changes. The 1.1 functional ECO
+  rerouted 88 nets and moved no untouched endpoint by more than 1.2 ps. The
+  B0 ECO is larger. Timed with A0's constraints on both layouts, B0 1.1 takes
+  more than 5 ps from 966 of the 5,108 endpoints outside the lanes and the L2
+  port that have less than 600 ps of slack, more than 15 ps from 12 of them,
+  and at most 36 ps, from the core reset synchroniser's recovery check, which
+  keeps 447 ps.
+* Our timing and sign-off's agree within 1.1 ps on the worst path of either
+  revision.
+
+10 ps of repair aim and 15 ps of side effects, which cover all but 12 of
+those endpoints, make the 25 ps. A path that the
+later ECO changes itself (a moved port, a new budget, a hold buffer) can lose
+far more. The B0 ECO took up to 93 ps from lane registers behind the request
+pins. The guard does not cover that. The ECO can take back swaps on such
+paths in place, as the B0 ECO's repair may swap flavours, at one changed cell
+each.
+
+Registers, clock gates and clock-tree cells keep their flavours. Their clock
+pins load the frozen tree, and a flavour's pin capacitance and clock-to-output
+differ, so swapping them would move arrivals and skew that were closed and
+frozen. The late-change terms also freeze flops and clock gates for B0 against
+A0. Nearly all registers are RVT already. After the swap, the 310 LVT and SLVT
+registers and clock gates leak 12.8 uW at SS and the 854 LVT clock buffers
+66.1 uW, against 725.5 uW for all standard cells of A0 1.1.
+
+B0 1.2 could be B0 1.1 with a swap of its own, or the B0 timing ECO run again
+on A0 1.2. Running the ECO again would reroute B0's nets, and B0 1.2 must keep
+every wire of B0 1.1. A swap of its own, chosen from B0's timing alone, would
+choose differently from A0 wherever the slacks differ, and so would grow the
+distance from A0 1.2. B0 1.2 is therefore B0 1.1 with A0 1.2's swaps tried in
+A0's order, each kept only if it holds the guard at the B0 budgets. B0 1.2
+then differs from A0 1.2 by B0's own ECO and the few swaps that B0's budgets
+refused.
+
 Verification
 ------------
 

@@ -59,6 +59,13 @@ $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 
 $(1)/leakage.txt: $(1)/finish.v $(2)/finish.v scripts/check_leakage.py
 	$$(call leakage_check,$(2)/finish.v,$(1)/finish.v,$$@)
+
+$(1)/swaps.png: $(1)/finish.def $(1)/vt_swap.tsv scripts/picture_swaps.py
+	$$(PYTHON) scripts/picture_swaps.py $(1)/finish.def $(1)/vt_swap.tsv $$@ --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# The swap keeps every scan chain as it was.
+$(1)/scan_chains.txt: $(2)/scan_chains.txt
+	cp $$< $$@
 endef
 
 $(eval $(call vt_rules,$(A0_12),$(A0_11),$(FUNC_SDC),))
@@ -72,7 +79,7 @@ $(B0_12)/changed_from_a0.txt: $(A0_12)/finish.def $(B0_12)/finish.def eco/change
 	@cat $@
 
 release-1.2: release-1.1-check $(foreach folder,$(A0_12) $(B0_12),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/changed_cells.txt \
-  $(folder)/leakage.txt) $(B0_12)/changed_from_a0.txt
+  $(folder)/leakage.txt $(folder)/swaps.png) $(B0_12)/changed_from_a0.txt
 
 # Bad inputs: the timing check at a guard that the layout cannot keep must fail, and the 1.1 functional ECO, which
 # added and removed cells, is no flavour swap.
@@ -84,3 +91,17 @@ vt-cases: $(A0_12)/finish.odb
 	  > $(A0_12)/changed_cells_bad.txt
 	grep -q '^FAIL: .* changes are not flavour swaps in place' $(A0_12)/changed_cells_bad.txt
 	@echo "vt-cases: a guard the layout misses and a change that is no flavour swap are caught"
+
+# OWN SCRIPTS ON A 1.2 REVISION
+# Those of release 1.1 (eco/func.mk), the timing of each mode at SS and FF and the leakage against 1.1; for B0 also the
+# cells changed against A0 1.2 at the late-change limit.
+.PHONY: final-checks-a0-1.2 final-checks-b0-1.2
+final-checks-a0-1.2:
+	$(call func_checks,$(A0_12),,$(SIGNOFF_OUT),$(VT_CHECKS_A0))
+
+final-checks-b0-1.2:
+	$(call func_checks,$(B0_12),--l2-east,$(SIGNOFF_OUT),$(VT_CHECKS_B0))
+
+VT_CHECKS_A0 = $(MAKE) --no-print-directory $(A0_12)/vt_timing.txt $(A0_12)/leakage.txt || failed="$$failed timing-and-leakage";
+VT_CHECKS_B0 = $(MAKE) --no-print-directory $(B0_12)/vt_timing.txt $(B0_12)/leakage.txt || failed="$$failed timing-and-leakage"; \
+  $(MAKE) --no-print-directory $(B0_12)/changed_from_a0.txt || failed="$$failed changed-from-A0";

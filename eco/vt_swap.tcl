@@ -232,17 +232,38 @@ report_worst "after the swap,"
 write_endpoints $build_dir/vt_endpoints_after.tsv
 
 # SWAP LIST
+# A flat netlist names no unit for its gates, so each swap is given the unit of the register or port that ends the
+# worst path through it: the first level of that endpoint's name.
+proc endpoint_unit {name} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set path [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1] 0]
+  if {$path eq ""} {
+    return unconstrained
+  }
+  set endpoint [get_full_name [$path pin]]
+  if {[regexp {^([^./]+)[./]} $endpoint -> unit]} {
+    return [regsub {\[\d+\]$} $unit ""]
+  }
+  return ports
+}
+
 set counts [dict create]
+set units [dict create]
 set list_file [open $build_dir/vt_swap.tsv w]
-puts $list_file "# instance\tfrom\tto"
+puts $list_file "# instance\tfrom\tto\tunit"
 foreach name [lsort [dict keys $swapped]] {
   lassign [dict get $swapped $name] from to
-  puts $list_file "$name\t$from\t$to"
+  set unit [endpoint_unit $name]
+  puts $list_file "$name\t$from\t$to\t$unit"
   dict incr counts "[flavour $from] to [flavour $to]"
+  dict incr units $unit
 }
 close $list_file
 dict for {kind count} $counts {
   puts "vt_swap: $kind $count"
+}
+foreach unit [lsort [dict keys $units]] {
+  puts "vt_swap: unit $unit [dict get $units $unit]"
 }
 puts "vt_swap: [dict size $swapped] cells swapped in all"
 

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# Included by the Makefile after tools/tools.mk, which gives PNR, the layout tool's command, and after eco/func.mk, which
-# names the released 1.1 folders. The views of a revision are written from its final database into FOLDER/views, never
-# committed, and read back before the target ends. `views` and `views-b0` are those of the released A0 1.1 and B0 1.1.
+# Included by the Makefile after tools/tools.mk, which gives PNR, the layout tool's command, and after eco/vt.mk, which
+# names the released 1.2 folders. The views of a revision are written from its final database into FOLDER/views, never
+# committed, and read back before the target ends. `views` and `views-b0` are those of the released A0 1.2 and B0 1.2.
 PYTHON ?= python3
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -96,37 +96,37 @@ $(2)/views_ports.txt: $(VIEW_CORNERS:%=$(2)/views_ports_%_block.tsv) $(VIEW_CORN
 	@cat $$@
 endef
 
-$(eval $(call views_rules,views,$(A0_11),$(CONFIG)))
-$(eval $(call views_rules,views-b0,$(B0_11),$(B0_CONFIG)))
+$(eval $(call views_rules,views,$(A0_12),$(CONFIG)))
+$(eval $(call views_rules,views-b0,$(B0_12),$(B0_CONFIG)))
 
 # BAD VIEWS
 # The read-back must catch an abstract with an obstruction moved from M3 to M8 and a pin moved off its layer, a timing
 # model with a pin renamed, parasitics that lack one loaded net, and the layout netlist, with its taps and fillers, in
 # place of the simulation netlist.
-CASES_DIR := $(A0_11)/views_cases
+CASES_DIR := $(A0_12)/views_cases
 
 views-cases: $(views_FILES)
 	@rm -rf $(CASES_DIR)
 	@mkdir -p $(CASES_DIR)
 	@sed -e '/^  OBS/,/^  END/s/LAYER M3 ;/LAYER M8 ;/' -e '0,/LAYER M4 ;/s//LAYER M6 ;/' \
-	  $(A0_11)/views/$(TOP).lef > $(CASES_DIR)/bad.lef
-	! VIEWS=$(A0_11)/views ABSTRACT=$(CASES_DIR)/bad.lef CORNERS=SS \
+	  $(A0_12)/views/$(TOP).lef > $(CASES_DIR)/bad.lef
+	! VIEWS=$(A0_12)/views ABSTRACT=$(CASES_DIR)/bad.lef CORNERS=SS \
 	  $(PNR) -exit flow/views_read.tcl > $(CASES_DIR)/bad_lef.log 2>&1
 	grep -q 'FAIL M3 is not blocked' $(CASES_DIR)/bad_lef.log
 	grep -q 'FAIL M8 has an obstruction' $(CASES_DIR)/bad_lef.log
 	grep -q 'FAIL pin .* has a shape on M6' $(CASES_DIR)/bad_lef.log
-	@sed -e 's/pin("sb_cmd_valid")/pin("sb_cmd_valud")/' $(A0_11)/views/$(TOP)_SS.lib > $(CASES_DIR)/$(TOP)_SS.lib
-	! VIEWS=$(CASES_DIR) ABSTRACT=$(A0_11)/views/$(TOP).lef CORNERS=SS \
+	@sed -e 's/pin("sb_cmd_valid")/pin("sb_cmd_valud")/' $(A0_12)/views/$(TOP)_SS.lib > $(CASES_DIR)/$(TOP)_SS.lib
+	! VIEWS=$(CASES_DIR) ABSTRACT=$(A0_12)/views/$(TOP).lef CORNERS=SS \
 	  $(PNR) -exit flow/views_read.tcl > $(CASES_DIR)/bad_lib.log 2>&1
 	grep -q 'FAIL SS model lacks pin sb_cmd_valid' $(CASES_DIR)/bad_lib.log
 	grep -q 'FAIL SS model has pin sb_cmd_valud, which the abstract lacks' $(CASES_DIR)/bad_lib.log
 	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
-	  $(A0_11)/views/$(TOP)_SS.spef > $(CASES_DIR)/bad.spef
-	! VIEWS=$(A0_11)/views CORNER=SS SPEF=$(CASES_DIR)/bad.spef \
+	  $(A0_12)/views/$(TOP)_SS.spef > $(CASES_DIR)/bad.spef
+	! VIEWS=$(A0_12)/views CORNER=SS SPEF=$(CASES_DIR)/bad.spef \
 	  sta -no_splash -exit flow/views_spef.tcl > $(CASES_DIR)/bad_spef.log 2>&1
 	grep -q 'FAIL SS net of .* has loads but no parasitics' $(CASES_DIR)/bad_spef.log
-	@ln -s $(abspath $(A0_11)/views/$(TOP).v) $(CASES_DIR)/$(TOP)_sim.v
-	@ln -s $(abspath $(A0_11)/views/$(TOP)_SS.spef) $(CASES_DIR)/$(TOP)_SS.spef
+	@ln -s $(abspath $(A0_12)/views/$(TOP).v) $(CASES_DIR)/$(TOP)_sim.v
+	@ln -s $(abspath $(A0_12)/views/$(TOP)_SS.spef) $(CASES_DIR)/$(TOP)_SS.spef
 	! VIEWS=$(CASES_DIR) CORNER=SS sta -no_splash -exit flow/views_spef.tcl > $(CASES_DIR)/bad_netlist.log 2>&1
 	grep -E $(TIMER_FAULTS) $(CASES_DIR)/bad_netlist.log | grep -q 'TAPCELL_ASAP7_75t_R not found'
 	@echo "views-cases: 4 bad inputs caught"
