@@ -136,7 +136,7 @@ final-checks-a0-1.1:
 	$(call func_checks,$(A0_11),,$(SIGNOFF_OUT))
 
 final-checks-b0-1.1:
-	$(call func_checks,$(B0_11),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_11)/changed_from_a0.txt || failed="$$$$failed changed-from-A0";)
+	$(call func_checks,$(B0_11),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_11)/changed_from_a0.txt || failed="$$failed changed-from-A0";)
 
 # Bad inputs: the chain check given the netlists the wrong way round (a 1.0 chain one flop shorter than its list) must fail, and the
 # A0 1.1 changed cells at a goal below their share must fail.
