@@ -47,13 +47,15 @@ $(2)/views_model.sdc: $(2)/views/$(TOP)_func.sdc
 	grep -v -E '^[[:space:]]*set_driving_cell' $$< > $$@
 
 # PARASITICS AND TIMING MODELS
-# One session for each corner, with that corner's libraries alone.
+# One session for each corner, with that corner's libraries alone. The layout tool writes no leakage into the model,
+# so the block's leakage at that corner is added to its cell afterwards.
 $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/views_model.sdc flow/views_corner.tcl $(VIEWS_HOOKS) \
-  $(VIEWS_LIBRARIES)
+  $(VIEWS_LIBRARIES) scripts/views_leakage.py scripts/check_leakage.py
 	@echo "parasitics and timing model of $(2)/finish.odb at $$*"
 	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* MODEL_SDC=$(2)/views_model.sdc VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
 	  $(PNR) -exit flow/views_corner.tcl > $(2)/views_corner_$$*.log 2>&1 || { tail -20 $(2)/views_corner_$$*.log; exit 1; }
 	@! grep -E '^\[ERROR' $(2)/views_corner_$$*.log
+	@$(PYTHON) scripts/views_leakage.py $(2)/finish.v $(2)/views/$(TOP)_$$*.lib $$*
 
 # READ BACK
 # The abstract and the timing models in the layout tool, each corner's parasitics in the timer on the simulation
@@ -102,7 +104,7 @@ $(eval $(call views_rules,views-b0,$(B0_12),$(B0_CONFIG)))
 # BAD VIEWS
 # The read-back must catch an abstract with an obstruction moved from M3 to M8 and a pin moved off its layer, a timing
 # model with a pin renamed, parasitics that lack one loaded net, and the layout netlist, with its taps and fillers, in
-# place of the simulation netlist.
+# place of the simulation netlist. The leakage step must refuse a model that already holds a leakage figure.
 CASES_DIR := $(A0_12)/views_cases
 
 views-cases: $(views_FILES)
@@ -129,4 +131,7 @@ views-cases: $(views_FILES)
 	@ln -s $(abspath $(A0_12)/views/$(TOP)_SS.spef) $(CASES_DIR)/$(TOP)_SS.spef
 	! VIEWS=$(CASES_DIR) CORNER=SS sta -no_splash -exit flow/views_spef.tcl > $(CASES_DIR)/bad_netlist.log 2>&1
 	grep -E $(TIMER_FAULTS) $(CASES_DIR)/bad_netlist.log | grep -q 'TAPCELL_ASAP7_75t_R not found'
-	@echo "views-cases: 4 bad inputs caught"
+	@cp $(A0_12)/views/$(TOP)_SS.lib $(CASES_DIR)/leakage_twice.lib
+	! $(PYTHON) scripts/views_leakage.py $(A0_12)/finish.v $(CASES_DIR)/leakage_twice.lib SS > $(CASES_DIR)/leakage_twice.log
+	grep -q 'FAIL views leakage: .* no leakage yet' $(CASES_DIR)/leakage_twice.log
+	@echo "views-cases: 5 bad inputs caught"
