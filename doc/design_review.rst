@@ -415,3 +415,45 @@ Release 1.1
        parasitics of a0-release-1.1 and b0-release-1.1.
      - closed: both measured, in the integration notes (Clocks, Insertion
        delay); the layout tool cannot write the latency into the models
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 24 8
+
+   * - No.
+     - Case
+     - Fix adopted
+     - Test or run
+     - Result
+   * - F-1
+     - Sign-off's ``rtl`` check leaves one of 28,156 compare points,
+       ``u_desc_cache.u_tag.u_macro/wd_in[0]``, undecided and rests it on
+       random cycles.
+     - None. The point is the tag word's parity over 103 terms, which
+       synthesis grouped in its own order, and the check's solver stops at
+       3,000 conflicts where about 20,000 are needed. No register moved, so
+       ``[[retimed]]`` would be untrue, and ``patience`` does not raise the
+       limit.
+     - ``signoff run ... --only rtl`` on A0 1.1, the same solver on the
+       leftover miter by hand, and the equivalence checker on the routed
+       A0 1.1 and B0 1.1 netlists (run record of release 1.2).
+     - cause recorded; proved equal by the equivalence checker
+   * - F-2
+     - The 1.1 targets entered the release-1.0 sub-make unless told
+       ``--assume-old``.
+     - The sub-make runs from a content stamp over the files that the 1.0
+       build reads, and the 1.1 stamps depend on its result file.
+     - ``make release-1.2`` and ``make release-1.1-check`` (checksums of
+       the 1.1 final DEF and netlist).
+     - closed
+   * - F-3
+     - A failing bench run exits 0, so a make target that runs the bench
+       passes on a failing run.
+     - ``make bench-run`` and ``bench-runs`` pass only on exit 0 with a
+       ``BENCH PASS`` line and no ``BENCH FAIL``.
+     - ``make bench-run-cases`` (in CI): a fault patch, a bench without its
+       ``BENCH PASS`` line and a run cut short all fail.
+     - closed

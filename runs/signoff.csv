@@ -4,6 +4,8 @@ minuet_mmu,bench_unified_hit_latency,7
 minuet_mmu,bench_utlb_hit_latency,4
 minuet_mmu,bench_utlb_hit_latency_3op,4
 minuet_mmu,cell_area_um2,8101.23
+minuet_mmu,cells_added_removed,0
+minuet_mmu,cells_swapped,9741
 minuet_mmu,core_area_um2,21025.8
 minuet_mmu,die_area_um2,21694.7
 minuet_mmu,excepted_endpoints,392
@@ -11,8 +13,8 @@ minuet_mmu,exceptions,17
 minuet_mmu,hold_slack_ns,0.013515
 minuet_mmu,max_delays_ns,1.764
 minuet_mmu,period_ns,1.176
-minuet_mmu,power_mw,38.9314
-minuet_mmu,setup_slack_ns,0.125845
+minuet_mmu,power_mw,38.7883
+minuet_mmu,setup_slack_ns,0.02528
 minuet_mmu,synth_cells,44506
 minuet_mmu,timed_endpoints,38117
 minuet_mmu,wire_length_um,495788
@@ -21,16 +23,18 @@ minuet_mmu_b0,bench_unified_hit_latency,7
 minuet_mmu_b0,bench_utlb_hit_latency,4
 minuet_mmu_b0,bench_utlb_hit_latency_3op,4
 minuet_mmu_b0,cell_area_um2,8106.84
+minuet_mmu_b0,cells_added_removed,0
+minuet_mmu_b0,cells_swapped,9625
 minuet_mmu_b0,core_area_um2,21025.8
 minuet_mmu_b0,die_area_um2,21694.7
 minuet_mmu_b0,excepted_endpoints,392
 minuet_mmu_b0,exceptions,17
-minuet_mmu_b0,frozen_changed_pct,0.0876216
+minuet_mmu_b0,frozen_changed_pct,17.57
 minuet_mmu_b0,hold_slack_ns,0.013515
 minuet_mmu_b0,max_delays_ns,1.764
 minuet_mmu_b0,period_ns,1.176
-minuet_mmu_b0,power_mw,39.0405
-minuet_mmu_b0,setup_slack_ns,0.116095
+minuet_mmu_b0,power_mw,38.8994
+minuet_mmu_b0,setup_slack_ns,0.025489
 minuet_mmu_b0,synth_cells,44506
 minuet_mmu_b0,timed_endpoints,38117
 minuet_mmu_b0,wire_length_um,498727
