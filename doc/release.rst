@@ -1,13 +1,82 @@
-Minuet-MMU release 1.1
+Minuet-MMU release 1.2
 ======================
 
-Release 1.1 delivers both revisions of the Minuet-MMU hard block to core
+Release 1.2 delivers both revisions of the Minuet-MMU hard block to core
 integration: A0 with the base port budgets, and B0, the timing ECO on the
 routed A0 that moves the L2 port to the east end of the north edge for the
 core's B0 floorplan and meets the B0 request and response budgets.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+Release 1.2 recovers leakage and changes no function. Release 1.1 met setup
+at SS with more than 100 ps to spare, while its SLVT cells, a tenth of the
+logic, carried about 70% of the standard-cell leakage at SS. On each
+revision's routed 1.1 database the logic cells now take slower flavours of
+themselves in place, wherever every path keeps a setup guard of 25 ps at SS in
+functional mode (``make release-1.2``). The plan derives the guard and gives
+the reasons why registers, clock gates and the clock tree keep their flavours.
+The run record of release 1.2 lists the swaps by flavour and unit, the worst
+paths before and after, and the leakage by corner.
+
+- The swap. A0 1.2 has 9,741 cells swapped (5,376 SLVT to RVT, 100 SLVT to
+  LVT and 4,265 LVT to RVT), B0 1.2 9,625. No cell was added, removed or
+  moved, and sign-off's ``frozen`` check kept the clock tree, every place and
+  every layer from M1 to M9 with its vias.
+- Leakage. Standard-cell leakage at SS fell from 725.5 to 206.9 uW on A0
+  (71.5%) and from 722.9 to 210.5 uW on B0 (70.9%). At TT and FF it fell by
+  about 81%. The SRAMs' 1,031.2 uW is unchanged and rests on their typical
+  views. The timing models now carry the block's leakage at their corner.
+- Timing. The worst setup path at SS moved from the L2 port (+125.8 ps) to the
+  lanes' linear-address stage (+25.3 ps on A0, +25.5 ps on B0). Hold at FF is
+  +13.5 ps as before.
+- B0 1.2 is B0 1.1 with A0 1.2's swaps tried in A0's order at the B0 budgets.
+  It is 492 cells (0.90%, limit 4%) from A0 1.2. The locked B0 goal on
+  changed cells counts against the ``[frozen]`` start, which is B0 1.1 for
+  this release, so it reads the swap itself (17.6%) and stands open.
+- The review of release 1.1 found three faults. The ``rtl`` check rests one
+  parity bit of the descriptor-cache tag on random cycles, because its solver
+  stops short of the tree that synthesis built (cause recorded, proved by the
+  equivalence checker). The 1.1 targets rebuilt the 1.0 sub-make on every
+  call (mended). A failing bench run exits 0 (``make bench-run`` now fails on
+  it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 1.2
+     - B0 1.2
+   * - whole sign-off with the record
+     - SIGNOFF PASS, 30 passed (a0-1.2)
+     - SIGNOFF OPEN, 29 passed, ``frozen_changed_pct`` open (b0-1.2)
+   * - worst setup, SS / hold, FF
+     - +25.3 / +13.5 ps
+     - +25.5 / +13.5 ps
+   * - standard-cell leakage, SS / TT / FF
+     - 206.9 / 19.5 / 11.8 uW
+     - 210.5 / 20.0 / 12.2 uW
+   * - leakage and power at the workload, TT
+     - 1.048 and 38.79 mW
+     - 1.049 and 38.90 mW
+   * - SLVT share
+     - 0.3%
+     - 0.3%
+   * - cells swapped against 1.1
+     - 9,741 of 54,793
+     - 9,625 of 54,781; 492 (0.90%) against A0 1.2
+   * - mutants, control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - design-review faults caught
+     - 17 of 17
+     - 17 of 17
+   * - clock skew, SS / FF (own script)
+     - 68.5 / 50.5 ps
+     - 68.5 / 50.5 ps
+
+Release 1.1 changes from release 1.0
+------------------------------------
 
 Release 1.1 changes one function on both revisions and settles two gaps of the
 specification. The sections after this one keep the figures of release 1.0
@@ -97,11 +166,12 @@ Contents
   functional ECO on each with ``make signoff`` from a clean checkout.
 - Sign-off configurations of A0 (``signoff/minuet_mmu.toml``) and B0
   (``signoff/minuet_mmu_b0.toml``), with the locked limits.
-- The hand-off views, built by ``make views views-b0``: GDS, DEF, LEF abstract,
-  netlists, SPEF and Liberty at SS, TT and FF, and the SDC of each mode. The
+- The hand-off views of the 1.2 layouts, built by ``make views views-b0``: GDS,
+  DEF, LEF abstract, netlists, SPEF and Liberty with leakage at SS, TT and FF,
+  and the SDC of each mode. The
   integration notes describe them.
-- The B0 ECO script, the 1.1 functional ECO script, and their changed-cell
-  counts.
+- The B0 ECO script, the 1.1 functional ECO script, the 1.2 swap, and their
+  changed-cell counts.
 
 Figures of the release 1.0 run
 ------------------------------
@@ -175,6 +245,17 @@ Known limitations
 
 Listed misses
 -------------
+
+- B0 1.2 is not signed off. The locked goal ``frozen_changed_pct`` reads
+  17.6% against B0 1.1, the ``[frozen]`` start that proves no wire or place
+  moved, where the late-change terms count against A0 1.2 (0.90%). It stands
+  in the pending list, so B0 1.2 cannot pass the release bars.
+- The swap's guard covers the side effects of a later ECO on paths that it
+  does not change, not the paths that it changes. The B0 ECO took up to 93 ps
+  from lane registers behind the request pins, and a later ECO of that kind
+  would need swaps taken back on such paths, at one changed cell each.
+- The swap chooses at SS in functional mode only. Shift mode and the fast
+  corner are timed afterwards and passed with room.
 
 - At the default seed two mutants survive the bench. One (the non-global
   flush term with FLUSH bit 0) is equivalent, and the A0 run proves it so;

@@ -21,8 +21,9 @@ $(1)/parasitics.spef: $(2)/finish.def eco/vt_extract.tcl
 	  || { tail -20 $(1)/extract.log; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 
+# The SPEF carries a date, so the stamp holds the extraction's inputs in its place.
 $(1)/route.stamp: eco/vt_swap.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(1)/parasitics.spef $(4) FORCE
-	$$(call stamp,eco/vt_swap.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(4),$(PNR_VERSION) guard $(VT_GUARD))
+	$$(call stamp,eco/vt_swap.tcl eco/vt_extract.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(4),$(PNR_VERSION) guard $(VT_GUARD))
 
 # The finishing stage reads route.odb, so the swap writes its database under that name.
 $(1)/route.odb: $(1)/route.stamp
@@ -37,7 +38,7 @@ $(1)/vt_swap.tsv: $(1)/route.odb ;
 $(call finish_stage,$(1),$(3))
 
 # Each mode at the slow and the fast corner, one session each.
-$(1)/vt_check_%.txt: $(1)/finish.odb eco/vt_check.tcl
+$(1)/vt_check_%.txt: $(1)/finish.odb $(1)/parasitics.spef eco/vt_check.tcl $(VT_HOOKS)
 	@mode=$$$$(echo $$* | cut -d_ -f1); corner=$$$$(echo $$* | cut -d_ -f2); \
 	sdc=$(3); [ $$$$mode = shift ] && sdc=$(SHIFT_SDC); \
 	guard=0; [ $$$$mode = func ] && [ $$$$corner = SS ] && guard=$$(VT_GUARD); \

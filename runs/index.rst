@@ -250,3 +250,23 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-22 second seed <2026-12-22-second-seed.rst>`_; layout of b0-clean-1.1
+   * - a0-1.2
+     - 2b8a1ed
+     - threshold-voltage swap on A0 1.1, finishing stage, whole sign-off PASS
+     - +25.3 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - b0-1.2
+     - 2b8a1ed
+     - A0 1.2's swaps on B0 1.1 at the B0 budgets, whole sign-off OPEN (one locked goal)
+     - +25.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_
