@@ -79,7 +79,7 @@ $(B0_12)/changed_from_a0.txt: $(A0_12)/finish.def $(B0_12)/finish.def eco/change
 	@mv $@.new $@
 	@cat $@
 
-release-1.2: release-1.1-check $(foreach folder,$(A0_12) $(B0_12),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/changed_cells.txt \
+release-1.2: release-1.1 release-1.1-check $(foreach folder,$(A0_12) $(B0_12),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/changed_cells.txt \
   $(folder)/leakage.txt $(folder)/swaps.png) $(B0_12)/changed_from_a0.txt
 
 # Bad inputs: the timing check at a guard that the layout cannot keep must fail, and the 1.1 functional ECO, which

@@ -193,6 +193,14 @@ the SRAMs)::
 Changed cells and B0
 --------------------
 
+We made B0 1.2 from B0 1.1 and A0 1.2's swap list, not by running the B0
+timing ECO again on A0 1.2. Running the ECO again would reroute B0's nets,
+and B0 1.2 must keep every wire and place of B0 1.1 for the ``frozen`` check.
+A swap chosen from B0's timing alone would differ from A0's wherever the
+slacks differ and so grow the distance from A0 1.2. With A0's list tried in
+A0's order at the B0 budgets, B0 refused only 30 of the swaps that its cells
+could take.
+
 Against its 1.1 database each revision added, removed and moved nothing:
 A0 9,741 resized (17.78%), B0 9,625 (17.57%), each a swap in place
 (``changed_cells.py --flavour-only``). Sign-off's ``frozen`` check kept the
