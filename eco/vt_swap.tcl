@@ -9,7 +9,7 @@ read_db [env_or START_DB ""]
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's extraction of the 1.1 layout (eco/vt_extract.tcl), which the swap leaves valid. It is read ahead of the
+# Sign-off's extraction of the 1.1 layout (flow/extract.tcl), which the swap leaves valid. It is read ahead of the
 # constraints, as sign-off reads it, since the port budgets count from clock arrivals that the constraints take when
 # they are read.
 read_spef $build_dir/parasitics.spef

@@ -16,9 +16,8 @@ read_libraries $platform_dir $corner
 read_db $build_dir/finish.odb
 
 # PARASITICS
-# The kit has one set of extraction rules, which the flow uses at every corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/minuet_mmu_$corner.spef
+# Sign-off's extraction (flow/extract.tcl), read ahead of the constraints as sign-off reads it. The layout tool's own
+# extraction left the 1.2 models less than 3 ps of the setup margin that sign-off measures as 25 ps.
 read_spef $views_dir/minuet_mmu_$corner.spef
 
 # CONSTRAINTS

@@ -1,6 +1,7 @@
-# RELEASE 1.2: PARASITICS OF THE ROUTED 1.1 LAYOUT
-# The extraction that sign-off runs, from the DEF: the kit's rules, with the via resistances of the platform's RC file
-# in ohms. The layout tool's own extraction read the worst B0 1.1 path 8.5 ps below sign-off's, this one within 0.3 ps.
+# PARASITICS OF A ROUTED LAYOUT
+# The extraction that sign-off runs, from the DEF, for the open tool: the kit's rules, with the via resistances of
+# the platform's RC file in ohms. The layout tool's own extraction read the worst B0 1.1 path 8.5 ps below sign-off's,
+# this one within 0.3 ps. The kit has one set of rules, which serves every corner.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 
