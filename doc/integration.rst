@@ -9,19 +9,28 @@ revisions have the same function, clocks, resets, scan chains and pins, apart
 from the L2 group's position. The pins and their behaviour are given in the
 interface specification.
 
-These notes describe release 1.1. Every figure below comes from the release-bar
-runs of 1.1 (a0-release-1.1 and b0-release-1.1, ``signoff run --release`` on
-the 1.1 layouts built at commit 0db0127) or from the project's own scripts and
-views on the same layouts, unless another run is named. The layouts are those
-of the recorded runs a0-eco-1.1 and b0-eco-1.1. Where a figure is still that of
-release 1.0, the text says so.
+These notes describe release 1.2. It is release 1.1 with logic cells of each
+revision swapped in place to slower threshold-voltage flavours of themselves,
+which cuts the standard-cell leakage. No cell moved and no wire changed, and
+the clock tree, registers and clock gates kept their cells, so the outline,
+pins, abstract, scan chains and clock tree are those of 1.1.
+
+Every figure below comes from the whole sign-off runs of 1.2 (a0-1.2 and
+b0-1.2, without the release bars, on the layouts of commit 2b8a1ed) or from the
+project's own scripts and views on the same layouts, unless another run is
+named. Later commits built the same final DEF and netlist. A0 1.2 is signed off
+(SIGNOFF PASS). B0 1.2 is not signed off. Its run is SIGNOFF OPEN, and the only
+open item is the locked goal ``frozen_changed_pct`` (see B0 ECO). Where a
+figure is still that of an earlier release, the text says so.
 
 Views
 -----
 
 ``make views`` (A0) and ``make views-b0`` (B0) write the views of a revision
-into ``build/minuet_mmu_a0_1.1/views`` and ``build/minuet_mmu_b0_1.1/views``, and read each
-one back before they end. None of them is committed.
+into ``build/minuet_mmu_a0_1.2/views`` and ``build/minuet_mmu_b0_1.2/views``,
+and read each one back before they end. ``make views-cases`` shows that the
+read-back and the leakage step catch five bad inputs. None of them is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -41,15 +50,17 @@ one back before they end. None of them is committed.
        and other cells that have no function.
    * - ``minuet_mmu_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing models, each written in a session with that corner alone, from
-       the functional SDC without its driving cells.
+       the functional SDC without its driving cells, with the block's leakage
+       at that corner (Power gives the figures).
    * - ``minuet_mmu_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - Parasitics extracted from the final layout.
+     - Parasitics of the final layout, extracted as sign-off extracts them
+       (``flow/extract.tcl``).
    * - ``minuet_mmu_func.sdc``, ``_shift.sdc``
      - The constraints of each mode as the revision was signed off (B0: A0's
        with ``eco/func_b0.patch`` applied).
    * - database
-     - ``build/minuet_mmu_a0_1.1/finish.odb`` and
-       ``build/minuet_mmu_b0_1.1/finish.odb``.
+     - ``build/minuet_mmu_a0_1.2/finish.odb`` and
+       ``build/minuet_mmu_b0_1.2/finish.odb``.
 
 The timing models carry the block's 5% OCV in their checks but not in their
 delay arcs, so the core applies its own derate to them. They have no arcs from
@@ -62,7 +73,10 @@ a model's port slack.
 Pins
 ----
 
-The die is 207.09 x 104.76 um and the core 204.93 x 102.60 um. The north (long)
+The die is 207.09 x 104.76 um and the core 204.93 x 102.60 um. Release 1.2
+moved no pin. The pin sections of the 1.2 DEFs and the 1.2 abstracts are the
+same as those of 1.1, and sign-off's ``frozen`` check found no change of
+ports, pins, pin order or outline against 1.1. The north (long)
 edge abuts the load-store unit. All its pins are on M5, 0.188 um apart, in the
 order below from west to east.
 
@@ -162,16 +176,74 @@ Three paths pass through logic between a pin and a flop.
   ``l2_rsp_ready``) is ANDed after its flop with the ``rst_n`` pin, so it falls
   as soon as ``rst_n`` is asserted.
 
+Slack
+-----
+
+Each mode is timed at SS, TT and FF with extracted parasitics and 5% OCV. The
+worst slacks of runs a0-1.2 and b0-1.2 are given below in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - A0 setup
+     - A0 hold
+     - B0 setup
+     - B0 hold
+   * - ``func``, SS
+     - 25.3
+     - 37.6
+     - 25.5
+     - 38.2
+   * - ``func``, TT
+     - 217.4
+     - 22.9
+     - 217.1
+     - 22.9
+   * - ``func``, FF
+     - 317.3
+     - 13.5
+     - 312.4
+     - 13.5
+   * - ``shift``, SS
+     - 843.9
+     - 37.6
+     - 844.5
+     - 38.2
+   * - ``shift``, TT
+     - 953.0
+     - 22.9
+     - 953.4
+     - 22.9
+   * - ``shift``, FF
+     - 1,013.8
+     - 13.5
+     - 1,014.1
+     - 13.5
+
+The swap took the setup slack of functional mode at SS down to its guard of
+25 ps. In 1.1 the worst path ran from ``l2_req_ready`` into the L2 request
+register with 125.8 ps (A0) and 116.1 ps (B0). It now lies in the lanes'
+linear-address stage. In the swap's own timing 1,546 of A0's 18,944 endpoints
+have less than 200 ps, against 34 before. Hold moved by at most 0.5 ps
+against 1.1 and is still tightest at FF. The worst output path at SS is
+``l2_req_addr[29]`` with 255.4 ps on A0 (302.6 ps to ``l2_req_addr[16]`` in
+1.1). On B0 it is the path from the ``rst_n`` pin through the block to
+``l2_rsp_ready``, with 176.6 ps (245.9 ps to ``rsp_fetch_cross`` in 1.1).
+
 Clocks
 ------
 
 ``clk`` runs at 850 MHz (1,176 ps) in ``func``, ``fab_clk`` at 250 MHz
 (4,000 ps), asynchronous to ``clk``. Both run at 100 MHz in ``shift``. The
 tree was built once for A0 and is frozen, so B0 has the same insertion delay
-and skew within the wires that the ECO rerouted. The figures are the latency
-over every register and macro clock pin, with the release-bar runs' extracted
-parasitics (``make clock-skew`` at SS and FF, ``make clock-skew
-SKEW_CORNERS=TT`` at TT), over both clock edges.
+and skew within the wires that the ECO rerouted. Release 1.2 swapped no
+clock-tree cell, register or clock gate. The figures are the latency over
+every register and macro clock pin, over both clock edges, measured again on
+the 1.2 layouts with the extracted parasitics of runs a0-1.2 and b0-1.2
+(``make clock-skew SKEW_CORNERS="SS TT FF"`` with ``SKEW_BUILD`` and
+``SIGNOFF_OUT`` set to each revision's 1.2 folders). Every figure is that of
+1.1 to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +286,7 @@ SKEW_CORNERS=TT`` at TT), over both clock edges.
 
 The skew target is 80 ps. The skew between the registers at the ports, which
 the budgets depend on, is 13.8 ps in A0 and 14.8 ps in B0
-(sign-off figure ``port_skew_ns``).
+(sign-off figure ``port_skew_ns`` of runs a0-1.2 and b0-1.2, as in 1.1).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -226,9 +298,12 @@ ahead of its own registers at the block's ports. The mean is taken over the
 rising-edge registers of the clock (the SRAMs aside), each midway between its
 early and late arrival, with the constraints' BUFx8 driver at the pin, and the
 earliest and latest registers are measured in the same way. The figures come
-from ``make clock-insertion SKEW_BUILD=build/minuet_mmu_a0_1.1`` and
-``SKEW_BUILD=build/minuet_mmu_b0_1.1`` on the 1.1 layouts, with the parasitics
-of the release-bar runs. The target stops
+from ``make clock-insertion SKEW_BUILD=build/minuet_mmu_a0_1.2
+SIGNOFF_OUT=build/signoff_a0_12`` and the same for B0 with
+``build/minuet_mmu_b0_1.2`` and ``build/signoff_b0_12``, on the 1.2 layouts
+with the parasitics of runs a0-1.2 and b0-1.2. They equal those of 1.1, and
+the means agree with the clock arrivals that both runs count the budgets
+from. The target stops
 without a figure where the parasitics miss a clock net, or where its mean
 differs from the reference that sign-off counts the budgets from.
 
@@ -281,18 +356,31 @@ tree gives the pin. A model timed alone, with the clock ideal at its pin and
 the outside delays counted from the same edge, gives the slack for a core that
 clocks its registers at the ports together with the pin. Against the block's
 own constraints its outputs then lose about the mean insertion and its inputs
-gain about as much (outputs 222 ps and inputs 252 ps at SS in ``make
-views-ports`` on A0 1.1). The B0 response outputs read -16.7 ps in the SS model
-for this reason alone. Counted from the mean arrival, as the budgets are, the
-same outputs have 211.2 ps in the block.
+gain about as much (outputs up to 227 ps and inputs 252 ps at SS in ``make
+views-ports`` on A0 1.2). A few ready outputs lose less, because their worst
+path in the block starts at the ``rst_n`` pin, which no clock delays. The B0
+response outputs read -40.9 ps in the SS model for this reason alone
+(``rsp_load0_paddr[1]``, -16.7 ps on 1.1). Counted from the mean arrival, as
+the budgets are, the same output has 182.5 ps in the block (211.2 ps on 1.1).
+The L2 request outputs read 0.0 ps in A0 1.2's SS model and 227.0 ps in the
+block (``l2_req_addr[29]``).
 
-The models carry the tree only as its ends. Each has a
-``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on ``clk`` and on
-``fab_clk``, for the earliest and latest clock pin of registers and SRAMs,
-without OCV and over the pin's transition. In A0 1.1's SS model the
-``clk`` arcs read 200.9 and 241.0 ps for a rising edge at zero transition.
-They bracket the mean but do not give it, so the core's tree must take the
-mean from the table above, not from these arcs.
+The models carry the tree only as its ends. Each has a ``min_clock_tree_path``
+and a ``max_clock_tree_path`` arc on ``clk`` and on ``fab_clk``, for the
+earliest and latest clock pin of registers and SRAMs, without OCV and over the
+pin's transition. In A0 1.2's SS model the ``clk`` arcs read 200.9 and 241.0 ps
+for a rising edge at zero transition, as in 1.1. They bracket the mean but do
+not give it, so the core's tree must take the mean from the table above, not
+from these arcs.
+
+The models and the SPEF views rest on the extraction that sign-off runs. The
+layout tool's own extraction read many lane paths of 1.2 over 20 ps lower, so
+that the worst register path kept 2.9 ps (A0) and 1.9 ps (B0) in the first
+1.2 views, against 25.1 ps and 25.2 ps on sign-off's parasitics. With
+sign-off's extraction the models' ``minimum_period`` on ``clk`` at SS is
+1,150.9 ps (A0) and 1,151.0 ps (B0) against the period of 1,176 ps, which
+leaves the 25 ps of the swap's guard. The 1.1 models gave 995.0 and
+1,004.3 ps.
 
 The layout tool can't write the mean into the views. The following was tried
 in the layout tool, on the A0 1.0 release database at SS with the views'
@@ -383,7 +471,7 @@ Shift runs at 100 MHz on both clock pins, with 2.5 ns of the period outside the
 block on each scan pin. Each scan flop passes its bit on inverted, so a chain
 of odd length delivers its input inverted (the shift simulation of the routed
 netlist, ``make scan-sim-final``, prints each chain's polarity). B0 keeps the
-chains of A0.
+chains of A0, and release 1.2 keeps those of 1.1.
 
 IR drop
 -------
@@ -391,7 +479,8 @@ IR drop
 The block is designed for a static drop of 2% per rail, measured from its M7
 supply pins, at the workload's power. Its sign-off limit is 3% per rail from
 those pins. The drop in the core's M8 and M9 straps adds to the block's, so the
-core's grid must keep its share within what is left of the chip's 3%.
+core's grid must keep its share within what is left of the chip's 3%. The
+figures are those of runs a0-1.2 and b0-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -401,13 +490,17 @@ core's grid must keep its share within what is left of the chip's 3%.
      - B0
      - Left to the core's grid (worse revision)
    * - VDD
-     - 1.09% (7.6 mV)
-     - 1.09% (7.6 mV)
+     - 1.09% (7.62 mV)
+     - 1.09% (7.62 mV)
      - 1.91%
    * - VSS
-     - 0.88% (6.2 mV)
-     - 0.88% (6.2 mV)
+     - 0.88% (6.15 mV)
+     - 0.88% (6.15 mV)
      - 2.12%
+
+Both worst points are at the page-directory macros, as on A0 1.1. On B0 1.1
+the worst VSS drop was 0.885% (6.19 mV) at an input buffer near the north-east
+corner.
 
 The block has no metal on M8 or M9. Its supply pins are vertical M7 straps
 over the whole block, which the core's horizontal M8 straps feed through vias
@@ -417,12 +510,11 @@ Power
 -----
 
 The power is taken on the testbench's workload run at the signed-off period,
-with the final netlist and its parasitics, at TT. The SRAM figures are the
-specification's (1.6 mW for each 256x64, 1.0 mW for the 256x32 and 0.4 mW for
-each 64x28, 9.8 mW in all), since the SRAMs have typical views only. Every
-figure that rests on them, the IR drop included, is an estimate. The totals are
-those of the 1.1 release-bar runs (38.93 and 39.04 mW); the split below it was
-taken on release 1.0 (runs a0-release and b0-release) and not again for 1.1.
+with the final netlist and its parasitics, at TT, in runs a0-1.2 and b0-1.2.
+The SRAM figures are the specification's (1.6 mW for each 256x64, 1.0 mW for
+the 256x32 and 0.4 mW for each 64x28, 9.8 mW in all), since the SRAMs have
+typical views only. Every figure that rests on them, the IR drop included, is
+an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -431,20 +523,71 @@ taken on release 1.0 (runs a0-release and b0-release) and not again for 1.1.
      - A0
      - B0
    * - total at the workload
-     - 38.9 mW
-     - 39.0 mW
+     - 38.79 mW
+     - 38.90 mW
    * - of which in the macros (sign-off, Liberty and the figures above)
-     - 29.2 mW
-     - 29.2 mW
+     - 29.18 mW
+     - 29.18 mW
    * - internal
-     - 25.0 mW
-     - 25.0 mW
+     - 24.91 mW
+     - 24.91 mW
    * - switching
-     - 3.0 mW
-     - 3.1 mW
+     - 3.03 mW
+     - 3.14 mW
    * - leakage
-     - 1.1 mW
-     - 1.1 mW
+     - 1.05 mW
+     - 1.05 mW
+
+Against the release-bar runs of 1.1 (38.93 and 39.04 mW) the total fell by
+0.14 mW on each revision, all of it in the logic cells. Their leakage fell by
+0.08 mW and their internal power by 0.06 mW. Nearly all the leakage that is
+left at TT is the SRAMs' typical figure (1.03 mW).
+
+Leakage
+~~~~~~~
+
+The standard-cell leakage below is the kit's state-average figure over every
+cell of the routed netlist, from ``scripts/check_leakage.py``
+(``leakage.txt`` in each 1.2 build folder), in uW with the figure of 1.1 in
+parentheses. At SS it fell by 71.5% on A0 and 70.9% on B0, at TT and FF by
+about 81%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - A0 standard cells
+     - B0 standard cells
+     - A0 model
+     - B0 model
+   * - SS (0.63 V, 100 C)
+     - 206.9 (725.5)
+     - 210.5 (722.9)
+     - 1,238.1
+     - 1,241.7
+   * - TT (0.7 V, 25 C)
+     - 19.5 (102.7)
+     - 20.0 (102.3)
+     - 1,050.7
+     - 1,051.2
+   * - FF (0.77 V, 0 C)
+     - 11.8 (64.6)
+     - 12.2 (64.3)
+     - 1,043.0
+     - 1,043.4
+
+The timing models now carry the block's leakage at their corner as
+``cell_leakage_power``, which the 1.1 models lacked. It is the state-average
+standard-cell figure plus the SRAMs' 1,031.2 uW, their typical-only figure at
+every corner, so it is an estimate. Sign-off's leakage at the workload takes
+each cell in the state that the workload leaves it in, so it differs a little
+from the model's figure at TT.
+
+After the swap A0 has 53,095 RVT, 1,522 LVT and 176 SLVT cells (SLVT 0.3%,
+against 10.3% in 1.1), and B0 53,025, 1,565 and 191 (SLVT 0.3%, against 10.2%).
+Most of the LVT cells left are the 854 clock-tree buffers, which kept their
+flavour with the registers and clock gates. At SS they leak 66.1 uW of A0's
+206.9 uW.
 
 B0 ECO
 ------
@@ -463,8 +606,15 @@ The ECO is a set of Tcl stages in ``eco/`` that start from A0's final database;
    fills, checks and writes the DEF, GDS and netlist.
 
 The B0 constraints are A0's with ``eco/func_b0.patch`` applied to a copy in the
-B0 build folder. ``eco/changed_cells.py`` counts the standard cells that the
-ECO changed against A0 and fails above 4%:
+B0 build folder. ``eco/changed_cells.py`` counts the standard cells in which a
+B0 layout differs from the A0 that it derives from, and fails above 4%.
+
+B0 1.2 is B0 1.1 with A0 1.2's swaps tried in A0's order, each kept only if
+every path still has the swap's guard of 25 ps at the B0 budgets. It differs
+from A0 1.2 by B0's own ECO and by 47 cells to which the B0 budgets refused
+A0's flavour. Of these, 30 kept their 1.1 flavour and 17 went from SLVT to LVT
+where A0 took RVT. The three cells that B0's own ECO resized also moved, and
+are counted as resized.
 
 .. list-table::
    :header-rows: 1
@@ -473,9 +623,17 @@ ECO changed against A0 and fails above 4%:
      - Removed
      - Resized
      - Moved
-     - Changed, share of 54,794 standard cells
+     - Changed, share of 54,793 standard cells
    * - 133
      - 145
-     - 3
+     - 50
      - 164
-     - 445 (0.81%)
+     - 492 (0.90%)
+
+In 1.1 the count was 445 (0.81%), with 3 resized cells. The locked B0 goal
+``frozen_changed_pct`` counts changes against the ``[frozen]`` start of the
+B0 configuration instead. For release 1.2 that start is B0 1.1, which lets
+sign-off's ``frozen`` check prove that no place or wire moved, and so the goal
+reads the swap itself (9,625 of 54,781 cells, 17.6%, limit 4%). It stands in
+the pending list with that figure, and it is the reason why B0 1.2 is not
+signed off.

@@ -19,7 +19,7 @@ B0 1.1 path (``l2_req_ready`` to ``u_l2_port.l2_req_addr[18]``) read 107.6 ps
 against sign-off's 116.1 ps, and its A0 path 129.5 against 125.8 ps. The
 SPEF that it wrote was 84 MB against sign-off's 134 MB. We now extract from
 the 1.1 DEF with sign-off's own extractor and the kit's via resistances
-(``eco/vt_extract.tcl``). The same path then reads 116.4 ps on B0 and 126.9
+(``flow/extract.tcl``). The same path then reads 116.4 ps on B0 and 126.9
 ps on A0, within 1.1 ps of sign-off. The layout tool also keeps a margin of its
 own for estimated wires. With it the worst A0 path read 49.8 ps, so the swap
 and its checks take it off (``tools/extracted_hooks.tcl``). An early version
@@ -214,6 +214,27 @@ changes against the ``[frozen]`` start, which is B0 1.1 here, and so reads
 the swap itself (17.6%). It stands in the pending list with that figure,
 because the late-change terms count against the A0 that B0 derives from.
 
+Clean checkout
+--------------
+
+The first ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit dc61ca5, with
+``build/`` empty, rebuilt both 1.0 layouts and both 1.1 layouts with their
+checksums and made the 1.2 swap on each. Its final DEF and netlists equalled
+those of the working build. Both whole runs then failed on a missing file::
+
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/minuet_mmu/synth.v
+   SIGNOFF FAIL minuet_mmu (not signed off): 27 passed; failed: gatesim, size, equiv, record
+
+The resynthesised 1.1 netlist, which the configurations name as
+``files.synth``, was a prerequisite of ``release-1.1`` only, and
+``release-1.2`` depended on the 1.1 checksum check alone. It now depends on
+``release-1.1`` too (commit a314b41). Every other check of that run passed on
+A0, and on B0 every other check but the open goal. The own scripts on A0 1.2
+passed; the B0 own scripts were stopped when the checkout was replaced for
+the second run.
+
 Review findings
 ---------------
 
@@ -246,6 +267,20 @@ saw three bad runs fail: the dr2 fault patch on ``test=walk`` (``BENCH
 FAIL``), a bench copy without its ``BENCH PASS`` line (no BENCH line), and a
 run cut off by its time limit. ``bench-runs`` passed all 12 runs of
 design.json.
+
+Views
+-----
+
+The first 1.2 views took their SPEF and timing models from the layout tool's
+own extraction, on which many lane paths read over 20 ps lower than on
+sign-off's. The SS models then gave a ``minimum_period`` on ``clk`` of
+1,173.4 ps (A0) and 1,174.4 ps (B0) against 1,176 ps, less than 3 ps of
+margin where sign-off measures 25. The views now take the extraction that
+sign-off runs (``flow/extract.tcl``), and the models read 1,150.9 and
+1,151.0 ps. ``make views views-b0 views-cases`` built and read back both
+revisions' views (five bad inputs caught), and each model carries the block's
+leakage at its corner (A0 at SS 206.9 uW of standard cells beside 1,031.2 uW
+of SRAMs).
 
 Not run or not checked
 ----------------------
