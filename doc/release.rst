@@ -50,6 +50,10 @@ paths before and after, and the leakage by corner.
    * - whole sign-off with the record
      - SIGNOFF PASS, 30 passed (a0-1.2)
      - SIGNOFF OPEN, 29 passed, ``frozen_changed_pct`` open (b0-1.2)
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout of a314b41
+     - SIGNOFF PASS, 31 passed (a0-clean-1.2); own scripts passed
+     - SIGNOFF FAIL on the open goal alone, 30 passed (b0-clean-1.2); own
+       scripts passed
    * - worst setup, SS / hold, FF
      - +25.3 / +13.5 ps
      - +25.5 / +13.5 ps

@@ -235,6 +235,26 @@ A0, and on B0 every other check but the open goal. The own scripts on A0 1.2
 passed; the B0 own scripts were stopped when the checkout was replaced for
 the second run.
 
+The second run, the same command from a clean checkout of commit a314b41,
+took 51 minutes. It rebuilt 1.0 and 1.1 with their checksums, made the same
+1.2 layouts again (final DEF and netlists equal to the working build), and
+ended::
+
+   SIGNOFF PASS minuet_mmu: 31 passed; not applicable: antenna, rebuilt, levels
+   own scripts on build/minuet_mmu_a0_1.2: passed
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail frozen_changed_pct: 17.57 (at most 4) [open: ...]
+   SIGNOFF FAIL minuet_mmu_b0 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels
+   own scripts on build/minuet_mmu_b0_1.2: passed
+
+A0 1.2 passed at the release bars (run a0-clean-1.2). B0 1.2 failed them on
+the open goal alone (b0-clean-1.2), since the release bars allow nothing open.
+The ``lock`` check ran in that clone and passed. Its figures equal those of
+a0-1.2 and b0-1.2 (setup +25.3 and +25.5 ps, hold +13.5 ps, leakage 1.0485
+and 1.0489 mW, power 38.79 and 38.90 mW, mutants 29 of 30 and control 20 of
+20). CI (``.ci/run`` with no home folder) passed at commit 2179cb7 in 6.7
+minutes.
+
 Review findings
 ---------------
 

@@ -270,3 +270,43 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - a0-clean-1.2a
+     - dc61ca5
+     - clean checkout: 1.0 and 1.1 rebuilt with their checksums, swap to GDS; whole sign-off FAIL (no resynthesised netlist)
+     - +25.3 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_; layout of a0-1.2, byte for byte
+   * - b0-clean-1.2a
+     - dc61ca5
+     - the same checkout, B0, whole sign-off FAIL (the same missing file, and the open goal)
+     - +25.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_; layout of b0-1.2, byte for byte
+   * - a0-clean-1.2
+     - a314b41
+     - clean checkout: 1.0 and 1.1 rebuilt with their checksums, swap to GDS, whole sign-off PASS at the release bars
+     - +25.3 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_; layout of a0-1.2, byte for byte
+   * - b0-clean-1.2
+     - a314b41
+     - the same checkout, B0, whole sign-off at the release bars FAIL on the open goal alone
+     - +25.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_; layout of b0-1.2, byte for byte

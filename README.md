@@ -30,8 +30,11 @@ vias). The RTL stays at commit 416e3cd. Details are in the [release 1.2 run reco
 and the [release note](doc/release.rst).
 
 - Standard-cell leakage at SS fell 71.5% on A0 and 70.9% on B0 (target 40%), and the SLVT share from 10.3% to 0.3%.
-- A0 1.2: SIGNOFF PASS in a whole run (a0-1.2, 30 passed), own scripts passed.
-- B0 1.2: SIGNOFF OPEN (b0-1.2, 29 passed). Open is the locked goal `frozen_changed_pct`, which counts changes against
+- A0 1.2: SIGNOFF PASS in a whole run (a0-1.2, 30 passed) and at the release bars in one `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout of commit a314b41 (a0-clean-1.2, 31 passed), own scripts passed.
+- B0 1.2: SIGNOFF OPEN in a whole run (b0-1.2, 29 passed), and at the release bars in the same clean run SIGNOFF
+  FAIL on that open item alone (b0-clean-1.2, 30 passed), own scripts passed. Open is the locked goal
+  `frozen_changed_pct`, which counts changes against
   the `[frozen]` start. That start is B0 1.1 for this release, so the goal reads the swap itself (17.6%, limit 4%).
   The late-change terms count against the A0 that B0 derives from: B0 1.2 is 492 cells (0.90%) from A0 1.2, by the
   own script. The goal stands in [tb/pending](tb/pending) with that figure, and B0 1.2 cannot pass the release bars
@@ -40,8 +43,9 @@ and the [release note](doc/release.rst).
 - Open: the item above and the listed misses in the release note.
 
 Every figure below comes from the whole runs a0-1.2 and b0-1.2 on the layouts of commit 2b8a1ed, recorded in
-[runs/signoff.csv](runs/signoff.csv), or from the own scripts on the same layouts. The layouts of commit e8151f9
-have the same final DEF and netlist. The 1.1 figures are kept in the release note.
+[runs/signoff.csv](runs/signoff.csv), or from the own scripts on the same layouts. The clean checkout of commit
+a314b41 built the same final DEF and netlists and its runs gave the same figures. The 1.1 figures are kept in the
+release note.
 
 | Target | Required | A0 1.2 | B0 1.2 |
 | --- | --- | --- | --- |
@@ -68,7 +72,7 @@ have the same final DEF and netlist. The 1.1 figures are kept in the release not
 | Design-review faults | each caught by its bench run | 17 of 17 | 17 of 17 |
 | DRC, LVS, routing | clean | clean | clean |
 | B0 changed cells | <= 4% against the A0 it derives from | - | 492 against A0 1.2 (0.90%, own script); the locked goal reads 17.6% against B0 1.1 (open) |
-| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (30 passed); own scripts passed | SIGNOFF OPEN (29 passed, the goal above open); own scripts passed |
+| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed | SIGNOFF OPEN (29 passed, the goal above open); at the release bars FAIL on that goal alone; own scripts passed |
 
 Closed: specification, protocol models, reference model and testbench, the RTL at full size (frozen at commit
 416e3cd), floorplan through GDS, the design-review findings (F-1 to F-3 included), the B0 ECO, the 1.1 functional
