@@ -27,6 +27,16 @@ endef
 
 FORCE:
 
+# EXTRACTION
+# $(call extract_spef,DEF,SPEF,LOG): the routed layout's parasitics as sign-off extracts them (flow/extract.tcl), by the
+# open tool, which reads the DEF.
+define extract_spef
+	@mkdir -p $(dir $(2))
+	@DEF=$(1) SPEF=$(2).new THREADS=$(THREADS) openroad -no_splash -exit flow/extract.tcl > $(3) 2>&1 \
+	  || { tail -20 $(3); rm -f $(2).new; exit 1; }
+	@mv $(2).new $(2)
+endef
+
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 

@@ -16,10 +16,7 @@ VT_GUARD := 25
 define vt_rules
 # Sign-off's extractor, run from the DEF, since the layout tool's own extraction differs from it by several ps.
 $(1)/parasitics.spef: $(2)/finish.def flow/extract.tcl
-	@mkdir -p $(1)
-	@DEF=$(2)/finish.def SPEF=$$@.new THREADS=$(THREADS) openroad -no_splash -exit flow/extract.tcl > $(1)/extract.log 2>&1 \
-	  || { tail -20 $(1)/extract.log; rm -f $$@.new; exit 1; }
-	@mv $$@.new $$@
+	$$(call extract_spef,$(2)/finish.def,$$@,$(1)/extract.log)
 
 # The SPEF carries a date, so the stamp holds the extraction's inputs in its place.
 $(1)/route.stamp: eco/vt_swap.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(1)/parasitics.spef $(4) FORCE

@@ -1,6 +1,7 @@
 # RELEASE 1.2: TIMING AFTER THE SWAP
 # One mode at one corner, in a session of its own, on the finished database and the wires extracted from the 1.1
-# layout, which are unchanged. The wires are read ahead of the constraints, as in the swap. Setup must keep MIN_SETUP ps and hold 0.
+# layout, which are unchanged. The wires are read ahead of the constraints, as in the swap. Setup must keep
+# MIN_SETUP ps and hold 0.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 

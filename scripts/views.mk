@@ -47,16 +47,17 @@ $(2)/views_model.sdc: $(2)/views/$(TOP)_func.sdc
 	grep -v -E '^[[:space:]]*set_driving_cell' $$< > $$@
 
 # PARASITICS AND TIMING MODELS
-# One session for each corner, with that corner's libraries alone. The layout tool writes no leakage into the model,
-# so the block's leakage at that corner is added to its cell afterwards.
-$(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/finish.def flow/extract.tcl $(2)/views_model.sdc \
-  flow/views_corner.tcl $(VIEWS_HOOKS) \
-  $(VIEWS_LIBRARIES) scripts/views_leakage.py scripts/check_leakage.py
+# The kit has one set of extraction rules, so one extraction serves every corner's SPEF. One session for each corner,
+# with that corner's libraries alone. The layout tool writes no leakage into the model, so the block's leakage at
+# that corner is added to its cell afterwards.
+$(2)/views_parasitics.spef: $(2)/finish.def flow/extract.tcl
+	$$(call extract_spef,$(2)/finish.def,$$@,$(2)/views_extract.log)
+
+$(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/views_parasitics.spef $(2)/views_model.sdc \
+  flow/views_corner.tcl $(VIEWS_HOOKS) $(VIEWS_LIBRARIES) scripts/views_leakage.py scripts/check_leakage.py
 	@echo "parasitics and timing model of $(2)/finish.odb at $$*"
 	@mkdir -p $(2)/views
-	@DEF=$(2)/finish.def SPEF=$(2)/views/$(TOP)_$$*.spef.new THREADS=$(THREADS) openroad -no_splash -exit flow/extract.tcl \
-	  > $(2)/views_extract_$$*.log 2>&1 || { tail -20 $(2)/views_extract_$$*.log; exit 1; }
-	@mv $(2)/views/$(TOP)_$$*.spef.new $(2)/views/$(TOP)_$$*.spef
+	cp $(2)/views_parasitics.spef $(2)/views/$(TOP)_$$*.spef
 	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* MODEL_SDC=$(2)/views_model.sdc VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
 	  $(PNR) -exit flow/views_corner.tcl > $(2)/views_corner_$$*.log 2>&1 || { tail -20 $(2)/views_corner_$$*.log; exit 1; }
 	@! grep -E '^\[ERROR' $(2)/views_corner_$$*.log
