@@ -149,10 +149,12 @@ ci:
 # SIGN-OFF
 # Release 1.0 of each revision is rebuilt and checked, release 1.1 made from it by the functional ECO and checked, release 1.2
 # made from that by the threshold-voltage swap, signed off in a whole run, and held to the project's own scripts on its layout.
+# B0's whole run judges the late change against A0 1.2; a frozen check of its own shows that B0's swap kept B0 1.1's layout.
 # Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv; the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
 SIGNOFF_B0 := build/signoff_b0
+SIGNOFF_B0_SWAP := build/signoff_b0_swap
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
@@ -162,8 +164,9 @@ signoff: release-1.2
 	$(MAKE) --no-print-directory final-checks-a0-1.2 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
 	signoff run $(B0_CONFIG) --out $(SIGNOFF_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed B0-signoff"; \
 	$(MAKE) --no-print-directory final-checks-b0-1.2 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
+	signoff run signoff/$(TOP)_b0_swap.toml --only frozen --out $(SIGNOFF_B0_SWAP) -j $(SIGNOFF_JOBS) || failed="$$failed B0-swap-frozen"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: A0 1.2 and B0 1.2 signed off, own scripts passed"
 
 clean::
-	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0)
+	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0) $(SIGNOFF_B0_SWAP)

@@ -79,6 +79,11 @@ $(B0_12)/changed_from_a0.txt: $(A0_12)/finish.def $(B0_12)/finish.def eco/change
 release-1.2: release-1.1 release-1.1-check $(foreach folder,$(A0_12) $(B0_12),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/changed_cells.txt \
   $(folder)/leakage.txt $(folder)/swaps.png) $(B0_12)/changed_from_a0.txt
 
+.PHONY: release-1.2-check
+release-1.2-check: $(A0_12)/finish.def $(A0_12)/finish.v $(B0_12)/finish.def $(B0_12)/finish.v
+	grep -v "^#" eco/release_1.2.sha256 | (cd build && sha256sum --check --strict -)
+	@echo "release-1.2-check: the final DEF and netlist of A0 and B0 have the checksums of release 1.2"
+
 # Bad inputs: the timing check at a guard that the layout cannot keep must fail, and the 1.1 functional ECO, which
 # added and removed cells, is no flavour swap.
 vt-cases: $(A0_12)/finish.odb

@@ -195,22 +195,14 @@ fails = "bench:run/test=segment"
 
 # RELEASE 1.2
 # B0 1.2 is the routed B0 1.1 with logic cells swapped to slower flavours of themselves (eco/vt_swap.tcl), tried in
-# the order of A0 1.2's swaps and each checked at the B0 budgets. The flavours of a cell share footprint and pins, so the clock tree, every place, the ports, pins and outline and
-# every wire and via stay as they were.
+# the order of A0 1.2's swaps and each checked at the B0 budgets. The specification's late change is judged, as at
+# release 1.0, against the routed A0 that B0 derives from, here A0 1.2. That the swap kept every place, wire and via of
+# B0 1.1 is shown by signoff/minuet_mmu_b0_swap.toml, a configuration of the frozen check alone.
 [frozen]
-start = "build/minuet_mmu_b0_1.1/finish.def"
-keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-
-# A flavour swap neither adds nor removes a cell.
-[[goal]]
-figure = "cells_added_removed"
-value = "cells_added + cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_swapped"
-value = "cells_resized"
+start = "build/minuet_mmu_a0_1.2/finish.def"
+keep = ["clock_tree", "logic", "ports", "outline", "pins"]
+except = ["l2_*"]
+reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge"
 
 # Leakage and power of the TT workload no higher than release 1.1's (b0-release-1.1).
 [[goal]]
