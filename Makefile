@@ -10,6 +10,16 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# A speed grade builds in a folder of its own, with its period in ps and its own settings; both enter the stamps.
+CLK_PERIOD_PS ?=
+GRADE_SETTINGS ?=
+ifneq ($(CLK_PERIOD_PS),)
+export CLK_PERIOD_PS
+endif
+ifneq ($(GRADE_SETTINGS),)
+export GRADE_SETTINGS
+endif
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
@@ -41,7 +51,7 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 $(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LIBERTY) $(UTLB_ENTRIES))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LIBERTY) $(UTLB_ENTRIES)$(CLK_PERIOD_PS:%= %))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(synthesize)
@@ -51,12 +61,12 @@ synth: $(BUILD)/synth.v
 # LAYOUT THROUGH DETAILED PLACEMENT
 # Each stage reads the database of the stage before it and writes its own, so a run restarts at the first stage whose
 # inputs changed.
-LAYOUT_INPUTS := flow/setup.tcl flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
+LAYOUT_INPUTS := flow/setup.tcl flow/settings.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS) $(GRADE_SETTINGS)
 
 # $(call layout_stage,STAGE,INPUT)
 define layout_stage
 $(BUILD)/$(1).stamp: flow/$(1).tcl $(LAYOUT_INPUTS) $(2) FORCE
-	$$(call stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(2),$(PNR_VERSION))
+	$$(call stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(2),$(PNR_VERSION)$(CLK_PERIOD_PS:%= %))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$$(call layout_step,$(1))
@@ -120,6 +130,7 @@ equiv-final: $(BUILD)/finish.odb
 include eco/eco.mk
 include eco/func.mk
 include eco/vt.mk
+include grade/grade.mk
 include scripts/leakage.mk
 include scripts/views.mk
 
@@ -150,23 +161,27 @@ ci:
 # Release 1.0 of each revision is rebuilt and checked, release 1.1 made from it by the functional ECO and checked, release 1.2
 # made from that by the threshold-voltage swap, signed off in a whole run, and held to the project's own scripts on its layout.
 # B0's whole run judges the late change against A0 1.2; a frozen check of its own shows that B0's swap kept B0 1.1's layout.
+# The 1 GHz grade's release 1.3 is built after the 1.2 checksums have held, signed off and held to the own scripts.
 # Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv; the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
 SIGNOFF_B0 := build/signoff_b0
 SIGNOFF_B0_SWAP := build/signoff_b0_swap
+SIGNOFF_1GHZ := build/signoff_1ghz
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: release-1.2
+signoff: release-1.2 release-1.3
 	@failed=""; \
 	signoff run $(CONFIG) --out $(SIGNOFF_A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed A0-signoff"; \
 	$(MAKE) --no-print-directory final-checks-a0-1.2 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
 	signoff run $(B0_CONFIG) --out $(SIGNOFF_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed B0-signoff"; \
 	$(MAKE) --no-print-directory final-checks-b0-1.2 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
 	signoff run signoff/$(TOP)_b0_swap.toml --only frozen --out $(SIGNOFF_B0_SWAP) -j $(SIGNOFF_JOBS) || failed="$$failed B0-swap-frozen"; \
+	signoff run $(GRADE_CONFIG) --out $(SIGNOFF_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed 1GHz-signoff"; \
+	$(MAKE) --no-print-directory final-checks-1ghz SIGNOFF_OUT=$(SIGNOFF_1GHZ) || failed="$$failed 1GHz-own-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: A0 1.2 and B0 1.2 signed off, own scripts passed"
+	echo "signoff: A0 1.2, B0 1.2 and the 1 GHz grade signed off, own scripts passed"
 
 clean::
-	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0) $(SIGNOFF_B0_SWAP)
+	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0) $(SIGNOFF_B0_SWAP) $(SIGNOFF_1GHZ)

@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 1176 [get_ports clk]
+# A speed grade sets CLK_PERIOD_PS. Every core-clock budget and bound below is written for 1,176 ps and keeps its share
+# of the period, rounded up to the ps.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1176}]
+proc core_share {ps} { expr {int(ceil($ps * $::clk_period / 1176.0))} }
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name fab_clk -period 4000 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -39,30 +43,30 @@ set fabric [at_mean_arrival fab_clk]
 # Request ports
 set request_in [get_ports -filter "direction == input" req_*]
 set request_out [get_ports -filter "direction == output" req_*]
-set_input_delay {*}$core -max 470 $request_in
+set_input_delay {*}$core -max [core_share 470] $request_in
 set_input_delay {*}$core -min 0 $request_in
-set_output_delay {*}$core -max 470 $request_out
+set_output_delay {*}$core -max [core_share 470] $request_out
 set_output_delay {*}$core -min 0 $request_out
 
 # Response ports
 set response_out [get_ports rsp_*]
-set_output_delay {*}$core -max 470 $response_out
+set_output_delay {*}$core -max [core_share 470] $response_out
 set_output_delay {*}$core -min 0 $response_out
 
 # L2 port
 set l2_in [get_ports -filter "direction == input" l2_*]
 set l2_out [get_ports -filter "direction == output" l2_*]
-set_input_delay {*}$core -max 530 $l2_in
+set_input_delay {*}$core -max [core_share 530] $l2_in
 set_input_delay {*}$core -min 0 $l2_in
-set_output_delay {*}$core -max 530 $l2_out
+set_output_delay {*}$core -max [core_share 530] $l2_out
 set_output_delay {*}$core -min 0 $l2_out
 
 # Sideband
 set sideband_in [get_ports -filter "direction == input" sb_*]
 set sideband_out [get_ports -filter "direction == output" sb_*]
-set_input_delay {*}$core -max 420 $sideband_in
+set_input_delay {*}$core -max [core_share 420] $sideband_in
 set_input_delay {*}$core -min 0 $sideband_in
-set_output_delay {*}$core -max 420 $sideband_out
+set_output_delay {*}$core -max [core_share 420] $sideband_out
 set_output_delay {*}$core -min 0 $sideband_out
 
 # AHB-Lite slave
@@ -82,14 +86,14 @@ foreach port [get_ports scan_in*] {
   set flops [get_fanout -from $port -endpoints_only -only_cells -flat]
   if {![llength $flops]} continue
   set launch [expr {[get_full_name [lindex $flops 0]] in $fabric_flops ? $fabric : $core}]
-  set_input_delay {*}$launch -max 470 $port
+  set_input_delay {*}$launch -max [core_share 470] $port
   set_input_delay {*}$launch -min 0 $port
 }
 foreach port [get_ports scan_out*] {
   set flops [get_fanin -to $port -startpoints_only -only_cells -flat]
   if {![llength $flops]} continue
   set capture [expr {[get_full_name [lindex $flops 0]] in $fabric_flops ? $fabric : $core}]
-  set_output_delay {*}$capture -max 470 $port
+  set_output_delay {*}$capture -max [core_share 470] $port
   set_output_delay {*}$capture -min 0 $port
 }
 
@@ -97,8 +101,8 @@ foreach port [get_ports scan_out*] {
 # clk and fab_clk are unrelated. Every path between them ends on a synchroniser's first stage or on handshake data that a
 # synchronised request qualifies two destination edges later, so one core period bounds each: the data then settles before
 # the request that guards it can arrive.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
 # Hold between unrelated clocks means nothing, and the bounds above stay in force.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
@@ -106,9 +110,9 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 # RESETS
 # Both reset pins are asynchronous and reach the asynchronous set and clear of their synchronisers. Half a core period bounds
 # that net, so an assertion takes hold within the cycle in which it arrives.
-set_max_delay 588 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}] -to [all_registers -async_pins]
+set_max_delay [core_share 588] -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}] -to [all_registers -async_pins]
 # rst_n also forces each ready output low through an AND gate, and gets the 706 ps that a registered ready has before the
 # 470 ps outside, so an assertion at an edge is seen outside no later than a ready launched at that edge.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_*_ready sb_cmd_ready l2_rsp_ready}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_*_ready sb_cmd_ready l2_rsp_ready}]
 # Removal and hold mean nothing for an asynchronous pin, and the bounds above stay in force.
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

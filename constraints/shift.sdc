@@ -99,8 +99,9 @@ foreach port [get_ports scan_out*] {
 # CLOCK CROSSINGS
 # clk and fab_clk are unrelated in function, and no chain crosses between them. Every path between them ends on a
 # synchroniser's first stage or on held handshake data, bounded at one core period as in functional mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1176}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
 # Hold between unrelated clocks means nothing, and the bounds above stay in force.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]

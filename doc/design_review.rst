@@ -457,3 +457,113 @@ Release 1.2
      - ``make bench-run-cases`` (in CI): a fault patch, a bench without its
        ``BENCH PASS`` line and a run cut short all fail.
      - closed
+
+1 GHz speed grade
+-----------------
+
+The plan's section on the grade went to a reviewer with the requirements and
+the grade's limits, and nothing else. S-1 to S-5, S-8 and S-12 were raised as
+faults, the others as remarks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 24 8
+
+   * - No.
+     - Case
+     - Fix adopted
+     - Test or run
+     - Result
+   * - S-1
+     - The case for a layout of its own rested on the claim that the swap
+       would find almost no room on B0 1.1, which has only 346 endpoints under
+       100 ps at 1 GHz.
+     - The plan argues from the routed trial: 114.2 ps against 6.4 ps, no
+       endpoint under 100 ps, and twelve B0 1.1 endpoints under the swap's
+       guard. The swap was also tried on B0 1.1 at the grade's constraints
+       and guard, to compare leakage.
+     - ``make grade-probe``; the trial 1ghz-route-trial; the swap trial of
+       B0 1.1 (run record of the grade).
+     - closed: the swap stops on B0 1.1, whose lane-1 path into
+       ``la_next_vpn[19]`` falls below the guard with no swapped cell on it
+   * - S-2
+     - Hold at FF was carried over from B0's frozen tree, while the grade has
+       a new tree, placement, chain order and more SLVT.
+     - Hold is judged on the grade's own database, in both modes at FF,
+       before and after the swap. Inputs and outputs keep a minimum outside
+       delay of 0 ps.
+     - Sign-off's ``slack`` check on the trial and on release 1.3.
+     - closed: +9.7 ps at FF before the swap
+   * - S-3
+     - The trial stopped at detailed placement and so showed no closure.
+     - The trial was carried through the tree, routing and finishing, and
+       the plan gives the routed figures.
+     - 1ghz-route-trial (``signoff run --only`` timing, power and drop).
+     - closed: setup +114.3 ps at SS
+   * - S-4
+     - Leakage had no figure before and after the swap.
+     - Standard-cell leakage at SS, TT and FF before and after the swap,
+       beside B0 1.1 and B0 1.2, and the Vt mix after it. SS is the kit's
+       hottest corner (100 C); FF is at 0 C.
+     - ``scripts/check_leakage.py`` in ``make release-1.3``.
+     - closed
+   * - S-5
+     - The 15 ps guard was not derived in full, and it was not said whether
+       it covers checks other than register setup.
+     - The plan gives the sum (12.3 ps), the rounding and why no ECO margin
+       is kept. The swap's slack is the worst of every maximum-delay check,
+       bounds, recovery and gating included. The timing of our own tool
+       and sign-off's are compared again on the grade.
+     - ``vt_check`` after the swap against the whole sign-off of release
+       1.3.
+     - closed
+   * - S-6
+     - The budget table left out the response inputs and merged the shift
+       mode's budgets with AHB-Lite's.
+     - The response ports are all outputs, so that share binds nothing. The
+       table gives AHB-Lite and shift mode their own rows.
+     - Sign-off's ``sdc`` check of the grade.
+     - closed
+   * - S-7
+     - The shared SDC now depends on ``CLK_PERIOD_PS``, so A0 and B0 could
+       change, and 47.7% of 1 ns is not exact in floating point.
+     - At 1,176 ps the SDC writes the same constraints as before (3,218
+       lines of ``write_sdc``, identical). The release checksums of 1.0 to
+       1.2 must hold on a rebuild.
+     - ``make release-1.1-check release-1.2-check`` in the clean run;
+       sign-off's ``sdc`` check of the grade.
+     - closed: ``sdc`` passed on the trial
+   * - S-8
+     - The ``rst_n``-to-ready bound of one period would let ready fall after
+       the sender's edge.
+     - None needed. The bound ends at an output port, and the timer takes
+       its output delay off the bound: the ready outputs must fall within
+       600 ps of ``rst_n`` at 1 GHz (1,000 less 400), ``l2_rsp_ready``
+       within 549 ps. Recovery and removal are in sign-off's ``slack``.
+     - ``make grade-probe`` (required times 600.0 and 549.0 ps); the trial.
+     - not a fault
+   * - S-9
+     - The drop estimate assumed the power and counted VDD alone.
+     - Sign-off's ``ir`` check at the 1 GHz workload with the scaled SRAM
+       power, per rail.
+     - 1ghz-route-trial.
+     - closed: 1.28% VDD, 1.04% VSS at 44.8 mW
+   * - S-10
+     - The synchronisers lose 176 ps of resolution time.
+     - None. The kit's Liberty gives no resolution constant, so no MTBF
+       figure can be computed here. The synchronisers stay as two flops with
+       nothing between them.
+     - Sign-off's ``crossings`` check of the grade.
+     - open, listed
+   * - S-11
+     - A new tree changes the insertion delay that the core balanced for B0.
+     - The grade's views and the integration notes give its insertion per
+       corner.
+     - ``make views-1ghz``, ``make clock-insertion`` on release 1.3.
+     - closed
+   * - S-12
+     - The SRAMs have typical views only, and binding paths end on them.
+     - Their arcs and checks are derated 10% either way in the SDC, as in
+       B0, and sign-off marks such paths as estimates.
+     - Sign-off's ``slack`` check.
+     - closed

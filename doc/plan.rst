@@ -859,6 +859,179 @@ A0's order, each kept only if it holds the guard at the B0 budgets. B0 1.2
 then differs from A0 1.2 by B0's own ECO and the few swaps that B0's budgets
 refused.
 
+1 GHz speed grade
+-----------------
+
+The faster grade of the B0 core runs ``clk`` at 1,000 ps. ``fab_clk`` (4 ns),
+scan shift (10 ns), uncertainty, OCV and the corners stay as they are. Every
+core-clock budget keeps the share of the period that it has in B0, rounded up
+to 0.1%, and the SDC files compute them from ``CLK_PERIOD_PS``. The SDC takes
+each budget as written for 1,176 ps and scales it, rounding up to the ps, so
+at the default period it reads exactly as before. The response ports are all
+outputs, so the specification's response-input share binds nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - B0, 1,176 ps
+     - Grade, 1,000 ps
+   * - request in / out
+     - 590 / 470 ps
+     - 502 / 400 ps
+   * - response out
+     - 560 ps
+     - 477 ps
+   * - L2 in / out
+     - 530 ps
+     - 451 ps
+   * - sideband in / out
+     - 420 ps
+     - 358 ps
+   * - scan ports in functional mode
+     - 470 ps
+     - 400 ps
+   * - AHB-Lite in / out (``fab_clk``)
+     - 1.6 ns
+     - 1.6 ns
+   * - shift mode, every port / scan ports (10 ns clocks)
+     - 420 ps / 2.5 ns
+     - 420 ps / 2.5 ns
+   * - crossing bound, reset assertion, ``rst_n`` to ready outputs
+     - 1,176, 588 and 1,176 ps
+     - 1,000, 500 and 1,000 ps
+
+Binding paths
+~~~~~~~~~~~~~
+
+We timed every endpoint of the routed B0 1.1 at SS under these constraints,
+on sign-off's extraction of its layout (``make grade-probe``). Setup then
+holds at every endpoint, by 6.4 ps at worst. Register-to-register paths lose
+the full 176 ps, while port paths lose only the share of the budget that
+leaves with the period. The ports therefore drop out of the top of the list,
+except for the L2 ready input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints of ``clk`` (18,730)
+     - Worst
+     - Under 25 ps
+     - Under 50 ps
+     - Under 100 ps
+   * - lanes 0 to 3
+     - 6.4 ps
+     - 5
+     - 23
+     - 129
+   * - miss unit (unified-TLB SRAM address)
+     - 6.8 ps
+     - 5
+     - 21
+     - 42
+   * - L2 port (``l2_req_ready`` to the request registers)
+     - 19.4 ps
+     - 2
+     - 6
+     - 44
+   * - descriptor loader, micro-TLB, stager, others
+     - 36.3 ps
+     - 0
+     - 5
+     - 131
+
+The binding paths are the same four as at 850 MHz, less the port margin: the
+segment-base add into ``la_next_vpn`` of lane 1, from the lane's
+segment-select register; a lane's ``blocked`` flag into the address of the
+four unified-TLB ways; the scaled-index add of the EA stage; and the L2 ready
+input into the request address registers. None has slack to spare, and 346
+endpoints have less than 100 ps.
+
+A layout of its own
+~~~~~~~~~~~~~~~~~~~
+
+The grade is a layout of its own, not a timing ECO of routed B0 1.1. B0 1.1
+passes at 1 GHz by 6.4 ps, but its netlist was synthesised and repaired for
+another period. Twelve of its endpoints lie under the 15 ps guard of the
+leakage swap (below), so the swap must leave every cell on those paths as it
+is, and a repair that lifts them disturbs neighbours that have no slack
+either. Tried on B0 1.1 at the grade's constraints, the swap stopped after
+8,050 swaps: the lane-1 path into ``la_next_vpn[19]``, at 6.4 ps before, fell
+to 4.6 ps through the loads of swapped neighbours with no swapped cell of its
+own to give back. A fresh synthesis aims at the new period from the start, and a whole
+run from synthesis to GDS takes about six minutes on this machine.
+
+A trial placed the 1 GHz netlist with scan flops, clock gates, OCV and
+uncertainty in. Its worst setup path after detailed placement was
+-64.6 ps, from a micro-TLB payload flop (a scan flop of the smallest drive,
+266 ps to its output with eleven loads) through the lane's hit multiplexer
+into ``g_lane[0].u_lane.rsp[40]``. That is a sizing matter, which the repair
+after the clock tree resolves at 850 MHz too (-24.8 ps at the same stage).
+The walker's page-directory-cache SRAM enable followed at -54.1 ps. The
+trial global route used 20.5% of the tracks with no overflow after its extra
+iterations, and its static drop estimate was 1.17% on VDD and 0.91% on VSS.
+
+The trial then ran on through the clock tree, routing and finishing. Timed
+as the swap times it (SS, sign-off's extraction, 5% OCV), its worst setup
+path has 114.2 ps, from the descriptor loader's select register into its
+address register. No endpoint is under 100 ps and 15 are under 150 ps,
+against 346 under 100 ps on B0 1.1 at the same period. The layout of its own
+therefore gives the swap the room that B0 1.1 lacks, and its standard cells
+leaked 962.9 uW at SS before the swap against 722.9 uW for B0 1.1.
+
+What changes from the 850 MHz implementation:
+
+* Synthesis aims at 1,000 ps with the same script, flavours and SLVT price.
+  It gave 45,344 cells against 44,514 at 1,176 ps, and 1.7% SLVT against
+  1.1%.
+* The floorplan, outline, macro placement and channels stay as they are. The
+  congestion of the trial gives no reason to move them, and the SRAM paths
+  that bind come from lane logic, not from the channels.
+* The pins take B0's order from the floorplan stage on: the L2 group stands
+  in the reserved slots at the east end of the north edge, and its A0 slots
+  stay empty, so the grade is pin-compatible with B0. Its clock insertion is
+  its own, and the integration notes give it per corner.
+* Clock tree, hold repair and the repair aim (10 ps) are unchanged. Hold does
+  not depend on the period, but the tree, the placement and the flavours are
+  new, so hold at FF is judged on the grade's own database in both modes.
+  Every input and output keeps a minimum outside delay of 0 ps, as in B0.
+* The start utilisation stays at 50%, for 57.9% after routing in the trial.
+* The static drop scales with the power. At the workload B0 drew 38.9 mW at
+  850 MHz with the SRAMs at their typical view, so about 46 mW is expected at
+  1 GHz. The grid was sized for 50 mW and 2%.
+* SLVT may take up to 32% of the cells. The trial's repairs brought it to
+  15.0% before the leakage swap.
+* The SRAMs have a typical view only, and their arcs and checks are derated
+  by 10% either way, twice the OCV of the cells, as in B0. The SRAM paths of
+  the tables above carry that derate.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+After timing closes, the grade takes the swap of release 1.2. Its guard is
+15 ps, against 25 ps in release 1.2.
+
+* 10 ps stay for the aim of a later ECO's repair, so that a functional ECO
+  on the grade does not find paths to repair that it did not touch, each of
+  which would count against its size.
+* A functional ECO's side effects on untouched paths were 1.2 ps at most in
+  release 1.1.
+* Our timing and sign-off's differed by 1.1 ps on the worst path of B0 1.1.
+  On the grade it is measured again after the swap, and the run record gives
+  it.
+* These add to 12.3 ps, which we round up to the next 5 ps, as the guard of
+  release 1.2 was. The 10 ps that release 1.2 kept for a B0-sized timing ECO
+  is not needed, because the grade is already B0 and no such ECO follows.
+
+The swap's slack is the worst of every maximum-delay check, so the crossing,
+reset-assertion and ``rst_n``-to-ready bounds, recovery and clock-gate
+enables keep the guard as well as the register paths. Registers, clock gates
+and the clock tree keep their flavours, as in release 1.2.
+
+If a path cannot meet 1 GHz with the RTL of release 1.1, it is listed with
+its best figure and the RTL change that would close it, after three attempts
+that differ in cause.
+
 Verification
 ------------
 

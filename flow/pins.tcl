@@ -95,15 +95,22 @@ set slots [expr {[llength $north_pins] + $reserved_count}]
 set north_start [expr {$die_lx + $pin_edge_margin}]
 set north_pitch [expr {($die_ux - $die_lx - 2 * $pin_edge_margin) / ($slots - 1)}]
 set north_size [list [pin_width $north_layer] $pin_length]
+# In B0's floorplan the reserved group takes the empty slots and leaves its own empty.
 set slot 0
+set east_slot [llength $north_pins]
 foreach name $north_pins {
-  set x [on_track $north_layer [expr {$north_start + $slot * $north_pitch}] x]
+  set index $slot
+  if {$reserved_group_east && [string match $reserved_group $name]} {
+    set index $east_slot
+    incr east_slot
+  }
+  set x [on_track $north_layer [expr {$north_start + $index * $north_pitch}] x]
   place_pin -pin_name $name -layer $north_layer -pin_size $north_size \
     -location [list $x [expr {$die_uy - $pin_length / 2}]]
   incr slot
 }
-puts [format "pins: %d on the north edge at %.3f um, %d slots reserved at the east end" \
-  [llength $north_pins] $north_pitch $reserved_count]
+puts [format "pins: %d on the north edge at %.3f um, %d slots reserved, %s at the east end" \
+  [llength $north_pins] $north_pitch $reserved_count [expr {$reserved_group_east ? $reserved_group : "empty"}]]
 
 # WEST EDGE
 set west_start [expr {$die_uy - $pin_edge_margin}]

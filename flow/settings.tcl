@@ -20,6 +20,7 @@ set north_groups {
   sb_*
 }
 set reserved_group l2_*
+set reserved_group_east 0                   ;# B0's floorplan puts the group in the reserved slots
 set west_layer M4
 set west_groups {ahb_* clk fab_clk rst_n fab_rst_n scan_*}    ;# north to south
 set pin_edge_margin 2.0
@@ -126,3 +127,9 @@ set route_iterations 64
 # FINISHING
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set gds_allow_empty {fakeram.*}             ;# the kit has no layout of its SRAMs
+
+# SPEED GRADE
+# A speed grade's own settings (GRADE_SETTINGS) follow these and replace some of them.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

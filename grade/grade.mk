@@ -1,0 +1,74 @@
+# 1 GHZ SPEED GRADE
+# Included by the Makefile after eco/vt.mk. The grade is a layout of its own of the release 1.1 RTL in B0's floorplan,
+# built by the Makefile's own stages in a sub-make on its folder, with B0's constraints at CLK_PERIOD_PS. Release 1.3
+# is that layout after the threshold-voltage swap of release 1.2, at the grade's own guard.
+GRADE_BUILD := build/$(TOP)_1ghz
+GRADE_13 := build/$(TOP)_1ghz_1.3
+GRADE_SDC := $(GRADE_BUILD)/constraints/func.sdc
+GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
+GRADE_PERIOD := 1000
+GRADE_SETTINGS_FILE := grade/settings_1ghz.tcl
+# Setup slack in ps that every path of the grade keeps after the swap, derived in the plan (1 GHz speed grade).
+GRADE_GUARD := 15
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+
+# The sub-make builds the grade's folder as its own BUILD and needs none of the rules below.
+ifneq ($(BUILD),$(GRADE_BUILD))
+
+.PHONY: grade-place grade-layout release-1.3 release-1.3-check grade-probe final-checks-1ghz
+
+$(GRADE_SDC): $(B0_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LAYOUT
+# The sub-make reruns a stage only when its inputs' content changes. The result file changes only with the final
+# DEF or netlist, so the swap and checks after it start again only then.
+grade-place: $(GRADE_SDC)
+	+$(GRADE_MAKE) place place-report
+
+$(GRADE_BUILD)/layout.done: $(GRADE_SDC) FORCE
+	+$(GRADE_MAKE) layout
+	@cd $(GRADE_BUILD) && sha256sum synth.v finish.def finish.v > layout.done.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(GRADE_BUILD)/synth.v $(GRADE_BUILD)/finish.odb $(GRADE_BUILD)/finish.def $(GRADE_BUILD)/finish.v \
+  $(GRADE_BUILD)/finish.gds $(GRADE_BUILD)/scan_chains.txt: $(GRADE_BUILD)/layout.done ;
+
+grade-layout: $(GRADE_BUILD)/layout.done
+
+# RELEASE 1.3
+# Every step in the release folder runs at the grade's period.
+$(GRADE_13)/%: export CLK_PERIOD_PS := $(GRADE_PERIOD)
+
+$(eval $(call vt_rules,$(GRADE_13),$(GRADE_BUILD),$(GRADE_SDC),,$(GRADE_GUARD)))
+
+release-1.3: release-1.2-check $(addprefix $(GRADE_13)/,finish.gds vt_timing.txt changed_cells.txt leakage.txt swaps.png)
+
+release-1.3-check: $(GRADE_13)/finish.def $(GRADE_13)/finish.v
+	grep -v "^#" grade/release_1.3.sha256 | (cd build && sha256sum --check --strict -)
+	@echo "release-1.3-check: the final DEF and netlist of the 1 GHz grade have the checksums of release 1.3"
+
+# OWN SCRIPTS ON THE GRADE
+# Those of a 1.2 revision, with B0's pin order.
+final-checks-1ghz:
+	$(call func_checks,$(GRADE_13),--l2-east,$(SIGNOFF_OUT),$(GRADE_CHECKS))
+
+GRADE_CHECKS = $(MAKE) --no-print-directory $(GRADE_13)/vt_timing.txt $(GRADE_13)/leakage.txt || failed="$$failed timing-and-leakage";
+
+# B0 1.1 AT THE GRADE'S PERIOD
+# Every endpoint of the routed B0 1.1 timed at SS under the grade's constraints, for the plan.
+grade-probe: $(GRADE_BUILD)/b0_1.1_endpoints.txt
+
+$(GRADE_BUILD)/b0_1.1_endpoints.txt: $(B0_11)/finish.odb $(B0_12)/parasitics.spef $(GRADE_SDC) scripts/endpoint_slacks.tcl \
+  scripts/endpoint_summary.py
+	DB=$(B0_11)/finish.odb SPEF=$(B0_12)/parasitics.spef SDC=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) CORNER=SS \
+	  OUT=$(GRADE_BUILD)/b0_1.1_endpoints.rpt THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	  $(PNR) -exit scripts/endpoint_slacks.tcl > $(GRADE_BUILD)/b0_1.1_endpoints.log 2>&1 \
+	  || { tail -20 $(GRADE_BUILD)/b0_1.1_endpoints.log; exit 1; }
+	$(PYTHON) scripts/endpoint_summary.py $(GRADE_BUILD)/b0_1.1_endpoints.rpt > $@.new
+	@mv $@.new $@
+	@cat $@
+
+endif

@@ -1,0 +1,133 @@
+Release 1.3: the 1 GHz speed grade of B0
+========================================
+
+The grade is a layout of its own of the release 1.1 RTL (commit 416e3cd) in
+B0's floorplan, with ``clk`` at 1,000 ps and B0's budgets kept as shares of
+the period (``make release-1.3``). The plan (1 GHz speed grade) argues the
+choice and derives the swap's 15 ps guard. All runs below were made on this
+machine with 4 threads (8 for detailed routing).
+
+B0 1.1 at 1 GHz
+---------------
+
+``make grade-probe`` timed every endpoint of routed B0 1.1 at SS under the
+grade's constraints, on sign-off's extraction. Setup held everywhere, by
+6.4 ps at worst, with 12 endpoints under 25 ps, 55 under 50 ps and 346 under
+100 ps. The worst paths were the segment-base add into lane 1's
+``la_next_vpn[19]`` (6.4 ps), lane 3's ``blocked`` flag into the address of
+unified-TLB way 0 (6.8 ps), the scaled-index add of lane 2 (11.5 ps) and
+``l2_req_ready`` into ``u_l2_port.l2_req_addr[18]`` (19.4 ps). The release 1.2
+swap, tried on B0 1.1 at the grade's constraints and guard, stopped after
+8,050 swaps:
+
+    vt_swap: before the swap, worst setup 6.4 ps, TNS 0.0 ps
+    Error: vt_swap.tcl, 196 vt_swap: the path to g_lane[1].u_lane.la_next_vpn[19]$_DFF_P_/D is below the guard with no swapped cell on it
+
+Placement trial
+---------------
+
+Synthesis at 1,000 ps gave 45,344 cells (9,090 registers) and 1.7% SLVT. After
+detailed placement the worst setup path at SS was -64.6 ps, with 92, 72, 65
+and 87 failing endpoints in lanes 0 to 3, 37 in the walker and one scan
+output:
+
+    slack: func  clk      max    -64.6 ps at g_lane[0].u_lane.rsp[40]$_DFF_P_/D
+    unit: func  u_walker            -54.1 ps     37 failing  u_walker.u_pdc.g_way[0].u_sram.u_macro/ce_in
+    unit: func  port                 -9.8 ps      1 failing  scan_out[18]
+
+The lane path starts at a micro-TLB payload flop, an ``SDFHx1`` with eleven
+loads that takes 266 ps to its output, and runs through the hit multiplexer
+into the lane's response register. This is drive, not logic depth, and the
+repair after the tree is the stage that sizes it. The trial global route used
+20.5% of the tracks, with no overflow after its extra iterations (the
+tightest 2.3 um square at 106%), and the drop estimate read 1.17% on VDD and
+0.91% on VSS. Nothing pointed at the floorplan, so the trial went on to GDS
+unchanged.
+
+Clock tree, routing and finishing
+---------------------------------
+
+.. list-table:: Worst setup and hold of ``clk`` at SS (hold at FF after the tree)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Timer
+   * - detailed placement
+     - -64.6 ps
+     - +1.2 ps
+     - layout tool, estimated wires, ideal clocks
+   * - clock tree and repair
+     - +1.9 ps
+     - +1.1 ps
+     - layout tool, estimated wires with its margin
+   * - global route
+     - -20.6 ps
+     - -1.5 ps
+     - layout tool, before repair at global route
+   * - finished
+     - +39.6 ps
+     - +1.0 ps
+     - layout tool, with its margin for estimated wires
+   * - finished, extracted
+     - +114.2 ps
+     - +9.7 ps
+     - sign-off (1ghz-route-trial)
+
+The repairs after the tree inserted 1,861 hold cells, and the repair at
+global route 1,208 more. The finished layout has 56,078
+standard cells, 3,016 of them hold cells, 57.9% utilisation and 15.0% SLVT,
+with no DRC marker. The layout tool's margin for estimated wires explains the
+gap between its +39.6 ps and sign-off's +114.3 ps, as in release 1.2.
+
+1ghz-route-trial ran sign-off's timing, power and drop checks alone on the
+finished layout (``--only corners,parasitics,slack,clocks,electrical,sdc,
+constrained,power,ir``): all 9 passed.
+
+    slack setup/func/SS 0.11426 ns (at least 0), u_desc_loader.sel_q[2]$_DFFE_PP_/QN to u_desc_loader.address_q[15]$_DFFE_PP_/D
+    slack hold/func/FF 0.009668 ns (at least 0), req_fetch_cpl[0] to g_lane[0].u_lane.p_cpl[0]$_DFF_P_/D
+    drop/VDD 1.2833 % (at most 3), 8.98 mV at u_walker.u_pdc.g_way[0].u_sram.u_macro (30.159, 3.96)
+    drop/VSS 1.038 % (at most 3), 7.27 mV at u_walker.u_pdc.g_way[0].u_sram.u_macro (30.159, 4.344)
+    figures: power_mw=44.824 period_ns=1 setup_slack_ns=0.11426 hold_slack_ns=0.009668 timed_endpoints=38117
+
+Leakage recovery
+----------------
+
+The swap at the 15 ps guard found 17,250 candidates and held 1,041 registers,
+clock gates and tree cells. It swapped 15,907 cells and restored 3 for paths
+below the guard, for 15,904: 7,772 SLVT to RVT, 296 SLVT to LVT and 7,836 LVT
+to RVT. The lanes took 10,816 of them, the micro-TLB 1,922, the miss unit 929
+and the walker 747. The worst path at SS went from 114.2 to 15.1 ps
+(``u_miss_unit.hint_vpn[11]``), and 285 endpoints now have less than 25 ps.
+
+    vt_check: func SS setup 15.1 ps (at least 15), hold 30.0 ps: PASS
+    vt_check: func FF setup 283.0 ps (at least 0), hold 9.0 ps: PASS
+    vt_check: shift SS setup 603.3 ps (at least 0), hold 30.0 ps: PASS
+    vt_check: shift FF setup 814.8 ps (at least 0), hold 9.0 ps: PASS
+
+.. list-table:: Standard-cell leakage (``scripts/check_leakage.py``, uW)
+   :header-rows: 1
+
+   * - Corner
+     - B0 1.1
+     - B0 1.2
+     - grade before the swap
+     - grade, release 1.3
+   * - SS
+     - 722.9
+     - 210.5
+     - 962.9
+     - 225.4 (-76.6%)
+   * - TT
+     - 102.3
+     - 20.0
+     - 140.9
+     - 22.9 (-83.7%)
+   * - FF
+     - 64.3
+     - 12.2
+     - 88.7
+     - 14.0 (-84.2%)
+
+After the swap the standard cells are 95.2% RVT, 4.1% LVT and 0.6% SLVT.

@@ -1,0 +1,216 @@
+# The B0 core at 1 GHz: a layout of its own from the RTL of release 1.1, with B0's pin order and budgets kept as shares
+# of the period. The constraints are those of B0 under CLK_PERIOD_PS.
+include = ["signoff/minuet_mmu_1ghz.limits.toml"]
+name = "minuet_mmu_1ghz"
+design = "design_1ghz.json"
+patience = 2
+
+[files]
+synth = "build/minuet_mmu_1ghz/synth.v"
+def = "build/minuet_mmu_1ghz_1.3/finish.def"
+gds = "build/minuet_mmu_1ghz_1.3/finish.gds"
+
+[power]
+mode = "func"
+corner = "TT"
+
+# MODES
+# B0's functional constraints at the grade's period.
+[[mode]]
+name = "func"
+sdc = ["build/minuet_mmu_1ghz/constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+# PORTS
+[[timing.port]]
+name = ["clk", "fab_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan, and the chains are stitched by location after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion at the pin, release through the two-flop reset synchronisers in clk and fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.u_fabric_side.cross_req", "u_ahb_core_side.cross_ack"]
+reason = "request and acknowledge of the AHB command handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.u_fabric_side.cross_reg", "u_ahb_slave.u_fabric_side.cross_vpn", "u_ahb_slave.u_fabric_side.cross_bits",
+        "u_ahb_slave.u_fabric_side.cross_index", "u_ahb_core_side.rdata_q", "u_ahb_core_side.cross_inspect"]
+reason = "held command and response words, stable while the synchronised request or acknowledge that guards them is high"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["sb_rsp_code[3]"]
+reason = "segment-load fault codes run from 0 to 4, so bit 3 of the four-bit field is always 0; the width leaves room for more codes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a single-beat register slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] matters"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]"]
+reason = "no register of the map has a bit there: FLUSH and PARITY_INJECT use bits 2:0, INSPECT_INDEX bits 17:8 and 1:0, INVLPG bits 31:12"
+
+# FAULTS
+# The grade runs the RTL and bench of A0 and B0, so the same findings must fail the same runs.
+
+[[fault]]
+name = "dr1_three_operand_stall"
+patch = "tests/faults/dr1_three_operand_stall.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "dr2_cas_line_address"
+patch = "tests/faults/dr2_cas_line_address.patch"
+fails = "bench:run/test=walk"
+
+[[fault]]
+name = "dr3_stale_fill_cached"
+patch = "tests/faults/dr3_stale_fill_cached.patch"
+fails = "bench:run/test=walk"
+
+[[fault]]
+name = "dr4_one_attribute_pair"
+patch = "tests/faults/dr4_one_attribute_pair.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "dr5_registered_l2_ready"
+patch = "tests/faults/dr5_registered_l2_ready.patch"
+fails = "bench:run/test=walk"
+
+[[fault]]
+name = "dr6_read_data_late"
+patch = "tests/faults/dr6_read_data_late.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+name = "dr7_ungated_load0_ready"
+patch = "tests/faults/dr7_ungated_load0_ready.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "dr8_held_response_reset"
+patch = "tests/faults/dr8_held_response_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "r2_1_early_acknowledge"
+patch = "tests/faults/r2_1_early_acknowledge.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "r2_2_held_walk_survives"
+patch = "tests/faults/r2_2_held_walk_survives.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "r2_3_descriptor_unchecked"
+patch = "tests/faults/r2_3_descriptor_unchecked.patch"
+fails = "bench:run/test=segment"
+
+[[fault]]
+name = "r2_4_no_lane_drain"
+patch = "tests/faults/r2_4_no_lane_drain.patch"
+fails = "bench:run/test=segment"
+
+[[fault]]
+name = "r2_5_fault_keeps_entry"
+patch = "tests/faults/r2_5_fault_keeps_entry.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "r2_6_window_access_dropped"
+patch = "tests/faults/r2_6_window_access_dropped.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "g1_reset_transfer_served"
+patch = "tests/faults/g1_reset_transfer_served.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "g2_pde_fill_ignores_stale"
+patch = "tests/faults/g2_pde_fill_ignores_stale.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name = "g2_descriptor_no_wrap"
+patch = "tests/faults/g2_descriptor_no_wrap.patch"
+fails = "bench:run/test=segment"
+
+# LEAKAGE RECOVERY
+# The released grade is its routed layout with logic cells swapped to slower flavours of themselves (eco/vt_swap.tcl).
+# The flavours of a cell share footprint and pins, so the clock tree, every place, the ports, pins and outline and
+# every wire and via stay as they were.
+[frozen]
+start = "build/minuet_mmu_1ghz/finish.def"
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+
+# A flavour swap neither adds nor removes a cell.
+[[goal]]
+figure = "cells_added_removed"
+value = "cells_added + cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_swapped"
+value = "cells_resized"
