@@ -23,13 +23,11 @@ minuet_mmu_b0,bench_unified_hit_latency,7
 minuet_mmu_b0,bench_utlb_hit_latency,4
 minuet_mmu_b0,bench_utlb_hit_latency_3op,4
 minuet_mmu_b0,cell_area_um2,8106.84
-minuet_mmu_b0,cells_added_removed,0
-minuet_mmu_b0,cells_swapped,9625
 minuet_mmu_b0,core_area_um2,21025.8
 minuet_mmu_b0,die_area_um2,21694.7
 minuet_mmu_b0,excepted_endpoints,392
 minuet_mmu_b0,exceptions,17
-minuet_mmu_b0,frozen_changed_pct,17.57
+minuet_mmu_b0,frozen_changed_pct,0.903598
 minuet_mmu_b0,hold_slack_ns,0.013515
 minuet_mmu_b0,max_delays_ns,1.764
 minuet_mmu_b0,period_ns,1.176
