@@ -457,3 +457,15 @@ Release 1.2
      - ``make bench-run-cases`` (in CI): a fault patch, a bench without its
        ``BENCH PASS`` line and a run cut short all fail.
      - closed
+   * - F-4
+     - B0 1.2's ``[frozen]`` start was B0 1.1, so ``frozen_changed_pct``
+       counted the flavour swap (9,625 cells, 17.6%) and not the late change
+       against A0, and B0 1.2 could not pass the release bars. Release 1.1
+       had the same start one release back, so its goal read only the
+       functional ECO (43 cells).
+     - The start is A0 1.2's final DEF with release 1.0's keep list. The
+       swap's proof from B0 1.1, with every layer, runs as a configuration
+       of its own (``signoff/minuet_mmu_b0_swap.toml``, ``--only frozen``).
+     - b0-1.2b (whole run, 0.90%), b0-swap-1.2 (25 of 25), and the clean
+       run b0-clean-1.2b at the release bars.
+     - closed

@@ -310,3 +310,43 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-23 release 1.2 <2026-12-23-release-1.2.rst>`_; layout of b0-1.2, byte for byte
+   * - b0-1.2b
+     - 7a424d3
+     - B0 1.2, whole sign-off with the record, the late change judged against A0 1.2: PASS
+     - +25.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-23 B0 late change <2026-12-23-b0-late-change.rst>`_; layout of b0-1.2
+   * - b0-swap-1.2
+     - 7a424d3
+     - B0 1.2, ``frozen`` check alone from B0 1.1 with every layer: 25 of 25 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,107
+     - `2026-12-23 B0 late change <2026-12-23-b0-late-change.rst>`_
+   * - a0-clean-1.2b
+     - 6dcba95
+     - clean checkout: 1.0 to 1.2 rebuilt with their checksums, whole sign-off PASS at the release bars
+     - +25.3 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-23 B0 late change <2026-12-23-b0-late-change.rst>`_; layout of a0-1.2, byte for byte
+   * - b0-clean-1.2b
+     - 6dcba95
+     - the same checkout, B0, whole sign-off PASS at the release bars; the swap's ``frozen`` check passed
+     - +25.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-23 B0 late change <2026-12-23-b0-late-change.rst>`_; layout of b0-1.2, byte for byte

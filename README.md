@@ -22,29 +22,26 @@ The layouts of 1.2 are those of 1.1 with cells of slower flavours in the same pl
 
 ## Status
 
-**Release 1.2: A0 1.2 is signed off; B0 1.2 is not, with one locked goal open.** Release 1.2 recovers leakage on
-both revisions by a threshold-voltage swap on each routed 1.1 database (`make release-1.2`, eco/vt_swap.tcl): logic
-cells take slower flavours of themselves in place wherever every path keeps a 25 ps setup guard at SS, which the
-plan derives. No cell moved and no wire changed (sign-off's `frozen` check on every place and every layer with its
-vias). The RTL stays at commit 416e3cd. Details are in the [release 1.2 run record](runs/2026-12-23-release-1.2.rst)
-and the [release note](doc/release.rst).
+**Release 1.2: A0 1.2 and B0 1.2 are signed off.** Release 1.2 recovers leakage on both revisions by a
+threshold-voltage swap on each routed 1.1 database (`make release-1.2`, eco/vt_swap.tcl): logic cells take slower
+flavours of themselves in place wherever every path keeps a 25 ps setup guard at SS, which the plan derives. No cell
+moved and no wire changed (sign-off's `frozen` check on every place and every layer with its vias). The RTL stays at
+commit 416e3cd. Details are in the [release 1.2 run record](runs/2026-12-23-release-1.2.rst), the
+[record of B0's late change](runs/2026-12-23-b0-late-change.rst) and the [release note](doc/release.rst).
 
 - Standard-cell leakage at SS fell 71.5% on A0 and 70.9% on B0 (target 40%), and the SLVT share from 10.3% to 0.3%.
-- A0 1.2: SIGNOFF PASS in a whole run (a0-1.2, 30 passed) and at the release bars in one `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout of commit a314b41 (a0-clean-1.2, 31 passed), own scripts passed.
-- B0 1.2: SIGNOFF OPEN in a whole run (b0-1.2, 29 passed), and at the release bars in the same clean run SIGNOFF
-  FAIL on that open item alone (b0-clean-1.2, 30 passed), own scripts passed. Open is the locked goal
-  `frozen_changed_pct`, which counts changes against
-  the `[frozen]` start. That start is B0 1.1 for this release, so the goal reads the swap itself (17.6%, limit 4%).
-  The late-change terms count against the A0 that B0 derives from: B0 1.2 is 492 cells (0.90%) from A0 1.2, by the
-  own script. The goal stands in [tb/pending](tb/pending) with that figure, and B0 1.2 cannot pass the release bars
-  while it is open.
-- The 1.0 and 1.1 layouts of both revisions rebuild byte for byte (`make release-1.0`, `make release-1.1-check`).
-- Open: the item above and the listed misses in the release note.
+- One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 6dcba95 gave SIGNOFF PASS on A0 1.2
+  (a0-clean-1.2b, 31 passed) and on B0 1.2 (b0-clean-1.2b, 31 passed), and the own scripts passed on both.
+- B0's sign-off judges the late change against A0 1.2, the routed A0 that it derives from: `frozen_changed_pct`
+  reads 0.90% (limit 4%). A configuration of its own runs the `frozen` check alone from B0 1.1 and shows that the
+  swap kept every place, wire and via.
+- The 1.0, 1.1 and 1.2 layouts of both revisions rebuild byte for byte (`make release-1.0`, `make
+  release-1.1-check`, `make release-1.2-check`).
+- Open: the listed misses in the release note.
 
-Every figure below comes from the whole runs a0-1.2 and b0-1.2 on the layouts of commit 2b8a1ed, recorded in
+Every figure below comes from the whole runs a0-1.2 and b0-1.2b on the layouts of commit 2b8a1ed, recorded in
 [runs/signoff.csv](runs/signoff.csv), or from the own scripts on the same layouts. The clean checkout of commit
-a314b41 built the same final DEF and netlists and its runs gave the same figures. The 1.1 figures are kept in the
+6dcba95 built the same final DEF and netlists and its runs gave the same figures. The 1.1 figures are kept in the
 release note.
 
 | Target | Required | A0 1.2 | B0 1.2 |
@@ -71,13 +68,13 @@ release note.
 | Mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
 | Design-review faults | each caught by its bench run | 17 of 17 | 17 of 17 |
 | DRC, LVS, routing | clean | clean | clean |
-| B0 changed cells | <= 4% against the A0 it derives from | - | 492 against A0 1.2 (0.90%, own script); the locked goal reads 17.6% against B0 1.1 (open) |
-| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed | SIGNOFF OPEN (29 passed, the goal above open); at the release bars FAIL on that goal alone; own scripts passed |
+| B0 changed cells | <= 4% against the A0 it derives from | - | 0.90% against A0 1.2 (sign-off: 133 added, 145 removed, 50 resized, 167 moved; own script 492 cells) |
+| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed |
 
 Closed: specification, protocol models, reference model and testbench, the RTL at full size (frozen at commit
 416e3cd), floorplan through GDS, the design-review findings (F-1 to F-3 included), the B0 ECO, the 1.1 functional
 ECO and the 1.2 threshold-voltage swap on both revisions, the hand-off views and the project's own checks on both
-revisions. Open: the B0 goal above and the listed misses in the [release note](doc/release.rst).
+revisions. Open: the listed misses in the [release note](doc/release.rst).
 
 ## Layout of the repository
 
@@ -89,10 +86,10 @@ revisions. Open: the B0 goal above and the listed misses in the [release note](d
 | `model/` | Murphi models of the walker and invalidation protocol (`make model`) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | layout stages in Tcl, one per stage, each saving its database; the views' scripts |
-| `eco/` | the B0 ECO, the 1.1 functional ECO and the 1.2 threshold-voltage swap: their stages, the B0 constraint patch, the 1.1 RTL patch, the 1.0 and 1.1 checksums and the changed-cell count |
+| `eco/` | the B0 ECO, the 1.1 functional ECO and the 1.2 threshold-voltage swap: their stages, the B0 constraint patch, the 1.1 RTL patch, the 1.0, 1.1 and 1.2 checksums and the changed-cell count |
 | `tools/` | everything that names the tools: synthesis script, make include, hooks, equivalence job, tool versions |
 | `scripts/` | the project's own checks (utilisation, SLVT share, floorplan and scan, clock skew, scan shift, four-state reset run, standard-cell leakage, bench runs), the hold-buffer breakdown, the layout and swap pictures |
-| `signoff/` | sign-off configurations of A0 and B0 and the locked limits |
+| `signoff/` | sign-off configurations of A0 and B0, the frozen check of B0's swap from B0 1.1, and the locked limits |
 | `doc/` | plan, interface specification, design review, integration notes, release note |
 | `runs/` | run table, run records and `signoff.csv` |
 | `tests/cases/`, `tests/faults/` | inputs the project writes for its own checks; the faults that sign-off puts back |
@@ -115,8 +112,8 @@ rerun when the content of their inputs changes.
 | `make b0` | the B0 ECO on A0's final database: `build/minuet_mmu_b0/finish.*` and the changed-cell count |
 | `make release-1.0` | both 1.0 layouts rebuilt in `build/release_1.0` with the 1.1 RTL change reversed, held to the 1.0 checksums |
 | `make release-1.1` | the functional ECO on each 1.0 database: `build/minuet_mmu_a0_1.1/finish.*`, `build/minuet_mmu_b0_1.1/finish.*`, changed cells; `make release-1.1-check` holds them to the 1.1 checksums |
-| `make release-1.2` | the threshold-voltage swap on each 1.1 database: `build/minuet_mmu_a0_1.2/finish.*`, `build/minuet_mmu_b0_1.2/finish.*`, the timing of each mode at SS and FF, the leakage against 1.1, changed cells, the swap picture |
-| `make signoff` | release 1.0 rebuilt, release 1.1 made from it and checked, release 1.2 made from that, the whole sign-off of each 1.2 revision and the own scripts on each; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make release-1.2` | the threshold-voltage swap on each 1.1 database: `build/minuet_mmu_a0_1.2/finish.*`, `build/minuet_mmu_b0_1.2/finish.*`, the timing of each mode at SS and FF, the leakage against 1.1, changed cells, the swap picture; `make release-1.2-check` holds them to the 1.2 checksums |
+| `make signoff` | release 1.0 rebuilt, release 1.1 made from it and checked, release 1.2 made from that, the whole sign-off of each 1.2 revision, the own scripts on each and the frozen check of B0's swap; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make views views-b0` | hand-off views of A0 1.2 and B0 1.2 (GDS, DEF, LEF, netlists, SPEF and Liberty with leakage at SS, TT and FF, SDC per mode), read back |
 | `make final-checks-a0-1.2 final-checks-b0-1.2` | the own scripts on a released 1.2 layout (`-1.1` for 1.1) |
 | `make final-checks final-checks-b0` | the own scripts on the layouts of the RTL flow and the B0 ECO |
