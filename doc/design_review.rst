@@ -468,6 +468,7 @@ Release 1.2
        of its own (``signoff/minuet_mmu_b0_swap.toml``, ``--only frozen``).
      - b0-1.2b (whole run, 0.90%), b0-swap-1.2 (25 of 25), and the clean
        run b0-clean-1.2b at the release bars.
+     - closed
 
 1 GHz speed grade
 -----------------
