@@ -352,18 +352,138 @@ Timing models
 The timing models count every arc and check from the edge at the block's
 clock pin, and their arcs include the tree inside the block. In the core, a
 port slack read from a model is the real slack for the arrival that the core's
-tree gives the pin. A model timed alone, with the clock ideal at its pin and
-the outside delays counted from the same edge, gives the slack for a core that
-clocks its registers at the ports together with the pin. Against the block's
-own constraints its outputs then lose about the mean insertion and its inputs
-gain about as much (outputs up to 227 ps and inputs 252 ps at SS in ``make
-views-ports`` on A0 1.2). A few ready outputs lose less, because their worst
-path in the block starts at the ``rst_n`` pin, which no clock delays. The B0
-response outputs read -40.9 ps in the SS model for this reason alone
-(``rsp_load0_paddr[1]``, -16.7 ps on 1.1). Counted from the mean arrival, as
-the budgets are, the same output has 182.5 ps in the block (211.2 ps on 1.1).
-The L2 request outputs read 0.0 ps in A0 1.2's SS model and 227.0 ps in the
-block (``l2_req_addr[29]``).
+tree gives the pin.
+
+The port budgets count from the block's reference register instead, so a
+model timed alone under the block's own constraints has another reference. We
+read a model as follows, and ``make views-ports`` (A0) and ``make
+views-b0-ports`` (B0) do exactly this at SS and FF.
+
+- The open timer (``sta``) reads the corner's cell libraries, which the
+  constraints' drivers and derates name, and ``minuet_mmu_<corner>.lib``.
+- A netlist instantiates ``minuet_mmu`` with each pin on a port of its own
+  name, and is linked.
+- ``set ::clock_tree_built 1``, ``read_sdc minuet_mmu_func.sdc`` and
+  ``set_propagated_clock [all_clocks]`` follow.
+
+The helper of the SDC then finds the model's clock pins as the only
+registers, so every budget counts from the clock's arrival at the block's
+pin, behind the constraints' BUFx8. A session that also reads the abstract
+(``openroad`` with ``minuet_mmu.lef``) takes the model for a macro, finds no
+register and counts from the clock's edge, so the arrival at the pin then
+belongs to the offsets below (251.6 ps in place of 239.7 ps for setup on
+``clk`` at A0 SS). Sign-off counts the same budgets from its
+reference register, the register nearest the mean arrival, and the open
+timer takes that register's late arrival for setup and its early arrival for
+hold. A slack read from a model therefore moves to sign-off's reference by
+two offsets, the arrival at the reference register less the arrival at the
+model's clock pin:
+
+- an output's setup slack gains the setup offset, and its hold slack loses
+  the hold offset,
+- an input's setup slack loses the setup offset, and its hold slack gains the
+  hold offset,
+- the bound from ``rst_n`` to the ready outputs counts from the pin's edge and
+  takes no offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Reference register, early and late (ps)
+     - Model clock pin, early and late (ps)
+     - Hold offset (ps)
+     - Setup offset (ps)
+   * - ``clk``, SS, A0
+     - 210.4, 251.6
+     - 10.4, 11.9
+     - 200.0
+     - 239.7
+   * - ``clk``, SS, B0
+     - 212.4, 250.8
+     - 10.4, 11.9
+     - 202.0
+     - 238.9
+   * - ``clk``, FF, A0
+     - 128.6, 151.0
+     - 5.2, 5.9
+     - 123.4
+     - 145.1
+   * - ``clk``, FF, B0
+     - 129.2, 151.1
+     - 5.2, 6.0
+     - 123.9
+     - 145.2
+   * - ``fab_clk``, SS, A0 and B0
+     - 148.8, 172.6
+     - 14.2, 16.1
+     - 134.7
+     - 156.5
+   * - ``fab_clk``, FF, A0 and B0
+     - 96.2, 110.3
+     - 7.0, 8.0
+     - 89.1
+     - 102.3 (B0 102.4)
+
+The reference registers are those that runs a0-1.2 and b0-1.2 name
+(``u_seg_regs.g_seg[4].value_q[49]`` for ``clk`` on A0 at SS), timed in the
+open timer on the views' netlist, parasitics and SDC. The helper picks the
+register nearest the mean, and a few hundredths of a ps decide between
+neighbours, so a session of our own can pick another register with another
+spread (0.8 ps further out on B0 at SS). The tables therefore take the arrival
+at sign-off's register by name.
+
+The models are written with their clock pins driven ideally, so the first net
+of each tree lies inside every arc. A driver at the pin also sees that net's
+whole capacitance, which puts the model's clock a few ps after the block's.
+At A0 SS the model's arrival at ``l2_req_addr[29]`` comes 3.8 ps after
+sign-off's on the late side and 2.3 ps after on the early side. As written,
+the models read up to 5.1 ps better than sign-off on the input setup checks
+(``ahb_hwdata[16]``) and 4.9 ps on the output hold checks
+(``ahb_hrdata[18]``) at SS, and 0.2 ps on the hold check of
+``ahb_hwdata[2]`` at FF, on both revisions. The views therefore lower every
+early clock-to-output arc and raise every setup check by the whole delay of
+the constraints' clock driver into the model's clock pin, and raise each hold
+check by the delay of its own input's driver into its pin
+(``scripts/views_ports.py``). The library comment of each model gives its
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, A0 and B0 (ps)
+     - ``fab_clk`` (ps)
+     - Hold checks (ps)
+   * - SS
+     - 10.42 and 10.44
+     - 14.17 and 14.16
+     - 0.47 to 15.21
+   * - TT
+     - 7.07 and 7.09
+     - 9.60
+     - 0.34 to 10.49
+   * - FF
+     - 5.22 and 5.23
+     - 7.05
+     - 0.27 to 7.96
+
+In the block the same driver delays the clock too, so a model widened by the
+driver's whole delay reads the clock no later than the block does. The
+widened models read no port better than sign-off (Port figures
+below). The largest hold widening is that of the AHB write data, whose pins
+carry up to 11.8 fF of wire.
+
+The layout tool is not used for port figures. It times a budget's reference
+register as a capture clock, early for setup and late for hold, and credits
+the clock path that the reference shares with the launching register, where
+the open timer takes the reference on the side of the data and credits
+nothing. On ``l2_req_addr[29]`` at A0 SS, against sign-off's reference
+register, the layout tool reads 220.8 ps of setup slack and the open timer
+255.4 ps: the reference's spread of 41.2 ps (210.4 to 251.6 ps) less 6.6 ps of
+shared path. With its own choice of reference register it read the outputs
+up to 34 ps below sign-off at SS and 18 ps at FF (227.0 ps on
+``l2_req_addr[29]``).
 
 The models carry the tree only as its ends. Each has a ``min_clock_tree_path``
 and a ``max_clock_tree_path`` arc on ``clk`` and on ``fab_clk``, for the
@@ -382,9 +502,9 @@ sign-off's extraction the models' ``minimum_period`` on ``clk`` at SS is
 leaves the 25 ps of the swap's guard. The 1.1 models gave 995.0 and
 1,004.3 ps.
 
-The layout tool can't write the mean into the views. The following was tried
-in the layout tool, on the A0 1.0 release database at SS with the views'
-parasitics and model constraints.
+The layout tool can't write the reference into the views. The following was
+tried in the layout tool, on the A0 1.0 release database at SS with the
+views' parasitics and model constraints.
 
 - ``write_timing_model`` takes only the corner or scene and the library and
   cell names, and refuses any other option.
@@ -400,6 +520,231 @@ parasitics and model constraints.
   project writes, not the tool. The tool's ``write_sdc`` does keep a
   ``set_clock_latency -source``, but a source latency moves the block's launch
   and capture together and tells the core nothing about the tree inside.
+
+Port figures
+~~~~~~~~~~~~
+
+The tables give the worst slack of each interface as read from the models
+beside sign-off's, in ps, from ``make views-ports`` and ``make
+views-b0-ports`` on the 1.2 layouts against runs a0-1.2 and b0-1.2. Sign-off
+records port slacks only at the outputs, so an input's sign-off figure is
+that of the block in the open timer on the views' netlist, parasitics and
+SDC, counted from sign-off's reference register. So counted, that block gives
+sign-off's figure at all 826 output checks of each revision and corner to
+0.01 ps.
+
+.. list-table:: A0 1.2
+   :header-rows: 1
+
+   * - Ports, check
+     - SS model
+     - SS sign-off
+     - FF model
+     - FF sign-off
+   * - ``req_*`` in, setup
+     - 267.1
+     - 275.0
+     - 467.6
+     - 470.9
+   * - ``req_*`` in, hold
+     - 67.5
+     - 73.2
+     - 27.1
+     - 31.1
+   * - ``req_*_ready`` out, setup
+     - 341.1
+     - 345.0
+     - 514.7
+     - 517.4
+   * - ``req_*_ready`` out, hold
+     - 176.6
+     - 183.6
+     - 80.2
+     - 83.1
+   * - ``rsp_*`` out, setup
+     - 310.9
+     - 315.2
+     - 505.7
+     - 508.4
+   * - ``rsp_*`` out, hold
+     - 126.5
+     - 133.5
+     - 55.5
+     - 58.4
+   * - ``l2_*`` in, setup
+     - 18.9
+     - 27.3
+     - 313.6
+     - 317.3
+   * - ``l2_*`` in, hold
+     - 77.9
+     - 85.6
+     - 44.5
+     - 49.3
+   * - ``l2_*`` out, setup
+     - 251.6
+     - 255.4
+     - 437.5
+     - 439.9
+   * - ``l2_*`` out, hold
+     - 196.8
+     - 204.2
+     - 92.6
+     - 95.6
+   * - ``sb_*`` in, setup
+     - 353.7
+     - 366.6
+     - 552.8
+     - 557.5
+   * - ``sb_*`` in, hold
+     - 96.4
+     - 116.3
+     - 31.9
+     - 42.5
+   * - ``sb_*`` out, setup
+     - 425.1
+     - 425.6
+     - 583.2
+     - 583.6
+   * - ``sb_*`` out, hold
+     - 110.1
+     - 117.1
+     - 50.8
+     - 53.8
+   * - ``ahb_*`` in, setup
+     - 1,583.1
+     - 1,603.4
+     - 1,986.1
+     - 1,995.6
+   * - ``ahb_*`` in, hold
+     - 44.7
+     - 61.3
+     - 12.9
+     - 21.4
+   * - ``ahb_*`` out, setup
+     - 1,927.1
+     - 1,933.6
+     - 2,151.2
+     - 2,154.6
+   * - ``ahb_*`` out, hold
+     - 113.5
+     - 122.1
+     - 50.7
+     - 54.7
+
+.. list-table:: B0 1.2
+   :header-rows: 1
+
+   * - Ports, check
+     - SS model
+     - SS sign-off
+     - FF model
+     - FF sign-off
+   * - ``req_*`` in, setup
+     - 189.9
+     - 197.5
+     - 357.2
+     - 360.8
+   * - ``req_*`` in, hold
+     - 61.6
+     - 68.3
+     - 22.7
+     - 26.8
+   * - ``req_*_ready`` out, setup
+     - 323.6
+     - 327.7
+     - 506.4
+     - 509.2
+   * - ``req_*_ready`` out, hold
+     - 185.2
+     - 192.2
+     - 85.5
+     - 88.4
+   * - ``rsp_*`` out, setup
+     - 209.9
+     - 214.0
+     - 411.4
+     - 414.1
+   * - ``rsp_*`` out, hold
+     - 127.6
+     - 134.5
+     - 56.5
+     - 59.4
+   * - ``l2_*`` in, setup
+     - 33.4
+     - 41.0
+     - 309.3
+     - 312.4
+   * - ``l2_*`` in, hold
+     - 110.5
+     - 116.3
+     - 60.8
+     - 63.6
+   * - ``l2_*`` out, setup
+     - 175.9
+     - 176.6
+     - 404.3
+     - 404.6
+   * - ``l2_*`` out, hold
+     - 201.6
+     - 208.5
+     - 102.9
+     - 105.8
+   * - ``sb_*`` in, setup
+     - 363.8
+     - 371.9
+     - 554.0
+     - 557.4
+   * - ``sb_*`` in, hold
+     - 101.6
+     - 120.6
+     - 35.6
+     - 45.7
+   * - ``sb_*`` out, setup
+     - 385.1
+     - 385.7
+     - 560.6
+     - 560.8
+   * - ``sb_*`` out, hold
+     - 109.9
+     - 116.9
+     - 51.2
+     - 54.2
+   * - ``ahb_*`` in, setup
+     - 1,583.3
+     - 1,603.6
+     - 1,986.2
+     - 1,995.7
+   * - ``ahb_*`` in, hold
+     - 44.6
+     - 60.7
+     - 12.8
+     - 21.1
+   * - ``ahb_*`` out, setup
+     - 1,927.0
+     - 1,933.5
+     - 2,151.4
+     - 2,154.9
+   * - ``ahb_*`` out, hold
+     - 113.5
+     - 122.1
+     - 50.7
+     - 54.7
+
+No port of either revision reads better from its model than from sign-off,
+in either check at either corner. The closest is the bound from ``rst_n`` to
+``l2_rsp_ready`` at FF, 0.2 ps below sign-off on A0, and every clocked port
+reads at least 2.4 ps below. The table targets read every port, not only the
+worst of each interface, and fail on a figure that they can't read, on a
+block that departs from sign-off by more than 0.1 ps at an output, and on any
+port where a model reads better than sign-off. On the models before widening,
+whose sessions ``make views`` keeps as ``views_drivers_SS.tsv`` and
+``views_drivers_FF.tsv`` in each revision's folder, ``scripts/views_ports.py
+table`` fails on 1,958 port checks of A0 and 1,961 of B0. ``make
+views-cases`` shows them failing on a model whose arc to ``l2_req_addr[29]``
+is 60 ps short and on a model session that lacks a port, and the widening
+refusing a model widened before. The TT models are written and widened the
+same way but are not compared.
 
 Resets
 ------

@@ -9,10 +9,14 @@ VIEWS_HOOKS := tools/views_hooks.tcl
 VIEWS_LIBRARIES := flow/settings.tcl flow/libraries.tcl
 # The timer's messages that fail a read-back: errors, and parasitics or cells that the netlist does not match.
 TIMER_FAULTS := '^Error|^Warning.*(\.spef|not found)'
+# The port tables compare the models with the whole sign-off runs of make signoff at the slow and fast corners.
+VIEW_PORT_CORNERS := SS FF
+VIEWS_SIGNOFF_A0 ?= build/signoff_a0
+VIEWS_SIGNOFF_B0 ?= build/signoff_b0
 
 .PHONY: views views-b0 views-ports views-b0-ports views-cases
 
-# $(call views_rules,TARGET,FOLDER,CONFIG)
+# $(call views_rules,TARGET,FOLDER,CONFIG,SIGNOFF_RUN)
 define views_rules
 $(1)_FILES := $(addprefix $(2)/views/$(TOP),.gds .def .lef .v _sim.v $(VIEW_MODES:%=_%.sdc) \
   $(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_%.lib))
@@ -49,12 +53,14 @@ $(2)/views_model.sdc: $(2)/views/$(TOP)_func.sdc
 # PARASITICS AND TIMING MODELS
 # The kit has one set of extraction rules, so one extraction serves every corner's SPEF. One session for each corner,
 # with that corner's libraries alone. The layout tool writes no leakage into the model, so the block's leakage at
-# that corner is added to its cell afterwards.
+# that corner is added to its cell afterwards. The model is then timed as the core reads it, and its early clock arcs
+# and its checks are widened by the drivers of the SDC view (scripts/views_ports.py tells why).
 $(2)/views_parasitics.spef: $(2)/finish.def flow/extract.tcl
 	$$(call extract_spef,$(2)/finish.def,$$@,$(2)/views_extract.log)
 
 $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/views_parasitics.spef $(2)/views_model.sdc \
-  flow/views_corner.tcl $(VIEWS_HOOKS) $(VIEWS_LIBRARIES) scripts/views_leakage.py scripts/check_leakage.py
+  $(2)/views/$(TOP)_func.sdc $(2)/views/$(TOP)_sim.v flow/views_corner.tcl flow/views_ports.tcl $(VIEWS_HOOKS) \
+  $(VIEWS_LIBRARIES) scripts/views_leakage.py scripts/check_leakage.py scripts/views_ports.py
 	@echo "parasitics and timing model of $(2)/finish.odb at $$*"
 	@mkdir -p $(2)/views
 	cp $(2)/views_parasitics.spef $(2)/views/$(TOP)_$$*.spef
@@ -62,6 +68,10 @@ $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_%.lib: $(2)/finish.odb $(2)/views_par
 	  $(PNR) -exit flow/views_corner.tcl > $(2)/views_corner_$$*.log 2>&1 || { tail -20 $(2)/views_corner_$$*.log; exit 1; }
 	@! grep -E '^\[ERROR' $(2)/views_corner_$$*.log
 	@$(PYTHON) scripts/views_leakage.py $(2)/finish.v $(2)/views/$(TOP)_$$*.lib $$*
+	@VIEWS=$(2)/views CORNER=$$* DESIGN=model SDC=$(2)/views/$(TOP)_func.sdc OUT=$(2)/views_drivers_$$*.tsv \
+	  sta -no_splash -exit flow/views_ports.tcl > $(2)/views_drivers_$$*.log 2>&1 || { tail -20 $(2)/views_drivers_$$*.log; exit 1; }
+	@! grep -E $(TIMER_FAULTS) $(2)/views_drivers_$$*.log
+	@$(PYTHON) scripts/views_ports.py widen $(2)/views/$(TOP)_$$*.lib $(2)/views_drivers_$$*.tsv
 
 # READ BACK
 # The abstract and the timing models in the layout tool, each corner's parasitics in the timer on the simulation
@@ -82,38 +92,47 @@ $(2)/views_spef_%.log: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_sim.v flow/vie
 	@mv $$@.new $$@
 
 # PORT SLACKS OF THE MODELS
-# For the run record: at each corner, the port slacks of the block and of its Liberty cell in a wrapper, under the same
-# functional constraints.
+# At the slow and the fast corner, in the open timer: the block on its extracted wires and the model in a wrapper, each
+# under the functional SDC view. The table reads every port from the model beside sign-off's figure, and fails on a
+# figure that it can't read, on a block that does not give sign-off's figures, and on any port where the model is
+# optimistic.
 $(1)-ports: $(2)/views_ports.txt
 
-$(2)/views_ports_%_block.tsv: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_func.sdc flow/views_ports.tcl $(VIEWS_HOOKS) \
-  $(VIEWS_LIBRARIES)
-	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* DESIGN=block SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
-	  VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
-	  $(PNR) -exit flow/views_ports.tcl > $(2)/views_ports_$$*_block.log 2>&1 || { tail -20 $(2)/views_ports_$$*_block.log; exit 1; }
+$(2)/views_ports_%_block.tsv: $(2)/views/$(TOP)_%.spef $(2)/views/$(TOP)_sim.v $(2)/views/$(TOP)_func.sdc \
+  $(4)/timing/func/%/sta.tsv flow/views_ports.tcl $(VIEWS_LIBRARIES)
+	@VIEWS=$(2)/views CORNER=$$* DESIGN=block SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
+	  REFERENCE_PINS="$$$$(awk -F'\t' '$$$$1 == "reference" { print $$$$2, $$$$3 }' $(4)/timing/func/$$*/sta.tsv)" \
+	  sta -no_splash -threads $(THREADS) -exit flow/views_ports.tcl > $(2)/views_ports_$$*_block.log 2>&1 \
+	  || { tail -20 $(2)/views_ports_$$*_block.log; exit 1; }
+	@! grep -E $(TIMER_FAULTS) $(2)/views_ports_$$*_block.log
 
-$(2)/views_ports_%_model.tsv: $(2)/views/$(TOP)_%.lib $(2)/views/$(TOP).lef $(2)/views/$(TOP)_func.sdc flow/views_ports.tcl \
-  $(VIEWS_HOOKS) $(VIEWS_LIBRARIES)
-	@BUILD=$(2) VIEWS=$(2)/views CORNER=$$* DESIGN=model SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
-	  VIEWS_HOOKS=$(VIEWS_HOOKS) THREADS=$(THREADS) \
-	  $(PNR) -exit flow/views_ports.tcl > $(2)/views_ports_$$*_model.log 2>&1 || { tail -20 $(2)/views_ports_$$*_model.log; exit 1; }
+$(2)/views_ports_%_model.tsv: $(2)/views/$(TOP)_%.lib $(2)/views/$(TOP)_sim.v $(2)/views/$(TOP)_func.sdc \
+  flow/views_ports.tcl $(VIEWS_LIBRARIES)
+	@VIEWS=$(2)/views CORNER=$$* DESIGN=model SDC=$(2)/views/$(TOP)_func.sdc OUT=$$@ \
+	  sta -no_splash -exit flow/views_ports.tcl > $(2)/views_ports_$$*_model.log 2>&1 \
+	  || { tail -20 $(2)/views_ports_$$*_model.log; exit 1; }
+	@! grep -E $(TIMER_FAULTS) $(2)/views_ports_$$*_model.log
 
-$(2)/views_ports.txt: $(VIEW_CORNERS:%=$(2)/views_ports_%_block.tsv) $(VIEW_CORNERS:%=$(2)/views_ports_%_model.tsv) \
-  scripts/views_ports.py
-	$(PYTHON) scripts/views_ports.py $(2) $(VIEW_CORNERS) > $$@
+$(2)/views_ports.txt: $(VIEW_PORT_CORNERS:%=$(2)/views_ports_%_block.tsv) $(VIEW_PORT_CORNERS:%=$(2)/views_ports_%_model.tsv) \
+  scripts/views_ports.py $(4)/report.json
+	@$(PYTHON) scripts/views_ports.py table $(2) $(2)/finish.def $(4) $(VIEW_PORT_CORNERS) > $$@.new \
+	  || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
 	@cat $$@
 endef
 
-$(eval $(call views_rules,views,$(A0_12),$(CONFIG)))
-$(eval $(call views_rules,views-b0,$(B0_12),$(B0_CONFIG)))
+$(eval $(call views_rules,views,$(A0_12),$(CONFIG),$(VIEWS_SIGNOFF_A0)))
+$(eval $(call views_rules,views-b0,$(B0_12),$(B0_CONFIG),$(VIEWS_SIGNOFF_B0)))
 
 # BAD VIEWS
 # The read-back must catch an abstract with an obstruction moved from M3 to M8 and a pin moved off its layer, a timing
 # model with a pin renamed, parasitics that lack one loaded net, and the layout netlist, with its taps and fillers, in
-# place of the simulation netlist. The leakage step must refuse a model that already holds a leakage figure.
+# place of the simulation netlist. The leakage step must refuse a model that already holds a leakage figure, and the
+# widening one that was widened before. The port table must fail on a model whose arc to l2_req_addr[29] is 60 ps
+# short, which reads optimistic there, and on a model session that lacks a port.
 CASES_DIR := $(A0_12)/views_cases
 
-views-cases: $(views_FILES)
+views-cases: $(views_FILES) $(A0_12)/views_ports_SS_block.tsv $(A0_12)/views_ports_SS_model.tsv
 	@rm -rf $(CASES_DIR)
 	@mkdir -p $(CASES_DIR)
 	@sed -e '/^  OBS/,/^  END/s/LAYER M3 ;/LAYER M8 ;/' -e '0,/LAYER M4 ;/s//LAYER M6 ;/' \
@@ -140,4 +159,22 @@ views-cases: $(views_FILES)
 	@cp $(A0_12)/views/$(TOP)_SS.lib $(CASES_DIR)/leakage_twice.lib
 	! $(PYTHON) scripts/views_leakage.py $(A0_12)/finish.v $(CASES_DIR)/leakage_twice.lib SS > $(CASES_DIR)/leakage_twice.log
 	grep -q 'FAIL views leakage: .* no leakage yet' $(CASES_DIR)/leakage_twice.log
-	@echo "views-cases: 5 bad inputs caught"
+	@cp $(A0_12)/views/$(TOP)_SS.lib $(CASES_DIR)/widened_twice.lib
+	! $(PYTHON) scripts/views_ports.py widen $(CASES_DIR)/widened_twice.lib $(A0_12)/views_drivers_SS.tsv \
+	  > $(CASES_DIR)/widened_twice.log
+	grep -q 'FAIL views-ports: .* needs an empty library comment' $(CASES_DIR)/widened_twice.log
+	@mkdir -p $(CASES_DIR)/short_arc $(CASES_DIR)/missing_port
+	@perl -pe '$$pin = /pin\("l2_req_addr\[29\]"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$table = /cell_(rise|fall)\(/ ? 1 : /^\s*\}/ ? 0 : $$table;' \
+	  -e 's/(-?[0-9.]+)/sprintf("%.2f", $$1 - 60)/ge if $$pin && $$table && /"/' $(A0_12)/views/$(TOP)_SS.lib > $(CASES_DIR)/short_arc.lib
+	VIEWS=$(A0_12)/views CORNER=SS DESIGN=model MODEL=$(CASES_DIR)/short_arc.lib SDC=$(A0_12)/views/$(TOP)_func.sdc \
+	  OUT=$(CASES_DIR)/short_arc/views_ports_SS_model.tsv sta -no_splash -exit flow/views_ports.tcl > $(CASES_DIR)/short_arc.log 2>&1
+	@cp $(A0_12)/views_ports_SS_block.tsv $(CASES_DIR)/short_arc/
+	! $(PYTHON) scripts/views_ports.py table $(CASES_DIR)/short_arc $(A0_12)/finish.def $(VIEWS_SIGNOFF_A0) SS \
+	  > $(CASES_DIR)/short_arc.txt
+	grep -q '^FAIL SS l2_req_addr\[29\] setup: .* (optimistic)$$' $(CASES_DIR)/short_arc.txt
+	@cp $(A0_12)/views_ports_SS_block.tsv $(CASES_DIR)/missing_port/
+	@grep -v -P '^port\trsp_fetch_valid\t' $(A0_12)/views_ports_SS_model.tsv > $(CASES_DIR)/missing_port/views_ports_SS_model.tsv
+	! $(PYTHON) scripts/views_ports.py table $(CASES_DIR)/missing_port $(A0_12)/finish.def $(VIEWS_SIGNOFF_A0) SS \
+	  > $(CASES_DIR)/missing_port.txt
+	grep -q '^FAIL SS rsp_fetch_valid: not in the model' $(CASES_DIR)/missing_port.txt
+	@echo "views-cases: 8 bad inputs caught"
