@@ -10,14 +10,20 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# A speed grade builds in a folder of its own, with its period in ps and its own settings; both enter the stamps.
+# A speed grade builds in a folder of its own, with its period in ps and its own layout and synthesis settings, which
+# all enter the stamps.
 CLK_PERIOD_PS ?=
 GRADE_SETTINGS ?=
+GRADE_SYNTH ?=
+GRADE_NETLIST_EDIT ?=
 ifneq ($(CLK_PERIOD_PS),)
 export CLK_PERIOD_PS
 endif
 ifneq ($(GRADE_SETTINGS),)
 export GRADE_SETTINGS
+endif
+ifneq ($(GRADE_SYNTH),)
+export GRADE_SYNTH
 endif
 
 include tools/tools.mk
@@ -48,13 +54,15 @@ define extract_spef
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(GRADE_SYNTH) $(GRADE_NETLIST_EDIT)
 
 $(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LIBERTY) $(UTLB_ENTRIES)$(CLK_PERIOD_PS:%= %))
 
+# A grade's edit of the netlist keeps synthesis's own beside it.
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(synthesize)
+	$(if $(GRADE_NETLIST_EDIT),cp $@ $(BUILD)/synth_gatesyn.v && $(PYTHON) $(GRADE_NETLIST_EDIT) $@)
 
 synth: $(BUILD)/synth.v
 

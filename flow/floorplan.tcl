@@ -33,6 +33,10 @@ set core_width [expr {sqrt($core_area * $core_aspect)}]
 set core_height [expr {$core_area / $core_width}]
 set rows [expr {2 * int(ceil($core_height / $row_height / 2.0))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
+if {$core_rows ne ""} {
+  set rows $core_rows
+  set sites $core_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

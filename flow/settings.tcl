@@ -3,6 +3,8 @@ set site asap7sc7p5t
 set start_utilisation 0.50
 set core_aspect 2.0                         ;# width over height
 set core_margin 1.08
+set core_rows ""                            ;# a fixed core in rows and sites, else sized on the netlist
+set core_sites ""
 set signal_layers M2-M7                     ;# M1 is left to cell pins and rails
 set clock_layers M4-M7
 set top_layer M7

@@ -11,7 +11,7 @@ GRADE_SETTINGS_FILE := grade/settings_1ghz.tcl
 # Setup slack in ps that every path of the grade keeps after the swap, derived in the plan (1 GHz speed grade).
 GRADE_GUARD := 15
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
-  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) GRADE_SYNTH=grade/synth_1ghz.tcl GRADE_NETLIST_EDIT=grade/reset_bypass.py
 
 # The sub-make builds the grade's folder as its own BUILD and needs none of the rules below.
 ifneq ($(BUILD),$(GRADE_BUILD))
@@ -37,6 +37,21 @@ $(GRADE_BUILD)/synth.v $(GRADE_BUILD)/finish.odb $(GRADE_BUILD)/finish.def $(GRA
   $(GRADE_BUILD)/finish.gds $(GRADE_BUILD)/scan_chains.txt: $(GRADE_BUILD)/layout.done ;
 
 grade-layout: $(GRADE_BUILD)/layout.done
+
+# Bad inputs: a bypass cell whose third term is no consensus term, and a netlist whose synchroniser outputs lost their
+# names, must both fail the rewrite.
+.PHONY: grade-cases
+grade-cases: $(GRADE_BUILD)/layout.done
+	@mkdir -p $(GRADE_BUILD)/cases
+	perl -0pe 's/(OA222x\d_ASAP7_75t_\w+ \S+ \(\n    \.Y\(\\u_fabric_reset\.rst_sync_n \),(?:\n.*?){4}\n    \.C1\()\w+/$${1}scan_en/' \
+	  $(GRADE_BUILD)/synth_gatesyn.v > $(GRADE_BUILD)/cases/no_consensus.v
+	! cmp -s $(GRADE_BUILD)/synth_gatesyn.v $(GRADE_BUILD)/cases/no_consensus.v
+	! $(PYTHON) grade/reset_bypass.py $(GRADE_BUILD)/cases/no_consensus.v > $(GRADE_BUILD)/cases/no_consensus.log 2>&1
+	grep -q 'FAIL reset_bypass: .* has no consensus term' $(GRADE_BUILD)/cases/no_consensus.log
+	sed 's/u_fabric_reset\.rst_sync_n /u_fabric_reset_rst_sync_n /' $(GRADE_BUILD)/synth_gatesyn.v > $(GRADE_BUILD)/cases/unnamed.v
+	! $(PYTHON) grade/reset_bypass.py $(GRADE_BUILD)/cases/unnamed.v > $(GRADE_BUILD)/cases/unnamed.log 2>&1
+	grep -q 'FAIL reset_bypass: 2 of 3 synchroniser outputs' $(GRADE_BUILD)/cases/unnamed.log
+	@echo "grade-cases: a bypass without its consensus term and a netlist without the kept nets are caught"
 
 # RELEASE 1.3
 # Every step in the release folder runs at the grade's period.

@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # Included by the Makefile after tools/tools.mk, which gives PNR, the layout tool's command, and after eco/vt.mk, which
 # names the released 1.2 folders. The views of a revision are written from its final database into FOLDER/views, never
-# committed, and read back before the target ends. `views` and `views-b0` are those of the released A0 1.2 and B0 1.2.
+# committed, and read back before the target ends. `views` and `views-b0` are those of the released A0 1.2 and B0 1.2,
+# `views-1ghz` those of the 1 GHz grade's release 1.3.
 PYTHON ?= python3
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -13,8 +14,9 @@ TIMER_FAULTS := '^Error|^Warning.*(\.spef|not found)'
 VIEW_PORT_CORNERS := SS FF
 VIEWS_SIGNOFF_A0 ?= build/signoff_a0
 VIEWS_SIGNOFF_B0 ?= build/signoff_b0
+VIEWS_SIGNOFF_1GHZ ?= build/signoff_1ghz
 
-.PHONY: views views-b0 views-ports views-b0-ports views-cases
+.PHONY: views views-b0 views-1ghz views-ports views-b0-ports views-1ghz-ports views-cases
 
 # $(call views_rules,TARGET,FOLDER,CONFIG,SIGNOFF_RUN)
 define views_rules
@@ -123,6 +125,9 @@ endef
 
 $(eval $(call views_rules,views,$(A0_12),$(CONFIG),$(VIEWS_SIGNOFF_A0)))
 $(eval $(call views_rules,views-b0,$(B0_12),$(B0_CONFIG),$(VIEWS_SIGNOFF_B0)))
+ifdef GRADE_13
+$(eval $(call views_rules,views-1ghz,$(GRADE_13),$(GRADE_CONFIG),$(VIEWS_SIGNOFF_1GHZ)))
+endif
 
 # BAD VIEWS
 # The read-back must catch an abstract with an obstruction moved from M3 to M8 and a pin moved off its layer, a timing

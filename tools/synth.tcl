@@ -46,6 +46,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # placement brings. With 5% more, the lanes missed by up to 290 ps after global placement; with 15% more, by 34 ps.
 set_timing_derate -late 1.20 -cell_delay
 
+# A speed grade's own synthesis settings (GRADE_SYNTH) come last.
+if {[info exists ::env(GRADE_SYNTH)] && $::env(GRADE_SYNTH) ne ""} {
+  source $::env(GRADE_SYNTH)
+}
+
 synthesize -effort high -stages $out/synth_stages
 
 # RESULTS
