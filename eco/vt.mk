@@ -12,7 +12,7 @@ VT_GUARD := 25
 
 .PHONY: release-1.2 vt-cases
 
-# $(call vt_rules,FOLDER,START,SDC,SWAP_LIST[,GUARD])
+# $(call vt_rules,FOLDER,START,SDC,SWAP_LIST[,GUARD[,HOLD_UNTIMED]])
 define vt_rules
 # Sign-off's extractor, run from the DEF, since the layout tool's own extraction differs from it by several ps.
 $(1)/parasitics.spef: $(2)/finish.def flow/extract.tcl
@@ -20,13 +20,13 @@ $(1)/parasitics.spef: $(2)/finish.def flow/extract.tcl
 
 # The SPEF carries a date, so the stamp holds the extraction's inputs in its place.
 $(1)/route.stamp: eco/vt_swap.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(1)/parasitics.spef $(4) FORCE
-	$$(call stamp,eco/vt_swap.tcl flow/extract.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(4),$(PNR_VERSION) guard $(or $(5),$(VT_GUARD)))
+	$$(call stamp,eco/vt_swap.tcl flow/extract.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(4),$(PNR_VERSION) guard $(or $(5),$(VT_GUARD))$(if $(6), untimed held))
 
 # The finishing stage reads route.odb, so the swap writes its database under that name.
 $(1)/route.odb: $(1)/route.stamp
 	@echo "threshold-voltage swap of $(2)/finish.odb into $$@"
 	@mkdir -p $(1)
-	@BUILD=$(1) START_DB=$(2)/finish.odb SDC=$(3) SWAP_LIST=$(4) SETUP_GUARD=$(or $(5),$(VT_GUARD)) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	@BUILD=$(1) START_DB=$(2)/finish.odb SDC=$(3) SWAP_LIST=$(4) SETUP_GUARD=$(or $(5),$(VT_GUARD)) HOLD_UNTIMED=$(6) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
 	  $(PNR) -exit eco/vt_swap.tcl > $(1)/route.log 2>&1 || { grep '^vt_swap:' $(1)/route.log; tail -20 $(1)/route.log; exit 1; }
 	@grep '^vt_swap:' $(1)/route.log
 

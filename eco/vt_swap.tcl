@@ -97,6 +97,10 @@ proc lib_cell {name} {
   return [lindex [get_lib_cells -quiet */$name] 0]
 }
 
+# The swap times functional mode alone, where case analysis leaves the scan-enable tree untimed, so neither the paths
+# through such a cell nor the slews that it drives are judged here. With HOLD_UNTIMED they keep their flavour: on the
+# 1 GHz grade sign-off read 321.7 ps behind a swapped scan-enable inverter against the 320 ps limit.
+set hold_untimed [env_or HOLD_UNTIMED 0]
 set candidates {}
 set held 0
 if {[env_or SWAP_LIST ""] ne ""} {
@@ -120,6 +124,10 @@ if {[env_or SWAP_LIST ""] ne ""} {
     set master_name [$master getName]
     if {[$master getType] ne "CORE" || [flavour $master_name] ni {SL L}} continue
     if {[$inst findITerm CLK] ne "NULL" || [string match ICG* $master_name] || [clock_cell $inst] || [$inst isDoNotTouch]} {
+      incr held
+      continue
+    }
+    if {$hold_untimed && [output_slack [$inst getName]] >= 1e29} {
       incr held
       continue
     }

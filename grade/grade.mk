@@ -57,7 +57,8 @@ grade-cases: $(GRADE_BUILD)/layout.done
 # Every step in the release folder runs at the grade's period.
 $(GRADE_13)/%: export CLK_PERIOD_PS := $(GRADE_PERIOD)
 
-$(eval $(call vt_rules,$(GRADE_13),$(GRADE_BUILD),$(GRADE_SDC),,$(GRADE_GUARD)))
+# Cells that functional mode leaves untimed keep their flavour (eco/vt_swap.tcl).
+$(eval $(call vt_rules,$(GRADE_13),$(GRADE_BUILD),$(GRADE_SDC),,$(GRADE_GUARD),1))
 
 release-1.3: release-1.2-check $(addprefix $(GRADE_13)/,finish.gds vt_timing.txt changed_cells.txt leakage.txt swaps.png)
 
