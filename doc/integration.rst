@@ -29,7 +29,8 @@ Views
 ``make views`` (A0) and ``make views-b0`` (B0) write the views of a revision
 into ``build/minuet_mmu_a0_1.2/views`` and ``build/minuet_mmu_b0_1.2/views``,
 and read each one back before they end. ``make views-cases`` shows that the
-read-back and the leakage step catch five bad inputs. None of them is
+read-back, the leakage step, the widening and the port table catch eight bad
+inputs. None of them is
 committed.
 
 .. list-table::
@@ -982,3 +983,80 @@ added, 145 removed, 50 resized and 167 moved, of 54,781 placed cells). It
 counts the three resized cells that also moved in both figures. That the swap
 kept every place, wire and via of B0 1.1 is shown by a ``frozen`` check of
 its own (``signoff/minuet_mmu_b0_swap.toml``).
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade of the B0 core is a layout of its own, ``minuet_mmu`` from the
+same RTL, delivered as release 1.3 in ``build/minuet_mmu_1ghz_1.3``. ``clk``
+runs at 1,000 ps; ``fab_clk``, scan shift, resets, scan chains and function are
+those of B0. Every signal pin has B0 1.2's position and layer (the 1,052
+signal pins of the two DEFs are identical), so the grade drops into the B0
+floorplan. The outline is B0's, 207.09 x 104.76 um. Only the supply straps, the
+cells and the clock tree are its own. ``make views-1ghz`` writes its views, as
+for the 850 MHz revisions, with the functional SDC at the grade's period set
+in its first lines.
+
+The core's budgets are B0's, kept as the same share of the period and rounded
+up to the ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input (ps)
+     - Output (ps)
+   * - request (``req_*``)
+     - 502
+     - 400
+   * - response (``rsp_*``)
+     - -
+     - 477
+   * - L2 (``l2_*``)
+     - 451
+     - 451
+   * - sideband (``sb_*``)
+     - 358
+     - 358
+   * - AHB-Lite (``ahb_*``, ``fab_clk``)
+     - 1,600
+     - 1,600
+   * - scan ports in functional mode
+     - 400
+     - 400
+
+The minimum outside delay is 0 ps on every port, as in B0. The tree is the
+grade's own, so the core balances ``clk`` and ``fab_clk`` to the insertion
+below (``make clock-insertion SKEW_BUILD=build/minuet_mmu_1ghz_1.3
+SIGNOFF_OUT=build/signoff_1ghz`` on the parasitics of run 1ghz-1.3), not to
+B0's. The ``clk`` mean is 2.6 ps earlier than B0 1.2's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean (ps)
+     - Registers (ps)
+   * - ``clk``, SS
+     - 229.0
+     - 219.4 to 239.5
+   * - ``clk``, TT
+     - 171.3
+     - 164.2 to 178.8
+   * - ``clk``, FF
+     - 139.2
+     - 132.5 to 145.7
+   * - ``fab_clk``, SS
+     - 156.2
+     - 153.7 to 165.5
+   * - ``fab_clk``, TT
+     - 121.1
+     - 116.0 to 126.1
+   * - ``fab_clk``, FF
+     - 101.4
+     - 94.0 to 104.1
+
+The grade's timing models are read as B0's (Timing models), with the offsets
+of its own reference registers, and ``make views-1ghz-ports`` prints their
+port figures beside sign-off's.
+

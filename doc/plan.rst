@@ -979,6 +979,16 @@ against 346 under 100 ps on B0 1.1 at the same period. The layout of its own
 therefore gives the swap the room that B0 1.1 lacks, and its standard cells
 leaked 962.9 uW at SS before the swap against 722.9 uW for B0 1.1.
 
+The trial's whole sign-off then failed twice, on points that the timing did
+not show. Its die came out one site wider than B0's, because the floorplan
+sizes the core on the netlist, so the grade now fixes the core at B0's 380
+rows of 3,795 sites. And synthesis had built the fabric reset
+synchroniser's scan bypass as a hazard-free multiplexer, whose consensus term
+let ``fab_rst_n`` reach 79 registers in functional mode. The grade's
+synthesis keeps the three synchronisers as cells of their own, and the
+redundant term is taken out of the netlist before the layout. The released
+layout is that second run. The run record gives both.
+
 What changes from the 850 MHz implementation:
 
 * Synthesis aims at 1,000 ps with the same script, flavours and SLVT price.
