@@ -505,7 +505,8 @@ faults, the others as remarks.
        before and after the swap. Inputs and outputs keep a minimum outside
        delay of 0 ps.
      - Sign-off's ``slack`` check on the trial and on release 1.3.
-     - closed: +9.7 ps at FF before the swap
+     - closed: +9.7 ps at FF on the trial, +12.3 ps in both modes on
+       release 1.3 (1ghz-1.3)
    * - S-3
      - The trial stopped at detailed placement and so showed no closure.
      - The trial was carried through the tree, routing and finishing, and
@@ -528,7 +529,7 @@ faults, the others as remarks.
        and sign-off's are compared again on the grade.
      - ``vt_check`` after the swap against the whole sign-off of release
        1.3.
-     - closed
+     - closed: 15.0 ps against sign-off's 15.5 ps on 1ghz-1.3
    * - S-6
      - The budget table left out the response inputs and merged the shift
        mode's budgets with AHB-Lite's.
@@ -558,8 +559,8 @@ faults, the others as remarks.
      - The drop estimate assumed the power and counted VDD alone.
      - Sign-off's ``ir`` check at the 1 GHz workload with the scaled SRAM
        power, per rail.
-     - 1ghz-route-trial.
-     - closed: 1.28% VDD, 1.04% VSS at 44.8 mW
+     - 1ghz-route-trial and 1ghz-1.3.
+     - closed: 1.28% VDD, 1.04% VSS at 45.0 mW on release 1.3
    * - S-10
      - The synchronisers lose 176 ps of resolution time.
      - None. The kit's Liberty gives no resolution constant, so no MTBF

@@ -1,13 +1,77 @@
-Minuet-MMU release 1.2
+Minuet-MMU release 1.3
 ======================
 
-Release 1.2 delivers both revisions of the Minuet-MMU hard block to core
-integration: A0 with the base port budgets, and B0, the timing ECO on the
-routed A0 that moves the L2 port to the east end of the north edge for the
-core's B0 floorplan and meets the B0 request and response budgets.
+Release 1.3 delivers three views of the Minuet-MMU hard block to core
+integration: A0 with the base port budgets, B0, the timing ECO on the routed
+A0 that moves the L2 port to the east end of the north edge for the core's B0
+floorplan and meets the B0 request and response budgets, and the 1 GHz speed
+grade of B0. A0 and B0 are those of release 1.2, and rebuild byte for byte.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+Release 1.3 adds the grade and changes no function. The grade is a layout of
+its own from the release 1.1 RTL (commit 416e3cd) in B0's floorplan, with
+``clk`` at 1,000 ps and every core-clock budget of B0 kept as the same share of
+the period. The plan (1 GHz speed grade) gives the binding paths from B0 1.1
+at the new period, argues a layout of its own against an ECO of B0 1.1, and
+derives the swap's guard of 15 ps. A reviewer with no part in the plan raised
+twelve points, recorded in the design review with their fixes. The run record
+of the grade gives the trial, the worst paths at each stage, the leakage and
+the review.
+
+- The constraints are the same files as B0's. They take ``CLK_PERIOD_PS`` and
+  scale each budget written for 1,176 ps, rounding up to the ps, and read
+  exactly as before at the default period.
+- The grade closed at its first layout, with +114.3 ps at SS. Its whole
+  sign-off then failed twice. Synthesis had built the fabric reset
+  synchroniser's scan bypass with a consensus term on ``fab_rst_n`` that case
+  analysis cannot remove (``crossings``), and the die came out one site wider
+  than B0's (``die_area_um2``). The grade now keeps the synchronisers as cells
+  of their own and takes the redundant term out of the netlist, and it fixes
+  the core at B0's rows and sites. After the swap a third run failed on the
+  slew behind a swapped scan-enable inverter (``electrical``), so the grade's
+  swap holds the cells that functional mode leaves untimed.
+- Timing. Setup +15.5 ps at SS and hold +12.3 ps at FF, in both modes, after
+  the swap (+121.8 ps of setup before it).
+- Leakage. The swap took standard-cell leakage at SS from 890.3 to 226.6 uW
+  (74.6%), against 210.5 uW for B0 1.2, with 0.6% SLVT left.
+- Pins and outline are B0 1.2's: every signal pin of the two DEFs is in the
+  same place on the same layer, and the die is 207.09 x 104.76 um. The clock
+  tree is the grade's own (``clk`` mean 229.0 ps at SS against B0's 231.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1 GHz grade 1.3
+   * - whole sign-off with the record
+     - SIGNOFF PASS, 30 passed (1ghz-1.3)
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout
+     - not yet run
+   * - worst setup, SS / hold, FF
+     - +15.5 / +12.3 ps
+   * - standard-cell leakage, SS / TT / FF
+     - 226.6 / 22.7 / 13.9 uW
+   * - leakage and power at the 1 GHz workload, TT
+     - 1.052 and 45.01 mW
+   * - SLVT share
+     - 0.6% (12.8% before the swap)
+   * - cells after synthesis, placed, hold cells
+     - 45,261, 56,498, 2,924
+   * - cells swapped
+     - 16,659 of 56,498
+   * - static IR drop, VDD / VSS
+     - 1.28% / 1.04%
+   * - clock skew, SS / FF (own script)
+     - 63.4 / 42.2 ps
+   * - mutants, control
+     - 29 of 30, 20 of 20
+   * - design-review faults caught
+     - 17 of 17
+
+Release 1.2 changes from release 1.1
+------------------------------------
 
 Release 1.2 recovers leakage and changes no function. Release 1.1 met setup
 at SS with more than 100 ps to spare, while its SLVT cells, a tenth of the
@@ -189,9 +253,13 @@ Contents
 - Constraints by mode, the synthesis script, the layout stages in ``flow/`` and
   the ECO stages in ``eco/``, which rebuild both 1.0 databases and the 1.1
   functional ECO on each with ``make signoff`` from a clean checkout.
-- Sign-off configurations of A0 (``signoff/minuet_mmu.toml``) and B0
-  (``signoff/minuet_mmu_b0.toml``), with the locked limits.
-- The hand-off views of the 1.2 layouts, built by ``make views views-b0``: GDS,
+- Sign-off configurations of A0 (``signoff/minuet_mmu.toml``), B0
+  (``signoff/minuet_mmu_b0.toml``, with ``minuet_mmu_b0_swap.toml`` for the
+  frozen check of its swap) and the 1 GHz grade
+  (``signoff/minuet_mmu_1ghz.toml``), with the locked limits.
+- The grade's make rules, settings, netlist edit and checksums in ``grade/``.
+- The hand-off views of the 1.2 layouts and the grade, built by ``make views
+  views-b0 views-1ghz``: GDS,
   DEF, LEF abstract, netlists, SPEF and Liberty with leakage at SS, TT and FF,
   and the SDC of each mode. The
   integration notes describe them.
@@ -276,7 +344,20 @@ Listed misses
   from lane registers behind the request pins, and a later ECO of that kind
   would need swaps taken back on such paths, at one changed cell each.
 - The swap chooses at SS in functional mode only. Shift mode and the fast
-  corner are timed afterwards and passed with room.
+  corner are timed afterwards and passed with room. On the grade, the slew
+  behind a swapped scan-enable inverter, which functional mode does not time,
+  went over its limit; the grade's swap now holds untimed cells, while the
+  1.2 swaps stay as released.
+- The grade's synchronisers lose 176 ps of resolution time against 850 MHz.
+  The kit's Liberty gives no resolution constant, so no MTBF figure could be
+  computed.
+- The grade keeps its synchronisers as cells of their own in synthesis, and a
+  script takes the consensus term out of the fabric reset bypass
+  (``grade/reset_bypass.py``). Synthesis itself still builds that term at
+  1,000 ps, and no option of it that was tried (a false path on the reset
+  pins, no late forms, no OA222) removed it.
+- The grade's hold margin at FF is 12.3 ps, against 13.5 ps for B0. The port
+  figures of its timing models come from ``make views-1ghz-ports``.
 
 - At the default seed two mutants survive the bench. One (the non-global
   flush term with FLUSH bit 0) is equivalent, and the A0 run proves it so;

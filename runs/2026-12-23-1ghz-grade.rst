@@ -44,8 +44,8 @@ tightest 2.3 um square at 106%), and the drop estimate read 1.17% on VDD and
 0.91% on VSS. Nothing pointed at the floorplan, so the trial went on to GDS
 unchanged.
 
-Clock tree, routing and finishing
----------------------------------
+Clock tree, routing and finishing of the trial
+----------------------------------------------
 
 .. list-table:: Worst setup and hold of ``clk`` at SS (hold at FF after the tree)
    :header-rows: 1
@@ -91,8 +91,8 @@ constrained,power,ir``): all 9 passed.
     drop/VSS 1.038 % (at most 3), 7.27 mV at u_walker.u_pdc.g_way[0].u_sram.u_macro (30.159, 4.344)
     figures: power_mw=44.824 period_ns=1 setup_slack_ns=0.11426 hold_slack_ns=0.009668 timed_endpoints=38117
 
-Leakage recovery
-----------------
+Leakage recovery of the trial
+-----------------------------
 
 The swap at the 15 ps guard found 17,250 candidates and held 1,041 registers,
 clock gates and tree cells. It swapped 15,907 cells and restored 3 for paths
@@ -131,3 +131,123 @@ and the walker 747. The worst path at SS went from 114.2 to 15.1 ps
      - 14.0 (-84.2%)
 
 After the swap the standard cells are 95.2% RVT, 4.1% LVT and 0.6% SLVT.
+
+The trial's whole sign-off
+--------------------------
+
+1ghz-1.3a, the whole sign-off of the swapped trial with the record, failed on
+two checks (28 passed):
+
+    fail reset/rst_n: fab_rst_n reaches u_ahb_slave.u_fabric_side.u_hold_gate.u_icg.ENA, which is no flip-flop, fab_rst_n to u_ahb_slave.ahb_hrdata[0]: stage 1 of 2 (u_ahb_slave.ahb_hrdata[0]) must feed one flip-flop of its own clock and nothing else ...
+    fail die_area_um2: 21700 (at most 21695)
+
+Synthesis at 1,000 ps had built the scan bypass of the fabric reset
+synchroniser (``scan_mode ? fab_rst_n : second stage``) as one OA222 with the
+hazard-free consensus term ``fab_rst_n | second``, and merged it into the
+logic behind it. With ``scan_mode`` at 0 the term is redundant, but case
+analysis cannot remove it, so the raw pin reached 79 ``fab_clk`` registers and
+a clock gate in the netlist that ``crossings`` searches. B0's netlist has an
+AO32 there, which case analysis cuts. A false path on the reset pins, no late
+forms and no OA222 were each tried in synthesis; none removed the term (the
+last gave an AO222 with it). The grade now keeps the three synchronisers as
+cells of their own (``grade/synth_1ghz.tcl``), so that each output is a net
+with one driver, and ``grade/reset_bypass.py`` takes the consensus term out of
+that driver before the layout (``make grade-cases`` shows two bad inputs
+caught). Sign-off's ``equiv`` and ``rtl`` checks prove the netlist.
+
+The floorplan sizes the core on the synthesised cell area, which came out
+larger at 1,000 ps, so the die was one site (0.054 um) wider than B0's. The
+grade's settings now fix the core at B0's 380 rows of 3,795 sites.
+
+Release layout
+--------------
+
+The second layout, with both fixes, placed at -145.2 ps (the walker's
+page-directory-cache SRAM write data, 25 endpoints; the lanes at -59 to
+-81 ps), closed after the tree at +4.8 ps and finished at +47.8 ps in the
+layout tool, whose own hold estimate there read -5.1 ps (sign-off's
+extraction gives +12.3 ps after the swap). On sign-off's extraction it had
++121.8 ps of setup before the swap. The
+trial global route at placement used 20.4% of the tracks with no overflow. It
+has 56,498 standard cells, 2,924 of them hold cells, and 58.3% utilisation.
+
+1ghz-1.3b, the whole sign-off of its swap, failed one check:
+
+    fail slew/func/SS: 9 pins over; worst rebuffer140/A 0.3217 ns (at most 0.32), rebuffer137/A 0.3217 ns (at most 0.32)
+
+The driver, ``rebuffer135``, is an inverter of the scan-enable tree that the
+swap had taken from SLVT to RVT. Functional mode holds ``scan_en`` by case
+analysis, so the swap, which times that mode only, saw no path through the
+cell and no slew over the limit; a 3% slew margin in the swap's own check did
+not catch it either. The grade's swap now holds every cell that functional
+mode leaves untimed (``HOLD_UNTIMED``): 7 more cells held, 16,659 swapped.
+
+.. list-table:: The grade's swap
+   :header-rows: 1
+
+   * - Swap
+     - Cells
+   * - LVT to RVT
+     - 9,779
+   * - SLVT to RVT
+     - 6,634
+   * - SLVT to LVT
+     - 246
+   * - held (registers, clock gates, tree, untimed)
+     - 1,129
+
+    vt_swap: before the swap, worst setup 121.8 ps, TNS 0.0 ps
+    vt_swap: after the swap, worst setup 15.0 ps, TNS 0.0 ps
+    vt_check: func SS setup 15.0 ps (at least 15), hold 35.7 ps: PASS
+    vt_check: func FF setup 299.6 ps (at least 0), hold 12.3 ps: PASS
+
+1ghz-1.3, the whole sign-off with the record at commit a24b70b, passed:
+
+    slack setup/func/SS 0.015456 ns (at least 0), g_lane[0].u_lane.ea_seg_select[4]$_DFF_P_/QN to g_lane[0].u_lane.la_next_vpn[18]$_DFF_P_/D
+    slack hold/func/FF 0.012313 ns (at least 0), g_lane[3].u_lane.p_index_en$_DFF_P_/QN to g_lane[3].u_lane.p_index[13]$_DFF_P_/SI
+    drop/VDD 1.2814 % (at most 3), 8.97 mV at u_walker.u_pdc.g_way[0].u_sram.u_macro (30.105, 3.96)
+    SIGNOFF PASS minuet_mmu_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Sign-off's worst setup path is the lane's segment-base add into
+``la_next_vpn``, the path that bound B0 1.1 at the new period. Our own timing
+read it 0.5 ps lower (15.0 against 15.5 ps). The own scripts passed on the
+release layout: all 20 chains shift in simulation of the routed netlist, the
+four-state reset run, utilisation 58.3%, SLVT 0.6%, the floorplan check (124
+passed), and clock skew 63.4 ps at SS and 42.2 ps at FF.
+
+.. list-table:: Standard-cell leakage of the release layout (uW)
+   :header-rows: 1
+
+   * - Corner
+     - before the swap
+     - release 1.3
+   * - SS
+     - 890.3
+     - 226.6 (-74.6%)
+   * - TT
+     - 128.7
+     - 22.7 (-82.3%)
+   * - FF
+     - 81.0
+     - 13.9 (-82.9%)
+
+Review
+------
+
+The plan's section went to a reviewer who had no part in it, with the
+requirements and the grade's limits only. Of its twelve points, seven were
+raised as faults. The design review lists each with its fix and the run that
+covers it. The plan gained the routed trial's figures, the swap's failure on
+B0 1.1, the guard's sum and what it covers, and the budget rows it lacked.
+The point on the ``rst_n``-to-ready bound was not a fault: the bound ends at
+an output, and the timer takes the output's budget off it (required 600 ps for
+``req_*_ready`` at 1 GHz). The synchronisers' MTBF stays open, since the kit
+gives no resolution constant.
+
+Not run
+-------
+
+The views' port tables of the grade come from ``make views-1ghz-ports`` on
+1ghz-1.3. The plan's table of B0 1.1 at 1 GHz was first made by
+``scripts/endpoint_slacks.tcl`` by hand, with the inputs that ``make
+grade-probe`` gives it.

@@ -350,3 +350,53 @@ is the placed standard-cell area without macros.
      - 0
      - 8,107
      - `2026-12-23 B0 late change <2026-12-23-b0-late-change.rst>`_; layout of b0-1.2, byte for byte
+   * - 1ghz-place-trial
+     - 020b71f
+     - 1 GHz grade, first layout, detailed placement and trial global route
+     - -64.6
+     - -
+     - +1.1
+     - 0
+     - not routed
+     - 7,713
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_
+   * - 1ghz-route-trial
+     - 020b71f
+     - the same layout routed, sign-off timing, power and drop alone (``--only``): 9 passed
+     - +114.3 (SS, extracted)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 8,046
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_
+   * - 1ghz-1.3a
+     - 020b71f
+     - the trial after its swap, whole sign-off FAIL: ``crossings`` (fabric reset bypass) and ``die_area_um2``
+     - +15.5 (SS, extracted)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 8,046
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_
+   * - 1ghz-1.3b
+     - b050d69
+     - second layout after its swap, whole sign-off FAIL: ``electrical`` (slew behind a swapped scan-enable inverter)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 8,129
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_
+   * - 1ghz-1.3
+     - a24b70b
+     - second layout, swap holding untimed cells, whole sign-off with the record: PASS
+     - +15.5 (SS, extracted)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,129
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_
