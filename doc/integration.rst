@@ -1057,6 +1057,67 @@ B0's. The ``clk`` mean is 2.6 ps earlier than B0 1.2's at SS.
      - 94.0 to 104.1
 
 The grade's timing models are read as B0's (Timing models), with the offsets
-of its own reference registers, and ``make views-1ghz-ports`` prints their
-port figures beside sign-off's.
+of its own reference registers: at SS ``clk`` is taken by sign-off at
+``u_desc_cache.valid_q[88]`` (209.7 ps early, 248.4 ps late) and reaches the
+model's clock pin at 11.9 and 13.6 ps, for offsets of 197.8 ps (hold) and
+234.8 ps (setup). The SS model gives ``clk`` a ``minimum_period`` of
+985.1 ps, against the 984.5 ps that sign-off's worst setup slack of 15.5 ps
+leaves of the period, and ``fab_clk`` 792.8 ps (FF model: 653.7 and
+409.0 ps). ``make views-1ghz-ports`` reads every port from the models beside
+sign-off's run 1ghz-1.3, and found none optimistic in 3,992 checks. The worst
+slack of each group, model and sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``req_*`` in
+     - 126.9 / 135.8
+     - 53.8 / 58.6
+     - 302.6 / 306.6
+     - 18.9 / 22.0
+   * - ``req_*`` out
+     - 176.5 / 177.1
+     - 176.9 / 184.9
+     - 393.1 / 393.4
+     - 80.6 / 84.3
+   * - ``rsp_*`` out
+     - 163.2 / 167.8
+     - 133.6 / 141.6
+     - 337.3 / 339.8
+     - 59.1 / 62.6
+   * - ``l2_*`` in
+     - 56.4 / 65.1
+     - 64.3 / 70.1
+     - 295.8 / 299.6
+     - 21.3 / 24.8
+   * - ``l2_*`` out
+     - 72.6 / 73.2
+     - 138.7 / 146.7
+     - 315.8 / 316.0
+     - 65.0 / 68.5
+   * - ``sb_*`` in
+     - 265.8 / 284.0
+     - 80.2 / 86.3
+     - 448.2 / 455.5
+     - 22.5 / 26.1
+   * - ``sb_*`` out
+     - 171.5 / 172.0
+     - 133.2 / 141.1
+     - 412.2 / 412.4
+     - 61.3 / 64.9
+   * - ``ahb_*`` in
+     - 1,525.4 / 1,534.9
+     - 58.9 / 66.1
+     - 1,964.0 / 1,969.7
+     - 19.8 / 23.7
+   * - ``ahb_*`` out
+     - 2,014.0 / 2,019.3
+     - 136.3 / 144.2
+     - 2,194.0 / 2,197.1
+     - 60.5 / 64.1
 
