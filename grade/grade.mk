@@ -66,6 +66,11 @@ release-1.3-check: $(GRADE_13)/finish.def $(GRADE_13)/finish.v
 	grep -v "^#" grade/release_1.3.sha256 | (cd build && sha256sum --check --strict -)
 	@echo "release-1.3-check: the final DEF and netlist of the 1 GHz grade have the checksums of release 1.3"
 
+# The released netlist against the RTL, by the equivalence checker, beside sign-off's rtl check.
+.PHONY: grade-equiv
+grade-equiv: $(GRADE_13)/finish.v
+	$(call prove_equal,$(GRADE_13)/finish.v,$(GRADE_BUILD)/synth_stages,$(GRADE_13)/equivalence_final)
+
 # OWN SCRIPTS ON THE GRADE
 # Those of a 1.2 revision, with B0's pin order.
 final-checks-1ghz:

@@ -231,6 +231,12 @@ passed), and clock skew 63.4 ps at SS and 42.2 ps at FF.
      - 81.0
      - 13.9 (-82.9%)
 
+``make grade-equiv`` proved the released netlist equal to the RTL with the
+equivalence checker, the tag parity bit that sign-off's ``rtl`` check rests
+on random cycles (F-1) among its points:
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+
 Review
 ------
 
