@@ -545,7 +545,8 @@ faults, the others as remarks.
        1.2 must hold on a rebuild.
      - ``make release-1.1-check release-1.2-check`` in the clean run;
        sign-off's ``sdc`` check of the grade.
-     - closed: ``sdc`` passed on the trial
+     - closed: ``sdc`` passed on the trial and on 1ghz-1.3; the 1.0, 1.1
+       and 1.2 checksums held in the clean run of 31084d0
    * - S-8
      - The ``rst_n``-to-ready bound of one period would let ready fall after
        the sender's edge.

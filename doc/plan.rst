@@ -905,7 +905,8 @@ Binding paths
 ~~~~~~~~~~~~~
 
 We timed every endpoint of the routed B0 1.1 at SS under these constraints,
-on sign-off's extraction of its layout (``make grade-probe``). Setup then
+on sign-off's extraction of its layout (``make grade-probe``, in the clean
+checkout of commit 31084d0). Setup then
 holds at every endpoint, by 6.4 ps at worst. Register-to-register paths lose
 the full 176 ps, while port paths lose only the share of the budget that
 leaves with the period. The ports therefore drop out of the top of the list,

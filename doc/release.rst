@@ -47,8 +47,10 @@ the review.
      - 1 GHz grade 1.3
    * - whole sign-off with the record
      - SIGNOFF PASS, 30 passed (1ghz-1.3)
-   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout
-     - not yet run
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout of 31084d0
+     - SIGNOFF PASS, 31 passed (1ghz-clean-1.3); own scripts passed. A0 1.2
+       and B0 1.2 passed in the same run (a0-clean-1.3, b0-clean-1.3, 31
+       passed each), with the 1.0 to 1.3 checksums held
    * - worst setup, SS / hold, FF
      - +15.5 / +12.3 ps
    * - standard-cell leakage, SS / TT / FF

@@ -250,10 +250,24 @@ an output, and the timer takes the output's budget off it (required 600 ps for
 ``req_*_ready`` at 1 GHz). The synchronisers' MTBF stays open, since the kit
 gives no resolution constant.
 
-Not run
--------
+Release bars
+------------
 
-The views' port tables of the grade come from ``make views-1ghz-ports`` on
-1ghz-1.3. The plan's table of B0 1.1 at 1 GHz was first made by
-``scripts/endpoint_slacks.tcl`` by hand, with the inputs that ``make
-grade-probe`` gives it.
+One ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 31084d0, with
+``build/`` empty, rebuilt releases 1.0 to 1.2 against their checksums, built
+the grade from synthesis to its swap, and signed off all three:
+
+    SIGNOFF PASS minuet_mmu: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS minuet_mmu_b0: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS minuet_mmu_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+    own scripts on build/minuet_mmu_1ghz_1.3: passed
+    signoff: A0 1.2, B0 1.2 and the 1 GHz grade signed off, own scripts passed
+
+The grade's final DEF and netlist equal those of the working build, and
+``make release-1.3-check`` in the same checkout found them equal to
+``grade/release_1.3.sha256``. ``make grade-probe`` there gave the plan's table
+of B0 1.1 at 1 GHz figure for figure; the plan's table had first been made by
+``scripts/endpoint_slacks.tcl`` by hand with the same inputs. CI (``.ci/run``
+with ``HOME`` unset) passed at 31084d0. The views' port tables of the grade
+come from ``make views-1ghz-ports`` on 1ghz-1.3 in the working build.

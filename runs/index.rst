@@ -400,3 +400,33 @@ is the placed standard-cell area without macros.
      - 0
      - 8,129
      - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_
+   * - a0-clean-1.3
+     - 31084d0
+     - clean checkout: 1.0 to 1.2 rebuilt with their checksums, whole sign-off PASS at the release bars
+     - +25.3 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,101
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_; layout of a0-1.2, byte for byte
+   * - b0-clean-1.3
+     - 31084d0
+     - the same checkout, B0, whole sign-off PASS at the release bars; the swap's ``frozen`` check passed
+     - +25.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,107
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_; layout of b0-1.2, byte for byte
+   * - 1ghz-clean-1.3
+     - 31084d0
+     - the same checkout, the 1 GHz grade from synthesis to GDS and its swap, whole sign-off PASS at the release bars
+     - +15.5 (SS, extracted)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,129
+     - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_; layout of 1ghz-1.3, byte for byte

@@ -38,7 +38,9 @@ change](runs/2026-12-23-b0-late-change.rst) and the [release note](doc/release.r
 - A0 1.2 and B0 1.2: SIGNOFF PASS at the release bars from a clean checkout of commit 6dcba95 (a0-clean-1.2b and
   b0-clean-1.2b, 31 passed each), own scripts passed. B0's sign-off judges the late change against A0 1.2
   (`frozen_changed_pct` 0.90%, limit 4%), and a `frozen` check of its own shows that B0's swap kept B0 1.1's layout.
-- The release bars for all three from one clean checkout of commit 31084d0: run in progress, not yet recorded.
+- One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 31084d0 gave SIGNOFF PASS on A0 1.2
+  (a0-clean-1.3, 31 passed), B0 1.2 (b0-clean-1.3, 31 passed) and the grade (1ghz-clean-1.3, 31 passed); the own
+  scripts passed on all three, and so did the frozen check of B0's swap. CI passed at the same commit.
 - The 1.0, 1.1 and 1.2 layouts rebuild byte for byte (`make release-1.0`, `make release-1.1-check`, `make
   release-1.2-check`), and `make release-1.3-check` holds the grade to its checksums.
 - Open: the listed misses in the release note, and the synchronisers' MTBF at 1 GHz, which the kit's Liberty gives no
@@ -74,7 +76,7 @@ release note.
 | Design-review faults | each caught by its bench run | 17 of 17 | 17 of 17 | 17 of 17 |
 | DRC, LVS, routing | clean | clean | clean | clean |
 | B0 changed cells | <= 4% against the A0 it derives from | - | 0.90% against A0 1.2 (sign-off: 133 added, 145 removed, 50 resized, 167 moved; own script 492 cells) | - |
-| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed | SIGNOFF PASS (30 passed); own scripts passed |
+| Sign-off | SIGNOFF PASS, own scripts pass | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed | SIGNOFF PASS (30 passed), and at the release bars from a clean checkout (31 passed); own scripts passed |
 
 Closed: specification, protocol models, reference model and testbench, the RTL at full size (frozen at commit
 416e3cd), floorplan through GDS, the design-review findings (F-1 to F-3 included), the B0 ECO, the 1.1 functional
