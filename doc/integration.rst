@@ -9,7 +9,9 @@ revisions have the same function, clocks, resets, scan chains and pins, apart
 from the L2 group's position. The pins and their behaviour are given in the
 interface specification.
 
-These notes describe release 1.2. It is release 1.1 with logic cells of each
+These notes describe A0 and B0 as released in 1.2 and 1.3, and the 1 GHz grade
+of release 1.3 in a section of its own (1 GHz speed grade). Release 1.2 is
+release 1.1 with logic cells of each
 revision swapped in place to slower threshold-voltage flavours of themselves,
 which cuts the standard-cell leakage. No cell moved and no wire changed, and
 the clock tree, registers and clock gates kept their cells, so the outline,

@@ -1,7 +1,7 @@
 Minuet-MMU release 1.3
 ======================
 
-Release 1.3 delivers three views of the Minuet-MMU hard block to core
+Release 1.3 delivers three variants of the Minuet-MMU hard block to core
 integration: A0 with the base port budgets, B0, the timing ECO on the routed
 A0 that moves the L2 port to the east end of the north edge for the core's B0
 floorplan and meets the B0 request and response budgets, and the 1 GHz speed
