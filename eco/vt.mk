@@ -105,6 +105,8 @@ final-checks-a0-1.2:
 final-checks-b0-1.2:
 	$(call func_checks,$(B0_12),--l2-east,$(SIGNOFF_OUT),$(VT_CHECKS_B0))
 
-VT_CHECKS_A0 = $(MAKE) --no-print-directory $(A0_12)/vt_timing.txt $(A0_12)/leakage.txt || failed="$$failed timing-and-leakage";
-VT_CHECKS_B0 = $(MAKE) --no-print-directory $(B0_12)/vt_timing.txt $(B0_12)/leakage.txt || failed="$$failed timing-and-leakage"; \
+# $(call vt_checks,FOLDER): the timing of each mode and the leakage of a swapped layout, as a step of func_checks.
+vt_checks = $(MAKE) --no-print-directory $(1)/vt_timing.txt $(1)/leakage.txt || failed="$$failed timing-and-leakage";
+VT_CHECKS_A0 = $(call vt_checks,$(A0_12))
+VT_CHECKS_B0 = $(call vt_checks,$(B0_12)) \
   $(MAKE) --no-print-directory $(B0_12)/changed_from_a0.txt || failed="$$failed changed-from-A0";

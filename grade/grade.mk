@@ -38,8 +38,8 @@ $(GRADE_BUILD)/synth.v $(GRADE_BUILD)/finish.odb $(GRADE_BUILD)/finish.def $(GRA
 
 grade-layout: $(GRADE_BUILD)/layout.done
 
-# Bad inputs: a bypass cell whose third term is no consensus term, and a netlist whose synchroniser outputs lost their
-# names, must both fail the rewrite.
+# Bad inputs: a bypass cell whose third term is no consensus term, a netlist whose synchroniser outputs lost their
+# names, and one whose bypass cell is written in another layout must each fail the rewrite.
 .PHONY: grade-cases
 grade-cases: $(GRADE_BUILD)/layout.done
 	@mkdir -p $(GRADE_BUILD)/cases
@@ -51,7 +51,12 @@ grade-cases: $(GRADE_BUILD)/layout.done
 	sed 's/u_fabric_reset\.rst_sync_n /u_fabric_reset_rst_sync_n /' $(GRADE_BUILD)/synth_gatesyn.v > $(GRADE_BUILD)/cases/unnamed.v
 	! $(PYTHON) grade/reset_bypass.py $(GRADE_BUILD)/cases/unnamed.v > $(GRADE_BUILD)/cases/unnamed.log 2>&1
 	grep -q 'FAIL reset_bypass: 2 of 3 synchroniser outputs' $(GRADE_BUILD)/cases/unnamed.log
-	@echo "grade-cases: a bypass without its consensus term and a netlist without the kept nets are caught"
+	perl -0pe 's/(\n  \S+ \S+ \(\n)(    \.Y\(\\u_fabric_reset\.rst_sync_n \),)/$${1}  $${2}/' \
+	  $(GRADE_BUILD)/synth_gatesyn.v > $(GRADE_BUILD)/cases/layout.v
+	! cmp -s $(GRADE_BUILD)/synth_gatesyn.v $(GRADE_BUILD)/cases/layout.v
+	! $(PYTHON) grade/reset_bypass.py $(GRADE_BUILD)/cases/layout.v > $(GRADE_BUILD)/cases/layout.log 2>&1
+	grep -q 'FAIL reset_bypass: the driver of u_fabric_reset.rst_sync_n is not a cell' $(GRADE_BUILD)/cases/layout.log
+	@echo "grade-cases: a bypass without its consensus term, a netlist without the kept nets and a bypass cell out of form are caught"
 
 # RELEASE 1.3
 # Every step in the release folder runs at the grade's period.
@@ -74,9 +79,7 @@ grade-equiv: $(GRADE_13)/finish.v
 # OWN SCRIPTS ON THE GRADE
 # Those of a 1.2 revision, with B0's pin order.
 final-checks-1ghz:
-	$(call func_checks,$(GRADE_13),--l2-east,$(SIGNOFF_OUT),$(GRADE_CHECKS))
-
-GRADE_CHECKS = $(MAKE) --no-print-directory $(GRADE_13)/vt_timing.txt $(GRADE_13)/leakage.txt || failed="$$failed timing-and-leakage";
+	$(call func_checks,$(GRADE_13),--l2-east,$(SIGNOFF_OUT),$(call vt_checks,$(GRADE_13)))
 
 # B0 1.1 AT THE GRADE'S PERIOD
 # Every endpoint of the routed B0 1.1 timed at SS under the grade's constraints, for the plan.

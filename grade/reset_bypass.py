@@ -18,13 +18,14 @@ def net(name):
     return f"{name} " if name.startswith("\\") else name
 
 
-def rewrite(match, changed):
+def rewrite(match, changed, seen):
     master, name, pin_text = match.group(2), match.group(4), match.group(6)
-    pins = dict((pin, net.strip()) for pin, net in PIN.findall(pin_text))
+    pins = dict((pin, value.strip()) for pin, value in PIN.findall(pin_text))
     output = pins.get("Y", "")
     target = [sync for sync in SYNCHRONISERS if output == f"\\{sync}.rst_sync_n"]
     if not target:
         return match.group(0)
+    seen.add(target[0])
     kind = re.match(r"((AO|OA)\d+)x", master)
     if not kind:
         sys.exit(f"FAIL reset_bypass: {target[0]}.rst_sync_n is driven by {master} {name}, not a known multiplexer form")
@@ -56,7 +57,11 @@ def main():
     drivers = sum(f".Y(\\{sync}.rst_sync_n )" in text for sync in SYNCHRONISERS)
     if drivers != len(SYNCHRONISERS):
         sys.exit(f"FAIL reset_bypass: {drivers} of {len(SYNCHRONISERS)} synchroniser outputs found as kept nets in {path}")
-    text = CELL.sub(lambda match: rewrite(match, changed), text)
+    seen = set()
+    text = CELL.sub(lambda match: rewrite(match, changed, seen), text)
+    if len(seen) != len(SYNCHRONISERS):
+        missing = ", ".join(sorted(set(SYNCHRONISERS) - seen))
+        sys.exit(f"FAIL reset_bypass: the driver of {missing}.rst_sync_n is not a cell in the form that the netlist writes")
     for line in changed:
         print(line)
     with open(path, "w") as netlist:
