@@ -439,6 +439,7 @@ after a command is accepted until the cycle after its response.
      - HINT_FAR
      - A far transfer to ``sel`` is predicted. The descriptor is read into the
        descriptor cache. Never faults and changes no architectural state.
+       With CONTROL bit 1 set it reads nothing (see CONTROL).
    * - 9 to 15
      - reserved
      - Answered with ``fault`` 1 and code 1. No other effect.
@@ -514,8 +515,8 @@ with code 1 or 2.
 Reset state
 -----------
 
-After ``rst_n``, CR0, CR3 and CR4 are 0, every cache is empty, the parity
-counters are 0, GDTR has base 0 and limit 0xFFFF and the LDT is unusable. CS has
+After ``rst_n``, CR0, CR3 and CR4 are 0, every cache is empty, CONTROL and the
+parity counters are 0, GDTR has base 0 and limit 0xFFFF and the LDT is unusable. CS has
 selector 0xF000, base 0xFFFF0000, limit 0xFFFF and a readable code segment type
 (0xA). Every other segment register has selector 0, base 0, limit 0xFFFF and a
 writable data segment type (0x2). Every register has S=1, P=1, DPL 0, G 0, D/B 0
@@ -702,6 +703,13 @@ phase of a read that completes with OKAY.
      - Bit 0, 1 or 2 arms an inverted parity bit on the next write into the
        unified TLB, the page-directory cache or the descriptor cache. Each arm
        clears when used.
+   * - 0x01C
+     - CONTROL
+     - RW
+     - core
+     - Bit 0 STAGER_PREFETCH_OFF: the lanes' next-page hints are dropped.
+       Bit 1 DESC_PREFETCH_OFF: sideband HINT_FAR reads nothing. Bits 31:2
+       read 0 and ignore writes. Reset value 0. See CONTROL below.
    * - 0x020
      - INSPECT_INDEX
      - RW
@@ -740,6 +748,53 @@ of 4 KB translations written into the unified TLB since the core reset.
 Writes to RO registers and reads of WO registers complete with OKAY and have no
 effect (a read returns 0). The slave's behaviour in and after each reset is
 given under Resets alone.
+
+CONTROL
+~~~~~~~
+
+CONTROL turns off the block's two speculative units. Neither changes a result
+that the block returns: each only fetches ahead of a demand.
+
+- Bit 0, STAGER_PREFETCH_OFF. An access in the last 256 bytes of a page gives a
+  next-page hint, and the miss unit holds at most one hint, from which it starts
+  a stager lookup and, if the stager and the unified TLB miss, a background walk
+  (see Paging). With the bit set, hints are dropped: the miss unit holds none
+  and starts no stager lookup or background walk for a hint. The stager is
+  still filled by the walks of page-crossing accesses, and the lanes still use
+  every page that it holds.
+- Bit 1, DESC_PREFETCH_OFF. With the bit set, sideband HINT_FAR issues no L2
+  read and fills no descriptor cache entry. It is answered as before, with
+  ``fault`` 0 and code 0, and it changes no architectural state.
+
+Reads and writes of CONTROL are core-domain accesses (see Ordering): each is a
+command that the core executes whole, after every request accepted before it
+has been answered, with requests stopped meanwhile, and one at a time with the
+other sideband and AHB commands. Let E be the ``clk`` cycle in which the core
+executes a write of CONTROL. The new value holds from cycle E+1.
+
+- Bit 0 set by the write: a hint that the miss unit holds in cycle E+1 may still
+  start its stager lookup in that cycle; from cycle E+2 on, no lookup or
+  background walk starts for a hint. A stager lookup or background walk that
+  started before that runs to its end and caches its page as usual. A FLUSH
+  (bit 0) written after CONTROL drops a background walk in flight (see Ordering),
+  so from the FLUSH's response on none is running and none starts.
+- Bit 0 cleared by the write: hints raised from cycle E+1 on are taken as
+  usual. A hint raised while the bit was set is not kept; the lanes raise a
+  hint again at each access in the last 256 bytes of a page.
+- Bit 1: a HINT_FAR that the core executes after the write uses the new value,
+  one executed before it the old value. Commands execute one at a time, so a
+  HINT_FAR is never under way when CONTROL is written.
+- A FLUSH, an INVLPG or an inspection access written after CONTROL executes
+  after it, and one written before it executes before it, since the slave
+  serves one core-domain access at a time in the order of the transfers.
+- A read of CONTROL returns the value written by the last write that completed
+  before it, or 0 after a core reset.
+
+A core reset clears CONTROL to 0. A fabric reset leaves it unchanged, like
+every core-domain register; a write whose data phase a fabric reset ends early
+takes effect when the core takes it (see Resets alone). While the core reset is
+asserted, an access to CONTROL gets an ERROR response, like any core-domain
+register.
 
 Resets alone
 ------------

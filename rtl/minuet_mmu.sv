@@ -256,6 +256,10 @@ module minuet_mmu
   logic [LANES-1:0]        prefetch_valid;
   logic [LANES-1:0][19:0]  prefetch_vpn;
 
+  // CONTROL register bits, from the command unit
+  logic                    stager_prefetch_off;
+  logic                    desc_prefetch_off;
+
   // FAULT INVALIDATIONS
   logic [LANES-1:0]                   fault_inv_valid;
   logic [LANES-1:0][19:0]             fault_inv_vpn;
@@ -417,6 +421,7 @@ module minuet_mmu
     .miss_rsp          (miss_rsp),
     .prefetch_valid    (prefetch_valid),
     .prefetch_vpn      (prefetch_vpn),
+    .prefetch_off      (stager_prefetch_off),
     .utlb_refill_valid (utlb_refill_valid),
     .utlb_refill_entry (utlb_refill_entry),
     .stage_fill_valid  (stage_fill_valid),
@@ -611,6 +616,7 @@ module minuet_mmu
     .sreg               (load_sreg),
     .sel                (load_sel),
     .cpl                (load_cpl),
+    .hint_off           (desc_prefetch_off),
     .done               (load_done),
     .fault              (load_fault),
     .code               (load_code),
@@ -799,7 +805,9 @@ module minuet_mmu
     .inspect_index    (inspect_index),
     .inspect_done     (inspect_done),
     .inspect_tag      (inspect_tag),
-    .inspect_data     (inspect_data)
+    .inspect_data     (inspect_data),
+    .stager_prefetch_off (stager_prefetch_off),
+    .desc_prefetch_off   (desc_prefetch_off)
   );
 
   assign sb_cmd_ready = sb_cmd_ready_q && rst_n;

@@ -36,11 +36,16 @@ module mmu_ahb_slave (
   localparam logic [9:0] REG_PCOUNT  = 10'd4;
   localparam logic [9:0] REG_PCLEAR  = 10'd5;
   localparam logic [9:0] REG_PINJECT = 10'd6;
+  localparam logic [9:0] REG_CONTROL = 10'd7;
   localparam logic [9:0] REG_INDEX   = 10'd8;
   localparam logic [9:0] REG_TAG     = 10'd9;
   localparam logic [9:0] REG_DATA    = 10'd10;
 
   localparam logic [31:0] ID_VALUE = 32'h4D4D_5501;
+
+  // The crossing carries a word offset in 3:0. CONTROL is the one core register that is both read and
+  // written, so its read crosses as code 15, which no register has.
+  localparam logic [3:0] CROSS_CONTROL_READ = 4'd15;
 
   // ADDRESS PHASE DECODE
   logic       taken;
@@ -56,7 +61,8 @@ module mmu_ahb_slave (
   assign format_ok = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00);
 
   assign core_reg = (offset == REG_FLUSH) || (offset == REG_INVLPG) || (offset == REG_PCOUNT) ||
-                    (offset == REG_PCLEAR) || (offset == REG_PINJECT) || (offset == REG_TAG);
+                    (offset == REG_PCLEAR) || (offset == REG_PINJECT) || (offset == REG_TAG) ||
+                    (offset == REG_CONTROL);
 
   assign fabric_reg = (offset == REG_ID) || (offset == REG_STATUS) || (offset == REG_INDEX) ||
                       (offset == REG_DATA);
@@ -64,8 +70,8 @@ module mmu_ahb_slave (
   // Reads of write-only and writes of read-only core registers do nothing, so they are
   // answered here without the crossing.
   assign core_effect = ahb_hwrite ? ((offset == REG_FLUSH) || (offset == REG_INVLPG) ||
-                                     (offset == REG_PCLEAR) || (offset == REG_PINJECT))
-                                  : ((offset == REG_PCOUNT) || (offset == REG_TAG));
+                                     (offset == REG_PCLEAR) || (offset == REG_PINJECT) || (offset == REG_CONTROL))
+                                  : ((offset == REG_PCOUNT) || (offset == REG_TAG) || (offset == REG_CONTROL));
 
   assign decode_error = !format_ok || !(core_reg || fabric_reg) || (core_reg && !core_rst_n);
 
@@ -87,7 +93,7 @@ module mmu_ahb_slave (
       cap_core_q  <= core_effect && !decode_error;
       cap_index_q <= ahb_hwrite && (offset == REG_INDEX) && !decode_error;
       cap_read_q  <= !ahb_hwrite;
-      cap_reg_q   <= offset[3:0];
+      cap_reg_q   <= (!ahb_hwrite && (offset == REG_CONTROL)) ? CROSS_CONTROL_READ : offset[3:0];
     end
   end
 

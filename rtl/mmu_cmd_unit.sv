@@ -61,7 +61,11 @@ module mmu_cmd_unit
   output logic [11:0]  inspect_index,
   input  logic         inspect_done,
   input  logic [31:0]  inspect_tag,
-  input  logic [24:0]  inspect_data
+  input  logic [24:0]  inspect_data,
+
+  // CONTROL REGISTER
+  output logic         stager_prefetch_off,  // CONTROL bit 0
+  output logic         desc_prefetch_off     // CONTROL bit 1
 );
 
   // AHB REGISTER OFFSETS IN THE CORE DOMAIN
@@ -70,7 +74,9 @@ module mmu_cmd_unit
   localparam logic [3:0] REG_PCOUNT  = 4'd4;
   localparam logic [3:0] REG_PCLEAR  = 4'd5;
   localparam logic [3:0] REG_PINJECT = 4'd6;
+  localparam logic [3:0] REG_CONTROL = 4'd7;
   localparam logic [3:0] REG_INSPECT = 4'd9;
+  localparam logic [3:0] REG_CONTROL_READ = 4'd15;   // the crossing's code for a read of CONTROL
 
   typedef enum logic [2:0] {
     IDLE,
@@ -291,10 +297,28 @@ module mmu_cmd_unit
 
   assign sb_rsp_code = {1'b0, code_q};
 
+  // CONTROL
+  // Written when its command executes, so the new value holds from the next cycle. Only the core reset
+  // clears it.
+  logic [1:0] control_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_q <= '0;
+    end else if (exec && from_ahb_q && (ahb_cmd_reg == REG_CONTROL)) begin
+      control_q <= ahb_cmd_bits[1:0];
+    end
+  end
+
+  assign stager_prefetch_off = control_q[0];
+  assign desc_prefetch_off   = control_q[1];
+
   // AHB RESPONSE
+  // The read of CONTROL adds its bits to a word that is 0 for its code.
   assign ahb_cmd_done    = finish && from_ahb_q;
-  assign ahb_rsp_rdata   = (state_q == WAIT_INSPECT) ? inspect_tag :
-                           (ahb_cmd_reg == REG_PCOUNT) ? {8'd0, parity_count} : 32'd0;
+  assign ahb_rsp_rdata   = ((state_q == WAIT_INSPECT) ? inspect_tag :
+                            (ahb_cmd_reg == REG_PCOUNT) ? {8'd0, parity_count} : 32'd0) |
+                           {30'd0, control_q & {2{ahb_cmd_reg == REG_CONTROL_READ}}};
   assign ahb_rsp_inspect = inspect_data;
 
   // SEQUENCE

@@ -12,6 +12,7 @@ module mmu_desc_loader
   input  logic [2:0]       sreg,
   input  logic [15:0]      sel,
   input  logic [1:0]       cpl,
+  input  logic             hint_off,         // CONTROL bit 1: a hint reads nothing
   output logic             done,             // one cycle, with fault and code
   output logic             fault,
   output logic [3:0]       code,
@@ -392,7 +393,7 @@ module mmu_desc_loader
     state_d = state_q;
     case (state_q)
       IDLE:    if (start) state_d = PREP;
-      PREP:    state_d = prep_read ? READ0 : COMMIT;
+      PREP:    state_d = (prep_read && !(is_hint && hint_off)) ? READ0 : COMMIT;
       READ0:   if (l2c_req_taken) state_d = WAIT0;
       WAIT0: begin
         if (bus_error) begin

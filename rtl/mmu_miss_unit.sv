@@ -21,6 +21,7 @@ module mmu_miss_unit
   // NEXT-PAGE PREFETCH HINTS
   input  logic [LANES-1:0]        prefetch_valid,
   input  logic [LANES-1:0][19:0]  prefetch_vpn,
+  input  logic                    prefetch_off,   // CONTROL bit 0: no hint is held
 
   // REFILLS
   output logic                    utlb_refill_valid,
@@ -634,6 +635,9 @@ module mmu_miss_unit
         hint_rotate <= hint_pick;
       end else if (start_prefetch) begin
         hint_valid  <= 1'b0;
+      end
+      if (prefetch_off) begin
+        hint_valid <= 1'b0;
       end
       if (inval.valid) begin
         hint_last_valid <= 1'b0;

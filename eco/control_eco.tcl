@@ -1,0 +1,458 @@
+# RELEASE 1.4, STEP 2: CONTROL BY A METAL-ONLY CHANGE
+# Environment: START_DB (a level's spare-cell base), PATCH (the synthesised patch netlist of eco/control_patch.sv),
+# BUILD, and those of flow/setup.tcl; ECO_MAP (optional) forces gates onto named spares, "gate spare ...".
+# Each patch port is bound by query to a net of the layout: a port's net after its input buffer, a register's QN or
+# the net on its D pin. Each gate of the patch takes an unused spare of its own kit cell, the nearest within reach of
+# the pins that it connects; a gate with no such spare stops the stage, which adds no cell. The two CONTROL flops are
+# spare scan flops, clocked from the nearest leaf of the core clock tree, with scan enable and scan input left tied.
+# Only pins are reconnected: no cell is added, removed, resized or moved, and the fill stays.
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+define_corner_scenes
+read_db [env_or START_DB ""]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc fail {message} {
+  puts "eco: FAIL $message"
+  exit 1
+}
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# REGISTERS BY NAME
+# Registers keep the RTL name with a suffix from synthesis ("name$_DFF_P_"); escapes are dropped for the lookup.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(.*)\$_[A-Z_]+_$} $name -> base]} {
+    dict set registers $base $inst
+  } else {
+    dict set registers $name $inst
+  }
+}
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    fail "no register $name"
+  }
+  return [dict get $::registers $name]
+}
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "[$inst getName]/$pin has no net"
+  }
+  return [$iterm getNet]
+}
+
+# An input port's net after its input buffer, where it has one.
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "no port $name"
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set inst [[lindex $loads 0] getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# BINDINGS
+# Patch input ports to layout nets, and patch output ports to the register pins that they take over.
+set inputs [dict create]
+set outputs [dict create]
+foreach port {ahb_hsel ahb_hready ahb_hwrite scan_mode} {
+  dict set inputs $port [port_net $port]
+}
+dict set inputs ahb_htrans_1 [port_net {ahb_htrans[1]}]
+for {set i 0} {$i < 12} {incr i} {
+  dict set inputs "ahb_haddr\[$i\]" [port_net "ahb_haddr\[$i\]"]
+}
+for {set i 0} {$i < 3} {incr i} {
+  dict set inputs "ahb_hsize\[$i\]" [port_net "ahb_hsize\[$i\]"]
+}
+foreach {port sync} {fab_core u_core_reset_fabric core u_core_reset} {
+  dict set inputs ${port}_pin_n [pin_net [register $sync.u_second] SETN]
+  dict set inputs ${port}_second_n [pin_net [register $sync.u_second] QN]
+}
+foreach {port reg} {
+  cap_core_d u_ahb_slave.cap_core_q
+  hresp_d u_ahb_slave.ahb_hresp
+  error_first_d u_ahb_slave.error_first_q
+  cap_reg_3_d {u_ahb_slave.cap_reg_q[3]}
+  {rdata_d[0]} {u_ahb_core_side.rdata_q[0]}
+  {rdata_d[1]} {u_ahb_core_side.rdata_q[1]}
+  hint_valid_d u_miss_unit.hint_valid
+  load_state_0_d {u_desc_loader.state_q[0]}
+  load_state_2_d {u_desc_loader.state_q[2]}
+} {
+  set inst [register $reg]
+  set old [regsub {(\[[0-9]+\])?$} $port {_old\1}]
+  dict set inputs $old [pin_net $inst D]
+  dict set outputs $port [$inst findITerm D]
+}
+foreach {port reg width} {
+  cmd_state_n u_cmd_unit.state_q 3
+  cmd_reg_n u_ahb_core_side.cmd_reg 4
+  cmd_bits_n u_ahb_core_side.cmd_bits 2
+  load_state_n u_desc_loader.state_q 3
+  load_op_n u_desc_loader.op_q 4
+} {
+  for {set i 0} {$i < $width} {incr i} {
+    dict set inputs "$port\[$i\]" [pin_net [register "$reg\[$i\]"] QN]
+  }
+}
+dict set inputs cmd_from_ahb_n [pin_net [register u_cmd_unit.from_ahb_q] QN]
+
+# PATCH NETLIST
+# The two CONTROL flops join it as gates of the spare flop's cell, D from control_d and QN to control_n.
+set patch_file [env_or PATCH ""]
+set text [read [open $patch_file]]
+set gates {}
+foreach {all master name body} [regexp -all -inline {\n\s+(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set pins {}
+  foreach {p pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+    lappend pins $pin [string trim $net]
+  }
+  lappend gates [list $name $master $pins]
+}
+if {[regexp {\n\s*assign\s} $text]} {
+  fail "the patch has an assign statement, which no spare can carry"
+}
+set flop ${spare_flop}_ASAP7_75t_$spare_flavour
+for {set i 0} {$i < 2} {incr i} {
+  lappend gates [list control_q_$i $flop [list D "control_d\[$i\]" QN "control_n\[$i\]"]]
+}
+puts "eco: [llength $gates] gates in the patch, [dict size $inputs] inputs and [dict size $outputs] outputs bound"
+
+# the patch's own flop outputs are its inputs too
+set patch_driven [dict create]
+foreach gate $gates {
+  lassign $gate name master pins
+  set m [[ord::get_db] findMaster $master]
+  if {$m eq "NULL"} {
+    fail "no cell $master"
+  }
+  foreach {pin net} $pins {
+    set mterm [$m findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      fail "$master has no pin $pin"
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      dict set patch_driven $net $name
+    }
+  }
+}
+foreach gate $gates {
+  foreach {pin net} [lindex $gate 2] {
+    if {![dict exists $inputs $net] && ![dict exists $patch_driven $net]} {
+      fail "patch net $net is neither bound nor driven in the patch"
+    }
+  }
+}
+
+# PLACES
+# A bound net stands where its driver is, an output where the register pin is; a gate's aim is the mean of its pins'
+# places, those of other gates included, found in a few rounds.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  fail "net [$net getName] has no driver"
+}
+set fixed [dict create]
+dict for {port net} $inputs {
+  dict set fixed $port [net_place $net]
+}
+dict for {port iterm} $outputs {
+  dict set fixed $port [centre [$iterm getInst]]
+}
+set aim [dict create]
+foreach gate $gates {
+  lassign $gate name master pins
+  set xs 0
+  set ys 0
+  set n 0
+  foreach {pin net} $pins {
+    if {[dict exists $fixed $net]} {
+      lassign [dict get $fixed $net] x y
+      incr xs $x
+      incr ys $y
+      incr n
+    }
+  }
+  dict set aim $name [expr {$n ? [list [expr {$xs / $n}] [expr {$ys / $n}]] : {}}]
+}
+for {set round 0} {$round < 8} {incr round} {
+  set next [dict create]
+  foreach gate $gates {
+    lassign $gate name master pins
+    set xs 0
+    set ys 0
+    set n 0
+    foreach {pin net} $pins {
+      set places {}
+      if {[dict exists $fixed $net]} {
+        lappend places [dict get $fixed $net]
+      }
+      foreach other $gates {
+        if {[lindex $other 0] ne $name && [lsearch -exact [lindex $other 2] $net] >= 0 && [dict get $aim [lindex $other 0]] ne ""} {
+          lappend places [dict get $aim [lindex $other 0]]
+        }
+      }
+      foreach place $places {
+        incr xs [lindex $place 0]
+        incr ys [lindex $place 1]
+        incr n
+      }
+    }
+    if {$n == 0} {
+      fail "gate $name connects to nothing placed"
+    }
+    dict set next $name [list [expr {$xs / $n}] [expr {$ys / $n}]]
+  }
+  set aim $next
+}
+
+# SPARES
+# A spare is free while every input is on a tie net of the spares and no output has a net.
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {[$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+      if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie_* [$inst getName]]} {
+    dict lappend spares [[$inst getMaster] getName] $inst
+  }
+}
+
+set forced [dict create]
+foreach {gate spare} [env_or ECO_MAP ""] {
+  dict set forced $gate $spare
+}
+set reach [expr {round($spare_reach * $dbu)}]
+set used [dict create]
+set mapping {}
+foreach gate $gates {
+  lassign $gate name master pins
+  lassign [dict get $aim $name] ax ay
+  set best ""
+  set best_distance 1e30
+  if {[dict exists $forced $name]} {
+    set best [$block findInst [dict get $forced $name]]
+    if {$best eq "NULL" || [[$best getMaster] getName] ne $master} {
+      fail "gate $name ($master) is mapped onto [dict get $forced $name], which is no spare of that cell"
+    }
+    if {[dict exists $used [$best getName]] || ![spare_free $best]} {
+      fail "gate $name is mapped onto [$best getName], which is already used"
+    }
+    lassign [centre $best] x y
+    set best_distance [expr {abs($x - $ax) + abs($y - $ay)}]
+  } else {
+    if {![dict exists $spares $master]} {
+      fail "no spare of $master for gate $name"
+    }
+    foreach inst [dict get $spares $master] {
+      if {[dict exists $used [$inst getName]] || ![spare_free $inst]} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > $reach} {
+      fail [format "no free spare of %s within %.1f um of (%.2f, %.2f) for gate %s" $master $spare_reach \
+        [expr {double($ax) / $dbu}] [expr {double($ay) / $dbu}] $name]
+    }
+  }
+  dict set used [$best getName] $name
+  lappend mapping [list $name $master $best $best_distance]
+}
+
+# CONNECTIONS
+global_route -congestion_report_file $build_dir/control_eco_congestion_start.rpt
+global_route -start_incremental
+
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+set new_nets [dict create]
+proc patch_net {net} {
+  if {[dict exists $::inputs $net]} {
+    return [dict get $::inputs $net]
+  }
+  if {![dict exists $::new_nets $net]} {
+    set name eco_control_[regsub -all {[^A-Za-z0-9_]} [string trim $net _] _]
+    set layout_net [odb::dbNet_create $::block $name]
+    if {$layout_net eq "NULL"} {
+      fail "cannot create net $name"
+    }
+    dict set ::new_nets $net $layout_net
+    if {[dict exists $::outputs $net]} {
+      set iterm [dict get $::outputs $net]
+      touch [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $layout_net
+    }
+  }
+  return [dict get $::new_nets $net]
+}
+
+foreach entry $mapping {
+  lassign $entry name master spare distance
+  set gate [lsearch -inline -index 0 $gates $name]
+  foreach {pin net} [lindex $gate 2] {
+    set iterm [$spare findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    set layout_net [patch_net $net]
+    $iterm connect $layout_net
+    touch $layout_net
+  }
+}
+
+# CLOCK OF THE CONTROL FLOPS
+# The nearest leaf net of the core clock whose tree has no clock gate between it and the clk port.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && [clock_root $net] eq "clk"} {
+    lappend leaves $net
+  }
+}
+if {[llength $leaves] == 0} {
+  fail "no leaf net of clk without a clock gate"
+}
+set clock_nets {}
+foreach entry $mapping {
+  lassign $entry name master spare distance
+  if {![string match control_q_* $name]} {
+    continue
+  }
+  lassign [centre $spare] sx sy
+  set best ""
+  set best_distance 1e30
+  foreach net $leaves {
+    lassign [net_place $net] x y
+    set d [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  set iterm [$spare findITerm CLK]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $best
+  touch $best
+  lappend clock_nets [$best getName]
+  puts [format "eco: %s on %s clocked from %s, %.1f um from its driver" $name [$spare getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# WIRES OF THE TOUCHED NETS
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/control_eco_congestion.rpt
+
+# REPORT
+set report [open $build_dir/control_eco.tsv w]
+puts $report "gate\tcell\tspare\tdistance_um"
+foreach entry $mapping {
+  lassign $entry name master spare distance
+  puts $report [format "%s\t%s\t%s\t%.1f" $name $master [$spare getName] [expr {double($distance) / $dbu}]]
+}
+close $report
+set nets [open $build_dir/control_eco_nets.txt w]
+puts $nets [join [lsort [dict keys $touched]] \n]
+close $nets
+set left [dict create]
+dict for {master insts} $spares {
+  foreach inst $insts {
+    if {[spare_free $inst] && ![dict exists $used [$inst getName]]} {
+      dict incr left $master
+    }
+  }
+}
+puts "eco: [llength $mapping] spares used, [dict size $touched] nets to route again"
+dict for {master count} $left {
+  puts "eco: left $count $master"
+}
+save_stage control_eco

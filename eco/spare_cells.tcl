@@ -1,0 +1,50 @@
+# SPARE CELLS OF RELEASE 1.4
+# Read by eco/spares.tcl, which places them, and eco/control_eco.tcl, which uses them. The plan (Spare cells and
+# metal-only changes) gives the reasons for the mix, the flavour, the places and the ties.
+
+# Islands: name, the units whose registers give the centre (regular expressions on cell names), and how many sets of
+# the mix the island takes.
+set spare_islands {
+  ahb     {{^u_ahb_slave\.} 2}
+  command {{^u_cmd_unit\.} {^u_ahb_core_side\.} {^u_core_regs\.} 2}
+  loader  {{^u_desc_loader\.} 1}
+  miss    {{^u_miss_unit\.(?!u_)} 1}
+  walker  {{^u_walker\.(?!u_)} 1}
+  lane0   {{^g_lane\\?\[0\\?\]\.u_lane\.} 1}
+  lane1   {{^g_lane\\?\[1\\?\]\.u_lane\.} 1}
+  lane2   {{^g_lane\\?\[2\\?\]\.u_lane\.} 1}
+  lane3   {{^g_lane\\?\[3\\?\]\.u_lane\.} 1}
+}
+
+# One set: kit cell and number. 24 gates and 2 scan flops.
+set spare_mix {
+  INVx2   3
+  NAND2x1 2
+  NOR2x1  3
+  AND2x2  2
+  OR2x2   2
+  AND3x1  2
+  OR3x1   1
+  AND4x1  2
+  AO21x1  2
+  AO22x1  1
+  AOI21x1 1
+  OAI21x1 1
+  BUFx4   2
+  SDFHx1  2
+}
+set spare_flavour R
+
+# Ties: every input, the flops' clock, scan enable and scan input too, is held low.
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_tie_fanout 24
+
+# Keep-out round each macro, in um: its halo and the channels between macros.
+set spare_macro_clearance 6.0
+
+# A change may use a spare at most this far (um, Manhattan) from the mean place of the pins that its gate connects.
+set spare_reach 80.0
+
+# The flop of the mix, which a change that adds a register uses.
+set spare_flop SDFHx1

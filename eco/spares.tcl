@@ -1,0 +1,299 @@
+# RELEASE 1.4, STEP 1: SPARE CELLS
+# Environment: START_DB (a released routed database), BUILD (the level's 1.4 folder), and those of flow/setup.tcl.
+# Islands of spare cells go into free sites of the routed layout, near the units that later changes touch. A site is
+# free where the start has a filler. No start cell moves and none is removed; the fillers under the spares go, and the
+# finishing stage fills around them again. Every spare input is tied low, by tie cells of the island's own, and no
+# spare output is connected, so the tie nets are the only new wiring. The islands' contents, places and rules are
+# argued in the plan (Spare cells and metal-only changes).
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+define_corner_scenes
+read_db [env_or START_DB ""]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc fail {message} {
+  puts "spares: FAIL $message"
+  exit 1
+}
+
+# The B0 timing ECO left its registers and clock cells dont_touch; nothing here edits them.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+# FREE SITES
+# Each row's occupied spans, from every cell that is not a filler. A site under a macro's halo, in a channel between
+# macros or under a blockage counts as taken.
+set fillers {}
+set rows [$block getRows]
+set row_by_y [dict create]
+foreach row $rows {
+  dict lappend row_by_y [lindex [$row getOrigin] 1] $row
+}
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[string match FILLER* [$master getName]]} {
+    lappend fillers $inst
+    continue
+  }
+  if {[$master isBlock]} {
+    continue
+  }
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+set keepout {}
+set clearance [expr {round($spare_macro_clearance * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepout [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Free spans of one row: its extent less the taken spans and the keep-out boxes that cover it.
+proc free_spans {row} {
+  set box [$row getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set cuts [dict get [dict merge [dict create $y0 {}] $::taken] $y0]
+  foreach k $::keepout {
+    lassign $k kx0 ky0 kx1 ky1
+    if {$ky0 < $y1 && $ky1 > $y0} {
+      lappend cuts [list $kx0 $kx1]
+    }
+  }
+  set spans {}
+  set x [$box xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut c0 c1
+    set end [expr {min($c0, [$box xMax])}]
+    if {$end > $x} {
+      lappend spans [list $x $end]
+    }
+    set x [expr {max($x, $c1)}]
+  }
+  if {$x < [$box xMax]} {
+    lappend spans [list $x [$box xMax]]
+  }
+  return $spans
+}
+
+set free_sites 0
+set spans_by_row [dict create]
+foreach row $rows {
+  set spans [free_spans $row]
+  dict set spans_by_row $row $spans
+  foreach span $spans {
+    incr free_sites [expr {([lindex $span 1] - [lindex $span 0]) / $site_width}]
+  }
+}
+set all_sites 0
+foreach row $rows {
+  incr all_sites [$row getSiteCount]
+}
+puts "spares: [llength $fillers] fillers; $free_sites of $all_sites row sites free clear of macros, channels and blockages"
+
+# ISLAND CENTRES
+# The mean place of the unit's named cells (registers keep their hierarchical names).
+proc unit_centre {patterns} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    fail "no cell matches $patterns"
+  }
+  return [list [expr {round($xs / $count)}] [expr {round($ys / $count)}] $count]
+}
+
+proc master {name} {
+  set m [$::db findMaster $name]
+  if {$m eq "NULL"} {
+    fail "no cell $name"
+  }
+  return $m
+}
+
+# PLACEMENT
+# Each cell takes the free place nearest the island's centre where it fits on the site grid; the span it takes is
+# cut out of the row's free spans.
+proc place_near {master cx cy} {
+  set width [$master getWidth]
+  set best ""
+  set best_distance 1e30
+  dict for {row spans} $::spans_by_row {
+    set ry [lindex [$row getOrigin] 1]
+    set dy [expr {abs($ry + $::row_height / 2 - $cy)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    set origin_x [lindex [$row getOrigin] 0]
+    set index 0
+    foreach span $spans {
+      lassign $span s0 s1
+      # first site at or after s0 on the row's grid
+      set x0 [expr {$origin_x + (($s0 - $origin_x + $::site_width - 1) / $::site_width) * $::site_width}]
+      set x_last [expr {$s1 - $width}]
+      if {$x_last >= $x0} {
+        set want [expr {$cx - $width / 2}]
+        set x [expr {$origin_x + round(double($want - $origin_x) / $::site_width) * $::site_width}]
+        set x [expr {max($x0, min($x, $origin_x + (($x_last - $origin_x) / $::site_width) * $::site_width))}]
+        if {$x >= $x0 && $x + $width <= $s1} {
+          set distance [expr {abs($x + $width / 2 - $cx) + $dy}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $row $index $x]
+          }
+        }
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    fail "no free place for [$master getName] near ($cx, $cy)"
+  }
+  lassign $best row index x
+  set spans [dict get $::spans_by_row $row]
+  lassign [lindex $spans $index] s0 s1
+  set pieces {}
+  if {$x > $s0} {
+    lappend pieces [list $s0 $x]
+  }
+  if {$x + $width < $s1} {
+    lappend pieces [list [expr {$x + $width}] $s1]
+  }
+  dict set ::spans_by_row $row [lreplace $spans $index $index {*}$pieces]
+  return [list $x [lindex [$row getOrigin] 1] [$row getOrient]]
+}
+
+proc add_cell {name master_name cx cy} {
+  set master [master $master_name]
+  lassign [place_near $master $cx $cy] x y orient
+  set inst [odb::dbInst_create $::block $master $name]
+  if {$inst eq "NULL"} {
+    fail "cannot add $name"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+# TIES
+# Each island's inputs are shared among tie cells of at most spare_tie_fanout pins each.
+proc tie_inputs {island insts cx cy} {
+  set pins {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  set ties {}
+  set count 0
+  for {set start 0} {$start < [llength $pins]} {incr start $::spare_tie_fanout} {
+    set tie [add_cell spare_${island}_tie_$count $::spare_tie_cell $cx $cy]
+    set net [odb::dbNet_create $::block spare_${island}_low_$count]
+    [$tie findITerm $::spare_tie_pin] connect $net
+    foreach iterm [lrange $pins $start [expr {$start + $::spare_tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    lappend ties $tie
+    incr count
+  }
+  return [list [llength $pins] $ties]
+}
+
+# GLOBAL ROUTE
+# The router's guides of the start, so that the tie nets alone are routed after the edit.
+global_route -congestion_report_file $build_dir/spares_congestion_start.rpt
+global_route -start_incremental
+
+# ISLANDS
+set added {}
+set summary {}
+foreach {island spec} $spare_islands {
+  set patterns [lrange $spec 0 end-1]
+  set sets [lindex $spec end]
+  lassign [unit_centre $patterns] cx cy count
+  set insts {}
+  # the widest cells first, so that the small ones fill round them
+  set cells {}
+  foreach {kind number} $spare_mix {
+    for {set i 0} {$i < $number * $sets} {incr i} {
+      lappend cells [list $kind [[master ${kind}_ASAP7_75t_$spare_flavour] getWidth]]
+    }
+  }
+  set n 0
+  foreach cell [lsort -integer -decreasing -index 1 $cells] {
+    set kind [lindex $cell 0]
+    lappend insts [add_cell spare_${island}_[string tolower $kind]_$n ${kind}_ASAP7_75t_$spare_flavour $cx $cy]
+    incr n
+  }
+  lassign [tie_inputs $island $insts $cx $cy] tied ties
+  set added [concat $added $insts $ties]
+  puts [format "spares: island %-7s at (%.2f, %.2f) um, from %d cells of %s: %d spares, %d inputs on %d tie cells" \
+    $island [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $count $patterns [llength $insts] $tied [llength $ties]]
+}
+
+# FILLERS UNDER THE SPARES
+set removed_fillers 0
+foreach filler $fillers {
+  set fbox [$filler getBBox]
+  foreach inst $added {
+    set box [$inst getBBox]
+    if {[$fbox yMin] == [$box yMin] && [$fbox xMin] < [$box xMax] && [$fbox xMax] > [$box xMin]} {
+      odb::dbInst_destroy $filler
+      incr removed_fillers
+      break
+    }
+  }
+}
+puts "spares: [llength $added] cells added, $removed_fillers fillers taken out under them"
+
+# LEGALITY
+# No spare overlaps a start cell or another spare.
+foreach inst $added {
+  set box [$inst getBBox]
+  set spans [dict get [dict merge [dict create [$box yMin] {}] $taken] [$box yMin]]
+  foreach span $spans {
+    if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+      fail "[$inst getName] overlaps a start cell"
+    }
+  }
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# ROUTING GUIDES FOR THE TIE NETS
+global_route -end_incremental -congestion_report_file $build_dir/spares_congestion.rpt
+
+save_stage spares
