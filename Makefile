@@ -134,11 +134,17 @@ equiv-place: $(BUILD)/detail_place.odb
 equiv-final: $(BUILD)/finish.odb
 	$(call prove_equal,$(BUILD)/finish.v,$(BUILD)/synth_stages,$(BUILD)/equivalence_final)
 
+# Any netlist against the RTL of this folder: make equiv-netlist NETLIST=... STAGES=... EQ_OUT=...
+.PHONY: equiv-netlist
+equiv-netlist:
+	$(call prove_equal,$(NETLIST),$(STAGES),$(EQ_OUT))
+
 # The B0 timing ECO on the routed A0 database, and the hand-off views of both revisions.
 include eco/eco.mk
 include eco/func.mk
 include eco/vt.mk
 include grade/grade.mk
+include eco/spare.mk
 include scripts/leakage.mk
 include scripts/views.mk
 

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--list", help="file that gets every changed cell")
     parser.add_argument("--flavour-only", action="store_true",
                         help="fail unless every change is a cell swapped in place for another flavour of itself")
+    parser.add_argument("--only-added", metavar="PREFIX",
+                        help="fail unless every change is an added cell whose name starts with PREFIX")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -79,6 +81,11 @@ def main():
         other += [name for name in resized if flavourless(start[name][0]) != flavourless(final[name][0])]
         if other:
             print(f"FAIL: {len(other)} changes are not flavour swaps in place, the first {sorted(other)[0]}")
+            return 1
+    if args.only_added:
+        other = [name for name in added if not name.startswith(args.only_added)] + removed + resized + moved
+        if other:
+            print(f"FAIL: {len(other)} changes are not cells added as {args.only_added}*, the first {sorted(other)[0]}")
             return 1
     if share > args.max_pct:
         print(f"FAIL: {share:.2f}% of the standard cells changed")

@@ -246,7 +246,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # SPARES
-# A spare is free while every input is on a tie net of the spares and no output has a net.
+# A spare is free while every input but a flop's clock is on a tie net of the spares and no output has a net.
 proc spare_free {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -254,6 +254,8 @@ proc spare_free {inst} {
       if {$net ne "NULL"} {
         return 0
       }
+    } elseif {[$iterm getSigType] eq "CLOCK"} {
+      continue
     } elseif {[$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
       if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
         return 0
@@ -361,7 +363,8 @@ foreach entry $mapping {
 }
 
 # CLOCK OF THE CONTROL FLOPS
-# The nearest leaf net of the core clock whose tree has no clock gate between it and the clk port.
+# The spare flops hang on leaves of the tree since the base; one used for CONTROL must be on the core clock with no
+# clock gate above it.
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -388,39 +391,15 @@ proc clock_root {net} {
   }
   return ""
 }
-set leaves {}
-foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]] && [clock_root $net] eq "clk"} {
-    lappend leaves $net
-  }
-}
-if {[llength $leaves] == 0} {
-  fail "no leaf net of clk without a clock gate"
-}
-set clock_nets {}
 foreach entry $mapping {
   lassign $entry name master spare distance
-  if {![string match control_q_* $name]} {
-    continue
-  }
-  lassign [centre $spare] sx sy
-  set best ""
-  set best_distance 1e30
-  foreach net $leaves {
-    lassign [net_place $net] x y
-    set d [expr {abs($x - $sx) + abs($y - $sy)}]
-    if {$d < $best_distance} {
-      set best $net
-      set best_distance $d
+  if {[string match control_q_* $name]} {
+    set clock [[$spare findITerm CLK] getNet]
+    if {$clock eq "NULL" || [clock_root $clock] ne "clk"} {
+      fail "[$spare getName] for $name is not clocked from clk without a clock gate"
     }
+    puts "eco: $name on [$spare getName], clocked from [$clock getName]"
   }
-  set iterm [$spare findITerm CLK]
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $best
-  touch $best
-  lappend clock_nets [$best getName]
-  puts [format "eco: %s on %s clocked from %s, %.1f um from its driver" $name [$spare getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # WIRES OF THE TOUCHED NETS

@@ -1,9 +1,9 @@
 # RELEASE 1.0 REBUILT, AND RELEASE 1.1 BY FUNCTIONAL ECO
 # Included by the Makefile after eco/eco.mk.
 #
-# Release 1.0 is rebuilt from the committed files alone: the 1.1 RTL change, kept as eco/rtl_1.1.patch, is reversed on a
-# copy of rtl/ in build/release_1.0, beside links to every other file of the repository, and the copy's own make builds
-# A0 and B0 there as release 1.0 did. Their final DEF and netlist must have the checksums of release 1.0, which
+# Release 1.0 is rebuilt from the committed files alone: the 1.4 and 1.1 RTL changes, kept as eco/rtl_1.4.patch and
+# eco/rtl_1.1.patch, are reversed on a copy of rtl/ in build/release_1.0, beside links to every other file of the
+# repository, and the copy's own make builds A0 and B0 there as release 1.0 did. Their final DEF and netlist must have the checksums of release 1.0, which
 # eco/release_1.0.sha256 holds.
 REL10 := build/release_1.0
 REL10_A0 := $(REL10)/build/$(TOP)
@@ -15,7 +15,7 @@ REL10_ITEMS := $(filter-out build rtl,$(wildcard *))
 # The copy's own make runs again when the content of any file that it reads changes; its stages then redo only what
 # changed, and the checksums are compared again.
 REL10_INPUTS := Makefile design.json $(sort $(shell find rtl flow constraints tools -type f)) $(wildcard eco/*.mk scripts/*.mk model/*.mk) \
-  eco/rtl_1.1.patch eco/release_1.0.sha256 eco/pins.tcl eco/repair.tcl eco/route.tcl eco/func_b0.patch eco/changed_cells.py
+  eco/rtl_1.4.patch eco/rtl_1.1.patch eco/release_1.0.sha256 eco/pins.tcl eco/repair.tcl eco/route.tcl eco/func_b0.patch eco/changed_cells.py
 
 $(REL10)/release.stamp: $(REL10_INPUTS) FORCE
 	$(call stamp,$(REL10_INPUTS),$(SYNTH_VERSION) $(PNR_VERSION))
@@ -24,9 +24,10 @@ $(REL10)/release.done: $(REL10)/release.stamp
 	@mkdir -p $(REL10)/build
 	@for item in $(REL10_ITEMS); do ln -sfn $(abspath .)/$$item $(REL10)/$$item; done
 	@rm -rf $(REL10)/rtl.new && mkdir -p $(REL10)/rtl.new && cp -r rtl $(REL10)/rtl.new/
+	@patch -s -R -p1 -d $(REL10)/rtl.new < eco/rtl_1.4.patch
 	@patch -s -R -p1 -d $(REL10)/rtl.new < eco/rtl_1.1.patch
 	@rm -rf $(REL10)/rtl && mv $(REL10)/rtl.new/rtl $(REL10)/rtl && rmdir $(REL10)/rtl.new
-	@echo "release 1.0 from rtl/ with eco/rtl_1.1.patch reversed, in $(REL10)"
+	@echo "release 1.0 from rtl/ with eco/rtl_1.4.patch and eco/rtl_1.1.patch reversed, in $(REL10)"
 	$(MAKE) -C $(REL10) --no-print-directory layout b0 THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
 	grep -v "^#" eco/release_1.0.sha256 | (cd $(REL10)/build && sha256sum --check --strict -)
 	@echo "release-1.0: the final DEF and netlist of A0 and B0 have the checksums of release 1.0"

@@ -2,18 +2,18 @@
 # Read by eco/spares.tcl, which places them, and eco/control_eco.tcl, which uses them. The plan (Spare cells and
 # metal-only changes) gives the reasons for the mix, the flavour, the places and the ties.
 
-# Islands: name, the units whose registers give the centre (regular expressions on cell names), and how many sets of
-# the mix the island takes.
+# Islands: name, the clock of its flops, the units whose registers give the centre (regular expressions on cell
+# names), and how many sets of the mix the island takes.
 set spare_islands {
-  ahb     {{^u_ahb_slave\.} 2}
-  command {{^u_cmd_unit\.} {^u_ahb_core_side\.} {^u_core_regs\.} 2}
-  loader  {{^u_desc_loader\.} 1}
-  miss    {{^u_miss_unit\.(?!u_)} 1}
-  walker  {{^u_walker\.(?!u_)} 1}
-  lane0   {{^g_lane\\?\[0\\?\]\.u_lane\.} 1}
-  lane1   {{^g_lane\\?\[1\\?\]\.u_lane\.} 1}
-  lane2   {{^g_lane\\?\[2\\?\]\.u_lane\.} 1}
-  lane3   {{^g_lane\\?\[3\\?\]\.u_lane\.} 1}
+  ahb     {fab_clk {^u_ahb_slave\.} 2}
+  command {clk {^u_cmd_unit\.} {^u_ahb_core_side\.} {^u_core_regs\.} 2}
+  loader  {clk {^u_desc_loader\.} 1}
+  miss    {clk {^u_miss_unit\.(?!u_)} 1}
+  walker  {clk {^u_walker\.(?!u_)} 1}
+  lane0   {clk {^g_lane\\?\[0\\?\]\.u_lane\.} 1}
+  lane1   {clk {^g_lane\\?\[1\\?\]\.u_lane\.} 1}
+  lane2   {clk {^g_lane\\?\[2\\?\]\.u_lane\.} 1}
+  lane3   {clk {^g_lane\\?\[3\\?\]\.u_lane\.} 1}
 }
 
 # One set: kit cell and number. 24 gates and 2 scan flops.
@@ -35,7 +35,7 @@ set spare_mix {
 }
 set spare_flavour R
 
-# Ties: every input, the flops' clock, scan enable and scan input too, is held low.
+# Ties: every input, the flops' scan enable and scan input too, is held low; the flops' clock pins are on the tree.
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_tie_pin L
 set spare_tie_fanout 24

@@ -207,13 +207,80 @@ proc add_cell {name master_name cx cy} {
   return $inst
 }
 
+# CLOCK LEAVES
+# Leaf nets of the tree with no clock gate between them and the clock port, by port. The spare flops hang on the
+# nearest leaf of their island's clock, so that a later change touches no clock net.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    set root [clock_root $net]
+    if {$root ne ""} {
+      dict lappend leaves $root $net
+    }
+  }
+}
+proc nearest_leaf {clock x y} {
+  if {![dict exists $::leaves $clock]} {
+    fail "no leaf net of $clock without a clock gate"
+  }
+  set best ""
+  set best_distance 1e30
+  foreach net [dict get $::leaves $clock] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$d < $best_distance} {
+          set best $net
+          set best_distance $d
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # TIES
-# Each island's inputs are shared among tie cells of at most spare_tie_fanout pins each.
-proc tie_inputs {island insts cx cy} {
+# Each island's inputs are shared among tie cells of at most spare_tie_fanout pins each. A flop's clock goes to the
+# nearest leaf of the island's clock instead.
+proc tie_inputs {island clock insts cx cy} {
   set pins {}
+  set clocked 0
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set box [$inst getBBox]
+        set leaf [nearest_leaf $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        $iterm connect $leaf
+        dict set ::clock_nets [$leaf getName] $leaf
+        incr clocked
+      } elseif {[$iterm isInputSignal]} {
         lappend pins $iterm
       }
     }
@@ -230,19 +297,16 @@ proc tie_inputs {island insts cx cy} {
     lappend ties $tie
     incr count
   }
-  return [list [llength $pins] $ties]
+  return [list [llength $pins] $ties $clocked]
 }
-
-# GLOBAL ROUTE
-# The router's guides of the start, so that the tie nets alone are routed after the edit.
-global_route -congestion_report_file $build_dir/spares_congestion_start.rpt
-global_route -start_incremental
 
 # ISLANDS
 set added {}
 set summary {}
+set clock_nets [dict create]
 foreach {island spec} $spare_islands {
-  set patterns [lrange $spec 0 end-1]
+  set clock [lindex $spec 0]
+  set patterns [lrange $spec 1 end-1]
   set sets [lindex $spec end]
   lassign [unit_centre $patterns] cx cy count
   set insts {}
@@ -259,10 +323,11 @@ foreach {island spec} $spare_islands {
     lappend insts [add_cell spare_${island}_[string tolower $kind]_$n ${kind}_ASAP7_75t_$spare_flavour $cx $cy]
     incr n
   }
-  lassign [tie_inputs $island $insts $cx $cy] tied ties
+  lassign [tie_inputs $island $clock $insts $cx $cy] tied ties clocked
   set added [concat $added $insts $ties]
-  puts [format "spares: island %-7s at (%.2f, %.2f) um, from %d cells of %s: %d spares, %d inputs on %d tie cells" \
-    $island [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $count $patterns [llength $insts] $tied [llength $ties]]
+  puts [format "spares: island %-7s at (%.2f, %.2f) um, from %d cells of %s: %d spares, %d inputs on %d tie cells, %d flops on %s" \
+    $island [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $count $patterns [llength $insts] $tied [llength $ties] \
+    $clocked $clock]
 }
 
 # FILLERS UNDER THE SPARES
@@ -293,7 +358,15 @@ foreach inst $added {
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# ROUTING GUIDES FOR THE TIE NETS
+# ROUTING GUIDES
+# The tie nets are new; the leaf nets that took a spare flop lose their wires and are routed again whole.
+foreach name [lsort [dict keys $clock_nets]] {
+  set net [dict get $clock_nets $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "spares: [dict size $clock_nets] leaf nets of the tree took spare flops: [lsort [dict keys $clock_nets]]"
 global_route -end_incremental -congestion_report_file $build_dir/spares_congestion.rpt
 
 save_stage spares

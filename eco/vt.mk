@@ -13,6 +13,23 @@ VT_GUARD := 25
 .PHONY: release-1.2 vt-cases
 
 # $(call vt_rules,FOLDER,START,SDC,SWAP_LIST[,GUARD[,HOLD_UNTIMED]])
+# $(call timing_rules,FOLDER,SDC,GUARD): setup and hold of FOLDER/finish.odb on FOLDER/parasitics.spef in both modes at SS
+# and FF (eco/vt_check.tcl), with setup at least GUARD ps in functional mode at SS.
+define timing_rules
+$(1)/vt_check_%.txt: $(1)/finish.odb $(1)/parasitics.spef eco/vt_check.tcl $(VT_HOOKS)
+	@mode=$$$$(echo $$* | cut -d_ -f1); corner=$$$$(echo $$* | cut -d_ -f2); \
+	sdc=$(2); [ $$$$mode = shift ] && sdc=$(SHIFT_SDC); \
+	guard=0; [ $$$$mode = func ] && [ $$$$corner = SS ] && guard=$(3); \
+	BUILD=$(1) MODE=$$$$mode CORNER=$$$$corner SDC=$$$$sdc MIN_SETUP=$$$$guard THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	  $(PNR) -exit eco/vt_check.tcl > $(1)/vt_check_$$*.log 2>&1; status=$$$$?; \
+	grep '^vt_check:' $(1)/vt_check_$$*.log > $$@.new; cat $$@.new; \
+	if [ $$$$status -ne 0 ] || ! grep -q ': PASS$$$$' $$@.new; then rm -f $$@.new; exit 1; fi
+	@mv $$@.new $$@
+
+$(1)/vt_timing.txt: $(addprefix $(1)/vt_check_,func_SS.txt func_FF.txt shift_SS.txt shift_FF.txt)
+	cat $$^ > $$@
+endef
+
 define vt_rules
 # Sign-off's extractor, run from the DEF, since the layout tool's own extraction differs from it by several ps.
 $(1)/parasitics.spef: $(2)/finish.def flow/extract.tcl
@@ -35,18 +52,7 @@ $(1)/vt_swap.tsv: $(1)/route.odb ;
 $(call finish_stage,$(1),$(3))
 
 # Each mode at the slow and the fast corner, one session each.
-$(1)/vt_check_%.txt: $(1)/finish.odb $(1)/parasitics.spef eco/vt_check.tcl $(VT_HOOKS)
-	@mode=$$$$(echo $$* | cut -d_ -f1); corner=$$$$(echo $$* | cut -d_ -f2); \
-	sdc=$(3); [ $$$$mode = shift ] && sdc=$(SHIFT_SDC); \
-	guard=0; [ $$$$mode = func ] && [ $$$$corner = SS ] && guard=$(or $(5),$(VT_GUARD)); \
-	BUILD=$(1) MODE=$$$$mode CORNER=$$$$corner SDC=$$$$sdc MIN_SETUP=$$$$guard THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
-	  $(PNR) -exit eco/vt_check.tcl > $(1)/vt_check_$$*.log 2>&1; status=$$$$?; \
-	grep '^vt_check:' $(1)/vt_check_$$*.log > $$@.new; cat $$@.new; \
-	if [ $$$$status -ne 0 ] || ! grep -q ': PASS$$$$' $$@.new; then rm -f $$@.new; exit 1; fi
-	@mv $$@.new $$@
-
-$(1)/vt_timing.txt: $(addprefix $(1)/vt_check_,func_SS.txt func_FF.txt shift_SS.txt shift_FF.txt)
-	cat $$^ > $$@
+$(call timing_rules,$(1),$(3),$(or $(5),$(VT_GUARD)))
 
 # Every change against 1.1 must be a cell swapped in place for another flavour of itself.
 $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py

@@ -10,7 +10,10 @@ GRADE_PERIOD := 1000
 GRADE_SETTINGS_FILE := grade/settings_1ghz.tcl
 # Setup slack in ps that every path of the grade keeps after the swap, derived in the plan (1 GHz speed grade).
 GRADE_GUARD := 15
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
+# The grade's layout is of the release 1.3 RTL: its sub-make runs in build/release_1.3, which holds rtl/ with
+# eco/rtl_1.4.patch reversed beside links to every other item of the repository, and whose build/ is this one.
+REL13 := build/release_1.3
+GRADE_MAKE = $(MAKE) -C $(REL13) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
   GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) GRADE_SYNTH=grade/synth_1ghz.tcl GRADE_NETLIST_EDIT=grade/reset_bypass.py
 
 # The sub-make builds the grade's folder as its own BUILD and needs none of the rules below.
@@ -22,13 +25,27 @@ $(GRADE_SDC): $(B0_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
+REL13_ITEMS := $(filter-out build rtl,$(wildcard *))
+
+$(REL13)/rtl.stamp: $(RTL_FILES) eco/rtl_1.4.patch FORCE
+	$(call stamp,$(RTL_FILES) eco/rtl_1.4.patch,)
+
+$(REL13)/rtl.done: $(REL13)/rtl.stamp
+	@for item in $(REL13_ITEMS); do ln -sfn $(abspath .)/$$item $(REL13)/$$item; done
+	@ln -sfn $(abspath build) $(REL13)/build
+	@rm -rf $(REL13)/rtl.new && mkdir -p $(REL13)/rtl.new && cp -r rtl $(REL13)/rtl.new/
+	@patch -s -R -p1 -d $(REL13)/rtl.new < eco/rtl_1.4.patch
+	@rm -rf $(REL13)/rtl && mv $(REL13)/rtl.new/rtl $(REL13)/rtl && rmdir $(REL13)/rtl.new
+	@echo "release 1.3 RTL from rtl/ with eco/rtl_1.4.patch reversed, in $(REL13)"
+	@touch $@
+
 # LAYOUT
 # The sub-make reruns a stage only when its inputs' content changes. The result file changes only with the final
 # DEF or netlist, so the swap and checks after it start again only then.
-grade-place: $(GRADE_SDC)
+grade-place: $(GRADE_SDC) $(REL13)/rtl.done
 	+$(GRADE_MAKE) place place-report
 
-$(GRADE_BUILD)/layout.done: $(GRADE_SDC) FORCE
+$(GRADE_BUILD)/layout.done: $(GRADE_SDC) $(REL13)/rtl.done FORCE
 	+$(GRADE_MAKE) layout
 	@cd $(GRADE_BUILD) && sha256sum synth.v finish.def finish.v > layout.done.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
@@ -71,10 +88,11 @@ release-1.3-check: $(GRADE_13)/finish.def $(GRADE_13)/finish.v
 	grep -v "^#" grade/release_1.3.sha256 | (cd build && sha256sum --check --strict -)
 	@echo "release-1.3-check: the final DEF and netlist of the 1 GHz grade have the checksums of release 1.3"
 
-# The released netlist against the RTL, by the equivalence checker, beside sign-off's rtl check.
+# The released netlist against the release 1.3 RTL, by the equivalence checker, beside sign-off's rtl check.
 .PHONY: grade-equiv
-grade-equiv: $(GRADE_13)/finish.v
-	$(call prove_equal,$(GRADE_13)/finish.v,$(GRADE_BUILD)/synth_stages,$(GRADE_13)/equivalence_final)
+grade-equiv: $(GRADE_13)/finish.v $(REL13)/rtl.done
+	+$(MAKE) -C $(REL13) --no-print-directory equiv-netlist NETLIST=$(GRADE_13)/finish.v STAGES=$(GRADE_BUILD)/synth_stages \
+	  EQ_OUT=$(GRADE_13)/equivalence_final
 
 # OWN SCRIPTS ON THE GRADE
 # Those of a 1.2 revision, with B0's pin order.
