@@ -773,11 +773,13 @@ other sideband and AHB commands. Let E be the ``clk`` cycle in which the core
 executes a write of CONTROL. The new value holds from cycle E+1.
 
 - Bit 0 set by the write: a hint that the miss unit holds in cycle E+1 may still
-  start its stager lookup in that cycle; from cycle E+2 on, no lookup or
-  background walk starts for a hint. A stager lookup or background walk that
-  started before that runs to its end and caches its page as usual. A FLUSH
-  (bit 0) written after CONTROL drops a background walk in flight (see Ordering),
-  so from the FLUSH's response on none is running and none starts.
+  start its stager lookup in that cycle; from cycle E+2 on, no stager lookup
+  starts for a hint. A lookup that started by cycle E+1 runs to its end: it may
+  start its background walk, at the latest in cycle E+4, and from cycle E+5 on
+  no background walk starts for a hint. A lookup or background walk under way
+  runs to its end and caches its page as usual. A FLUSH (bit 0) written after
+  CONTROL drops a background walk in flight (see Ordering), so from the FLUSH's
+  response on none is running and none starts.
 - Bit 0 cleared by the write: hints raised from cycle E+1 on are taken as
   usual. A hint raised while the bit was set is not kept; the lanes raise a
   hint again at each access in the last 256 bytes of a page.

@@ -25,9 +25,14 @@ error.
   and restarts from the PDE when a compare fails.
 - The L2 request is offered, accepted and answered, with one request at a time.
   The L2 performs the read or compare-and-swap when it accepts it.
-- A lane miss starts a demand walk. A background walk may start whenever the
-  walker and the lane are idle and no command is in progress. A lane miss drops
-  a running background walk.
+- A lane miss starts a demand walk. A lane may also give a next-page hint,
+  which the miss unit holds, one at a time, until it starts a stager lookup. The
+  lookup ends as a hit or starts a background walk of any of the three pages,
+  when the walker and the lane are idle and no command is in progress. A lane
+  miss drops a lookup and a running background walk.
+- Software sets and clears CONTROL bit 0 at any time outside a command, also
+  while a lookup or a background walk runs. Setting the bit drops the held hint,
+  and no hint is taken while it is set. A lookup or walk under way goes on.
 - Software retires table 0 (PDE 0 is pointed at table 1 or cleared), issues
   INVLPG, waits for the acknowledgement and then releases table 0.
 - The other core may write two entries at any time (set A, set A and D, clear
@@ -35,6 +40,13 @@ error.
 
 The model runs three walks over three pages (PDE 0 with PTE 0 and PTE 1, and
 PDE 1 with PTE 1, the case of the design review's compare-and-swap finding).
+
+A CONTROL write is one step, which stands for cycles E and E+1 of the
+specification. A lookup that the held hint starts in cycle E+1 is, for the
+model, the same as one started before the write. The next command executes in
+cycle E+4 at the earliest, so the hint has been dropped by then. The INVLPG of
+the model drops a background walk and a lookup as FLUSH does, so it also stands
+for the FLUSH that follows a CONTROL write.
 
 .. list-table:: Checks of the message model
    :header-rows: 1
@@ -53,12 +65,22 @@ PDE 1 with PTE 1, the case of the design review's compare-and-swap finding).
      - Liveness: a quiet end state is reachable from every state
    * - One L2 request at a time, and no unexpected message
      - Assertions in the walker and the L2
+   * - No lookup begins with bit 0 set, and no background walk from such a
+       lookup
+     - A flag on the lookup, passed to its walk
+   * - No background walk runs after an invalidation answered with bit 0 set,
+       until the bit is cleared
+     - A flag set at the response. A dropped walk issues nothing more and does
+       not count
 
-Left out: U/S checks, 4 MB pages, ``l2_rsp_error``, descriptor reads, stager
-and TLB contents, and two commands at once. FLUSH and a CR3 write drop the whole
-page-directory cache as INVLPG does, so the model issues INVLPG only. An AHB
-command differs from a sideband one only by the synchroniser delay in each
-direction, which the free interleaving of the model already covers.
+Left out: U/S checks, 4 MB pages, ``l2_rsp_error``, descriptor reads (and so
+CONTROL bit 1), stager and TLB contents, the page of a hint and the filter of a
+repeated hint, the three cycles from a lookup to its walk request, CONTROL
+writes that leave bit 0 as it is, and two commands at once. FLUSH and a CR3
+write drop the whole page-directory cache as INVLPG does, so the model issues
+INVLPG only. An AHB command differs from a sideband one only by the
+synchroniser delay in each direction, which the free interleaving of the model
+already covers.
 
 Pipeline model
 --------------
@@ -116,20 +138,23 @@ Results
      - Time
      - Result
    * - Message model
-     - 1,977,646
-     - 6,487,346
-     - 37 s (with the liveness pass)
+     - 7,133,644
+     - 28,380,700
+     - 119 s (with the liveness pass)
      - No error
    * - Pipeline model
      - 4,652,387
      - 85,628,344
-     - 138 s
+     - 89 s
      - No error
 
 Earlier versions of both models ran for more than five minutes (47 million
 states for the message model with unbounded walks and four pages, and a
 liveness pass on the pipeline model that did not finish in 15 minutes). The
-bounds above are the result.
+bounds above are the result. The first message model with CONTROL counted two
+writes and gave cycle E+1 a step of its own. It reached 27,190,930 states in
+523 s, so a write now only toggles the bit and takes E+1 with it. Before
+CONTROL, the message model had 1,977,646 states and ran in 28 s.
 
 With the rules of the specification and the decisions listed below, neither
 model finds a violation. Each broken variant below is found.
@@ -153,6 +178,13 @@ model finds a violation. Each broken variant below is found.
    * - walker 4
      - The acknowledgement counts only an accepted L2 request, not an offered one
      - Read of a page table after its release was acknowledged
+   * - walker 5
+     - The miss unit ignores CONTROL bit 0, so it keeps the held hint and takes
+       new ones
+     - A lookup begins with bit 0 set
+   * - walker 6
+     - An invalidation leaves a stager lookup in flight
+     - Background walk after an invalidation answered with bit 0 set
    * - pipeline 1
      - No stale marking
      - First or second page answered from a dropped translation
@@ -191,6 +223,14 @@ and issues INVLPG, which executes and is acknowledged because no request has
 been accepted. Software releases table 0, and the L2 then accepts the read. A
 compare-and-swap in the same place writes the released table.
 
+Walker 5. A lane gives a hint, and software sets CONTROL bit 0. The hint is
+kept, and the miss unit starts its stager lookup with the bit set.
+
+Walker 6. A hint starts a stager lookup, software sets CONTROL bit 0 and then
+issues an invalidation. The invalidation executes with the lookup still in
+flight, is acknowledged and answered, and the lookup then starts a background
+walk. In the test the invalidation is a FLUSH written just after CONTROL.
+
 Pipeline 1. Page 1 is in the unified TLB with frame A. Software unmaps page 1,
 a crossing access from page 0 is accepted on lane 0, and INVLPG of page 1 is
 issued behind it. The access misses both pages. Page 1 is answered from the
@@ -228,7 +268,9 @@ way.
 - A drop and a refill at the same edge leave the entry dropped (pipeline 3).
 - No background lookup or walk starts while a command is in progress, from its
   acceptance to its response. Otherwise background walks can hold off the
-  acknowledgement without bound.
+  acknowledgement without bound. This holds for an invalidating command. A
+  CONTROL write holds off neither, so the model lets it fall anywhere in a
+  lookup or walk.
 - A demand miss drops a running background walk, which issues nothing more and
   ends when its outstanding access returns. This is how the model reads "no
   request waits for a background walk".
@@ -249,3 +291,11 @@ way.
 - A port drives one response per cycle, so a request held behind its lane's
   miss looks up in the cycle after the miss is answered.
 - A fault in the second page of a crossing drops VPN+1.
+- A stager lookup that began by cycle E+1 of a write that sets CONTROL bit 0
+  still starts its background walk, which runs to its end. The miss unit takes
+  three cycles from a lookup to its walk request, so the walk can start as late
+  as cycle E+4. A first text of the specification said that no background walk
+  starts for a hint from cycle E+2; checked for walks, the model failed on it (a
+  lookup starts, the write sets the bit and the walk starts). The specification
+  now gives cycle E+2 for lookups and cycle E+5 for walks, and the model checks
+  the promise for lookups.

@@ -5,7 +5,7 @@ MODEL_THREADS := 4
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 RUMUR_walker := --deadlock-detection off
 RUMUR_pipeline :=
-MODEL_FAULTS := walker:1 walker:2 walker:3 walker:4 pipeline:1 pipeline:2 pipeline:3
+MODEL_FAULTS := walker:1 walker:2 walker:3 walker:4 walker:5 walker:6 pipeline:1 pipeline:2 pipeline:3
 
 .PHONY: model model-faults model-tools
 

@@ -1,5 +1,5 @@
 const
-  FAULT : 0;      -- 0 rules as specified, 1 to 4 broken variants (see make model-faults)
+  FAULT : 0;      -- 0 rules as specified, 1 to 6 broken variants (see make model-faults)
   CHANGES : 2;    -- entry writes allowed to the other core
   WALKS : 3;      -- walks started, demand and background
 
@@ -67,6 +67,7 @@ var
     pte : entry_t;
     stale : boolean;
     dropped : boolean;
+    bit_set : boolean;          -- its lookup began with bit 0 set
   end;
 
   lane : record
@@ -78,6 +79,14 @@ var
 
   cmd : cmd_state_t;
   sw : sw_state_t;
+
+  prefetch_off : boolean;       -- CONTROL bit 0
+  hint : boolean;               -- the miss unit holds a next-page hint
+  lookup : record               -- stager and unified-TLB lookup for the hint
+    active : boolean;
+    bit_set : boolean;          -- began with bit 0 set
+  end;
+  flushed_off : boolean;        -- an invalidation was answered with bit 0 set
 
 -- HELPERS
 
@@ -113,6 +122,13 @@ begin
   undefine walk.pte;
   walk.stale := false;
   walk.dropped := false;
+  walk.bit_set := false;
+end;
+
+procedure clear_lookup();
+begin
+  lookup.active := false;
+  lookup.bit_set := false;
 end;
 
 procedure clear_l2();
@@ -208,6 +224,10 @@ begin
   undefine lane.store;
   cmd := C_NONE;
   sw := S_RUN;
+  prefetch_off := false;
+  hint := false;
+  clear_lookup();
+  flushed_off := false;
 end;
 
 -- LANE MISSES AND BACKGROUND WALKS
@@ -225,6 +245,7 @@ ruleset d : slot_t; s : slot_t; st : boolean do
     if walk.state != W_IDLE & walk.kind = BACKGROUND then
       walk.dropped := true;
     end;
+    clear_lookup();
   end;
 end;
 
@@ -240,9 +261,34 @@ begin
   walk.store := lane.store;
 end;
 
+-- The page of the hint is chosen when its walk starts.
+rule "lane gives a hint"
+  !hint & cmd = C_NONE & walks > 0 & (!prefetch_off | FAULT = 5)
+==>
+begin
+  hint := true;
+end;
+
+rule "stager lookup starts"
+  hint & !lookup.active & lane.state = LANE_IDLE & cmd = C_NONE
+==>
+begin
+  hint := false;
+  lookup.active := true;
+  lookup.bit_set := prefetch_off;
+end;
+
+-- A hit, or a walk request that finds the walker busy
+rule "stager lookup ends without a walk"
+  lookup.active
+==>
+begin
+  clear_lookup();
+end;
+
 ruleset d : slot_t; s : slot_t do
   rule "background walk starts"
-    lane.state = LANE_IDLE & walk.state = W_IDLE & cmd = C_NONE & walks > 0 & d <= s
+    lookup.active & lane.state = LANE_IDLE & walk.state = W_IDLE & cmd = C_NONE & walks > 0 & d <= s
   ==>
   begin
     walks := walks - 1;
@@ -251,7 +297,33 @@ ruleset d : slot_t; s : slot_t do
     walk.dir := d;
     walk.slot := s;
     walk.store := false;
+    walk.bit_set := lookup.bit_set;
+    clear_lookup();
   end;
+end;
+
+-- CONTROL
+
+-- A CONTROL write holds off no lookup or background walk, unlike an
+-- invalidation, so it can land anywhere in one. The rule stands for cycles E to
+-- E+1: a lookup that the held hint starts in E+1 is the same as one started
+-- before the write.
+rule "CONTROL write sets bit 0"
+  !prefetch_off & cmd = C_NONE & lane.state = LANE_IDLE
+==>
+begin
+  prefetch_off := true;
+  if FAULT != 5 then
+    hint := false;
+  end;
+end;
+
+rule "CONTROL write clears bit 0"
+  prefetch_off & cmd = C_NONE & lane.state = LANE_IDLE
+==>
+begin
+  prefetch_off := false;
+  flushed_off := false;
 end;
 
 -- WALKER
@@ -483,6 +555,9 @@ begin
     walk.stale := true;
     walk.dropped := true;
   end;
+  if FAULT != 6 then
+    clear_lookup();
+  end;
   cmd := C_RETURN;
 end;
 
@@ -499,6 +574,9 @@ rule "software sees the acknowledgement"
 begin
   assert sw = S_WAIT_ACK "acknowledgement that software does not expect";
   cmd := C_NONE;
+  if prefetch_off then
+    flushed_off := true;
+  end;
   freed[0] := true;
   sw := S_FREED;
 end;
@@ -551,6 +629,13 @@ end;
 
 invariant "at most one walk step outstanding"
   l2.state = L2_IDLE | walk.state = W_PDE_WAIT | walk.state = W_PTE_WAIT | walk.state = W_CAS_PDE_WAIT | walk.state = W_CAS_PTE_WAIT;
+
+invariant "no lookup, and no background walk from one, begins with bit 0 set"
+  !lookup.bit_set & !(walk.state != W_IDLE & walk.kind = BACKGROUND & walk.bit_set);
+
+-- A dropped walk issues nothing more, so it no longer counts as running.
+invariant "no background walk after an invalidation answered with bit 0 set"
+  !flushed_off | walk.state = W_IDLE | walk.kind = DEMAND | walk.dropped;
 
 -- Deadlock detection is off because the run ends in a quiet state. This
 -- property is stronger, since every state must be able to reach that end.
