@@ -1043,6 +1043,182 @@ If a path cannot meet 1 GHz with the RTL of release 1.1, it is listed with
 its best figure and the RTL change that would close it, after three attempts
 that differ in cause.
 
+Release 1.4: spare cells and metal-only changes
+-----------------------------------------------
+
+Release 1.4 adds spare cells to the three released layouts (A0 1.2, B0 1.2 and
+the grade 1.3), and then makes the first change that uses them: CONTROL, a
+register that turns off the stager's prefetch and the descriptor prefetch (see
+the interface, CONTROL), wired in metal alone. Each level takes two stages,
+each with its own database: the base (``eco/spares.tcl``) and the change
+(``eco/control_eco.tcl``). ``eco/spare_cells.tcl`` holds every figure below that
+the stages use.
+
+What changes have needed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells it needed
+     - Could spares have carried it?
+   * - Release 1.1 (functional ECO)
+     - 3 added, 4 removed, 36 resized: 33 response-port inverters became NOR2
+       and one a NAND2, all at the AHB slave's outputs
+     - Yes, given 34 two-input gates within reach of the AHB ports
+   * - B0 (timing ECO)
+     - 133 added (123 buffers, 15 delay cells), 145 removed, 164 port
+       buffers moved
+     - No: it moved the L2 pins and their buffers, a base-layer change. Its
+       repair part asks for buffers
+   * - CONTROL (this release)
+     - 43 gates and 2 flops (``make build/control_patch/patch.v``): 11 INV,
+       7 NOR2, 5 AND4, 4 AND3, 4 AO22, 3 each of AND2, OR2, OR3 and AO21
+     - Yes
+
+CONTROL's gates split over four places: the AHB address decode (about 18
+gates, fabric clock), the command path (the register, its write decode and
+read-back, about 16), the descriptor loader (about 7) and one gate at the miss
+unit's held hint.
+
+Count and mix
+~~~~~~~~~~~~~
+
+A set holds 29 gates and 2 flops: 4 INVx2, 3 NAND2x1, 5 NOR2x1, 2 each of
+AND2x2, OR2x2, AND3x1, AND4x1, AO21x1, AO22x1 and BUFx4, 1 each of OR3x1,
+AOI21x1 and OAI21x1, and 2 SDFHx1. Twelve sets go in: three at the AHB slave,
+two at the command path, and one each at the descriptor loader, the miss unit,
+the walker and the four lanes. That is 348 gates and 24 flops, with a tie cell
+for every 24 tied inputs.
+
+- Three changes of CONTROL's size fit in every kind that CONTROL uses: INV
+  44 against 3 x 11, AO22 24 against 3 x 4, AND4 24 against 3 x 5, OR3 12
+  against 3 x 3, NOR2 60 against 3 x 7, and 24 flops against 3 x 2. That
+  leaves room for at least two more changes after CONTROL.
+- A change of release 1.1's kind, 34 two-input gates at the response ports,
+  finds 15 NOR2 and 9 NAND2 at the AHB slave, and the NOR2 and NAND2 of the
+  command island and of lanes 0 and 1 within reach. That is 35 NOR2, but not
+  on top of three CONTROL-sized changes.
+- The 24 BUFx4 serve a repair. B0's pin move cannot be carried by spares.
+- Area: the spares take about 55 um2, 0.25% of the die, and the utilisation
+  rises by about 0.3 points.
+
+Flavour
+~~~~~~~
+
+RVT throughout. After the swap of release 1.2, 95% or more of each level's
+cells are RVT, and the paths that a metal change touches are those of
+registers with slack to spare: at SS, the endpoints that CONTROL drives keep
+at least 90.7 ps on the grade and 182 ps on A0 and B0 (the swap's endpoint
+tables, ``vt_endpoints_after.tsv``). An RVT gate costs about 5 ps more than
+LVT at SS, and RVT leaks about a seventh of LVT, so the 372 spares add well
+under 1% of each level's standard-cell leakage. The base checks that figure
+(at most 1% at SS, ``SPARE_LEAKAGE_MAX_PCT``). A fix that needs speed where
+there is none is a base-layer change in any case.
+
+Clock, scan and ties
+~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a spare, the flops' scan enable, scan input and data too, is
+  tied low by a TIELOx1 of its island. No output is connected.
+- The spare flops' clock pins go, in the base, to the nearest leaf net of
+  their island's clock that has no clock gate above it: ``fab_clk`` at the AHB
+  slave, ``clk`` elsewhere. A later change then touches no clock net, and the
+  tree keeps its cells, places and sinks through it. The base routes again the
+  leaf nets that gained a flop (8 to 13 a level) and the tie nets; a spare
+  flop adds about 0.6 fF to a leaf that drives about twenty flops.
+- The spare flops are in no scan chain, and the chains keep their lengths. A
+  flop that a change uses takes no part in scan shift. The CONTROL register
+  is then outside the chains; the bench covers it, and ATPG is not a target.
+
+Places
+~~~~~~
+
+A site is free where the released layout has a filler. The keep-out is 6 um
+round each macro, which covers the halo and every channel, and every blockage.
+Counted by ``eco/spares.tcl``: A0 1.2 has 402,023 free row sites of
+1,120,566 clear of that keep-out, B0 1.2 401,651, and the grade 412,641 of
+1,123,359. An island's centre is the mean place of its units' named
+registers. Each spare takes the free place nearest the centre that fits it on
+the site grid, the widest first, and the fillers under it go. The finishing
+stage fills round the spares again. No start cell moves.
+
+Mapping a change
+~~~~~~~~~~~~~~~~
+
+- The change is written as a patch module (``eco/control_patch.sv``): the new
+  next state of each register that the RTL change touches, from the net on its
+  D pin and from the registers and ports that the change reads. gatesyn builds
+  it from the spare mix alone, so that each gate has a spare of its own cell.
+- Each patch port is bound by query: a port's net after its input buffer, a
+  register's QN, the net on a register's D pin. The reset synchronisers' scan
+  bypass is built again in the patch from ``scan_mode``, the pin and the
+  synchroniser's second stage, with no consensus term.
+- A gate's aim is the mean place of the pins that it connects, found in a few
+  rounds. It takes the nearest free spare of its cell within 80 um, Manhattan.
+  Where there is none, the stage stops and adds no cell. The change is then a
+  base-layer one, or the patch is built again from other cells.
+- Only pins are reconnected. The nets that the change touched lose their wires,
+  and the router draws them again with every other wire kept.
+
+Timing with no cell resized
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each patched register keeps its old logic and gains one or two gates at its D
+pin. The CONTROL bits are static, so only the paths through the old D nets
+gain delay. At SS, before the change, those endpoints had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - A0 1.2
+     - B0 1.2
+     - Grade 1.3
+   * - ``u_miss_unit.hint_valid``
+     - 268.4 ps
+     - 262.1 ps
+     - 90.7 ps
+   * - ``u_desc_loader.state_q[0]``, ``[2]``
+     - 182.3, 291.7 ps
+     - 181.6, 291.0 ps
+     - 176.1, 141.1 ps
+   * - ``u_ahb_core_side.rdata_q[0]``, ``[1]``
+     - 447.1, 445.9 ps
+     - 447.2, 446.0 ps
+     - 312.3, 309.9 ps
+   * - AHB slave (``cap_core_q``, ``ahb_hresp``, ``error_first_q``,
+       ``cap_reg_q[3]``)
+     - 1,874 ps or more
+     - 1,874 ps or more
+     - 1,732 ps or more
+
+One RVT gate and up to 80 um of wire cost less than 50 ps at SS, so every path
+keeps the level's guard after the swap (25 ps on A0 and B0, 15 ps on the grade).
+The AHB address decode runs from the input ports, whose budget is 1.6 ns of the
+4 ns fabric period. Each level's change is timed at its guard in both modes at
+SS and FF (``vt_timing.txt``), and sign-off times it at every corner.
+
+Checks
+~~~~~~
+
+- Base: sign-off's ``frozen`` check against the release, with placement,
+  clock_tree, logic, ports, pins, pin order and outline kept except the spares
+  (its own configuration, ``signoff/*_base.toml``), and its timing, DRC and LVS
+  (``--only``). The equivalence checker proves the base's netlist equal to the
+  released RTL (``make spares-equiv``).
+- Change: sign-off's ``frozen`` check against the base keeps ``base_layers``,
+  clock_tree, ports, pins, pin order and outline; sign-off's ``equiv`` and
+  ``rtl`` checks and the equivalence checker (``make release-1.4-equiv``) compare
+  the netlist with the new RTL. No cell is added, removed, resized or moved
+  (``changed_cells.txt``, at 0%).
+- B0 1.4 is judged against A0 1.4. The islands take their centres from the
+  registers, which B0's ECO did not move, and the same free sites, so the
+  spares stand in the same places on both wherever B0's ECO left the sites
+  free. The run record gives sign-off's ``frozen_changed_pct`` and the own
+  count.
+
 Verification
 ------------
 

@@ -15,6 +15,9 @@ BASES_14 := $(A0_14_BASE) $(B0_14_BASE) $(GRADE_14_BASE)
 CONTROL_PATCH := build/control_patch/patch.v
 SPARE_LIBERTY := $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(subst %,RVT,$(CELL_GROUPS)))
 SPARE_INPUTS := eco/spare_cells.tcl $(ECO_INPUTS)
+# The spares may add at most this share (%) to the standard-cell leakage at SS of the layout they go into; the change
+# adds none, since it only reconnects pins.
+SPARE_LEAKAGE_MAX_PCT := 1
 
 .PHONY: release-1.4 release-1.4-check spares-cases spares-equiv release-1.4-equiv
 
@@ -48,7 +51,10 @@ $(1)/parasitics.spef: $(1)/finish.def flow/extract.tcl
 $(call timing_rules,$(1),$(3),$(4))
 
 $(1)/leakage.txt: $(1)/finish.v $(2)/finish.v scripts/check_leakage.py
-	$$(call leakage_check,$(2)/finish.v,$(1)/finish.v,$$@)
+	$(PYTHON) scripts/check_leakage.py --platform $(FLOW_HOME)/platforms/asap7 --min-reduction -$(SPARE_LEAKAGE_MAX_PCT) \
+	  $(2)/finish.v $(1)/finish.v > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
 
 $(1)/scan_chains.txt: $(2)/scan_chains.txt
 	cp $$< $$@

@@ -5,7 +5,7 @@
 # Islands: name, the clock of its flops, the units whose registers give the centre (regular expressions on cell
 # names), and how many sets of the mix the island takes.
 set spare_islands {
-  ahb     {fab_clk {^u_ahb_slave\.} 2}
+  ahb     {fab_clk {^u_ahb_slave\.} 3}
   command {clk {^u_cmd_unit\.} {^u_ahb_core_side\.} {^u_core_regs\.} 2}
   loader  {clk {^u_desc_loader\.} 1}
   miss    {clk {^u_miss_unit\.(?!u_)} 1}
@@ -16,18 +16,18 @@ set spare_islands {
   lane3   {clk {^g_lane\\?\[3\\?\]\.u_lane\.} 1}
 }
 
-# One set: kit cell and number. 24 gates and 2 scan flops.
+# One set: kit cell and number. 29 gates and 2 scan flops.
 set spare_mix {
-  INVx2   3
-  NAND2x1 2
-  NOR2x1  3
+  INVx2   4
+  NAND2x1 3
+  NOR2x1  5
   AND2x2  2
   OR2x2   2
   AND3x1  2
   OR3x1   1
   AND4x1  2
   AO21x1  2
-  AO22x1  1
+  AO22x1  2
   AOI21x1 1
   OAI21x1 1
   BUFx4   2
