@@ -172,30 +172,42 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Release 1.0 of each revision is rebuilt and checked, release 1.1 made from it by the functional ECO and checked, release 1.2
-# made from that by the threshold-voltage swap, signed off in a whole run, and held to the project's own scripts on its layout.
-# B0's whole run judges the late change against A0 1.2; a frozen check of its own shows that B0's swap kept B0 1.1's layout.
-# The 1 GHz grade's release 1.3 is built after the 1.2 checksums have held, signed off and held to the own scripts.
-# Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
+# Releases 1.0 to 1.3 are rebuilt and their checksums compared; release 1.4 is built from them: on each level a base with
+# spare cells (A0 1.2, B0 1.2, the grade 1.3) and CONTROL mapped onto the spares. Each 1.4 level is signed off in a whole
+# run and held to the project's own scripts. B0's whole run judges the late change against A0 1.4. Frozen checks of
+# their own show that each base kept its release, that B0's metal-only change kept B0's base, and that release 1.2's
+# swap kept B0 1.1. The equivalence checker proves each base equal to the released RTL and each 1.4 netlist equal to
+# the RTL. Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv; the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
 SIGNOFF_B0 := build/signoff_b0
 SIGNOFF_B0_SWAP := build/signoff_b0_swap
+SIGNOFF_B0_CHANGE := build/signoff_b0_change
 SIGNOFF_1GHZ := build/signoff_1ghz
+SIGNOFF_BASES := a0 b0 1ghz
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: release-1.2 release-1.3
+signoff: release-1.2 release-1.3 release-1.4
 	@failed=""; \
 	signoff run $(CONFIG) --out $(SIGNOFF_A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed A0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-a0-1.2 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-a0-1.4 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
 	signoff run $(B0_CONFIG) --out $(SIGNOFF_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed B0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-b0-1.2 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-b0-1.4 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
+	signoff run signoff/$(TOP)_b0_change.toml --only frozen --out $(SIGNOFF_B0_CHANGE) -j $(SIGNOFF_JOBS) || failed="$$failed B0-change-frozen"; \
 	signoff run signoff/$(TOP)_b0_swap.toml --only frozen --out $(SIGNOFF_B0_SWAP) -j $(SIGNOFF_JOBS) || failed="$$failed B0-swap-frozen"; \
 	signoff run $(GRADE_CONFIG) --out $(SIGNOFF_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed 1GHz-signoff"; \
-	$(MAKE) --no-print-directory final-checks-1ghz SIGNOFF_OUT=$(SIGNOFF_1GHZ) || failed="$$failed 1GHz-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-1ghz-1.4 SIGNOFF_OUT=$(SIGNOFF_1GHZ) || failed="$$failed 1GHz-own-scripts"; \
+	for level in $(SIGNOFF_BASES); do \
+	  signoff run signoff/$(TOP)_$${level}_base.toml --only frozen --out build/signoff_$${level}_base -j $(SIGNOFF_JOBS) \
+	    || failed="$$failed $$level-base-frozen"; \
+	done; \
+	$(MAKE) --no-print-directory base-checks-1.4 || failed="$$failed base-own-scripts"; \
+	$(MAKE) --no-print-directory spares-equiv || failed="$$failed base-equivalence"; \
+	$(MAKE) --no-print-directory release-1.4-equiv || failed="$$failed 1.4-equivalence"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: A0 1.2, B0 1.2 and the 1 GHz grade signed off, own scripts passed"
+	echo "signoff: A0 1.4, B0 1.4 and the 1 GHz grade 1.4 signed off, with their bases; own scripts passed"
 
 clean::
-	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0) $(SIGNOFF_B0_SWAP) $(SIGNOFF_1GHZ)
+	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0) $(SIGNOFF_B0_SWAP) $(SIGNOFF_B0_CHANGE) \
+	  $(SIGNOFF_1GHZ) $(SIGNOFF_BASES:%=build/signoff_%_base)

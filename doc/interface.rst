@@ -769,8 +769,12 @@ that the block returns: each only fetches ahead of a demand.
 Reads and writes of CONTROL are core-domain accesses (see Ordering): each is a
 command that the core executes whole, after every request accepted before it
 has been answered, with requests stopped meanwhile, and one at a time with the
-other sideband and AHB commands. Let E be the ``clk`` cycle in which the core
-executes a write of CONTROL. The new value holds from cycle E+1.
+other sideband and AHB commands. Only word writes are taken: a transfer to
+0x01C to 0x01F whose ``hsize`` is not 2, or whose address is not 0x01C, gets an
+ERROR response and does nothing. Let E be the ``clk`` cycle in which the core
+executes a write of CONTROL; it falls after the write's address phase and
+before its response. The new value, bits 1:0 of the write's ``hwdata``, holds
+from cycle E+1. No other command executes before cycle E+4.
 
 - Bit 0 set by the write: a hint that the miss unit holds in cycle E+1 may still
   start its stager lookup in that cycle; from cycle E+2 on, no stager lookup
@@ -785,18 +789,25 @@ executes a write of CONTROL. The new value holds from cycle E+1.
   hint again at each access in the last 256 bytes of a page.
 - Bit 1: a HINT_FAR that the core executes after the write uses the new value,
   one executed before it the old value. Commands execute one at a time, so a
-  HINT_FAR is never under way when CONTROL is written.
+  HINT_FAR is never under way when CONTROL is written: its descriptor read, if
+  it made one, has returned and filled the cache before its response. A
+  sideband command and an AHB write of CONTROL offered at once execute one
+  after the other in a free order (see Ordering).
 - A FLUSH, an INVLPG or an inspection access written after CONTROL executes
   after it, and one written before it executes before it, since the slave
   serves one core-domain access at a time in the order of the transfers.
-- A read of CONTROL returns the value written by the last write that completed
-  before it, or 0 after a core reset.
+- A read of CONTROL returns the value of the last write that the core executed
+  before it, or 0 if none did since the last core reset.
 
-A core reset clears CONTROL to 0. A fabric reset leaves it unchanged, like
-every core-domain register; a write whose data phase a fabric reset ends early
-takes effect when the core takes it (see Resets alone). While the core reset is
-asserted, an access to CONTROL gets an ERROR response, like any core-domain
-register.
+A core reset clears CONTROL to 0, at an edge of ``clk`` while ``rst_n`` is low
+(see Reset assertion). A fabric reset leaves it unchanged, like every
+core-domain register. A write whose data phase a fabric reset ends early
+executes if the slave had raised its crossing request before the reset fell,
+with the ``hwdata`` that its data phase held when the request rose, and is lost
+otherwise (see
+Resets alone); a read of CONTROL shows which. While the core reset is asserted,
+an access to CONTROL gets an ERROR response, like any core-domain register, and
+a write that the core had not executed when the reset fell never executes.
 
 Resets alone
 ------------

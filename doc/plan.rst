@@ -1064,12 +1064,13 @@ What changes have needed
      - Cells it needed
      - Could spares have carried it?
    * - Release 1.1 (functional ECO)
-     - 3 added, 4 removed, 36 resized: 33 response-port inverters became NOR2
-       and one a NAND2, all at the AHB slave's outputs
+     - 3 added, 4 removed, 36 resized, of which 34 response-port inverters
+       that became 33 NOR2 and one NAND2 at the AHB slave's outputs
      - Yes, given 34 two-input gates within reach of the AHB ports
    * - B0 (timing ECO)
-     - 133 added (123 buffers, 15 delay cells), 145 removed, 164 port
-       buffers moved
+     - 133 added, 145 removed, 3 resized and 164 port buffers moved: its
+       repair added 123 buffers and 15 delay cells and took out 145 of A0's
+       repeaters and hold cells
      - No: it moved the L2 pins and their buffers, a base-layer change. Its
        repair part asks for buffers
    * - CONTROL (this release)
@@ -1093,7 +1094,7 @@ the walker and the four lanes. That is 348 gates and 24 flops, with a tie cell
 for every 24 tied inputs.
 
 - Three changes of CONTROL's size fit in every kind that CONTROL uses: INV
-  44 against 3 x 11, AO22 24 against 3 x 4, AND4 24 against 3 x 5, OR3 12
+  48 against 3 x 11, AO22 24 against 3 x 4, AND4 24 against 3 x 5, OR3 12
   against 3 x 3, NOR2 60 against 3 x 7, and 24 flops against 3 x 2. That
   leaves room for at least two more changes after CONTROL.
 - A change of release 1.1's kind, 34 two-input gates at the response ports,
@@ -1101,8 +1102,11 @@ for every 24 tied inputs.
   command island and of lanes 0 and 1 within reach. That is 35 NOR2, but not
   on top of three CONTROL-sized changes.
 - The 24 BUFx4 serve a repair. B0's pin move cannot be carried by spares.
+- The counts hold die-wide. Within the 80 um reach of one island they are
+  smaller: CONTROL's AHB decode, the largest group, took 20 of the AHB
+  slave's 93 spares on A0.
 - Area: the spares take about 55 um2, 0.25% of the die, and the utilisation
-  rises by about 0.3 points.
+  rises by about 0.3 points. The 45 tie cells add 1.5 um2.
 
 Flavour
 ~~~~~~~

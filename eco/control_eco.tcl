@@ -116,7 +116,6 @@ foreach {port reg width} {
   cmd_state_n u_cmd_unit.state_q 3
   cmd_reg_n u_ahb_core_side.cmd_reg 4
   cmd_bits_n u_ahb_core_side.cmd_bits 2
-  load_state_n u_desc_loader.state_q 3
   load_op_n u_desc_loader.op_q 4
 } {
   for {set i 0} {$i < $width} {incr i} {
@@ -124,6 +123,7 @@ foreach {port reg width} {
   }
 }
 dict set inputs cmd_from_ahb_n [pin_net [register u_cmd_unit.from_ahb_q] QN]
+dict set inputs lookup_d [pin_net [register u_desc_loader.lookup_q] D]
 
 # PATCH NETLIST
 # The two CONTROL flops join it as gates of the spare flop's cell, D from control_d and QN to control_n.
@@ -173,8 +173,10 @@ foreach gate $gates {
 }
 
 # PLACES
-# A bound net stands where its driver is, an output where the register pin is; a gate's aim is the mean of its pins'
-# places, those of other gates included, found in a few rounds.
+# A bound net stands where its driver is, an output where the register pin is. A gate that drives a register's D pin
+# aims at that register, so that the old next state's path gains no long wire; every other gate aims at the mean of
+# its pins' places, those of other gates included, found in a few rounds, with a bound net counted three times, so
+# that a register's output, which other paths share, gets a short wire.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -214,17 +216,32 @@ foreach gate $gates {
   }
   dict set aim $name [expr {$n ? [list [expr {$xs / $n}] [expr {$ys / $n}]] : {}}]
 }
+set anchored [dict create]
+foreach gate $gates {
+  lassign $gate name master pins
+  set m [[ord::get_db] findMaster $master]
+  foreach {pin net} $pins {
+    if {[[$m findMTerm $pin] getIoType] eq "OUTPUT" && [dict exists $outputs $net]} {
+      dict set anchored $name [dict get $fixed $net]
+      dict set aim $name [dict get $fixed $net]
+    }
+  }
+}
 for {set round 0} {$round < 8} {incr round} {
   set next [dict create]
   foreach gate $gates {
     lassign $gate name master pins
+    if {[dict exists $anchored $name]} {
+      dict set next $name [dict get $anchored $name]
+      continue
+    }
     set xs 0
     set ys 0
     set n 0
     foreach {pin net} $pins {
       set places {}
       if {[dict exists $fixed $net]} {
-        lappend places [dict get $fixed $net]
+        lappend places [dict get $fixed $net] [dict get $fixed $net] [dict get $fixed $net]
       }
       foreach other $gates {
         if {[lindex $other 0] ne $name && [lsearch -exact [lindex $other 2] $net] >= 0 && [dict get $aim [lindex $other 0]] ne ""} {

@@ -38,7 +38,7 @@ module control_patch (
   output logic [1:0]  rdata_d,
   input  logic        hint_valid_d_old,     // u_miss_unit.hint_valid
   output logic        hint_valid_d,
-  input  logic [2:0]  load_state_n,         // QN of u_desc_loader.state_q
+  input  logic        lookup_d,             // D of u_desc_loader.lookup_q: reset released, in PREP, a read to come
   input  logic [3:0]  load_op_n,            // QN of u_desc_loader.op_q
   input  logic        load_state_0_d_old,
   input  logic        load_state_2_d_old,
@@ -52,7 +52,6 @@ module control_patch (
   logic [3:0] cmd_reg;
   logic [1:0] cmd_bits;
   logic [1:0] control;
-  logic [2:0] load_state;
   logic [3:0] load_op;
 
   assign cmd_state    = ~cmd_state_n;
@@ -60,7 +59,6 @@ module control_patch (
   assign cmd_reg      = ~cmd_reg_n;
   assign cmd_bits     = ~cmd_bits_n;
   assign control      = ~control_n;
-  assign load_state   = ~load_state_n;
   assign load_op      = ~load_op_n;
 
   // SYNCHRONISED CORE RESET, as mmu_reset_sync gives it in each clock
@@ -97,10 +95,12 @@ module control_patch (
   assign hint_valid_d = hint_valid_d_old && !control[0];
 
   // DESCRIPTOR PREFETCH OFF
-  // A hint leaves PREP for COMMIT (7) in place of READ0 (2): bits 0 and 2 are set.
+  // A hint leaves PREP for COMMIT (7) in place of READ0 (2): bits 0 and 2 are set. Where PREP makes no read, the next
+  // state is COMMIT already, so the loader's own lookup flag, whose D is the reset released in PREP with a read to
+  // come, stands for the state and the reset.
   logic hint_skip;
 
-  assign hint_skip      = core_rst_n && (load_state == 3'd1) && (load_op[3:1] != 3'd0) && control[1];
+  assign hint_skip      = lookup_d && (load_op[3:1] != 3'd0) && control[1];
   assign load_state_0_d = load_state_0_d_old || hint_skip;
   assign load_state_2_d = load_state_2_d_old || hint_skip;
 

@@ -15,11 +15,16 @@ BASES_14 := $(A0_14_BASE) $(B0_14_BASE) $(GRADE_14_BASE)
 CONTROL_PATCH := build/control_patch/patch.v
 SPARE_LIBERTY := $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(subst %,RVT,$(CELL_GROUPS)))
 SPARE_INPUTS := eco/spare_cells.tcl $(ECO_INPUTS)
+# Setup slack (ps) that every path keeps after each step, at SS in functional mode. The swaps of releases 1.2 and 1.3
+# left a guard of 25 ps (A0, B0) and 15 ps (the grade) so that a later ECO's side effects on paths that it does not
+# change, new wires beside them and new loads, would still leave the flow's 10 ps of repair aim (the plan, Release
+# 1.2, and its 1 GHz speed grade section). Release 1.4 is that ECO.
+ECO_14_MIN_SETUP := 10
 # The spares may add at most this share (%) to the standard-cell leakage at SS of the layout they go into; the change
 # adds none, since it only reconnects pins.
 SPARE_LEAKAGE_MAX_PCT := 1
 
-.PHONY: release-1.4 release-1.4-check spares-cases spares-equiv release-1.4-equiv
+.PHONY: release-1.4 release-1.4-check spares-cases spares-equiv release-1.4-equiv spare-pictures
 
 # THE PATCH
 # The RTL change as new next states of the registers it touches, built from the spare mix alone.
@@ -51,7 +56,7 @@ $(1)/parasitics.spef: $(1)/finish.def flow/extract.tcl
 $(call timing_rules,$(1),$(3),$(4))
 
 $(1)/leakage.txt: $(1)/finish.v $(2)/finish.v scripts/check_leakage.py
-	$(PYTHON) scripts/check_leakage.py --platform $(FLOW_HOME)/platforms/asap7 --min-reduction -$(SPARE_LEAKAGE_MAX_PCT) \
+	$$(PYTHON) scripts/check_leakage.py --platform $(FLOW_HOME)/platforms/asap7 --min-reduction -$(SPARE_LEAKAGE_MAX_PCT) \
 	  $(2)/finish.v $(1)/finish.v > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@
@@ -110,12 +115,12 @@ $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 	@cat $$@
 endef
 
-$(eval $(call spare_rules,$(A0_14_BASE),$(A0_12),$(FUNC_SDC),$(VT_GUARD)))
-$(eval $(call spare_rules,$(B0_14_BASE),$(B0_12),$(B0_SDC),$(VT_GUARD)))
-$(eval $(call spare_rules,$(GRADE_14_BASE),$(GRADE_13),$(GRADE_SDC),$(GRADE_GUARD)))
-$(eval $(call control_rules,$(A0_14),$(A0_14_BASE),$(FUNC_SDC),$(VT_GUARD)))
-$(eval $(call control_rules,$(B0_14),$(B0_14_BASE),$(B0_SDC),$(VT_GUARD)))
-$(eval $(call control_rules,$(GRADE_14),$(GRADE_14_BASE),$(GRADE_SDC),$(GRADE_GUARD)))
+$(eval $(call spare_rules,$(A0_14_BASE),$(A0_12),$(FUNC_SDC),$(ECO_14_MIN_SETUP)))
+$(eval $(call spare_rules,$(B0_14_BASE),$(B0_12),$(B0_SDC),$(ECO_14_MIN_SETUP)))
+$(eval $(call spare_rules,$(GRADE_14_BASE),$(GRADE_13),$(GRADE_SDC),$(ECO_14_MIN_SETUP)))
+$(eval $(call control_rules,$(A0_14),$(A0_14_BASE),$(FUNC_SDC),$(ECO_14_MIN_SETUP)))
+$(eval $(call control_rules,$(B0_14),$(B0_14_BASE),$(B0_SDC),$(ECO_14_MIN_SETUP)))
+$(eval $(call control_rules,$(GRADE_14),$(GRADE_14_BASE),$(GRADE_SDC),$(ECO_14_MIN_SETUP)))
 
 # Every step of the grade runs at its period.
 $(GRADE_14_BASE)/%: export CLK_PERIOD_PS := $(GRADE_PERIOD)
@@ -130,7 +135,9 @@ $(B0_14)/changed_from_a0.txt: $(A0_14)/finish.def $(B0_14)/finish.def eco/change
 
 release-1.4: release-1.2-check release-1.3-check $(CONTROL_PATCH) \
   $(foreach folder,$(BASES_14) $(LEVELS_14),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/leakage.txt $(folder)/changed_cells.txt) \
-  $(B0_14)/changed_from_a0.txt
+  $(B0_14)/changed_from_a0.txt spare-pictures
+
+spare-pictures: $(foreach folder,$(LEVELS_14),$(folder)/spares.png)
 
 # EQUIVALENCE
 # Each base against the released RTL (that of release 1.3, in build/release_1.3), and each 1.4 netlist against the RTL,
@@ -146,3 +153,77 @@ release-1.4-equiv: $(foreach folder,$(LEVELS_14),$(folder)/finish.v) $(BUILD)/sy
 	  $(MAKE) --no-print-directory equiv-netlist NETLIST=$$folder/finish.v STAGES=$(BUILD)/synth_stages \
 	    EQ_OUT=$$folder/equivalence_final || exit 1; \
 	done
+
+# Bad inputs of the spare picture: the A0 1.2 layout, which has no spare cell, and A0's change with its first spare
+# moved into an island that the layout does not have.
+SPARE_PICTURE_CASES := $(A0_14)/picture_cases
+
+.PHONY: picture-spares-cases
+picture-spares-cases: $(A0_12)/finish.def $(A0_14)/finish.def $(A0_14)/control_eco.tsv
+	@mkdir -p $(SPARE_PICTURE_CASES)
+	! $(PYTHON) scripts/picture_spares.py $(A0_12)/finish.def $(A0_14)/control_eco.tsv $(SPARE_PICTURE_CASES)/no_spares.png \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(SPARE_PICTURE_CASES)/no_spares.log 2>&1
+	grep -q '^FAIL: .* has no spare cell' $(SPARE_PICTURE_CASES)/no_spares.log
+	sed '2s/\tspare_[a-z0-9]*_/\tspare_nowhere_/' $(A0_14)/control_eco.tsv > $(SPARE_PICTURE_CASES)/unknown_spare.tsv
+	! cmp -s $(A0_14)/control_eco.tsv $(SPARE_PICTURE_CASES)/unknown_spare.tsv
+	! $(PYTHON) scripts/picture_spares.py $(A0_14)/finish.def $(SPARE_PICTURE_CASES)/unknown_spare.tsv \
+	  $(SPARE_PICTURE_CASES)/unknown_spare.png --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(SPARE_PICTURE_CASES)/unknown_spare.log 2>&1
+	grep -q '^FAIL: 1 used spares of .* are not spare cells of ' $(SPARE_PICTURE_CASES)/unknown_spare.log
+	@echo "picture-spares-cases: a layout without spares and a used spare that the layout does not have are caught"
+
+# PICTURES
+# The spares of each level's final layout, with those that CONTROL used.
+$(foreach folder,$(LEVELS_14),$(folder)/spares.png): %/spares.png: %/finish.def %/control_eco.tsv scripts/picture_spares.py scripts/picture_swaps.py
+	$(PYTHON) scripts/picture_spares.py $*/finish.def $*/control_eco.tsv $@ --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $*/spares.txt
+	@cat $*/spares.txt
+
+# BAD INPUTS OF THE CHANGE
+# A patch with a gate of a cell that no spare has (an AND2 made an XOR2), and two gates forced onto one spare, must each
+# stop the stage before it edits anything.
+SPARE_CASES := $(A0_14)/cases
+
+spares-cases: $(A0_14_BASE)/finish.odb $(A0_14_BASE)/finish.def $(CONTROL_PATCH)
+	@rm -rf $(SPARE_CASES)
+	@mkdir -p $(SPARE_CASES)
+	sed '0,/AND2x2_ASAP7_75t_R/s//XOR2x1_ASAP7_75t_R/' $(CONTROL_PATCH) > $(SPARE_CASES)/no_spare.v
+	! cmp -s $(CONTROL_PATCH) $(SPARE_CASES)/no_spare.v
+	! env BUILD=$(SPARE_CASES) START_DB=$(A0_14_BASE)/finish.odb PATCH=$(SPARE_CASES)/no_spare.v SDC=$(FUNC_SDC) \
+	  THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit eco/control_eco.tcl > $(SPARE_CASES)/no_spare.log 2>&1
+	grep -q '^eco: FAIL no spare of XOR2x1_ASAP7_75t_R for gate ' $(SPARE_CASES)/no_spare.log
+	gates="$$(grep -o 'INVx2_ASAP7_75t_R _[0-9]*_' $(CONTROL_PATCH) | head -2 | cut -d' ' -f2)"; \
+	spare="$$(grep -o -m1 'spare_command_invx2_[0-9]*' $(A0_14_BASE)/finish.def)"; \
+	test -n "$$spare" && test $$(echo $$gates | wc -w) -eq 2; \
+	! env BUILD=$(SPARE_CASES) START_DB=$(A0_14_BASE)/finish.odb PATCH=$(CONTROL_PATCH) SDC=$(FUNC_SDC) \
+	  ECO_MAP="$$(echo $$gates | cut -d' ' -f1) $$spare $$(echo $$gates | cut -d' ' -f2) $$spare" \
+	  THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit eco/control_eco.tcl > $(SPARE_CASES)/used.log 2>&1
+	grep -q '^eco: FAIL gate .* is mapped onto spare_command_invx2_[0-9]*, which is already used' $(SPARE_CASES)/used.log
+	! test -e $(SPARE_CASES)/control_eco.odb
+	@echo "spares-cases: a gate with no spare of its cell and a spare used twice stop the change before any edit"
+
+# OWN SCRIPTS ON A 1.4 LEVEL
+# Those of a 1.2 revision, on the 1.4 layout, with the step's own timing at ECO_14_MIN_SETUP, the leakage and changed
+# cells against the base; B0 also against A0 1.4. The bases: timing, leakage and changed cells against the release.
+.PHONY: final-checks-a0-1.4 final-checks-b0-1.4 final-checks-1ghz-1.4 base-checks-1.4
+final-checks-a0-1.4:
+	$(call func_checks,$(A0_14),,$(SIGNOFF_OUT),$(call vt_checks,$(A0_14)))
+
+final-checks-b0-1.4:
+	$(call func_checks,$(B0_14),--l2-east,$(SIGNOFF_OUT),$(call vt_checks,$(B0_14)) \
+	  $(MAKE) --no-print-directory $(B0_14)/changed_from_a0.txt || failed="$$failed changed-from-A0";)
+
+final-checks-1ghz-1.4:
+	$(call func_checks,$(GRADE_14),--l2-east,$(SIGNOFF_OUT),$(call vt_checks,$(GRADE_14)))
+
+base-checks-1.4:
+	@failed=""; \
+	for folder in $(BASES_14); do \
+	  $(MAKE) --no-print-directory $$folder/vt_timing.txt $$folder/leakage.txt $$folder/changed_cells.txt \
+	    || failed="$$failed $$folder"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "base checks failed:$$failed"; exit 1; fi; \
+	echo "base checks of release 1.4: passed"
+
+# CHECKSUMS
+release-1.4-check: $(foreach folder,$(BASES_14) $(LEVELS_14),$(folder)/finish.def $(folder)/finish.v)
+	grep -v "^#" eco/release_1.4.sha256 | (cd build && sha256sum --check --strict -)
+	@echo "release-1.4-check: the final DEF and netlist of every 1.4 base and level have the checksums of release 1.4"
