@@ -31,7 +31,7 @@ Views
 ``make views`` (A0) and ``make views-b0`` (B0) write the views of a revision
 into ``build/minuet_mmu_a0_1.2/views`` and ``build/minuet_mmu_b0_1.2/views``,
 and read each one back before they end. ``make views-cases`` shows that the
-read-back, the leakage step, the widening and the port table catch eight bad
+read-back, the leakage step, the widening and the port table catch nine bad
 inputs. None of them is
 committed.
 
@@ -360,7 +360,7 @@ tree gives the pin.
 The port budgets count from the block's reference register instead, so a
 model timed alone under the block's own constraints has another reference. We
 read a model as follows, and ``make views-ports`` (A0) and ``make
-views-b0-ports`` (B0) do exactly this at SS and FF.
+views-b0-ports`` (B0) do exactly this at SS, TT and FF.
 
 - The open timer (``sta``) reads the corner's cell libraries, which the
   constraints' drivers and derates name, and ``minuet_mmu_<corner>.lib``.
@@ -407,6 +407,16 @@ model's clock pin:
      - 10.4, 11.9
      - 202.0
      - 238.9
+   * - ``clk``, TT, A0
+     - 159.0, 185.6
+     - 7.1, 8.1
+     - 151.9
+     - 177.5
+   * - ``clk``, TT, B0
+     - 158.8, 186.6
+     - 7.1, 8.1
+     - 151.8
+     - 178.5
    * - ``clk``, FF, A0
      - 128.6, 151.0
      - 5.2, 5.9
@@ -422,6 +432,11 @@ model's clock pin:
      - 14.2, 16.1
      - 134.7
      - 156.5
+   * - ``fab_clk``, TT, A0 and B0
+     - 115.4, 133.3
+     - 9.6, 10.9
+     - 105.8
+     - 122.4
    * - ``fab_clk``, FF, A0 and B0
      - 96.2, 110.3
      - 7.0, 8.0
@@ -429,8 +444,9 @@ model's clock pin:
      - 102.3 (B0 102.4)
 
 The reference registers are those that runs a0-1.2 and b0-1.2 name
-(``u_seg_regs.g_seg[4].value_q[49]`` for ``clk`` on A0 at SS), timed in the
-open timer on the views' netlist, parasitics and SDC. The helper picks the
+(``u_seg_regs.g_seg[4].value_q[49]`` for ``clk`` on A0 at SS), and at TT
+those of runs a0-clean-1.3 and b0-clean-1.3 (``u_miss_unit.job_la[11]`` on
+A0), each timed in the open timer on the views' netlist, parasitics and SDC. The helper picks the
 register nearest the mean, and a few hundredths of a ps decide between
 neighbours, so a session of our own can pick another register with another
 spread (0.8 ps further out on B0 at SS). The tables therefore take the arrival
@@ -529,12 +545,16 @@ Port figures
 
 The tables give the worst slack of each interface as read from the models
 beside sign-off's, in ps, from ``make views-ports`` and ``make
-views-b0-ports`` on the 1.2 layouts against runs a0-1.2 and b0-1.2. Sign-off
-records port slacks only at the outputs, so an input's sign-off figure is
-that of the block in the open timer on the views' netlist, parasitics and
-SDC, counted from sign-off's reference register. So counted, that block gives
-sign-off's figure at all 826 output checks of each revision and corner to
-0.01 ps.
+views-b0-ports`` on the 1.2 layouts. The SS and FF columns were first taken
+against runs a0-1.2 and b0-1.2. The TT columns come from the same targets
+against the release runs a0-clean-1.3 and b0-clean-1.3, which timed the same
+final DEFs and gave the SS and FF columns unchanged. Sign-off times every
+corner in both modes, so its TT port figures are read exactly as those of SS
+and FF. Sign-off records port slacks only at the outputs, so an input's
+sign-off figure is that of the block in the open timer on the views' netlist,
+parasitics and SDC, counted from sign-off's reference register. So counted,
+that block gives sign-off's figure at all 826 output checks of each revision
+and corner to 0.01 ps.
 
 .. list-table:: A0 1.2
    :header-rows: 1
@@ -542,96 +562,134 @@ sign-off's figure at all 826 output checks of each revision and corner to
    * - Ports, check
      - SS model
      - SS sign-off
+     - TT model
+     - TT sign-off
      - FF model
      - FF sign-off
    * - ``req_*`` in, setup
      - 267.1
      - 275.0
+     - 398.1
+     - 402.8
      - 467.6
      - 470.9
    * - ``req_*`` in, hold
      - 67.5
      - 73.2
+     - 43.5
+     - 47.7
      - 27.1
      - 31.1
    * - ``req_*_ready`` out, setup
      - 341.1
      - 345.0
+     - 450.9
+     - 454.4
      - 514.7
      - 517.4
    * - ``req_*_ready`` out, hold
      - 176.6
      - 183.6
+     - 114.0
+     - 118.1
      - 80.2
      - 83.1
    * - ``rsp_*`` out, setup
      - 310.9
      - 315.2
+     - 434.8
+     - 438.5
      - 505.7
      - 508.4
    * - ``rsp_*`` out, hold
      - 126.5
      - 133.5
+     - 80.8
+     - 84.9
      - 55.5
      - 58.4
    * - ``l2_*`` in, setup
      - 18.9
      - 27.3
+     - 212.2
+     - 217.4
      - 313.6
      - 317.3
    * - ``l2_*`` in, hold
      - 77.9
      - 85.6
+     - 58.7
+     - 64.7
      - 44.5
      - 49.3
    * - ``l2_*`` out, setup
      - 251.6
      - 255.4
+     - 374.4
+     - 377.7
      - 437.5
      - 439.9
    * - ``l2_*`` out, hold
      - 196.8
      - 204.2
+     - 130.6
+     - 135.0
      - 92.6
      - 95.6
    * - ``sb_*`` in, setup
      - 353.7
      - 366.6
+     - 485.9
+     - 493.9
      - 552.8
      - 557.5
    * - ``sb_*`` in, hold
      - 96.4
      - 116.3
+     - 55.4
+     - 70.0
      - 31.9
      - 42.5
    * - ``sb_*`` out, setup
      - 425.1
      - 425.6
+     - 526.4
+     - 526.8
      - 583.2
      - 583.6
    * - ``sb_*`` out, hold
      - 110.1
      - 117.1
+     - 71.9
+     - 76.0
      - 50.8
      - 53.8
    * - ``ahb_*`` in, setup
      - 1,583.1
      - 1,603.4
+     - 1,845.2
+     - 1,858.3
      - 1,986.1
      - 1,995.6
    * - ``ahb_*`` in, hold
      - 44.7
      - 61.3
+     - 22.5
+     - 33.9
      - 12.9
      - 21.4
    * - ``ahb_*`` out, setup
      - 1,927.1
      - 1,933.6
+     - 2,070.6
+     - 2,075.2
      - 2,151.2
      - 2,154.6
    * - ``ahb_*`` out, hold
      - 113.5
      - 122.1
+     - 73.5
+     - 78.9
      - 50.7
      - 54.7
 
@@ -641,113 +699,155 @@ sign-off's figure at all 826 output checks of each revision and corner to
    * - Ports, check
      - SS model
      - SS sign-off
+     - TT model
+     - TT sign-off
      - FF model
      - FF sign-off
    * - ``req_*`` in, setup
      - 189.9
      - 197.5
+     - 309.5
+     - 314.2
      - 357.2
      - 360.8
    * - ``req_*`` in, hold
      - 61.6
      - 68.3
+     - 38.2
+     - 43.5
      - 22.7
      - 26.8
    * - ``req_*_ready`` out, setup
      - 323.6
      - 327.7
+     - 440.4
+     - 444.1
      - 506.4
      - 509.2
    * - ``req_*_ready`` out, hold
      - 185.2
      - 192.2
+     - 121.8
+     - 125.9
      - 85.5
      - 88.4
    * - ``rsp_*`` out, setup
      - 209.9
      - 214.0
+     - 339.1
+     - 342.5
      - 411.4
      - 414.1
    * - ``rsp_*`` out, hold
      - 127.6
      - 134.5
+     - 83.1
+     - 87.2
      - 56.5
      - 59.4
    * - ``l2_*`` in, setup
      - 33.4
      - 41.0
+     - 212.6
+     - 217.1
      - 309.3
      - 312.4
    * - ``l2_*`` in, hold
      - 110.5
      - 116.3
+     - 79.6
+     - 83.1
      - 60.8
      - 63.6
    * - ``l2_*`` out, setup
      - 175.9
      - 176.6
+     - 321.6
+     - 322.0
      - 404.3
      - 404.6
    * - ``l2_*`` out, hold
      - 201.6
      - 208.5
+     - 140.5
+     - 144.7
      - 102.9
      - 105.8
    * - ``sb_*`` in, setup
      - 363.8
      - 371.9
+     - 488.1
+     - 493.0
      - 554.0
      - 557.4
    * - ``sb_*`` in, hold
      - 101.6
      - 120.6
+     - 58.1
+     - 71.9
      - 35.6
      - 45.7
    * - ``sb_*`` out, setup
      - 385.1
      - 385.7
+     - 497.0
+     - 497.5
      - 560.6
      - 560.8
    * - ``sb_*`` out, hold
      - 109.9
      - 116.9
+     - 73.3
+     - 77.4
      - 51.2
      - 54.2
    * - ``ahb_*`` in, setup
      - 1,583.3
      - 1,603.6
+     - 1,845.3
+     - 1,858.5
      - 1,986.2
      - 1,995.7
    * - ``ahb_*`` in, hold
      - 44.6
      - 60.7
+     - 22.4
+     - 33.5
      - 12.8
      - 21.1
    * - ``ahb_*`` out, setup
      - 1,927.0
      - 1,933.5
+     - 2,070.7
+     - 2,075.2
      - 2,151.4
      - 2,154.9
    * - ``ahb_*`` out, hold
      - 113.5
      - 122.1
+     - 73.5
+     - 78.9
      - 50.7
      - 54.7
 
 No port of either revision reads better from its model than from sign-off,
-in either check at either corner. The closest is the bound from ``rst_n`` to
+in either check at any corner. The closest is the bound from ``rst_n`` to
 ``l2_rsp_ready`` at FF, 0.2 ps below sign-off on A0, and every clocked port
-reads at least 2.4 ps below. The table targets read every port, not only the
-worst of each interface, and fail on a figure that they can't read, on a
-block that departs from sign-off by more than 0.1 ps at an output, and on any
-port where a model reads better than sign-off. On the models before widening,
-whose sessions ``make views`` keeps as ``views_drivers_SS.tsv`` and
+reads at least 2.4 ps below. At TT the closest are the same bound, 0.3 ps
+below on A0 and 0.4 ps on B0, and among the clocked paths the setup check of
+``req_load0_ready`` on A0, 2.6 ps below. The table targets read every port,
+not only the worst of each interface, and fail on a figure that they can't
+read, on a block that departs from sign-off by more than 0.1 ps at an output,
+and on any port where a model reads better than sign-off. On the models
+before widening, whose sessions ``make views`` keeps as
+``views_drivers_SS.tsv``, ``views_drivers_TT.tsv`` and
 ``views_drivers_FF.tsv`` in each revision's folder, ``scripts/views_ports.py
-table`` fails on 1,958 port checks of A0 and 1,961 of B0. ``make
-views-cases`` shows them failing on a model whose arc to ``l2_req_addr[29]``
-is 60 ps short and on a model session that lacks a port, and the widening
-refusing a model widened before. The TT models are written and widened the
-same way but are not compared.
+table`` fails on 2,932 port checks of A0 and 2,938 of B0, of which 974 and
+977 are at TT. ``make views-cases`` shows the table failing on an SS model
+whose arc to ``l2_req_addr[29]`` is 60 ps short, on a TT model whose setup
+check on ``req_load0_base[0]`` is 60 ps short (read 55.5 ps optimistic), and
+on a model session that lacks a port, and the widening refusing a model
+widened before.
 
 Resets
 ------
@@ -1062,12 +1162,19 @@ The grade's timing models are read as B0's (Timing models), with the offsets
 of its own reference registers: at SS ``clk`` is taken by sign-off at
 ``u_desc_cache.valid_q[88]`` (209.7 ps early, 248.4 ps late) and reaches the
 model's clock pin at 11.9 and 13.6 ps, for offsets of 197.8 ps (hold) and
-234.8 ps (setup). The SS model gives ``clk`` a ``minimum_period`` of
+234.8 ps (setup). At TT run 1ghz-clean-1.3 takes ``clk`` at
+``u_miss_unit.u_unified.valid_bits[802]`` (158.4 and 184.2 ps), for offsets
+of 150.3 and 175.0 ps. The SS model gives ``clk`` a ``minimum_period`` of
 985.1 ps, against the 984.5 ps that sign-off's worst setup slack of 15.5 ps
 leaves of the period, and ``fab_clk`` 792.8 ps (FF model: 653.7 and
 409.0 ps). ``make views-1ghz-ports`` reads every port from the models beside
-sign-off's run 1ghz-1.3, and found none optimistic in 3,992 checks. The worst
-slack of each group, model and sign-off, in ps:
+sign-off's. Against run 1ghz-1.3 it found none optimistic in 3,992 checks at
+SS and FF. Against the release run 1ghz-clean-1.3, which timed the same final
+DEF, it found none in 5,988 checks at SS, TT and FF, with the SS and FF
+figures unchanged. At TT the closest is the bound from ``rst_n`` to
+``req_load0_ready``, 0.15 ps below sign-off, and every clocked port reads at
+least 3.3 ps below. Before widening, the TT model fails on 976 checks. The
+worst slack of each group, model and sign-off, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1075,51 +1182,71 @@ slack of each group, model and sign-off, in ps:
    * - Ports
      - SS setup
      - SS hold
+     - TT setup
+     - TT hold
      - FF setup
      - FF hold
    * - ``req_*`` in
      - 126.9 / 135.8
      - 53.8 / 58.6
+     - 243.3 / 248.9
+     - 33.1 / 37.0
      - 302.6 / 306.6
      - 18.9 / 22.0
    * - ``req_*`` out
      - 176.5 / 177.1
      - 176.9 / 184.9
+     - 315.9 / 316.4
+     - 114.7 / 119.8
      - 393.1 / 393.4
      - 80.6 / 84.3
    * - ``rsp_*`` out
      - 163.2 / 167.8
      - 133.6 / 141.6
+     - 274.6 / 277.9
+     - 85.6 / 90.6
      - 337.3 / 339.8
      - 59.1 / 62.6
    * - ``l2_*`` in
      - 56.4 / 65.1
      - 64.3 / 70.1
+     - 212.6 / 218.0
+     - 36.9 / 41.7
      - 295.8 / 299.6
      - 21.3 / 24.8
    * - ``l2_*`` out
      - 72.6 / 73.2
      - 138.7 / 146.7
+     - 229.2 / 229.7
+     - 91.4 / 96.5
      - 315.8 / 316.0
      - 65.0 / 68.5
    * - ``sb_*`` in
      - 265.8 / 284.0
      - 80.2 / 86.3
+     - 386.0 / 396.9
+     - 43.6 / 48.3
      - 448.2 / 455.5
      - 22.5 / 26.1
    * - ``sb_*`` out
      - 171.5 / 172.0
      - 133.2 / 141.1
+     - 326.3 / 326.9
+     - 86.9 / 91.8
      - 412.2 / 412.4
      - 61.3 / 64.9
    * - ``ahb_*`` in
      - 1,525.4 / 1,534.9
      - 58.9 / 66.1
+     - 1,808.6 / 1,816.4
+     - 31.8 / 37.1
      - 1,964.0 / 1,969.7
      - 19.8 / 23.7
    * - ``ahb_*`` out
      - 2,014.0 / 2,019.3
      - 136.3 / 144.2
+     - 2,128.2 / 2,132.2
+     - 88.3 / 93.4
      - 2,194.0 / 2,197.1
      - 60.5 / 64.1
 

@@ -9,18 +9,26 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
 
-define_corner_scenes
-read_db [env_or START_DB ""]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
 proc fail {message} {
   puts "eco: FAIL $message"
   exit 1
 }
+
+define_corner_scenes
+read_db [env_or START_DB ""]
+# The base's extraction (flow/extract.tcl), read ahead of the constraints as sign-off reads it, so that the register
+# outputs that the patch reads are chosen by their slack on the base's own wires.
+read_spef [env_or START_SPEF ""]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+if {[info procs time_extracted_wires] eq ""} {
+  fail "the hooks give no way to time extracted wires as sign-off does"
+}
+time_extracted_wires
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -112,6 +120,64 @@ foreach {port reg} {
   dict set inputs $old [pin_net $inst D]
   dict set outputs $port [$inst findITerm D]
 }
+# A register's QN is a weak pin, so a load on it slows every path through it. Of the nets that carry the same value,
+# the QN and the outputs of buffer pairs or buffers after it (up to four cells on), the one whose driver has the most
+# setup slack at SS on the base takes the patch.
+proc setup_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        return [get_property $pin slack_max]
+      }
+    }
+  }
+  return -1e30
+}
+proc same_value_nets {net} {
+  set result {}
+  set frontier [list [list $net 0]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry n parity
+      if {$parity == 0} {
+        lappend result $n
+      }
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)x} $master kind]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [list [$out getNet] [expr {$parity ^ ($kind eq "INV")}]]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $result
+}
+proc register_output {inst} {
+  set best ""
+  set best_slack -1e30
+  foreach net [same_value_nets [pin_net $inst QN]] {
+    set slack [setup_slack $net]
+    if {$slack > $best_slack} {
+      set best $net
+      set best_slack $slack
+    }
+  }
+  puts [format "eco: %s read from %s (%.1f ps of setup slack on the base)" [$inst getName] [$best getName] $best_slack]
+  return $best
+}
+
+set register_outputs [dict create]
 foreach {port reg width} {
   cmd_state_n u_cmd_unit.state_q 3
   cmd_reg_n u_ahb_core_side.cmd_reg 4
@@ -119,10 +185,12 @@ foreach {port reg width} {
   load_op_n u_desc_loader.op_q 4
 } {
   for {set i 0} {$i < $width} {incr i} {
-    dict set inputs "$port\[$i\]" [pin_net [register "$reg\[$i\]"] QN]
+    dict set inputs "$port\[$i\]" [register_output [register "$reg\[$i\]"]]
+    dict set register_outputs "$port\[$i\]" 1
   }
 }
-dict set inputs cmd_from_ahb_n [pin_net [register u_cmd_unit.from_ahb_q] QN]
+dict set inputs cmd_from_ahb_n [register_output [register u_cmd_unit.from_ahb_q]]
+dict set register_outputs cmd_from_ahb_n 1
 dict set inputs lookup_d [pin_net [register u_desc_loader.lookup_q] D]
 
 # PATCH NETLIST
@@ -175,7 +243,7 @@ foreach gate $gates {
 # PLACES
 # A bound net stands where its driver is, an output where the register pin is. A gate that drives a register's D pin
 # aims at that register, so that the old next state's path gains no long wire; every other gate aims at the mean of
-# its pins' places, those of other gates included, found in a few rounds, with a bound net counted three times, so
+# its pins' places, those of other gates included, found in a few rounds, with a register's QN counted three times, so
 # that a register's output, which other paths share, gets a short wire.
 proc centre {inst} {
   set box [$inst getBBox]
@@ -240,11 +308,16 @@ for {set round 0} {$round < 8} {incr round} {
     set n 0
     foreach {pin net} $pins {
       set places {}
-      if {[dict exists $fixed $net]} {
+      if {[string match control_n* $net]} {
+        # the CONTROL bits are static and take the long wires
+      } elseif {[dict exists $register_outputs $net]} {
         lappend places [dict get $fixed $net] [dict get $fixed $net] [dict get $fixed $net]
+      } elseif {[dict exists $fixed $net]} {
+        lappend places [dict get $fixed $net]
       }
       foreach other $gates {
-        if {[lindex $other 0] ne $name && [lsearch -exact [lindex $other 2] $net] >= 0 && [dict get $aim [lindex $other 0]] ne ""} {
+        if {[lindex $other 0] ne $name && ![string match control_n* $net] && [lsearch -exact [lindex $other 2] $net] >= 0 \
+            && [dict get $aim [lindex $other 0]] ne ""} {
           lappend places [dict get $aim [lindex $other 0]]
         }
       }
@@ -255,11 +328,17 @@ for {set round 0} {$round < 8} {incr round} {
       }
     }
     if {$n == 0} {
-      fail "gate $name connects to nothing placed"
+      dict set next $name [dict get $aim $name]
+    } else {
+      dict set next $name [list [expr {$xs / $n}] [expr {$ys / $n}]]
     }
-    dict set next $name [list [expr {$xs / $n}] [expr {$ys / $n}]]
   }
   set aim $next
+}
+dict for {name place} $aim {
+  if {$place eq ""} {
+    fail "gate $name connects to nothing placed"
+  }
 }
 
 # SPARES
@@ -292,10 +371,48 @@ set forced [dict create]
 foreach {gate spare} [env_or ECO_MAP ""] {
   dict set forced $gate $spare
 }
+# Gates take their spares in order of their distance, in gates, from a register's D pin: those on the old next
+# state's path first, since a spare further off costs them most.
+set level [dict create]
+set frontier {}
+dict for {name place} $anchored {
+  dict set level $name 0
+  lappend frontier $name
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach name $frontier {
+    set pins [lindex [lsearch -inline -index 0 $gates $name] 2]
+    foreach other $gates {
+      set other_name [lindex $other 0]
+      if {[dict exists $level $other_name]} {
+        continue
+      }
+      set m [[ord::get_db] findMaster [lindex $other 1]]
+      foreach {pin net} [lindex $other 2] {
+        if {[[$m findMTerm $pin] getIoType] eq "OUTPUT" && [lsearch -exact $pins $net] >= 0} {
+          dict set level $other_name [expr {[dict get $level $name] + 1}]
+          lappend next $other_name
+          break
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set ordered {}
+foreach gate $gates {
+  lappend ordered [list [expr {[dict exists $level [lindex $gate 0]] ? [dict get $level [lindex $gate 0]] : 99}] $gate]
+}
+set gates_by_level {}
+foreach entry [lsort -integer -index 0 $ordered] {
+  lappend gates_by_level [lindex $entry 1]
+}
+
 set reach [expr {round($spare_reach * $dbu)}]
 set used [dict create]
 set mapping {}
-foreach gate $gates {
+foreach gate $gates_by_level {
   lassign $gate name master pins
   lassign [dict get $aim $name] ax ay
   set best ""

@@ -10,6 +10,7 @@ foreach {kind number} $spare_mix {
   unset_dont_use ${kind}_ASAP7_75t_$spare_flavour
 }
 read_rtl -top control_patch $rtl
+read_sdc [file join [file dirname [info script]] control_patch.sdc]
 synthesize -effort high
 write_netlist $out
 report_cell_usage

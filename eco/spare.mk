@@ -28,7 +28,7 @@ SPARE_LEAKAGE_MAX_PCT := 1
 
 # THE PATCH
 # The RTL change as new next states of the registers it touches, built from the spare mix alone.
-$(CONTROL_PATCH): eco/control_patch.sv eco/control_patch_synth.tcl eco/spare_cells.tcl
+$(CONTROL_PATCH): eco/control_patch.sv eco/control_patch_synth.tcl eco/control_patch.sdc eco/spare_cells.tcl
 	@mkdir -p $(@D)
 	$(SYNTH) eco/control_patch_synth.tcl eco/control_patch.sv $@.new $(SPARE_LIBERTY) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; rm -f $@.new; exit 1; }
@@ -91,14 +91,14 @@ endef
 
 # $(call control_rules,FOLDER,BASE,SDC,GUARD)
 define control_rules
-$(1)/control_eco.stamp: eco/control_eco.tcl $(SPARE_INPUTS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v FORCE
-	$$(call stamp,eco/control_eco.tcl $(SPARE_INPUTS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v,$(PNR_VERSION))
+$(1)/control_eco.stamp: eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef FORCE
+	$$(call stamp,eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef,$(PNR_VERSION))
 
 $(1)/control_eco.odb: $(1)/control_eco.stamp
 	@echo "CONTROL mapped onto the spares of $(2)/finish.odb, saved as $$@"
 	@mkdir -p $(1)
-	@BUILD=$(1) START_DB=$(2)/finish.odb PATCH=$(CONTROL_PATCH) SDC=$(3) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
-	  $(PNR) -exit eco/control_eco.tcl > $(1)/control_eco.log 2>&1 || { grep '^eco:' $(1)/control_eco.log; tail -20 $(1)/control_eco.log; exit 1; }
+	@BUILD=$(1) START_DB=$(2)/finish.odb START_SPEF=$(2)/parasitics.spef PATCH=$(CONTROL_PATCH) SDC=$(3) THREADS=$(THREADS) \
+	  PNR_HOOKS=$(VT_HOOKS) $(PNR) -exit eco/control_eco.tcl > $(1)/control_eco.log 2>&1 || { grep '^eco:' $(1)/control_eco.log; tail -20 $(1)/control_eco.log; exit 1; }
 	@grep '^eco:' $(1)/control_eco.log
 
 $(1)/control_eco.tsv $(1)/control_eco_nets.txt: $(1)/control_eco.odb ;
@@ -182,20 +182,20 @@ $(foreach folder,$(LEVELS_14),$(folder)/spares.png): %/spares.png: %/finish.def 
 # stop the stage before it edits anything.
 SPARE_CASES := $(A0_14)/cases
 
-spares-cases: $(A0_14_BASE)/finish.odb $(A0_14_BASE)/finish.def $(CONTROL_PATCH)
+spares-cases: $(A0_14_BASE)/finish.odb $(A0_14_BASE)/finish.def $(A0_14_BASE)/parasitics.spef $(CONTROL_PATCH)
 	@rm -rf $(SPARE_CASES)
 	@mkdir -p $(SPARE_CASES)
 	sed '0,/AND2x2_ASAP7_75t_R/s//XOR2x1_ASAP7_75t_R/' $(CONTROL_PATCH) > $(SPARE_CASES)/no_spare.v
 	! cmp -s $(CONTROL_PATCH) $(SPARE_CASES)/no_spare.v
-	! env BUILD=$(SPARE_CASES) START_DB=$(A0_14_BASE)/finish.odb PATCH=$(SPARE_CASES)/no_spare.v SDC=$(FUNC_SDC) \
-	  THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit eco/control_eco.tcl > $(SPARE_CASES)/no_spare.log 2>&1
+	! env BUILD=$(SPARE_CASES) START_DB=$(A0_14_BASE)/finish.odb START_SPEF=$(A0_14_BASE)/parasitics.spef \
+	  PATCH=$(SPARE_CASES)/no_spare.v SDC=$(FUNC_SDC) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) $(PNR) -exit eco/control_eco.tcl > $(SPARE_CASES)/no_spare.log 2>&1
 	grep -q '^eco: FAIL no spare of XOR2x1_ASAP7_75t_R for gate ' $(SPARE_CASES)/no_spare.log
 	gates="$$(grep -o 'INVx2_ASAP7_75t_R _[0-9]*_' $(CONTROL_PATCH) | head -2 | cut -d' ' -f2)"; \
 	spare="$$(grep -o -m1 'spare_command_invx2_[0-9]*' $(A0_14_BASE)/finish.def)"; \
 	test -n "$$spare" && test $$(echo $$gates | wc -w) -eq 2; \
-	! env BUILD=$(SPARE_CASES) START_DB=$(A0_14_BASE)/finish.odb PATCH=$(CONTROL_PATCH) SDC=$(FUNC_SDC) \
-	  ECO_MAP="$$(echo $$gates | cut -d' ' -f1) $$spare $$(echo $$gates | cut -d' ' -f2) $$spare" \
-	  THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit eco/control_eco.tcl > $(SPARE_CASES)/used.log 2>&1
+	! env BUILD=$(SPARE_CASES) START_DB=$(A0_14_BASE)/finish.odb START_SPEF=$(A0_14_BASE)/parasitics.spef \
+	  PATCH=$(CONTROL_PATCH) SDC=$(FUNC_SDC) ECO_MAP="$$(echo $$gates | cut -d' ' -f1) $$spare $$(echo $$gates | cut -d' ' -f2) $$spare" \
+	  THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) $(PNR) -exit eco/control_eco.tcl > $(SPARE_CASES)/used.log 2>&1
 	grep -q '^eco: FAIL gate .* is mapped onto spare_command_invx2_[0-9]*, which is already used' $(SPARE_CASES)/used.log
 	! test -e $(SPARE_CASES)/control_eco.odb
 	@echo "spares-cases: a gate with no spare of its cell and a spare used twice stop the change before any edit"

@@ -4,8 +4,8 @@ patience = 2                         # about 50,000 cells and eight macros, flat
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_a0_1.2/finish.def"
-gds = "build/minuet_mmu_a0_1.2/finish.gds"
+def = "build/minuet_mmu_a0_1.4/finish.def"
+gds = "build/minuet_mmu_a0_1.4/finish.gds"
 
 # POWER
 # The workload's activity in functional mode, at the typical corner for which the grid was sized. The supply is fed over
@@ -201,24 +201,35 @@ name = "g2_descriptor_no_wrap"
 patch = "tests/faults/g2_descriptor_no_wrap.patch"
 fails = "bench:run/test=segment"
 
-# RELEASE 1.2
-# A0 1.2 is the routed A0 1.1 with logic cells swapped to slower flavours of themselves (eco/vt_swap.tcl).
-# The flavours of a cell share footprint and pins, so the clock tree, every place, the ports, pins and outline and
-# every wire and via stay as they were.
-[frozen]
-start = "build/minuet_mmu_a0_1.1/finish.def"
-keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+# Each of these makes the RTL ignore one bit of CONTROL.
 
-# A flavour swap neither adds nor removes a cell.
+[[fault]]
+name = "control0_hints_kept"
+patch = "tests/faults/control0_hints_kept.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "control1_hint_reads"
+patch = "tests/faults/control1_hint_reads.patch"
+fails = "bench:run/test=fabric_reset"
+
+# RELEASE 1.4
+# A0 1.4 is its spare-cell base with CONTROL mapped onto spare cells and wired in metal (eco/control_eco.tcl). The base
+# is A0 1.2 with the spares added (signoff/minuet_mmu_a0_base.toml judges it against A0 1.2). Against the base, every
+# cell, filler and place is kept, and the tree too: the spare flops were clocked in the base.
+[frozen]
+start = "build/minuet_mmu_a0_1.4_base/finish.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# A metal-only change adds, removes, resizes and moves no cell.
 [[goal]]
-figure = "cells_added_removed"
-value = "cells_added + cells_removed"
+figure = "cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_swapped"
-value = "cells_resized"
+figure = "nets_rerouted"
+value = "nets_rerouted"
 
 # Leakage and power of the TT workload no higher than release 1.1's (a0-release-1.1).
 [[goal]]

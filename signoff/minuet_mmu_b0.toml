@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_b0_1.2/finish.def"
-gds = "build/minuet_mmu_b0_1.2/finish.gds"
+def = "build/minuet_mmu_b0_1.4/finish.def"
+gds = "build/minuet_mmu_b0_1.4/finish.gds"
 
 [power]
 mode = "func"
@@ -193,13 +193,26 @@ name = "g2_descriptor_no_wrap"
 patch = "tests/faults/g2_descriptor_no_wrap.patch"
 fails = "bench:run/test=segment"
 
+# Each of these makes the RTL ignore one bit of CONTROL.
+
+[[fault]]
+name = "control0_hints_kept"
+patch = "tests/faults/control0_hints_kept.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "control1_hint_reads"
+patch = "tests/faults/control1_hint_reads.patch"
+fails = "bench:run/test=fabric_reset"
+
 # RELEASE 1.2
-# B0 1.2 is the routed B0 1.1 with logic cells swapped to slower flavours of themselves (eco/vt_swap.tcl), tried in
-# the order of A0 1.2's swaps and each checked at the B0 budgets. The specification's late change is judged, as at
-# release 1.0, against the routed A0 that B0 derives from, here A0 1.2. That the swap kept every place, wire and via of
-# B0 1.1 is shown by signoff/minuet_mmu_b0_swap.toml, a configuration of the frozen check alone.
+# RELEASE 1.4
+# B0 1.4 is its spare-cell base (B0 1.2 with the spares, signoff/minuet_mmu_b0_base.toml) with CONTROL mapped onto spare
+# cells and wired in metal. The specification's late change is judged, as at every release, against the A0 that B0
+# derives from, here A0 1.4. signoff/minuet_mmu_b0_change.toml shows that the change kept the base's cells, places and
+# tree, and signoff/minuet_mmu_b0_swap.toml that release 1.2's swap kept B0 1.1's layout.
 [frozen]
-start = "build/minuet_mmu_a0_1.2/finish.def"
+start = "build/minuet_mmu_a0_1.4/finish.def"
 keep = ["clock_tree", "logic", "ports", "outline", "pins"]
 except = ["l2_*"]
 reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge"
