@@ -581,3 +581,141 @@ faults, the others as remarks.
        B0, and sign-off marks such paths as estimates.
      - Sign-off's ``slack`` check.
      - closed
+
+Release 1.4: spare cells and CONTROL
+------------------------------------
+
+The plan's section on spare cells and metal-only changes and the interface's
+CONTROL text went to a reviewer with the requirements, and nothing else. T-1 to
+T-6 were raised as faults, the others as weaknesses or notes. The state is that
+of the release 1.4 run record; release 1.4 is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 24 8
+
+   * - No.
+     - Case
+     - Fix adopted
+     - Test or run
+     - Result
+   * - T-1
+     - Spare reach at 1 GHz: one gate and 80 um of wire was asserted to cost
+       under 50 ps; the aim averaged towards the CONTROL flops.
+     - Gates on a D pin aim at their register and are mapped first; register
+       outputs are read from their copy with most slack; late inputs go on
+       the last gate; CONTROL nets pull no aim. The 80 um reach stands.
+     - Own timing of each change (run record): A0 -35.0 to +18.1 ps, B0 -28.4
+       to +18.2 ps; the grade still misses (-38.6 ps).
+     - open on the grade
+   * - T-2
+     - B0's spares may stand in other sites than A0's, and the 4% late-change
+       limit is only reported.
+     - None needed: the islands' centres come from registers that B0's ECO
+       did not move, and the spares stand in the same sites. The own script
+       holds B0 against A0 at 4% as a pass or fail.
+     - ``eco/changed_cells.py`` A0 1.4 against B0 1.4: 492 cells, 0.89%, no
+       spare among them.
+     - closed by the count; sign-off's figure not yet run
+   * - T-3
+     - The bases and changes are judged by sign-off subsets only.
+     - Each 1.4 level is signed off in a whole run by ``make signoff``; the
+       bases get their ``frozen`` run there, and A0's base was judged by a
+       subset with DRC, LVS, timing and electrical.
+     - A0 base subset: 11 passed. A0 1.4 whole run: FAIL (gatesim, equiv,
+       rtl, electrical, goals), mended in the working tree.
+     - open
+   * - T-4
+     - The CONTROL flops are in no scan chain and are unknown in capture.
+     - None in this release: the spare flops were left out of the chains so
+       that the base changes no chain. ATPG is not a target; the bench and
+       the equivalence checks cover CONTROL.
+     - none
+     - open, listed
+   * - T-5
+     - A write whose data phase a fabric reset cuts: whether it executes, and
+       with which data; the read rule spoke of a completed write.
+     - The interface states that it executes if the crossing request rose
+       before the reset, with the data held when it rose, and that a read
+       returns the last executed write.
+     - Bench, ``fabric_reset``: a 16-offset sweep of ``fab_rst_n`` across a
+       write reaches both outcomes and reads back what happened.
+     - closed
+   * - T-6
+     - The walk bound after a set ignored a busy walker, and a FLUSH might
+       answer before a late walk.
+     - A lookup's walk request lasts one cycle and a busy walker drops it;
+       no command executes before E+4, so a FLUSH's invalidation drops a walk
+       started by then. The interface says both.
+     - Walker model (``make model``), and the bench's FLUSH and INVLPG after
+       a set with a background walk's read held.
+     - closed
+   * - T-7
+     - A HINT_FAR read may outlive its response.
+     - The loader's change acts only in PREP; an issued read completes and
+       fills before the response. The interface says so.
+     - Bench, ``ahb``: HINT_FAR with each value of CONTROL.
+     - closed
+   * - T-8
+     - Cycle E cannot be seen at the pins.
+     - The interface bounds E by the write's address phase and response.
+     - The bench checks from the response on, with one cycle of slack.
+     - closed; "no other command before E+4" has no check
+   * - T-9
+     - A write pending at a core reset.
+     - The interface: it gets ERROR and never executes.
+     - Bench, ``core_reset``.
+     - closed
+   * - T-10
+     - Byte and halfword writes; a sideband command against a CONTROL write.
+     - The interface: ERROR for other sizes and addresses; free order with a
+       sideband command.
+     - Bench, ``ahb`` (sizes and 0x01D to 0x01F).
+     - closed
+   * - T-11
+     - Spare flops on clock leaves shift those leaves' sinks; new short paths.
+     - Measured: the bases lose 3 to 6 ps of setup; hold at FF unchanged.
+     - Own timing of the bases; A0 base sign-off (clocks, slack).
+     - closed for A0; skew of the other levels not yet run
+   * - T-12
+     - RVT-only lane spares at 1 GHz.
+     - None: CONTROL uses no lane spare.
+     - none
+     - open, listed
+   * - T-13
+     - 24 inputs on one TIELO, and each change rerouting it.
+     - Kept: tie nets are constant, and sign-off's electrical check passed on
+       them.
+     - A0 base and A0 1.4 fixed electrical (13 of 13).
+     - closed
+   * - T-14
+     - Spare leakage not computed from the library.
+     - Computed per cell: +0.3% at SS, TT and FF on each level, at most 1%.
+     - ``leakage.txt`` of each base.
+     - closed
+   * - T-15
+     - IR drop where fillers are taken out.
+     - The fillers are plain fillers, no decap; IR is judged by sign-off.
+     - A0 1.4 whole run: ``ir`` passed.
+     - closed for A0
+   * - T-16
+     - Arithmetic of the plan (INV 48, B0's added cells, release 1.1's 36).
+     - Mended in the plan.
+     - none
+     - closed
+   * - T-17
+     - Greedy mapping; a stop must leave nothing applied.
+     - The mapping ends before any edit; ``make spares-cases`` shows a gate
+       with no spare and a spare used twice stop with no database saved.
+     - ``make spares-cases`` (not yet run).
+     - open
+   * - T-18
+     - Prove the change with CONTROL at 0 equal to the release.
+     - Not done.
+     - none
+     - open
+   * - T-19
+     - The RTL change as a patch that make applies.
+     - ``eco/rtl_1.4.patch``, reversed to rebuild releases 1.0 to 1.3.
+     - ``make release-1.2-check release-1.3-check``: checksums held.
+     - closed

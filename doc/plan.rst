@@ -1198,11 +1198,27 @@ gain delay. At SS, before the change, those endpoints had:
      - 1,874 ps or more
      - 1,732 ps or more
 
-One RVT gate and up to 80 um of wire cost less than 50 ps at SS, so every path
-keeps the level's guard after the swap (25 ps on A0 and B0, 15 ps on the grade).
-The AHB address decode runs from the input ports, whose budget is 1.6 ns of the
-4 ns fabric period. Each level's change is timed at its guard in both modes at
-SS and FF (``vt_timing.txt``), and sign-off times it at every corner.
+A gate on an old next state's path has to stand by its register, and a
+register's QN, a weak pin, must not drive a long wire: the first mapping, which
+put each gate at the mean of its pins, lost up to 384 ps on the grade's
+``rdata_q`` (the run record gives each step). The change therefore:
+
+- aims every gate that drives a D pin at that register, and maps the gates in
+  order of their distance from a D pin, so that those gates get the nearest
+  spares;
+- reads each register through the copy of its QN (the QN, or a buffer or a
+  pair of inverters after it) that has the most setup slack on the base's
+  extraction;
+- builds the patch with its late inputs (the old next states, the loader's
+  lookup flag) on the last gate, and buffers each CONTROL flop's output with a
+  spare BUFx4 beside it;
+- leaves the static CONTROL nets out of every aim.
+
+The swap's guard (25 ps on A0 and B0, 15 ps on the grade) was set so that a
+later ECO's side effects on the paths it does not change still leave the
+flow's 10 ps of repair aim. Release 1.4 is that ECO, so each step is held to
+10 ps at SS (``ECO_14_MIN_SETUP``), and sign-off to 0 at every corner. The
+base alone takes 3 to 6 ps, from the clock leaves that take spare flops.
 
 Checks
 ~~~~~~

@@ -75,7 +75,7 @@ proc port_net {name} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set inst [[lindex $loads 0] getInst]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -150,7 +150,7 @@ proc same_value_nets {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)x} $master kind]} {
+        if {[regexp {^(BUF|INV)x} $master -> kind]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [list [$out getNet] [expr {$parity ^ ($kind eq "INV")}]]
@@ -209,8 +209,11 @@ if {[regexp {\n\s*assign\s} $text]} {
   fail "the patch has an assign statement, which no spare can carry"
 }
 set flop ${spare_flop}_ASAP7_75t_$spare_flavour
+# Each flop's QN goes through a spare buffer beside it, since the bits reach the AHB slave, the command path, the miss
+# unit and the loader, further than a scan flop's output can drive within the slew limit.
 for {set i 0} {$i < 2} {incr i} {
-  lappend gates [list control_q_$i $flop [list D "control_d\[$i\]" QN "control_n\[$i\]"]]
+  lappend gates [list control_q_$i $flop [list D "control_d\[$i\]" QN "control_q_n\[$i\]"]]
+  lappend gates [list control_buffer_$i ${spare_buffer}_ASAP7_75t_$spare_flavour [list A "control_q_n\[$i\]" Y "control_n\[$i\]"]]
 }
 puts "eco: [llength $gates] gates in the patch, [dict size $inputs] inputs and [dict size $outputs] outputs bound"
 

@@ -48,3 +48,6 @@ set spare_reach 80.0
 
 # The flop of the mix, which a change that adds a register uses.
 set spare_flop SDFHx1
+
+# The buffer of the mix, which drives a long net of a change.
+set spare_buffer BUFx4

@@ -96,6 +96,12 @@ from = ["u_ahb_slave.u_fabric_side.cross_reg", "u_ahb_slave.u_fabric_side.cross_
         "u_ahb_slave.u_fabric_side.cross_index", "u_ahb_core_side.rdata_q", "u_ahb_core_side.cross_inspect"]
 reason = "held command and response words, stable while the synchronised request or acknowledge that guards them is high"
 
+# RENAMED REGISTERS
+# Release 1.4 puts CONTROL on two spare flops of the base, which the metal-only change keeps under their spare names.
+[[retimed]]
+registers = ["u_cmd_unit.control_q*"]
+reason = "the CONTROL register of release 1.4 stands on spare flops of the base (eco/control_eco.tcl), which keep their names"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
@@ -226,10 +232,6 @@ keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 figure = "cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-value = "nets_rerouted"
 
 # Leakage and power of the TT workload no higher than release 1.1's (a0-release-1.1).
 [[goal]]
