@@ -1250,3 +1250,97 @@ worst slack of each group, model and sign-off, in ps:
      - 2,194.0 / 2,197.1
      - 60.5 / 64.1
 
+
+Release 1.4 (in progress): CONTROL and spare cells
+--------------------------------------------------
+
+Release 1.4 is not signed off; the figures here are those of the release 1.4
+run record, on A0 and B0 layouts that are not released. They are given so that
+system software and the core's ECO planning can start from them.
+
+CONTROL, for system software
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CONTROL (0x01C, the interface, CONTROL) turns off the two speculative units.
+Both reset to on.
+
+- Set bit 0 (STAGER_PREFETCH_OFF) when a fault is suspected in the next-page
+  prefetch, or when page-table reads that no access asked for must stop, for
+  instance while software rewrites tables without invalidating them. Write
+  FLUSH after it: from the FLUSH's response on no background walk runs. The
+  cost is the stager's gain: an access that crosses into a page that the
+  stager would have held misses instead, and its second page is walked on
+  demand, which takes the crossing access from 4 cycles to a walk's latency.
+  Accesses that do not cross a page are not affected.
+- Set bit 1 (DESC_PREFETCH_OFF) when a fault is suspected in the descriptor
+  prefetch, or when descriptor tables may be read only on a segment load.
+  HINT_FAR is still accepted and answered; the next segment load of that
+  selector then reads its descriptor on demand and misses the descriptor
+  cache once.
+- The bench measured no change in translation results with either bit; it
+  measured no throughput figure with the bits set.
+
+Spare cells
+~~~~~~~~~~~
+
+Each 1.4 layout carries 372 spare cells in twelve sets of 29 gates (4 INVx2,
+3 NAND2x1, 5 NOR2x1, 2 each of AND2x2, OR2x2, AND3x1, AND4x1, AO21x1, AO22x1
+and BUFx4, 1 each of OR3x1, AOI21x1 and OAI21x1) and 2 SDFHx1, all RVT,
+named ``spare_<island>_<cell>_<n>``, with 45 tie cells
+(``spare_<island>_tie_<n>``). The islands and what CONTROL left on A0 and B0
+(``runs/spares_a0_1.4.txt``, scripts/picture_spares.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island (sets)
+     - Placed
+     - Used by CONTROL
+     - Left
+   * - ahb, AHB slave (3)
+     - 93
+     - 23
+     - 70
+   * - command, command path (2)
+     - 62
+     - 3
+     - 59
+   * - loader (1)
+     - 31
+     - 5
+     - 26
+   * - miss, miss unit (1)
+     - 31
+     - 8
+     - 23
+   * - walker (1)
+     - 31
+     - 6
+     - 25
+   * - lane0 to lane3 (1 each)
+     - 124
+     - 0
+     - 124
+   * - total
+     - 372
+     - 45
+     - 327
+
+The spare flops hang on ungated leaves of ``fab_clk`` (ahb) or ``clk`` (the
+others), with data, scan input and scan enable tied low; they are in no scan
+chain.
+
+The next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Write the RTL change, and as ``eco/control_patch.sv`` does, a patch module:
+   the new next state of each register it touches from the net on that
+   register's D pin and from the registers and ports that it reads.
+2. Bind its ports in the change stage (``eco/control_eco.tcl``: ports by name,
+   registers by their RTL names) and synthesise it from the spare mix
+   (``eco/control_patch_synth.tcl``, with the late inputs named in its SDC).
+3. Run the change on the last released layout of each level. It stops, with
+   nothing applied, where a gate has no free spare of its cell within 80 um;
+   such a change needs new base layers.
+4. Judge it as release 1.4 does: own timing at 10 ps, ``frozen`` with
+   ``base_layers`` against the layout it started from, equiv, rtl and gatesim.

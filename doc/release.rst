@@ -7,6 +7,29 @@ A0 that moves the L2 port to the east end of the north edge for the core's B0
 floorplan and meets the B0 request and response budgets, and the 1 GHz speed
 grade of B0. A0 and B0 are those of release 1.2, and rebuild byte for byte.
 
+Release 1.4 (in progress, not signed off)
+-----------------------------------------
+
+Release 1.4 adds spare cells to A0 1.2, B0 1.2 and the grade 1.3, and the
+CONTROL register (0x01C, the interface, CONTROL) as a metal-only change on them.
+It is the RTL's first change since release 1.1 (``eco/rtl_1.4.patch``).
+Releases 1.0 to 1.3 still rebuild byte for byte: the checksums held in this
+checkout after the RTL change. The state, from the release 1.4 run record:
+
+- A0 1.4: SIGNOFF PASS in a whole run (a0-1.4b, 30 passed), setup +22.8 ps,
+  hold +13.5 ps, after a first run (a0-1.4a) that failed gatesim, equiv, rtl,
+  electrical and goals and was mended.
+- B0 1.4: own timing +18.2 ps at SS; 0.89% of cells changed against A0 1.4
+  (own count). No sign-off run.
+- The grade 1.4: the change misses setup by 38.6 ps at SS (own timing).
+- Not yet made: the views, ``eco/release_1.4.sha256``, a clean-checkout run.
+
+Misses listed for release 1.4:
+
+- The grade's change does not meet timing.
+- The CONTROL flops are in no scan chain.
+- The mapping rule's reach, 80 um, is not derived per endpoint.
+
 Changes from release 1.2
 ------------------------
 

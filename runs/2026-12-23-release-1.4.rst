@@ -5,9 +5,9 @@ Release 1.4 adds spare cells to the three released layouts and then CONTROL, a
 register that turns off the stager's prefetch and the descriptor prefetch (the
 interface, CONTROL), mapped onto the spares and wired in metal. The plan is in
 the plan's section Release 1.4: spare cells and metal-only changes. This record
-gives what was run. **Release 1.4 is not signed off**: the last whole run of
-A0 1.4 failed, and the grade's change misses setup. What was mended after that
-run, and what is still open, is listed at the end.
+gives what was run. **Release 1.4 is not signed off as a release**: A0 1.4
+passed a whole sign-off (a0-1.4b) after a first run failed and was mended, B0
+1.4 is given below, and the grade's change misses setup.
 
 Layouts and figures come from commit 00711d9 (bases, and the change of that
 commit) and from the working tree that follows it (the change rebuilt with the
@@ -168,14 +168,30 @@ base) passed. Failed:
 The working tree after this record's commit mends each: the inverter parity,
 a spare BUFx4 after each CONTROL flop, delay cells taken as port buffers,
 ``[[retimed]]`` for ``u_cmd_unit.control_q*`` with its reason, and the goal
-removed. The rebuilt A0 and B0 changes keep +18.1 and +18.2 ps; sign-off of
-the rebuilt A0 with ``--only frozen,equiv,rtl,electrical,gatesim``
-(build/so_a0_14_fix) is given below where it finished.
+removed. The rebuilt A0 and B0 changes keep +18.1 and +18.2 ps of own setup
+at SS and +13.5 ps of hold at FF, with 45 spares used (the two buffers added)
+and 110 nets routed again on A0. Sign-off of the rebuilt A0 with ``--only
+frozen,equiv,rtl,electrical,gatesim`` (commit 77897a0, build/so_a0_14_fix):
+all five passed. ``equiv`` 6 of 6 against the resynthesised 1.4 RTL, ``rtl``
+7 of 7 (one compare point, the descriptor tag's parity bit, rests on random
+cycles as in every earlier release), ``gatesim`` 24 of 24 (the CONTROL cases
+on the final netlist from three random starts and from all ones),
+``electrical`` 13 of 13, ``frozen`` 6 of 6 against the base.
+
+The whole run of the rebuilt A0 1.4 (``signoff run signoff/minuet_mmu.toml
+--out build/signoff_a0 -j 10 --record``, commit 77897a0, run a0-1.4b): SIGNOFF
+PASS, 30 passed, antenna, rebuilt, levels and record not applicable. Setup
++22.8 ps and hold +13.5 ps (worst of every mode and corner), power 38.83 mW
+(goal 38.93 mW), 44,792 cells after synthesis, ``cells_changed`` 0, gatesim,
+equiv, rtl, electrical, frozen, crossings, DRC, LVS and IR passed.
+``runs/signoff.csv`` holds its figures.
 
 Not run
 -------
 
-- Whole runs of B0 1.4 and the grade 1.4, and a clean-checkout release run.
+- A whole run of the grade 1.4, a clean-checkout release run, and the own
+  scripts (scan shift, clock skew, utilisation, SLVT, floorplan) of the 1.4
+  levels.
 - The views of 1.4 (the views' port tables now cover TT, checked on the 1.2 and
   1.3 layouts: 5,988 checks each, none optimistic).
 - ``make spares-cases``, ``make release-1.4-equiv``, the own scripts of the 1.4

@@ -430,3 +430,33 @@ is the placed standard-cell area without macros.
      - 0
      - 8,129
      - `2026-12-23 1 GHz grade <2026-12-23-1ghz-grade.rst>`_; layout of 1ghz-1.3, byte for byte
+   * - a0-base-1.4
+     - 00711d9
+     - A0 1.2 with 372 spare cells: sign-off ``--only`` frozen, placement, routing, antenna, DRC, LVS and timing: 11 passed
+     - +23.0 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - -
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - a0-1.4a
+     - 00711d9
+     - A0 1.4, CONTROL on the spares, whole sign-off FAIL: gatesim, equiv, rtl (inverted register copies), electrical (slew on the CONTROL nets, port taps), goals
+     - +22.2 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,143
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - a0-1.4b
+     - 77897a0
+     - A0 1.4 mended, whole sign-off with the record: PASS (30 passed)
+     - +22.8 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,143
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_

@@ -3,9 +3,8 @@ minuet_mmu,bench_hit_translations_per_cycle,4
 minuet_mmu,bench_unified_hit_latency,7
 minuet_mmu,bench_utlb_hit_latency,4
 minuet_mmu,bench_utlb_hit_latency_3op,4
-minuet_mmu,cell_area_um2,8101.23
-minuet_mmu,cells_added_removed,0
-minuet_mmu,cells_swapped,9741
+minuet_mmu,cell_area_um2,8143.44
+minuet_mmu,cells_changed,0
 minuet_mmu,core_area_um2,21025.8
 minuet_mmu,die_area_um2,21694.7
 minuet_mmu,excepted_endpoints,392
@@ -13,11 +12,11 @@ minuet_mmu,exceptions,17
 minuet_mmu,hold_slack_ns,0.013515
 minuet_mmu,max_delays_ns,1.764
 minuet_mmu,period_ns,1.176
-minuet_mmu,power_mw,38.7883
-minuet_mmu,setup_slack_ns,0.02528
-minuet_mmu,synth_cells,44506
-minuet_mmu,timed_endpoints,38117
-minuet_mmu,wire_length_um,495788
+minuet_mmu,power_mw,38.827
+minuet_mmu,setup_slack_ns,0.022804
+minuet_mmu,synth_cells,44792
+minuet_mmu,timed_endpoints,38121
+minuet_mmu,wire_length_um,499366
 minuet_mmu_1ghz,bench_hit_translations_per_cycle,4
 minuet_mmu_1ghz,bench_unified_hit_latency,7
 minuet_mmu_1ghz,bench_utlb_hit_latency,4

@@ -25,6 +25,27 @@ The grade's picture is its routed layout before its own swap, which changed no p
 
 ## Status
 
+**Release 1.4 is open: A0 1.4 is signed off (SIGNOFF PASS in a whole run), B0 1.4 is built, and the grade's change
+misses setup.** Release 1.3 below is the released state. The state of 1.4,
+from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst) (layouts of commit 77897a0):
+
+- RTL, bench and model: CONTROL in the RTL (`eco/rtl_1.4.patch`), the interface and the reference model; sign-off
+  on the RTL: bench 16 of 16, faults 19 of 19, mutants 28 of 30 and 20 of 20; the walker's model passes with CONTROL
+  writes at any time.
+- Bases (`eco/spares.tcl`): 372 spares and 45 tie cells on each level, no start cell moved; A0's base passed
+  sign-off's frozen, DRC, LVS, timing and electrical checks (11 passed).
+- A0 1.4: SIGNOFF PASS in a whole run with the record (a0-1.4b, 30 passed): setup +22.8 ps, hold +13.5 ps, power
+  38.83 mW (goal 38.93), `frozen` against its base (base_layers, clock tree, ports, pins, outline) and `cells_changed`
+  0. Own timing +18.1 ps at SS; 45 spares used, 110 nets routed again. Its first whole run (a0-1.4a) failed five
+  checks, each mended. The own scripts of A0 1.4 were not run.
+- B0 1.4: own timing +18.2 ps; spares in the same sites as A0; 0.89% of cells changed against A0 1.4 (own count).
+- Grade 1.4: own timing -38.6 ps at SS: open.
+- Not yet made: whole runs of the rebuilt levels, views, 1.4 checksums, a clean-checkout release run.
+
+| Spares on A0 1.4 (red: used by CONTROL) | Spares on B0 1.4 |
+| --- | --- |
+| ![Spares A0 1.4](runs/spares_a0_1.4.png) | ![Spares B0 1.4](runs/spares_b0_1.4.png) |
+
 **Release 1.3: A0 1.2, B0 1.2 and the 1 GHz grade are signed off.** Release 1.3 adds the 1 GHz speed grade of the
 B0 core (`make release-1.3`): a layout of its own from the release 1.1 RTL (commit 416e3cd, unchanged) in B0's
 floorplan, with `clk` at 1,000 ps and B0's port budgets kept as shares of the period, closed at the first layout
@@ -125,7 +146,8 @@ rerun when the content of their inputs changes.
 | `make grade-place`, `make grade-layout` | the 1 GHz grade's synthesis and stages to placement, or to GDS, in `build/minuet_mmu_1ghz` |
 | `make release-1.3` | the 1.2 checksums held, then the swap on the grade's layout: `build/minuet_mmu_1ghz_1.3/finish.*`, its timing, leakage, changed cells and picture; `make release-1.3-check` holds it to the 1.3 checksums |
 | `make grade-probe`, `make grade-cases` | B0 1.1's endpoints at the grade's period; the grade's netlist edit on two bad inputs |
-| `make signoff` | release 1.0 rebuilt, release 1.1 made from it and checked, release 1.2 made from that, release 1.3, the whole sign-off of A0 1.2, B0 1.2 and the grade, the own scripts on each and the frozen check of B0's swap; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | releases 1.0 to 1.3 rebuilt and checked, release 1.4 built (bases and CONTROL change on all three levels), the whole sign-off of A0 1.4, B0 1.4 and the grade 1.4 with the own scripts, the frozen checks of the bases, of B0's change and of B0's 1.2 swap, and the equivalence of bases and 1.4 netlists; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars). At commit 77897a0 it fails on the grade 1.4 |
+| `make release-1.4` | the 1.4 bases and changes of the three levels with their own timing, leakage and changed cells, and the pictures of the spares |
 | `make views views-b0 views-1ghz` | hand-off views of A0 1.2, B0 1.2 and the grade (GDS, DEF, LEF, netlists, SPEF and Liberty with leakage at SS, TT and FF, SDC per mode), read back; `-ports` targets compare the models' port figures with sign-off's |
 | `make final-checks-a0-1.2 final-checks-b0-1.2 final-checks-1ghz` | the own scripts on a released layout (`-1.1` for 1.1) |
 | `make final-checks final-checks-b0` | the own scripts on the layouts of the RTL flow and the B0 ECO |
