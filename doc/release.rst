@@ -19,8 +19,8 @@ checkout after the RTL change. The state, from the release 1.4 run record:
 - A0 1.4: SIGNOFF PASS in a whole run (a0-1.4b, 30 passed), setup +22.8 ps,
   hold +13.5 ps, after a first run (a0-1.4a) that failed gatesim, equiv, rtl,
   electrical and goals and was mended.
-- B0 1.4: own timing +18.2 ps at SS; 0.89% of cells changed against A0 1.4
-  (own count). No sign-off run.
+- B0 1.4: SIGNOFF PASS in a whole run (b0-1.4b, 30 passed), setup +19.5 ps,
+  hold +13.5 ps, ``frozen_changed_pct`` 0.897% against A0 1.4.
 - The grade 1.4: the change misses setup by 38.6 ps at SS (own timing).
 - Not yet made: the views, ``eco/release_1.4.sha256``, a clean-checkout run.
 

@@ -186,6 +186,13 @@ PASS, 30 passed, antenna, rebuilt, levels and record not applicable. Setup
 equiv, rtl, electrical, frozen, crossings, DRC, LVS and IR passed.
 ``runs/signoff.csv`` holds its figures.
 
+The whole run of B0 1.4 (``signoff run signoff/minuet_mmu_b0.toml --out
+build/signoff_b0 -j 10 --record``, commit 25c00e9, same layout as 77897a0, run
+b0-1.4b): SIGNOFF PASS, 30 passed. Setup +19.5 ps, hold +13.5 ps, power
+38.935 mW (goal 39.04 mW). The late change against A0 1.4:
+``frozen_changed_pct`` 0.897% (133 added, 145 removed, 50 resized, 167 moved),
+with no spare among the changes.
+
 Not run
 -------
 

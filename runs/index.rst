@@ -460,3 +460,13 @@ is the placed standard-cell area without macros.
      - 0
      - 8,143
      - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - b0-1.4b
+     - 25c00e9
+     - B0 1.4 (layout of 77897a0), whole sign-off with the record: PASS (30 passed); frozen_changed_pct 0.897% against A0 1.4
+     - +19.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - -
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_

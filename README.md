@@ -25,8 +25,8 @@ The grade's picture is its routed layout before its own swap, which changed no p
 
 ## Status
 
-**Release 1.4 is open: A0 1.4 is signed off (SIGNOFF PASS in a whole run), B0 1.4 is built, and the grade's change
-misses setup.** Release 1.3 below is the released state. The state of 1.4,
+**Release 1.4 is open: A0 1.4 and B0 1.4 are signed off in whole runs (SIGNOFF PASS), and the grade's change misses
+setup.** Release 1.3 below is the released state. The state of 1.4,
 from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst) (layouts of commit 77897a0):
 
 - RTL, bench and model: CONTROL in the RTL (`eco/rtl_1.4.patch`), the interface and the reference model; sign-off
@@ -38,7 +38,9 @@ from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst) (layouts of c
   38.83 mW (goal 38.93), `frozen` against its base (base_layers, clock tree, ports, pins, outline) and `cells_changed`
   0. Own timing +18.1 ps at SS; 45 spares used, 110 nets routed again. Its first whole run (a0-1.4a) failed five
   checks, each mended. The own scripts of A0 1.4 were not run.
-- B0 1.4: own timing +18.2 ps; spares in the same sites as A0; 0.89% of cells changed against A0 1.4 (own count).
+- B0 1.4: SIGNOFF PASS in a whole run with the record (b0-1.4b, 30 passed, commit 25c00e9): setup +19.5 ps, hold
+  +13.5 ps, power 38.935 mW (goal 39.04); sign-off's `frozen_changed_pct` against A0 1.4 0.897% (133 added, 145
+  removed, 50 resized, 167 moved; limit 4%), with the spares in the same sites as A0 (no `except spare*`).
 - Grade 1.4: own timing -38.6 ps at SS: open.
 - Not yet made: whole runs of the rebuilt levels, views, 1.4 checksums, a clean-checkout release run.
 
