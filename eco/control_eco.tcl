@@ -120,9 +120,15 @@ foreach {port reg} {
   dict set inputs $old [pin_net $inst D]
   dict set outputs $port [$inst findITerm D]
 }
-# A register's QN is a weak pin, so a load on it slows every path through it. Of the nets that carry the same value,
-# the QN and the outputs of buffer pairs or buffers after it (up to four cells on), the one whose driver has the most
-# setup slack at SS on the base takes the patch.
+# A register's QN is a weak pin, so a load on it slows every path through it. Of the nets that carry its value, the
+# QN and the outputs of buffers and inverters after it (up to three cells on), the one of the same value whose driver
+# has the most setup slack at SS on the base takes the patch, if that slack is at least read_slack_min ps: a long wire
+# on a scan flop's QN cost up to 56 ps (the grade's command state, 83 um in the first mapping), and the guard of 25 ps
+# must be left after it. Otherwise the copy of either value with the most slack is read, a net of the inverse value
+# through a spare inverter beside it, charged read_inverter_cost ps for that gate and its wire. Where every copy of
+# the value lies on a critical path, an inverted branch off that path costs the critical path nothing.
+set read_slack_min 100.0
+set read_inverter_cost 50.0
 proc setup_slack {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -134,16 +140,15 @@ proc setup_slack {net} {
   }
   return -1e30
 }
-proc same_value_nets {net} {
+# Each net with its parity against the start net: 0 for the same value, 1 for the inverse.
+proc value_nets {net} {
   set result {}
   set frontier [list [list $net 0]]
   for {set depth 0} {$depth < 4} {incr depth} {
     set next {}
     foreach entry $frontier {
       lassign $entry n parity
-      if {$parity == 0} {
-        lappend result $n
-      }
+      lappend result $entry
       foreach iterm [$n getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -163,21 +168,49 @@ proc same_value_nets {net} {
   }
   return $result
 }
+# Returns the net and its parity.
 proc register_output {inst} {
+  set same ""
+  set same_slack -1e30
   set best ""
-  set best_slack -1e30
-  foreach net [same_value_nets [pin_net $inst QN]] {
+  set best_score -1e30
+  foreach entry [value_nets [pin_net $inst QN]] {
+    lassign $entry net parity
     set slack [setup_slack $net]
-    if {$slack > $best_slack} {
-      set best $net
-      set best_slack $slack
+    if {!$parity && $slack > $same_slack} {
+      set same $entry
+      set same_slack $slack
+    }
+    set score [expr {$slack - ($parity ? $::read_inverter_cost : 0.0)}]
+    if {$score > $best_score} {
+      set best [list $net $parity $slack]
+      set best_score $score
     }
   }
-  puts [format "eco: %s read from %s (%.1f ps of setup slack on the base)" [$inst getName] [$best getName] $best_slack]
-  return $best
+  if {$same ne "" && $same_slack >= $::read_slack_min} {
+    set best [list {*}$same $same_slack]
+  }
+  lassign $best net parity slack
+  puts [format "eco: %s read from %s%s (%.1f ps of setup slack on the base)" [$inst getName] [$net getName] \
+    [expr {$parity ? " through a spare inverter" : ""}] $slack]
+  return [list $net $parity]
 }
 
 set register_outputs [dict create]
+set read_inverters {}
+proc bind_register_output {port reg} {
+  lassign [register_output [register $reg]] net parity
+  if {$parity} {
+    set inverse "${port}_inverse"
+    dict set ::inputs $inverse $net
+    dict set ::register_outputs $inverse 1
+    set name read_inverter_[regsub -all {[^A-Za-z0-9_]} [string trim $port _] _]
+    lappend ::read_inverters [list $name INVx2_ASAP7_75t_$::spare_flavour [list A $inverse Y $port]]
+  } else {
+    dict set ::inputs $port $net
+    dict set ::register_outputs $port 1
+  }
+}
 foreach {port reg width} {
   cmd_state_n u_cmd_unit.state_q 3
   cmd_reg_n u_ahb_core_side.cmd_reg 4
@@ -185,12 +218,10 @@ foreach {port reg width} {
   load_op_n u_desc_loader.op_q 4
 } {
   for {set i 0} {$i < $width} {incr i} {
-    dict set inputs "$port\[$i\]" [register_output [register "$reg\[$i\]"]]
-    dict set register_outputs "$port\[$i\]" 1
+    bind_register_output "$port\[$i\]" "$reg\[$i\]"
   }
 }
-dict set inputs cmd_from_ahb_n [register_output [register u_cmd_unit.from_ahb_q]]
-dict set register_outputs cmd_from_ahb_n 1
+bind_register_output cmd_from_ahb_n u_cmd_unit.from_ahb_q
 dict set inputs lookup_d [pin_net [register u_desc_loader.lookup_q] D]
 
 # PATCH NETLIST
@@ -215,6 +246,7 @@ for {set i 0} {$i < 2} {incr i} {
   lappend gates [list control_q_$i $flop [list D "control_d\[$i\]" QN "control_q_n\[$i\]"]]
   lappend gates [list control_buffer_$i ${spare_buffer}_ASAP7_75t_$spare_flavour [list A "control_q_n\[$i\]" Y "control_n\[$i\]"]]
 }
+set gates [concat $gates $read_inverters]
 puts "eco: [llength $gates] gates in the patch, [dict size $inputs] inputs and [dict size $outputs] outputs bound"
 
 # the patch's own flop outputs are its inputs too
@@ -345,6 +377,34 @@ dict for {name place} $aim {
 }
 
 # SPARES
+# The spare flops hang on leaves of the tree since the base; one used for CONTROL must be on the core clock with no
+# clock gate above it, so the CONTROL flops take only such spares.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
 # A spare is free while every input but a flop's clock is on a tie net of the spares and no output has a net.
 proc spare_free {inst} {
   foreach iterm [$inst getITerms] {
@@ -438,6 +498,12 @@ foreach gate $gates_by_level {
       if {[dict exists $used [$inst getName]] || ![spare_free $inst]} {
         continue
       }
+      if {[string match control_q_* $name]} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || [clock_root $clock] ne "clk"} {
+          continue
+        }
+      }
       lassign [centre $inst] x y
       set distance [expr {abs($x - $ax) + abs($y - $ay)}]
       if {$distance < $best_distance} {
@@ -500,34 +566,7 @@ foreach entry $mapping {
 }
 
 # CLOCK OF THE CONTROL FLOPS
-# The spare flops hang on leaves of the tree since the base; one used for CONTROL must be on the core clock with no
-# clock gate above it.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "" || $net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
+# Checked again here for a flop that ECO_MAP forced.
 foreach entry $mapping {
   lassign $entry name master spare distance
   if {[string match control_q_* $name]} {

@@ -20,6 +20,10 @@ SPARE_INPUTS := eco/spare_cells.tcl $(ECO_INPUTS)
 # change, new wires beside them and new loads, would still leave the flow's 10 ps of repair aim (the plan, Release
 # 1.2, and its 1 GHz speed grade section). Release 1.4 is that ECO.
 ECO_14_MIN_SETUP := 10
+# Setup slack (ps) that the paths through the change keep at SS in functional mode (eco/change_paths.tcl): the guard
+# that each level kept after its swap, 25 ps on A0 and B0 and 15 ps on the grade.
+CHANGE_14_MIN_SETUP := 25
+GRADE_CHANGE_14_MIN_SETUP := 15
 # The spares may add at most this share (%) to the standard-cell leakage at SS of the layout they go into; the change
 # adds none, since it only reconnects pins.
 SPARE_LEAKAGE_MAX_PCT := 1
@@ -89,7 +93,7 @@ $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 	@cat $$@
 endef
 
-# $(call control_rules,FOLDER,BASE,SDC,GUARD)
+# $(call control_rules,FOLDER,BASE,SDC,GUARD,CHANGE_GUARD)
 define control_rules
 $(1)/control_eco.stamp: eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef FORCE
 	$$(call stamp,eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef,$(PNR_VERSION))
@@ -107,6 +111,14 @@ $(call edit_route,$(1),control_eco,$(3))
 $(call finish_stage,$(1),$(3))
 $(call level_14_checks,$(1),$(2),$(3),$(4))
 
+# The paths through the change, at the level's guard after its swap.
+$(1)/change_paths.txt: $(1)/finish.odb $(1)/parasitics.spef $(1)/control_eco.tsv $(1)/control_eco_nets.txt eco/change_paths.tcl $(VT_HOOKS)
+	@BUILD=$(1) MODE=func CORNER=SS SDC=$(3) MIN_SETUP=$(5) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	  $(PNR) -exit eco/change_paths.tcl > $(1)/change_paths.log 2>&1; status=$$$$?; \
+	grep '^change_paths:' $(1)/change_paths.log > $$@.new; cat $$@.new; \
+	if [ $$$$status -ne 0 ] || ! grep -q ': PASS$$$$' $$@.new; then rm -f $$@.new; exit 1; fi
+	@mv $$@.new $$@
+
 # A metal-only change: nothing added, removed, resized or moved against the base.
 $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 	$$(PYTHON) eco/changed_cells.py $(2)/finish.def $(1)/finish.def --max-pct 0 \
@@ -118,9 +130,9 @@ endef
 $(eval $(call spare_rules,$(A0_14_BASE),$(A0_12),$(FUNC_SDC),$(ECO_14_MIN_SETUP)))
 $(eval $(call spare_rules,$(B0_14_BASE),$(B0_12),$(B0_SDC),$(ECO_14_MIN_SETUP)))
 $(eval $(call spare_rules,$(GRADE_14_BASE),$(GRADE_13),$(GRADE_SDC),$(ECO_14_MIN_SETUP)))
-$(eval $(call control_rules,$(A0_14),$(A0_14_BASE),$(FUNC_SDC),$(ECO_14_MIN_SETUP)))
-$(eval $(call control_rules,$(B0_14),$(B0_14_BASE),$(B0_SDC),$(ECO_14_MIN_SETUP)))
-$(eval $(call control_rules,$(GRADE_14),$(GRADE_14_BASE),$(GRADE_SDC),$(ECO_14_MIN_SETUP)))
+$(eval $(call control_rules,$(A0_14),$(A0_14_BASE),$(FUNC_SDC),$(ECO_14_MIN_SETUP),$(CHANGE_14_MIN_SETUP)))
+$(eval $(call control_rules,$(B0_14),$(B0_14_BASE),$(B0_SDC),$(ECO_14_MIN_SETUP),$(CHANGE_14_MIN_SETUP)))
+$(eval $(call control_rules,$(GRADE_14),$(GRADE_14_BASE),$(GRADE_SDC),$(ECO_14_MIN_SETUP),$(GRADE_CHANGE_14_MIN_SETUP)))
 
 # Every step of the grade runs at its period.
 $(GRADE_14_BASE)/%: export CLK_PERIOD_PS := $(GRADE_PERIOD)
@@ -135,7 +147,7 @@ $(B0_14)/changed_from_a0.txt: $(A0_14)/finish.def $(B0_14)/finish.def eco/change
 
 release-1.4: release-1.2-check release-1.3-check $(CONTROL_PATCH) \
   $(foreach folder,$(BASES_14) $(LEVELS_14),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/leakage.txt $(folder)/changed_cells.txt) \
-  $(B0_14)/changed_from_a0.txt spare-pictures
+  $(foreach folder,$(LEVELS_14),$(folder)/change_paths.txt) $(B0_14)/changed_from_a0.txt spare-pictures
 
 spare-pictures: $(foreach folder,$(LEVELS_14),$(folder)/spares.png)
 
@@ -200,19 +212,30 @@ spares-cases: $(A0_14_BASE)/finish.odb $(A0_14_BASE)/finish.def $(A0_14_BASE)/pa
 	! test -e $(SPARE_CASES)/control_eco.odb
 	@echo "spares-cases: a gate with no spare of its cell and a spare used twice stop the change before any edit"
 
+# Bad input of the check of the paths through the change: A0's change held to a guard of 1,000 ps.
+.PHONY: change-paths-case
+change-paths-case: $(A0_14)/finish.odb $(A0_14)/parasitics.spef $(A0_14)/control_eco.tsv $(A0_14)/control_eco_nets.txt
+	! env BUILD=$(A0_14) MODE=func CORNER=SS SDC=$(FUNC_SDC) MIN_SETUP=1000 THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	  $(PNR) -exit eco/change_paths.tcl > $(A0_14)/change_paths_bad.log 2>&1
+	grep -q '^change_paths: func SS setup .* (at least 1000), .*: FAIL$$' $(A0_14)/change_paths_bad.log
+	@echo "change-paths-case: a change under its guard is caught"
+
 # OWN SCRIPTS ON A 1.4 LEVEL
 # Those of a 1.2 revision, on the 1.4 layout, with the step's own timing at ECO_14_MIN_SETUP, the leakage and changed
 # cells against the base; B0 also against A0 1.4. The bases: timing, leakage and changed cells against the release.
 .PHONY: final-checks-a0-1.4 final-checks-b0-1.4 final-checks-1ghz-1.4 base-checks-1.4
 final-checks-a0-1.4:
-	$(call func_checks,$(A0_14),,$(SIGNOFF_OUT),$(call vt_checks,$(A0_14)))
+	$(call func_checks,$(A0_14),,$(SIGNOFF_OUT),$(call vt_checks,$(A0_14)) \
+	  $(MAKE) --no-print-directory $(A0_14)/change_paths.txt || failed="$$failed change-paths";)
 
 final-checks-b0-1.4:
 	$(call func_checks,$(B0_14),--l2-east,$(SIGNOFF_OUT),$(call vt_checks,$(B0_14)) \
+	  $(MAKE) --no-print-directory $(B0_14)/change_paths.txt || failed="$$failed change-paths"; \
 	  $(MAKE) --no-print-directory $(B0_14)/changed_from_a0.txt || failed="$$failed changed-from-A0";)
 
 final-checks-1ghz-1.4:
-	$(call func_checks,$(GRADE_14),--l2-east,$(SIGNOFF_OUT),$(call vt_checks,$(GRADE_14)))
+	$(call func_checks,$(GRADE_14),--l2-east,$(SIGNOFF_OUT),$(call vt_checks,$(GRADE_14)) \
+	  $(MAKE) --no-print-directory $(GRADE_14)/change_paths.txt || failed="$$failed change-paths";)
 
 base-checks-1.4:
 	@failed=""; \
