@@ -177,8 +177,8 @@ ci:
 # run and held to the project's own scripts. B0's whole run judges the late change against A0 1.4. Frozen checks of
 # their own show that each base kept its release, that B0's metal-only change kept B0's base, and that release 1.2's
 # swap kept B0 1.1. The equivalence checker proves each base equal to the released RTL and each 1.4 netlist equal to
-# the RTL. Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv; the release bars (--release) need a run of their own after it.
+# the RTL, and the 1.4 checksums are compared. Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
 SIGNOFF_B0 := build/signoff_b0
 SIGNOFF_B0_SWAP := build/signoff_b0_swap
@@ -205,6 +205,7 @@ signoff: release-1.2 release-1.3 release-1.4
 	$(MAKE) --no-print-directory base-checks-1.4 || failed="$$failed base-own-scripts"; \
 	$(MAKE) --no-print-directory spares-equiv || failed="$$failed base-equivalence"; \
 	$(MAKE) --no-print-directory release-1.4-equiv || failed="$$failed 1.4-equivalence"; \
+	$(MAKE) --no-print-directory release-1.4-check || failed="$$failed 1.4-checksums"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: A0 1.4, B0 1.4 and the 1 GHz grade 1.4 signed off, with their bases; own scripts passed"
 
