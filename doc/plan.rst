@@ -1208,17 +1208,36 @@ put each gate at the mean of its pins, lost up to 384 ps on the grade's
   spares;
 - reads each register through the copy of its QN (the QN, or a buffer or a
   pair of inverters after it) that has the most setup slack on the base's
-  extraction;
+  extraction, if that slack is at least 100 ps: a long wire on a scan flop's
+  QN cost up to 56 ps, and the 25 ps guard must be left after it. Where no
+  copy of the same value has that slack, the copy of either value with the
+  most slack is read, an inverted one (an inverter's output off the critical
+  branch) through a spare inverter beside it, charged 50 ps for that gate and
+  its wire. The grade's command state needs this: ``state_q[1]`` has 18.5 ps
+  on every same-value copy, and its QN, wired to the command decode 83 um
+  away (Manhattan), cost the grade 57 ps (setup -38.6 ps at SS); the inverted
+  branch has 643.9 ps;
+- takes for a CONTROL flop only a spare flop clocked from ``clk`` with no
+  clock gate above it;
 - builds the patch with its late inputs (the old next states, the loader's
   lookup flag) on the last gate, and buffers each CONTROL flop's output with a
   spare BUFx4 beside it;
 - leaves the static CONTROL nets out of every aim.
 
-The swap's guard (25 ps on A0 and B0, 15 ps on the grade) was set so that a
-later ECO's side effects on the paths it does not change still leave the
-flow's 10 ps of repair aim. Release 1.4 is that ECO, so each step is held to
-10 ps at SS (``ECO_14_MIN_SETUP``), and sign-off to 0 at every corner. The
-base alone takes 3 to 6 ps, from the clock leaves that take spare flops.
+The paths through the change keep the level's guard after its swap, 25 ps on
+A0 and B0 and 15 ps on the grade, at SS in functional mode
+(``eco/change_paths.tcl``, ``CHANGE_14_MIN_SETUP`` and
+``GRADE_CHANGE_14_MIN_SETUP``): the worst setup slack at the driver of every
+net that the change touched and at every output of a spare that it used. That
+set holds every new path and every old next state that now enters the patch,
+and some old paths besides (those through a register output that the patch
+reads), so it errs on the safe side.
+
+The swap's guard was set so that a later ECO's side effects on the paths it
+does not change still leave the flow's 10 ps of repair aim. Release 1.4 is
+that ECO, so every other path is held to 10 ps at SS after each step
+(``ECO_14_MIN_SETUP``), and sign-off to 0 at every corner. The base alone
+takes 3 to 6 ps, from the clock leaves that take spare flops.
 
 Checks
 ~~~~~~

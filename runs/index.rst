@@ -470,3 +470,13 @@ is the placed standard-cell area without macros.
      - 0
      - -
      - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - 1ghz-1.4c
+     - a7136e9
+     - Grade 1.4, CONTROL read through inverted copies off the critical command state, whole sign-off with the record: PASS (30 passed)
+     - +11.4 (SS, extracted)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,171
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_

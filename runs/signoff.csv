@@ -21,9 +21,8 @@ minuet_mmu_1ghz,bench_hit_translations_per_cycle,4
 minuet_mmu_1ghz,bench_unified_hit_latency,7
 minuet_mmu_1ghz,bench_utlb_hit_latency,4
 minuet_mmu_1ghz,bench_utlb_hit_latency_3op,4
-minuet_mmu_1ghz,cell_area_um2,8129.01
-minuet_mmu_1ghz,cells_added_removed,0
-minuet_mmu_1ghz,cells_swapped,16659
+minuet_mmu_1ghz,cell_area_um2,8171.22
+minuet_mmu_1ghz,cells_changed,0
 minuet_mmu_1ghz,core_area_um2,21025.8
 minuet_mmu_1ghz,die_area_um2,21694.7
 minuet_mmu_1ghz,excepted_endpoints,392
@@ -31,11 +30,11 @@ minuet_mmu_1ghz,exceptions,17
 minuet_mmu_1ghz,hold_slack_ns,0.012313
 minuet_mmu_1ghz,max_delays_ns,1.5
 minuet_mmu_1ghz,period_ns,1
-minuet_mmu_1ghz,power_mw,45.0086
-minuet_mmu_1ghz,setup_slack_ns,0.015456
-minuet_mmu_1ghz,synth_cells,45261
-minuet_mmu_1ghz,timed_endpoints,38117
-minuet_mmu_1ghz,wire_length_um,465533
+minuet_mmu_1ghz,power_mw,45.0489
+minuet_mmu_1ghz,setup_slack_ns,0.011449
+minuet_mmu_1ghz,synth_cells,44792
+minuet_mmu_1ghz,timed_endpoints,38121
+minuet_mmu_1ghz,wire_length_um,469065
 minuet_mmu_b0,bench_hit_translations_per_cycle,4
 minuet_mmu_b0,bench_unified_hit_latency,7
 minuet_mmu_b0,bench_utlb_hit_latency,4
