@@ -1127,14 +1127,21 @@ Clock, scan and ties
 - Every input of a spare, the flops' scan enable, scan input and data too, is
   tied low by a TIELOx1 of its island. No output is connected.
 - The spare flops' clock pins go, in the base, to the nearest leaf net of
-  their island's clock that has no clock gate above it: ``fab_clk`` at the AHB
-  slave, ``clk`` elsewhere. A later change then touches no clock net, and the
-  tree keeps its cells, places and sinks through it. The base routes again the
-  leaf nets that gained a flop (8 to 13 a level) and the tie nets; a spare
-  flop adds about 0.6 fF to a leaf that drives about twenty flops.
-- The spare flops are in no scan chain, and the chains keep their lengths. A
-  flop that a change uses takes no part in scan shift. The CONTROL register
-  is then outside the chains; the bench covers it, and ATPG is not a target.
+  their island's clock that has no clock gate above it and drives flops
+  alone: ``fab_clk`` at the AHB slave, ``clk`` elsewhere. A later change then
+  touches no clock net, and the tree keeps its cells, places and sinks
+  through it. A leaf that also drives clock gates or buffers of the tree sits
+  higher in it: the first bases put spare flops on such leaves at 117 ps
+  against the registers' 268 ps, a skew of 151 ps against the 80 ps target.
+  The base routes again the leaf nets that gained a flop and the tie nets; a
+  spare flop adds about 0.6 fF to a leaf that drives about twenty flops.
+- The unused spare flops are in no scan chain, and the base keeps the chains
+  and their lengths. They hold no state of the design; the own scan checks
+  count them apart. A spare flop that a change uses is a register of the
+  design and joins a chain in the same change, by pins alone: it goes in
+  front of the nearest chain flop on its own clock leaf, takes that flop's
+  scan input link and scan enable, and drives that flop's scan input. The
+  CONTROL flops join chains this way, each chain one flop longer.
 
 Places
 ~~~~~~

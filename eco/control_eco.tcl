@@ -578,6 +578,137 @@ foreach entry $mapping {
   }
 }
 
+# SCAN
+# A spare flop that a change uses is a register of the design and joins a chain, by pins alone: each CONTROL flop goes
+# in front of the chain flop nearest to it on its own clock leaf, so that its scan output meets no skew, and behind
+# that flop's predecessor. It takes the predecessor's link on its scan input, drives the flop's scan input from its
+# QN, and joins that flop's scan enable. The chain list of the base, walked and checked here, is written again with
+# one more flop in each chain that took one.
+set chain_file [file join [file dirname [env_or START_DB ""]] scan_chains.txt]
+if {![file exists $chain_file]} {
+  fail "no chain list $chain_file"
+}
+# The flop whose scan input a link net reaches, through buffers and inverters of the link (as the stitching left
+# them); "" at a port, and "" where more than one scan input is reached.
+proc chain_next {net} {
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach n $frontier {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+set chain_lines {}
+set chain_of [dict create]
+foreach line [split [string trim [read [open $chain_file]]] \n] {
+  lassign $line index clock length first last
+  set inst [$block findInst $first]
+  if {$inst eq "NULL"} {
+    fail "chain $index starts on $first, which is not in the layout"
+  }
+  set count 0
+  while 1 {
+    dict set chain_of [$inst getName] $index
+    incr count
+    if {[$inst getName] eq $last} {
+      break
+    }
+    set next [chain_next [pin_net $inst QN]]
+    if {$next eq "" || $count > $length} {
+      fail "chain $index breaks after [$inst getName]"
+    }
+    set inst $next
+  }
+  if {$count != $length} {
+    fail "chain $index holds $count flops, the chain list $length"
+  }
+  lappend chain_lines [list $index $clock $length $first $last]
+}
+set added [dict create]
+foreach entry $mapping {
+  lassign $entry name master spare distance
+  if {![string match control_q_* $name]} {
+    continue
+  }
+  set leaf [[$spare findITerm CLK] getNet]
+  lassign [centre $spare] sx sy
+  set best ""
+  set best_distance 1e30
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $spare || ![dict exists $chain_of [$inst getName]]} {
+      continue
+    }
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach other [[$si getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set d [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    fail "no chain flop behind another on [$leaf getName] for $name"
+  }
+  set link [[$best findITerm SI] getNet]
+  set enable [[$best findITerm SE] getNet]
+  set own [[$spare findITerm QN] getNet]
+  foreach {pin net} [list SI $link SE $enable] {
+    set iterm [$spare findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    touch $net
+  }
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect $own
+  touch $own
+  set index [dict get $chain_of [$best getName]]
+  dict set chain_of [$spare getName] $index
+  dict incr added $index
+  puts [format "eco: %s joins chain %d in front of %s (%.1f um), scan enable %s" $name $index [$best getName] \
+    [expr {double($best_distance) / $dbu}] [$enable getName]]
+}
+set chains [open $build_dir/scan_chains.txt w]
+foreach line $chain_lines {
+  lassign $line index clock length first last
+  if {[dict exists $added $index]} {
+    incr length [dict get $added $index]
+  }
+  puts $chains [list $index $clock $length $first $last]
+}
+close $chains
+
 # WIRES OF THE TOUCHED NETS
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]

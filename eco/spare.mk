@@ -52,7 +52,7 @@ $(1)/route.odb: $(1)/route.stamp
 endef
 
 # $(call level_14_checks,FOLDER,START,SDC,GUARD): the layout's own figures: extraction, timing at the guard, leakage against
-# the start, the start's scan chains (no chain changes), and the cells changed against the start.
+# the start, and the cells changed against the start.
 define level_14_checks
 $(1)/parasitics.spef: $(1)/finish.def flow/extract.tcl
 	$$(call extract_spef,$(1)/finish.def,$$@,$(1)/extract.log)
@@ -64,9 +64,6 @@ $(1)/leakage.txt: $(1)/finish.v $(2)/finish.v scripts/check_leakage.py
 	  $(2)/finish.v $(1)/finish.v > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@
-
-$(1)/scan_chains.txt: $(2)/scan_chains.txt
-	cp $$< $$@
 endef
 
 # $(call spare_rules,BASE,START,SDC,GUARD)
@@ -85,6 +82,10 @@ $(call edit_route,$(1),spares,$(3))
 $(call finish_stage,$(1),$(3))
 $(call level_14_checks,$(1),$(2),$(3),$(4))
 
+# The base changes no chain: the spare flops are in none.
+$(1)/scan_chains.txt: $(2)/scan_chains.txt
+	cp $$< $$@
+
 # No start cell is moved, removed or resized; the spares and their tie cells are the cells added.
 $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 	$$(PYTHON) eco/changed_cells.py $(2)/finish.def $(1)/finish.def --max-pct 100 --only-added spare_ \
@@ -95,8 +96,8 @@ endef
 
 # $(call control_rules,FOLDER,BASE,SDC,GUARD,CHANGE_GUARD)
 define control_rules
-$(1)/control_eco.stamp: eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef FORCE
-	$$(call stamp,eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef,$(PNR_VERSION))
+$(1)/control_eco.stamp: eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef $(2)/scan_chains.txt FORCE
+	$$(call stamp,eco/control_eco.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(CONTROL_PATCH) $(2)/finish.def $(2)/finish.v $(2)/parasitics.spef $(2)/scan_chains.txt,$(PNR_VERSION))
 
 $(1)/control_eco.odb: $(1)/control_eco.stamp
 	@echo "CONTROL mapped onto the spares of $(2)/finish.odb, saved as $$@"
@@ -106,6 +107,9 @@ $(1)/control_eco.odb: $(1)/control_eco.stamp
 	@grep '^eco:' $(1)/control_eco.log
 
 $(1)/control_eco.tsv $(1)/control_eco_nets.txt: $(1)/control_eco.odb ;
+
+# The chains of the base, with the CONTROL flops in them.
+$(1)/scan_chains.txt: $(1)/control_eco.odb ;
 
 $(call edit_route,$(1),control_eco,$(3))
 $(call finish_stage,$(1),$(3))

@@ -209,7 +209,7 @@ proc add_cell {name master_name cx cy} {
 
 # CLOCK LEAVES
 # Leaf nets of the tree with no clock gate between them and the clock port, by port. The spare flops hang on the
-# nearest leaf of their island's clock, so that a later change touches no clock net.
+# nearest such leaf of their island's clock, so that a later change touches no clock net.
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -236,9 +236,24 @@ proc clock_root {net} {
   }
   return ""
 }
+# A leaf qualifies only if every load on it is a flop's clock pin. A leaf that also feeds clock gates or buffers of
+# the tree sits higher in it, and a spare flop there would arrive up to 150 ps before the registers and break the
+# 80 ps skew target (the first base put two spare flops on such leaves at 117 ps against 268 ps).
+proc register_leaf {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
 set leaves [dict create]
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {[string match clknet_leaf_* [$net getName]] && [register_leaf $net]} {
     set root [clock_root $net]
     if {$root ne ""} {
       dict lappend leaves $root $net

@@ -319,7 +319,14 @@ def check_scan(report, layout, lef, settings):
     netlist = Netlist(layout, lef)
     report.item(int(settings.get("scan_chain_count", "0")) <= CHAINS_MAX, f"chain count setting at most {CHAINS_MAX}")
     report.item(int(settings.get("scan_chain_max", "0")) <= CHAIN_LENGTH_MAX, f"chain length setting at most {CHAIN_LENGTH_MAX}")
-    registers = [name for name in layout.components if netlist.is_register(name)]
+    # An unused spare flop (release 1.4: named spare_*, with no net on its output) holds no state of the design and
+    # is left out of the chains, so that a base changes no chain; it is counted apart. A spare flop that a change uses
+    # is a register like any other and must be in a chain.
+    spares = [name for name in layout.components if name.startswith("spare_") and netlist.is_register(name)
+              and netlist.net_of.get((name, "QN")) is None and netlist.net_of.get((name, "Q")) is None]
+    registers = [name for name in layout.components if netlist.is_register(name) and name not in set(spares)]
+    if spares:
+        report.item(True, f"{len(spares)} unused spare flops set aside")
     scan = [name for name in registers if netlist.master(name).name.startswith("SDF")]
     plain = [name for name in registers if name not in scan and not netlist.master(name).name.startswith("DFFASR")]
     report.item(not plain, f"{len(scan)} scan flops, no plain flop left" + (f": {plain[:3]}" if plain else ""))

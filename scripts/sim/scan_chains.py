@@ -24,6 +24,11 @@ text = open(args.netlist).read()
 instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.M)
 masters = collections.Counter(master for master in instance.findall(text) if master != "module")
 scan_flops = sum(count for master, count in masters.items() if master.startswith("SDF"))
+# An unused spare flop (release 1.4: named spare_*, with no connection on its output) holds no state of the design and
+# is in no chain; a spare flop that a change uses must be in one.
+spare = re.compile(r"^\s*(SDF\w+)\s+(spare_\w+)\s*\(([^;]*)\);", re.M)
+unused_spares = [name for master, name, body in spare.findall(text) if not re.search(r"\.QN?\(\s*[^\s)]", body)]
+scan_flops -= len(unused_spares)
 
 port = re.search(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;", text, re.M)
 ports = int(port.group(1)) + 1 if port else 0
@@ -47,7 +52,7 @@ for failure in failures:
 if failures:
     sys.exit(1)
 
-print(f"scan: {scan_flops} scan flops in {len(lengths)} chains, {len(masters)} cell types, each with a model",
-      file=sys.stderr)
+print(f"scan: {scan_flops} scan flops in {len(lengths)} chains ({len(unused_spares)} unused spare flops set aside), "
+      f"{len(masters)} cell types, each with a model", file=sys.stderr)
 for chain in sorted(lengths):
     print(f"+scan_length_{chain}={lengths[chain]}")
