@@ -588,7 +588,8 @@ Release 1.4: spare cells and CONTROL
 The plan's section on spare cells and metal-only changes and the interface's
 CONTROL text went to a reviewer with the requirements, and nothing else. T-1 to
 T-6 were raised as faults, the others as weaknesses or notes. The state is that
-of the release 1.4 run record; release 1.4 is not signed off.
+of the release 1.4 run record, on the layouts of commit 1540eba; release 1.4 is
+not released.
 
 .. list-table::
    :header-rows: 1
@@ -603,11 +604,16 @@ of the release 1.4 run record; release 1.4 is not signed off.
      - Spare reach at 1 GHz: one gate and 80 um of wire was asserted to cost
        under 50 ps; the aim averaged towards the CONTROL flops.
      - Gates on a D pin aim at their register and are mapped first; register
-       outputs are read from their copy with most slack; late inputs go on
-       the last gate; CONTROL nets pull no aim. The 80 um reach stands.
-     - Own timing of each change (run record): A0 -35.0 to +18.1 ps, B0 -28.4
-       to +18.2 ps; the grade still misses (-38.6 ps).
-     - open on the grade
+       outputs are read from their copy with most slack, through a spare
+       inverter off the critical branch where every same-value copy has under
+       100 ps; late inputs go on the last gate; CONTROL nets pull no aim. The
+       80 um reach stands. The paths through the change are held to 25 ps
+       (15 ps on the grade) by ``eco/change_paths.tcl``.
+     - Own timing of each change (run record): A0 +19.1 ps, B0 +16.4 ps, the
+       grade +8.5 ps (from -38.6 ps); paths through the change 147.1, 104.1
+       and 23.2 ps.
+     - closed for the paths through the change; the grade misses the own
+       10 ps on an untouched lane path (coupling), open
    * - T-2
      - B0's spares may stand in other sites than A0's, and the 4% late-change
        limit is only reported.
@@ -622,16 +628,22 @@ of the release 1.4 run record; release 1.4 is not signed off.
      - Each 1.4 level is signed off in a whole run by ``make signoff``; the
        bases get their ``frozen`` run there, and A0's base was judged by a
        subset with DRC, LVS, timing and electrical.
-     - A0 base subset: 11 passed. A0 1.4 whole run: FAIL (gatesim, equiv,
-       rtl, electrical, goals), mended in the working tree.
-     - open
+     - Base subsets: A0 and B0 11 passed each. Whole runs with the record:
+       a0-1.4c and b0-1.4c PASS (30 passed); the grade's in the run record.
+       A clean checkout of a7136e9 passed A0 and B0 at the release bars and
+       found the own scripts failing on every 1.4 level (scan, skew), mended
+       in 1540eba.
+     - open: no clean-checkout run of 1540eba
    * - T-4
      - The CONTROL flops are in no scan chain and are unknown in capture.
-     - None in this release: the spare flops were left out of the chains so
-       that the base changes no chain. ATPG is not a target; the bench and
-       the equivalence checks cover CONTROL.
-     - none
-     - open, listed
+     - The change puts each CONTROL flop into the chain of the nearest chain
+       flop on its clock leaf, by pins alone, and writes the new chain list.
+       Unused spare flops stay out of the chains and the own scan checks
+       count them apart; a used one out of a chain still fails them.
+     - Scan shift of A0 1.4 and B0 1.4: 20 chains, chain 10 with 473 flops,
+       PASS; the layout of a7136e9, with the CONTROL flops out of the chains,
+       fails both scan checks.
+     - closed
    * - T-5
      - A write whose data phase a fabric reset cuts: whether it executes, and
        with which data; the read rule spoke of a completed write.
@@ -674,9 +686,12 @@ of the release 1.4 run record; release 1.4 is not signed off.
      - closed
    * - T-11
      - Spare flops on clock leaves shift those leaves' sinks; new short paths.
-     - Measured: the bases lose 3 to 6 ps of setup; hold at FF unchanged.
-     - Own timing of the bases; A0 base sign-off (clocks, slack).
-     - closed for A0; skew of the other levels not yet run
+     - Measured: hold at FF unchanged. The first bases hung two spare flops
+       on leaves that also drive clock gates, and the own skew check failed
+       (151 ps); a spare flop now takes only a leaf that drives flops alone.
+     - Own skew check: A0 base 64.9 / 68.5 ps, B0 base 67.0 / 68.7 ps, A0 1.4
+       65.0 / 68.6 ps, B0 1.4 66.7 / 68.4 ps at SS, at most 80.
+     - closed for A0 and B0; the grade in the run record
    * - T-12
      - RVT-only lane spares at 1 GHz.
      - None: CONTROL uses no lane spare.
@@ -707,11 +722,14 @@ of the release 1.4 run record; release 1.4 is not signed off.
      - Greedy mapping; a stop must leave nothing applied.
      - The mapping ends before any edit; ``make spares-cases`` shows a gate
        with no spare and a spare used twice stop with no database saved.
-     - ``make spares-cases`` (not yet run).
-     - open
+     - ``make spares-cases`` at 1540eba: both stop with the expected message
+       and no database saved.
+     - closed
    * - T-18
      - Prove the change with CONTROL at 0 equal to the release.
-     - Not done.
+     - Not done. With CONTROL at 0 the block still differs from the release
+       at one offset (0x01C answers OKAY), so the proof needs that offset
+       held out as a constraint.
      - none
      - open
    * - T-19

@@ -1254,9 +1254,9 @@ worst slack of each group, model and sign-off, in ps:
 Release 1.4 (in progress): CONTROL and spare cells
 --------------------------------------------------
 
-Release 1.4 is not signed off; the figures here are those of the release 1.4
-run record, on A0 and B0 layouts that are not released. They are given so that
-system software and the core's ECO planning can start from them.
+Release 1.4 is not released; the figures here are those of the release 1.4
+run record, on the layouts of commit 1540eba. They are given so that system
+software and the core's ECO planning can start from them.
 
 CONTROL, for system software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1287,37 +1287,52 @@ Each 1.4 layout carries 372 spare cells in twelve sets of 29 gates (4 INVx2,
 3 NAND2x1, 5 NOR2x1, 2 each of AND2x2, OR2x2, AND3x1, AND4x1, AO21x1, AO22x1
 and BUFx4, 1 each of OR3x1, AOI21x1 and OAI21x1) and 2 SDFHx1, all RVT,
 named ``spare_<island>_<cell>_<n>``, with 45 tie cells
-(``spare_<island>_tie_<n>``). The islands and what CONTROL left on A0 and B0
-(``runs/spares_a0_1.4.txt``, scripts/picture_spares.py):
+(``spare_<island>_tie_<n>``). The islands and what CONTROL left
+(``runs/spares_a0_1.4.txt`` and ``runs/spares_1ghz_1.4.txt``, written by
+scripts/picture_spares.py; B0 is A0's):
 
 .. list-table::
    :header-rows: 1
 
    * - Island (sets)
      - Placed
-     - Used by CONTROL
-     - Left
+     - Used on A0 and B0
+     - Left on A0 and B0
+     - Used on the grade
+     - Left on the grade
    * - ahb, AHB slave (3)
      - 93
      - 23
      - 70
+     - 22
+     - 71
    * - command, command path (2)
      - 62
      - 3
      - 59
+     - 5
+     - 57
    * - loader (1)
      - 31
      - 5
      - 26
+     - 4
+     - 27
    * - miss, miss unit (1)
      - 31
      - 8
      - 23
+     - 13
+     - 18
    * - walker (1)
      - 31
      - 6
      - 25
+     - 3
+     - 28
    * - lane0 to lane3 (1 each)
+     - 124
+     - 0
      - 124
      - 0
      - 124
@@ -1325,10 +1340,19 @@ named ``spare_<island>_<cell>_<n>``, with 45 tie cells
      - 372
      - 45
      - 327
+     - 47
+     - 325
+
+Left by cell on A0 and B0 (``control_eco.log``): 54 NOR2x1, 40 INVx2, 34
+NAND2x1, 22 each of AO22x1, BUFx4 and SDFHx1, 21 each of AND2x2 and OR2x2,
+20 AND4x1, 19 AO21x1, 18 AND3x1, 12 each of AOI21x1 and OAI21x1, 10 OR3x1.
+The grade has two INVx2 fewer (38): it reads two command-state bits through
+spare inverters.
 
 The spare flops hang on ungated leaves of ``fab_clk`` (ahb) or ``clk`` (the
-others), with data, scan input and scan enable tied low; they are in no scan
-chain.
+others) that drive flops alone, with data, scan input and scan enable tied
+low. The unused ones are in no scan chain. The CONTROL flops are in chain 10
+on A0 and B0 (473 flops) and chain 12 on the grade.
 
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1342,5 +1366,10 @@ The next metal-only change
 3. Run the change on the last released layout of each level. It stops, with
    nothing applied, where a gate has no free spare of its cell within 80 um;
    such a change needs new base layers.
-4. Judge it as release 1.4 does: own timing at 10 ps, ``frozen`` with
-   ``base_layers`` against the layout it started from, equiv, rtl and gatesim.
+4. A flop of the change takes a spare flop on an ungated ``clk`` leaf and
+   joins the chain of the nearest chain flop on that leaf; the stage writes
+   the new chain list.
+5. Judge it as release 1.4 does: own timing at 10 ps, the paths through the
+   change at the level's guard (``eco/change_paths.tcl``), ``frozen`` with
+   ``base_layers`` against the layout it started from, equiv, rtl, gatesim
+   and the scan shift.

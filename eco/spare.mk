@@ -164,9 +164,13 @@ spares-equiv: $(foreach folder,$(BASES_14),$(folder)/finish.v) $(REL13)/rtl.done
 	    EQ_OUT=$$folder/equivalence_released || exit 1; \
 	done
 
-release-1.4-equiv: $(foreach folder,$(LEVELS_14),$(folder)/finish.v) $(BUILD)/synth.v
+# The CONTROL flops keep their spare names, and under them the checker found no relation between the registers within
+# its budget (INCONCLUSIVE). It is given a copy of each netlist with those two instances under the RTL register's name
+# (eco/control_names.py); cells, pins and nets are unchanged.
+release-1.4-equiv: $(foreach folder,$(LEVELS_14),$(folder)/finish.v $(folder)/control_eco.tsv) $(BUILD)/synth.v eco/control_names.py
 	+for folder in $(LEVELS_14); do \
-	  $(MAKE) --no-print-directory equiv-netlist NETLIST=$$folder/finish.v STAGES=$(BUILD)/synth_stages \
+	  $(PYTHON) eco/control_names.py $$folder/finish.v $$folder/control_eco.tsv $$folder/finish_named.v || exit 1; \
+	  $(MAKE) --no-print-directory equiv-netlist NETLIST=$$folder/finish_named.v STAGES=$(BUILD)/synth_stages \
 	    EQ_OUT=$$folder/equivalence_final || exit 1; \
 	done
 

@@ -193,13 +193,235 @@ b0-1.4b): SIGNOFF PASS, 30 passed. Setup +19.5 ps, hold +13.5 ps, power
 ``frozen_changed_pct`` 0.897% (133 added, 145 removed, 50 resized, 167 moved),
 with no spare among the changes.
 
+The grade's change (commit 50e371b)
+-----------------------------------
+
+The grade's change of 77897a0 missed setup at SS by 38.6 ps (own timing). The
+paths, read on the grade's layout and its base:
+
+- ``u_cmd_unit.sb_rsp_fault`` and ``code_q[0]`` (-38.6 and -26.0 ps),
+  ``sb_sel_q[9]`` and a clock gate's enable, all from ``u_cmd_unit.state_q[1]``.
+  On the base the same path has 18.5 ps. None of its cells is a spare: the
+  QN of ``state_q[1]`` (an SDFHx1) went from 1.3 to 5.8 fF, its delay from
+  90.1 to 125.0 ps and its slew from 38 to 84 ps, which slowed the two
+  inverters after it by 21 ps more. The patch's command decode read the QN
+  from a spare AND3 83 um away (Manhattan), drawn towards the command
+  register and port inputs of the AHB side.
+- Every copy of the same value (the QN and the output of the inverter pair
+  after it) lies on that 18.5 ps path, so no same-value copy could take the
+  load. An inverter off the path (``rebuffer1076``, on the inverse value)
+  has 643.9 ps.
+
+The change now reads a register through its best same-value copy only if that
+copy has at least 100 ps; otherwise through the copy of either value with the
+most slack, an inverted one through a spare INVx2 (charged 50 ps). On the
+grade ``state_q[0]`` and ``state_q[1]`` are read through spare inverters;
+A0 and B0 read as before and gave the same layouts byte for byte. The CONTROL
+flops now take only spare flops on ungated ``clk`` leaves: a first try of the
+rule mapped one onto an AHB island flop on ``fab_clk``, which the stage's own
+check refused. The grade's change then kept 11.0 ps at SS (lane 0's
+``rsp[2]``, as on the base) and hold +12.3 ps at FF.
+
+A check of its own now times the paths through the change (the drivers of
+every net that it touched and the outputs of every spare that it used) at the
+level's guard after its swap, 25 ps on A0 and B0 and 15 ps on the grade
+(``eco/change_paths.tcl``): A0 147.1 ps, B0 103.4 ps, the grade 24.8 ps (at the
+core reset synchroniser's QN, which the patch reads), all passed. Held to
+1,000 ps on A0 (``make change-paths-case``) it fails, as it must.
+
+The whole run of the grade 1.4 (``signoff run signoff/minuet_mmu_1ghz.toml
+--out build/signoff_1ghz -j 5 --record``, commit a7136e9, run 1ghz-1.4c):
+SIGNOFF PASS, 30 passed. Setup +11.4 ps, hold +12.3 ps, power 45.05 mW, IR drop
+1.28% of VDD.
+
+The first clean checkout (commit a7136e9, clean-1.4a)
+------------------------------------------------------
+
+``make -j3 signoff THREADS=4 ROUTE_THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` in a clone with an empty build folder, 15:37 to
+17:25:
+
+- Releases 1.0 to 1.3 rebuilt with their checksums; the 1.4 bases and levels
+  rebuilt with the checksums of ``eco/release_1.4.sha256`` (12 files, all OK).
+- A0 1.4 and B0 1.4: SIGNOFF PASS at the release bars, 31 passed each.
+- Grade 1.4: SIGNOFF FAIL on ``record`` alone (30 passed): the checkout
+  predated the grade's recorded run, so runs/signoff.csv still held the grade
+  1.3 figures.
+- The frozen checks of the three bases, of B0's change and of B0's swap
+  passed; ``make base-checks-1.4`` passed.
+- ``make spares-equiv``: the three bases EQUIVALENT to the released RTL.
+- ``make release-1.4-equiv``: A0 1.4 INCONCLUSIVE (exit 2): "no relation
+  between the registers was found". Run again with both resets named (four
+  cycles), it used up its budget after 2,682 s, again with no answer.
+- The own scripts failed on all three levels, which had not been run on a
+  1.4 level before:
+
+  - scan shift: "the chains hold 9084 flops, the netlist has 9108 scan
+    flops"; floorplan and scan targets: "every scan enable on scan_en" and
+    "every scan flop in a chain: 24 are not". The 22 unused spare flops and
+    the two CONTROL flops were in no chain.
+  - clock skew: ``clk`` 151.5 ps at SS on A0 (131.6 ps on the grade), over
+    the 80 ps target. Two spare flops hung on leaves that also drive clock
+    gates and tree buffers (``spare_command_sdfhx1_3`` at 116.7 ps of
+    insertion against 268.1 ps at the latest register).
+
+Fixes after the clean checkout (commit 1540eba)
+-----------------------------------------------
+
+- A spare flop hangs only on a leaf whose every load is a flop's clock pin.
+  Skew of ``clk`` at SS on A0's base 64.9 ps (rise) and 68.5 ps (fall), 67.0
+  and 68.7 ps on B0's, within 80 ps.
+- A spare flop that a change uses joins a chain by pins alone: in front of
+  the nearest chain flop on its own clock leaf, taking that flop's scan input
+  link and scan enable. The stage walks the base's chains, checks each length,
+  and writes the chain list with the new lengths. On A0 and B0 both CONTROL
+  flops joined chain 10 (471 to 473 flops, in front of
+  ``u_walker.large_page``), on the grade chain 12, in front of
+  ``u_inval_ctrl.inval[20]`` and ``u_miss_unit.hint_vpn[6]``.
+- The own scan checks (``scripts/sim/scan_chains.py``,
+  ``scripts/check_floorplan.py``) count unused spare flops apart: named
+  ``spare_*`` with nothing on their output. On the layout of a7136e9, where the
+  CONTROL flops were in no chain, both still failed as they must: "the chains
+  hold 9084 flops, the netlist has 9086 scan flops", "every scan enable on
+  scan_en: spare_walker_sdfhx1_0, spare_walker_sdfhx1_1" and "every scan flop
+  in a chain: 2 are not".
+- ``make release-1.4-equiv`` gives the checker a copy of each netlist with the
+  two CONTROL flops under the RTL register's name (``eco/control_names.py``).
+  A0 1.4 of 1540eba: EQUIVALENT in about two minutes.
+
+Figures of the layouts of 1540eba
+---------------------------------
+
+Own timing (``eco/vt_check.tcl`` on each layout's extraction, ps), setup at
+SS in functional mode, then setup at FF, shift SS and shift FF, and hold at
+FF in both modes; leakage of the standard cells at SS, TT and FF
+(``scripts/check_leakage.py``, uW); SLVT share and utilisation
+(``scripts/check_slvt.py``, ``scripts/check_utilisation.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup func SS
+     - func FF / shift SS / shift FF
+     - Hold func FF / shift FF
+     - Leakage SS / TT / FF
+     - Cells, SLVT
+     - Utilisation
+   * - A0 1.2 (release)
+     - +25.1
+     - +317.6 / +843.9 / +1013.7
+     - +13.5 / +13.5
+     - 206.9 / 19.5 / 11.8
+     - 54,793, 0.3%
+     - 58.2%
+   * - A0 1.4 base
+     - +23.0
+     - +319.5 / +847.3 / +1015.0
+     - +13.5 / +13.5
+     - 207.6 / 19.5 / 11.9
+     - 55,210, 0.3%
+     - 58.4%
+   * - A0 1.4
+     - +19.1
+     - +319.2 / +847.3 / +1015.0
+     - +13.5 / +13.5
+     - 207.6 / 19.5 / 11.9
+     - 55,210, 0.3%
+     - 58.4%
+   * - B0 1.2 (release)
+     - +25.2
+     - +312.2 / +844.4 / +1014.0
+     - +13.5 / +13.5
+     - 210.5 / 20.0 / 12.2
+     - 54,781, 0.3%
+     - 58.2%
+   * - B0 1.4 base
+     - +16.5
+     - +312.1 / +847.8 / +1015.3
+     - +13.5 / +13.5
+     - 211.2 / 20.1 / 12.2
+     - 55,198, 0.3%
+     - 58.4%
+   * - B0 1.4
+     - +16.4
+     - +312.6 / +847.7 / +1015.2
+     - +13.5 / +13.5
+     - 211.2 / 20.1 / 12.2
+     - 55,198, 0.3%
+     - 58.4%
+   * - Grade 1.3 (release)
+     - +15.0
+     - +299.6 / +673.8 / +833.2
+     - +12.3 / +12.3
+     - 226.6 / 22.7 / 13.9
+     - 56,498, 0.6%
+     - 58.3%
+   * - Grade 1.4 base
+     - +11.0
+     - +299.3 / +672.8 / +832.7
+     - +12.3 / +12.3
+     - 227.2 / 22.8 / 13.9
+     - 56,915, 0.6%
+     - 58.5%
+   * - Grade 1.4
+     - **+8.5** (own guard 10: FAIL)
+     - +288.3 / +660.1 / +827.7
+     - +12.3 / +12.3
+     - 227.2 / 22.8 / 13.9
+     - 56,915, 0.6%
+     - 58.5%
+
+Cells counts are those of the DEF's standard cells less fill (the SLVT
+script's count); the change adds none. Binding paths at SS: A0's base and
+change, lane 2's ``rsp[42]`` and ``rsp[49]``; B0's base and change, the page
+directory SRAM's ``wd_in[27]`` (16.5 ps), which lost 8.7 ps against B0 1.2
+when the walker island's spare flops took their leaf; the grade's base the
+unified TLB way 3 address (11.0 ps), its change lane 0's ``rsp[2]`` (8.5 ps).
+
+The grade's change misses the plan's own 10 ps on a path that it does not
+touch: lane 0's ``rsp[2]`` from ``la_addr[28]`` went from 11.4 ps on the base
+to 8.5 ps, because the net of ``rebuffer1371`` (a BUFx6f, 82 um from x 63 to
+145 um at y 60 um) gained 1.1 fF, from wires of the change routed beside it
+(the CONTROL nets between the command and miss islands, and the chain and
+scan enable nets at the miss island). Its cells are those of the base. The
+paths through the change keep 23.2 ps (guard 15). Sign-off asks 0; the own
+bar is missed and stays open.
+
+Paths through the change (``eco/change_paths.tcl``): A0 147.1 ps, B0 104.1 ps,
+the grade 23.2 ps, all at or over their guard.
+
+Spares used and left, by island: A0 and B0 45 used (ahb 23, command 3, loader
+5, miss 8, walker 6), 327 left; the grade 47 used (ahb 22, command 5, loader
+4, miss 13, walker 3), 325 left; no lane spare used
+(``runs/spares_*_1.4.txt``). Nets routed again by the change: 112 on A0, 116 on
+the grade.
+
+Sign-off of the bases (``--only
+frozen,placement,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,constrained``,
+each with its own ``--out``): A0 base 11 passed (setup +25.3 ps, hold +13.5
+ps), B0 base 11 passed (setup +17.6 ps, hold +13.5 ps), GRADE_BASE_RESULT.
+
+Whole runs of the layouts of 1540eba, each with ``--record``:
+
+- A0 1.4 (a0-1.4c, ``-j 10``): SIGNOFF PASS, 30 passed. Setup +23.7 ps, hold
+  +13.5 ps, power 38.83 mW. Own scripts (``make final-checks-a0-1.4``): all
+  passed: scan shift of 20 chains (chain 10 with 473 flops), four-state reset
+  run, utilisation 58.4%, SLVT 0.3%, floorplan and scan targets 125 of 125,
+  skew of ``clk`` 65.0 / 68.6 ps at SS and 45.5 / 50.6 ps at FF, own timing,
+  paths through the change, changed cells 0.
+- B0 1.4 (b0-1.4c, ``-j 10``): SIGNOFF PASS, 30 passed. Setup +17.5 ps, hold
+  +13.5 ps, power 38.94 mW, ``frozen_changed_pct`` 0.897% against A0 1.4. Own
+  scripts (``make final-checks-b0-1.4``): all passed, the count against A0
+  1.4 too (492 cells, 0.89%); skew of ``clk`` 66.7 / 68.4 ps at SS.
+- Grade 1.4 (1ghz-1.4d): GRADE_RESULT.
+
 Not run
 -------
 
-- A whole run of the grade 1.4, a clean-checkout release run, and the own
-  scripts (scan shift, clock skew, utilisation, SLVT, floorplan) of the 1.4
-  levels.
-- The views of 1.4 (the views' port tables now cover TT, checked on the 1.2 and
-  1.3 layouts: 5,988 checks each, none optimistic).
-- ``make spares-cases``, ``make release-1.4-equiv``, the own scripts of the 1.4
-  levels, and ``eco/release_1.4.sha256``, which does not exist yet.
+- A clean-checkout release run of the layouts of 1540eba. The first one (of
+  a7136e9) is above.
+- A proof that the change with CONTROL at 0 equals the release (finding
+  T-18).
+- IR drop of the bases (sign-off's ``ir`` was not in their subsets); the
+  changes add no cell, and their IR figures are those of the whole runs.

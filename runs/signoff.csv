@@ -12,11 +12,11 @@ minuet_mmu,exceptions,17
 minuet_mmu,hold_slack_ns,0.013515
 minuet_mmu,max_delays_ns,1.764
 minuet_mmu,period_ns,1.176
-minuet_mmu,power_mw,38.827
-minuet_mmu,setup_slack_ns,0.022804
+minuet_mmu,power_mw,38.8274
+minuet_mmu,setup_slack_ns,0.023674
 minuet_mmu,synth_cells,44792
-minuet_mmu,timed_endpoints,38121
-minuet_mmu,wire_length_um,499366
+minuet_mmu,timed_endpoints,38125
+minuet_mmu,wire_length_um,499362
 minuet_mmu_1ghz,bench_hit_translations_per_cycle,4
 minuet_mmu_1ghz,bench_unified_hit_latency,7
 minuet_mmu_1ghz,bench_utlb_hit_latency,4
@@ -48,8 +48,8 @@ minuet_mmu_b0,frozen_changed_pct,0.896772
 minuet_mmu_b0,hold_slack_ns,0.013515
 minuet_mmu_b0,max_delays_ns,1.764
 minuet_mmu_b0,period_ns,1.176
-minuet_mmu_b0,power_mw,38.935
-minuet_mmu_b0,setup_slack_ns,0.019481
+minuet_mmu_b0,power_mw,38.9392
+minuet_mmu_b0,setup_slack_ns,0.017462
 minuet_mmu_b0,synth_cells,44792
-minuet_mmu_b0,timed_endpoints,38121
-minuet_mmu_b0,wire_length_um,502369
+minuet_mmu_b0,timed_endpoints,38125
+minuet_mmu_b0,wire_length_um,502321
