@@ -7,28 +7,35 @@ A0 that moves the L2 port to the east end of the north edge for the core's B0
 floorplan and meets the B0 request and response budgets, and the 1 GHz speed
 grade of B0. A0 and B0 are those of release 1.2, and rebuild byte for byte.
 
-Release 1.4 (in progress, not signed off)
------------------------------------------
+Release 1.4 (in progress, not released)
+---------------------------------------
 
 Release 1.4 adds spare cells to A0 1.2, B0 1.2 and the grade 1.3, and the
 CONTROL register (0x01C, the interface, CONTROL) as a metal-only change on them.
 It is the RTL's first change since release 1.1 (``eco/rtl_1.4.patch``).
-Releases 1.0 to 1.3 still rebuild byte for byte: the checksums held in this
-checkout after the RTL change. The state, from the release 1.4 run record:
+Releases 1.0 to 1.3 still rebuild byte for byte: their checksums held in a
+clean checkout after the RTL change (clean-1.4a). The state, from the release
+1.4 run record, on the layouts of commit 1540eba:
 
-- A0 1.4: SIGNOFF PASS in a whole run (a0-1.4b, 30 passed), setup +22.8 ps,
-  hold +13.5 ps, after a first run (a0-1.4a) that failed gatesim, equiv, rtl,
-  electrical and goals and was mended.
-- B0 1.4: SIGNOFF PASS in a whole run (b0-1.4b, 30 passed), setup +19.5 ps,
-  hold +13.5 ps, ``frozen_changed_pct`` 0.897% against A0 1.4.
-- The grade 1.4: the change misses setup by 38.6 ps at SS (own timing).
-- Not yet made: the views, ``eco/release_1.4.sha256``, a clean-checkout run.
+- A0 1.4: SIGNOFF PASS in a whole run (a0-1.4c, 30 passed), setup +23.7 ps,
+  hold +13.5 ps; own scripts passed.
+- B0 1.4: SIGNOFF PASS in a whole run (b0-1.4c, 30 passed), setup +17.5 ps,
+  hold +13.5 ps, ``frozen_changed_pct`` 0.897% against A0 1.4; own scripts
+  passed.
+- The grade 1.4: SIGNOFF PASS in a whole run (1ghz-1.4d, 30 passed), setup
+  +9.0 ps, hold +12.3 ps; its own timing, +8.5 ps at SS, misses the plan's
+  10 ps per-step guard, so ``make signoff`` fails.
+- Bases and changes EQUIVALENT to the released and the new RTL;
+  ``eco/release_1.4.sha256`` holds the 1.4 checksums; views rebuilt and read
+  back.
+- Not made: a clean-checkout release run of these layouts.
 
 Misses listed for release 1.4:
 
-- The grade's change does not meet timing.
-- The CONTROL flops are in no scan chain.
+- The grade's change leaves 8.5 ps at SS, under the plan's own 10 ps, on a
+  lane path that it does not touch (coupling to the change's new wires).
 - The mapping rule's reach, 80 um, is not derived per endpoint.
+- No proof that the change with CONTROL at 0 equals the release (T-18).
 
 Changes from release 1.2
 ------------------------

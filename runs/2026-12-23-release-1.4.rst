@@ -5,15 +5,19 @@ Release 1.4 adds spare cells to the three released layouts and then CONTROL, a
 register that turns off the stager's prefetch and the descriptor prefetch (the
 interface, CONTROL), mapped onto the spares and wired in metal. The plan is in
 the plan's section Release 1.4: spare cells and metal-only changes. This record
-gives what was run. **Release 1.4 is not signed off as a release**: A0 1.4
-passed a whole sign-off (a0-1.4b) after a first run failed and was mended, B0
-1.4 is given below, and the grade's change misses setup.
+gives what was run, in order. **Release 1.4 is not released**: on the layouts
+of commit 1540eba, A0 1.4 and B0 1.4 passed whole sign-offs and every own
+script; the grade 1.4 passed its whole sign-off (setup +9.0 ps) but misses the
+plan's own 10 ps per-step guard (+8.5 ps at SS on an untouched lane path), so
+``make signoff`` fails on it, and no clean-checkout release run of 1540eba was
+made.
 
-Layouts and figures come from commit 00711d9 (bases, and the change of that
-commit) and from the working tree that follows it (the change rebuilt with the
-fixes of the commit that adds this record). Own timing is ``eco/vt_check.tcl``
-on the layout's own extraction (``vt_timing.txt``); leakage is
-``scripts/check_leakage.py``.
+Earlier steps name their commits: 00711d9 (bases and the first change), 77897a0
+(the change mended after A0's first whole run), 50e371b (the grade's reads),
+a7136e9 (checksums; the first clean checkout), 1540eba (leaves, chains and the
+own checks that followed from that checkout). Own timing is
+``eco/vt_check.tcl`` on the layout's own extraction (``vt_timing.txt``);
+leakage is ``scripts/check_leakage.py``.
 
 RTL and bench
 -------------
@@ -44,6 +48,9 @@ RTL and bench
 
 Step 1: the bases
 -----------------
+
+This section gives the bases of 00711d9; those of 1540eba, whose spare flops
+take other leaves, are in the figures below.
 
 ``eco/spares.tcl`` on each released routed database. Free row sites clear of
 the 6 um keep-out round the macros and of the blockages: A0 402,023 of
@@ -400,7 +407,10 @@ the grade.
 Sign-off of the bases (``--only
 frozen,placement,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,constrained``,
 each with its own ``--out``): A0 base 11 passed (setup +25.3 ps, hold +13.5
-ps), B0 base 11 passed (setup +17.6 ps, hold +13.5 ps), GRADE_BASE_RESULT.
+ps), B0 base 11 passed (setup +17.6 ps, hold +13.5 ps), the grade's base 11
+passed (setup +11.8 ps, hold +12.3 ps). Own skew check of ``clk`` at SS on
+those runs' parasitics: A0 base 64.9 / 68.5 ps, B0 base 67.0 / 68.7 ps, grade
+base 61.2 / 63.4 ps (rise / fall), at most 80.
 
 Whole runs of the layouts of 1540eba, each with ``--record``:
 
@@ -414,7 +424,26 @@ Whole runs of the layouts of 1540eba, each with ``--record``:
   +13.5 ps, power 38.94 mW, ``frozen_changed_pct`` 0.897% against A0 1.4. Own
   scripts (``make final-checks-b0-1.4``): all passed, the count against A0
   1.4 too (492 cells, 0.89%); skew of ``clk`` 66.7 / 68.4 ps at SS.
-- Grade 1.4 (1ghz-1.4d): GRADE_RESULT.
+- Grade 1.4 (1ghz-1.4d, ``-j 10``): SIGNOFF PASS, 30 passed. Setup +9.0 ps,
+  hold +12.3 ps, power 45.05 mW, IR drop 1.28%. Own scripts (``make
+  final-checks-1ghz-1.4``): FAIL on own timing alone (func SS +8.5 ps, guard
+  10); scan shift of 20 chains, four-state reset run, utilisation 58.5%, SLVT
+  0.6%, floorplan and scan targets 125 of 125, skew of ``clk`` 61.3 / 63.5 ps
+  at SS, paths through the change 23.2 ps and changed cells 0 passed.
+
+IR drop in the whole runs: A0 and B0 1.088% of VDD (7.62 mV), the grade 1.28%
+(8.97 mV), at most 3%.
+
+Equivalence (``make spares-equiv release-1.4-equiv``, 1540eba): the three
+bases EQUIVALENT to the released RTL, the three 1.4 netlists EQUIVALENT to the
+RTL. ``eco/release_1.4.sha256`` holds the checksums of the build of 1540eba,
+whose final DEFs are those that the whole runs above signed.
+
+The views of the three 1.4 layouts were rebuilt from 1540eba and read back
+(``make views views-b0 views-1ghz`` and their ``-ports`` targets): no port of
+a timing model is optimistic against the whole runs at SS, TT or FF. The port
+tables are in ``runs/views_ports_*_1.4.txt`` (written by
+``scripts/views_ports.py``).
 
 Not run
 -------

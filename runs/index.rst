@@ -480,3 +480,73 @@ is the placed standard-cell area without macros.
      - 0
      - 8,171
      - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - clean-1.4a
+     - a7136e9
+     - clean checkout, make signoff at the release bars: A0 and B0 PASS (31 passed), the grade FAIL on record (figures not yet recorded), own scripts FAIL on every 1.4 level (scan checks, skew 151.5 ps), release-1.4-equiv INCONCLUSIVE; checksums held
+     - +22.8 (A0, SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,143
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - a0-base-1.4b
+     - 1540eba
+     - A0 base with spare flops on flop-only leaves: sign-off ``--only`` frozen, placement, routing, antenna, DRC, LVS and timing: 11 passed
+     - +25.3 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,143
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - b0-base-1.4b
+     - 1540eba
+     - B0 base, the same subset: 11 passed
+     - +17.6 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,149
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - 1ghz-base-1.4b
+     - 1540eba
+     - grade base, the same subset: 11 passed
+     - +11.8 (SS, extracted)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,171
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - a0-1.4c
+     - 1540eba
+     - A0 1.4, CONTROL flops in chain 10, whole sign-off with the record: PASS (30 passed); own scripts passed
+     - +23.7 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,143
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - b0-1.4c
+     - 1540eba
+     - B0 1.4, whole sign-off with the record: PASS (30 passed), frozen_changed_pct 0.897%; own scripts passed
+     - +17.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,149
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - 1ghz-1.4d
+     - 1540eba
+     - grade 1.4, whole sign-off with the record: PASS (30 passed); own timing 8.5 ps under its 10 ps guard
+     - +9.0 (SS, extracted)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,171
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_

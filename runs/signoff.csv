@@ -30,11 +30,11 @@ minuet_mmu_1ghz,exceptions,17
 minuet_mmu_1ghz,hold_slack_ns,0.012313
 minuet_mmu_1ghz,max_delays_ns,1.5
 minuet_mmu_1ghz,period_ns,1
-minuet_mmu_1ghz,power_mw,45.0489
-minuet_mmu_1ghz,setup_slack_ns,0.011449
+minuet_mmu_1ghz,power_mw,45.049
+minuet_mmu_1ghz,setup_slack_ns,0.00896
 minuet_mmu_1ghz,synth_cells,44792
-minuet_mmu_1ghz,timed_endpoints,38121
-minuet_mmu_1ghz,wire_length_um,469065
+minuet_mmu_1ghz,timed_endpoints,38125
+minuet_mmu_1ghz,wire_length_um,469018
 minuet_mmu_b0,bench_hit_translations_per_cycle,4
 minuet_mmu_b0,bench_unified_hit_latency,7
 minuet_mmu_b0,bench_utlb_hit_latency,4

@@ -25,28 +25,35 @@ The grade's picture is its routed layout before its own swap, which changed no p
 
 ## Status
 
-**Release 1.4 is open: A0 1.4 and B0 1.4 are signed off in whole runs (SIGNOFF PASS), and the grade's change misses
-setup.** Release 1.3 below is the released state. The state of 1.4,
-from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst) (layouts of commit 77897a0):
+**Release 1.4 is open: A0 1.4, B0 1.4 and the grade 1.4 pass whole sign-offs (SIGNOFF PASS), and A0 and B0 pass
+every own script; the grade misses the plan's own 10 ps per-step setup guard (+8.5 ps), so `make signoff` fails on
+it, and no clean-checkout release run of these layouts was made.** Release 1.3 below is the released state. The
+state of 1.4, from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst) (layouts of commit 1540eba):
 
 - RTL, bench and model: CONTROL in the RTL (`eco/rtl_1.4.patch`), the interface and the reference model; sign-off
   on the RTL: bench 16 of 16, faults 19 of 19, mutants 28 of 30 and 20 of 20; the walker's model passes with CONTROL
   writes at any time.
-- Bases (`eco/spares.tcl`): 372 spares and 45 tie cells on each level, no start cell moved; A0's base passed
-  sign-off's frozen, DRC, LVS, timing and electrical checks (11 passed).
-- A0 1.4: SIGNOFF PASS in a whole run with the record (a0-1.4b, 30 passed): setup +22.8 ps, hold +13.5 ps, power
-  38.83 mW (goal 38.93), `frozen` against its base (base_layers, clock tree, ports, pins, outline) and `cells_changed`
-  0. Own timing +18.1 ps at SS; 45 spares used, 110 nets routed again. Its first whole run (a0-1.4a) failed five
-  checks, each mended. The own scripts of A0 1.4 were not run.
-- B0 1.4: SIGNOFF PASS in a whole run with the record (b0-1.4b, 30 passed, commit 25c00e9): setup +19.5 ps, hold
-  +13.5 ps, power 38.935 mW (goal 39.04); sign-off's `frozen_changed_pct` against A0 1.4 0.897% (133 added, 145
-  removed, 50 resized, 167 moved; limit 4%), with the spares in the same sites as A0 (no `except spare*`).
-- Grade 1.4: own timing -38.6 ps at SS: open.
-- Not yet made: whole runs of the rebuilt levels, views, 1.4 checksums, a clean-checkout release run.
+- Bases (`eco/spares.tcl`): 372 spares and 45 tie cells on each level, no start cell moved, spare flops on leaves that
+  drive flops alone; each base passed sign-off's frozen, DRC, LVS, timing and electrical checks (11 passed each) and
+  is EQUIVALENT to the released RTL.
+- Changes (`eco/control_eco.tcl`): CONTROL on 45 spares (A0, B0) and 47 (the grade), its two flops joined to a scan
+  chain by pins; no cell added, removed, resized or moved; each netlist EQUIVALENT to the RTL.
 
-| Spares on A0 1.4 (red: used by CONTROL) | Spares on B0 1.4 |
-| --- | --- |
-| ![Spares A0 1.4](runs/spares_a0_1.4.png) | ![Spares B0 1.4](runs/spares_b0_1.4.png) |
+| Level (run) | Sign-off | Setup SS / hold FF (sign-off) | Own timing func SS (guard 10) | Paths through the change (guard) | Power | Own scripts |
+| --- | --- | --- | --- | --- | --- | --- |
+| A0 1.4 (a0-1.4c) | PASS, 30 | +23.7 / +13.5 ps | +19.1 ps | 147.1 ps (25) | 38.83 mW | passed |
+| B0 1.4 (b0-1.4c) | PASS, 30 | +17.5 / +13.5 ps | +16.4 ps | 104.1 ps (25) | 38.94 mW | passed; 0.897% changed against A0 1.4 |
+| Grade 1.4 (1ghz-1.4d) | PASS, 30 | +9.0 / +12.3 ps | **+8.5 ps: FAIL** | 23.2 ps (15) | 45.05 mW | own timing fails, the rest passed |
+
+- Skew of `clk` at SS (own script, target 80 ps): A0 65.0, B0 66.7, grade 61.3 ps. Utilisation 58.4% (A0, B0),
+  58.5% (grade); SLVT 0.3% and 0.6%; IR drop 1.09% and 1.28% of VDD.
+- Views of all three 1.4 layouts rebuilt and read back; no port of a timing model is optimistic at SS, TT or FF.
+- Open: the grade's own guard (its lane 0 `rsp[2]` path lost 2.9 ps to wires of the change routed beside it), a
+  clean-checkout `make signoff SIGNOFF_FLAGS=--release` of these layouts, and review finding T-18.
+
+| Spares on A0 1.4 (red: used by CONTROL) | Spares on B0 1.4 | Spares on the grade 1.4 |
+| --- | --- | --- |
+| ![Spares A0 1.4](runs/spares_a0_1.4.png) | ![Spares B0 1.4](runs/spares_b0_1.4.png) | ![Spares grade 1.4](runs/spares_1ghz_1.4.png) |
 
 **Release 1.3: A0 1.2, B0 1.2 and the 1 GHz grade are signed off.** Release 1.3 adds the 1 GHz speed grade of the
 B0 core (`make release-1.3`): a layout of its own from the release 1.1 RTL (commit 416e3cd, unchanged) in B0's
@@ -148,7 +155,7 @@ rerun when the content of their inputs changes.
 | `make grade-place`, `make grade-layout` | the 1 GHz grade's synthesis and stages to placement, or to GDS, in `build/minuet_mmu_1ghz` |
 | `make release-1.3` | the 1.2 checksums held, then the swap on the grade's layout: `build/minuet_mmu_1ghz_1.3/finish.*`, its timing, leakage, changed cells and picture; `make release-1.3-check` holds it to the 1.3 checksums |
 | `make grade-probe`, `make grade-cases` | B0 1.1's endpoints at the grade's period; the grade's netlist edit on two bad inputs |
-| `make signoff` | releases 1.0 to 1.3 rebuilt and checked, release 1.4 built (bases and CONTROL change on all three levels), the whole sign-off of A0 1.4, B0 1.4 and the grade 1.4 with the own scripts, the frozen checks of the bases, of B0's change and of B0's 1.2 swap, and the equivalence of bases and 1.4 netlists; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars). At commit 77897a0 it fails on the grade 1.4 |
+| `make signoff` | releases 1.0 to 1.3 rebuilt and checked, release 1.4 built (bases and CONTROL change on all three levels), the whole sign-off of A0 1.4, B0 1.4 and the grade 1.4 with the own scripts, the frozen checks of the bases, of B0's change and of B0's 1.2 swap, and the equivalence of bases and 1.4 netlists; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars). At commit 1540eba it fails on the grade 1.4's own timing guard |
 | `make release-1.4` | the 1.4 bases and changes of the three levels with their own timing, leakage and changed cells, and the pictures of the spares |
 | `make views views-b0 views-1ghz` | hand-off views of A0 1.2, B0 1.2 and the grade (GDS, DEF, LEF, netlists, SPEF and Liberty with leakage at SS, TT and FF, SDC per mode), read back; `-ports` targets compare the models' port figures with sign-off's |
 | `make final-checks-a0-1.2 final-checks-b0-1.2 final-checks-1ghz` | the own scripts on a released layout (`-1.1` for 1.1) |
