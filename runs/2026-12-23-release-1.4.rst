@@ -417,7 +417,7 @@ Whole runs of the layouts of 1540eba, each with ``--record``:
 - A0 1.4 (a0-1.4c, ``-j 10``): SIGNOFF PASS, 30 passed. Setup +23.7 ps, hold
   +13.5 ps, power 38.83 mW. Own scripts (``make final-checks-a0-1.4``): all
   passed: scan shift of 20 chains (chain 10 with 473 flops), four-state reset
-  run, utilisation 58.4%, SLVT 0.3%, floorplan and scan targets 125 of 125,
+  run, utilisation 58.4%, SLVT 0.3%, floorplan and scan targets 124 of 124,
   skew of ``clk`` 65.0 / 68.6 ps at SS and 45.5 / 50.6 ps at FF, own timing,
   paths through the change, changed cells 0.
 - B0 1.4 (b0-1.4c, ``-j 10``): SIGNOFF PASS, 30 passed. Setup +17.5 ps, hold
@@ -428,8 +428,12 @@ Whole runs of the layouts of 1540eba, each with ``--record``:
   hold +12.3 ps, power 45.05 mW, IR drop 1.28%. Own scripts (``make
   final-checks-1ghz-1.4``): FAIL on own timing alone (func SS +8.5 ps, guard
   10); scan shift of 20 chains, four-state reset run, utilisation 58.5%, SLVT
-  0.6%, floorplan and scan targets 125 of 125, skew of ``clk`` 61.3 / 63.5 ps
+  0.6%, floorplan and scan targets 124 of 124, skew of ``clk`` 61.3 / 63.5 ps
   at SS, paths through the change 23.2 ps and changed cells 0 passed.
+
+The floorplan and scan check first counted its line on the unused spare flops
+as a passed item (125 of 125); that line is a note now, since it cannot fail,
+and the script run again on the three final DEFs gives 124 of 124 each.
 
 IR drop in the whole runs: A0 and B0 1.088% of VDD (7.62 mV), the grade 1.28%
 (8.97 mV), at most 3%.

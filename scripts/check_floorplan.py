@@ -326,7 +326,7 @@ def check_scan(report, layout, lef, settings):
               and netlist.net_of.get((name, "QN")) is None and netlist.net_of.get((name, "Q")) is None]
     registers = [name for name in layout.components if netlist.is_register(name) and name not in set(spares)]
     if spares:
-        report.item(True, f"{len(spares)} unused spare flops set aside")
+        print(f"note {len(spares)} unused spare flops set aside")
     scan = [name for name in registers if netlist.master(name).name.startswith("SDF")]
     plain = [name for name in registers if name not in scan and not netlist.master(name).name.startswith("DFFASR")]
     report.item(not plain, f"{len(scan)} scan flops, no plain flop left" + (f": {plain[:3]}" if plain else ""))
