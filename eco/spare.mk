@@ -84,6 +84,7 @@ $(call level_14_checks,$(1),$(2),$(3),$(4))
 
 # The base changes no chain: the spare flops are in none.
 $(1)/scan_chains.txt: $(2)/scan_chains.txt
+	@mkdir -p $(1)
 	cp $$< $$@
 
 # No start cell is moved, removed or resized; the spares and their tie cells are the cells added.
