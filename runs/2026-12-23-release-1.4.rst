@@ -449,11 +449,30 @@ a timing model is optimistic against the whole runs at SS, TT or FF. The port
 tables are in ``runs/views_ports_*_1.4.txt`` (written by
 ``scripts/views_ports.py``).
 
+A clean checkout of 023d4e4 (clean-1.4b)
+----------------------------------------
+
+``make -j3 -k release-1.4 release-1.4-check THREADS=4 ROUTE_THREADS=4`` in a
+clone with an empty build folder. The first attempt, of 85d2fc1, stopped at
+the bases: the rule that copies a base's chain list ran before the base's
+folder existed (the change stage now depends on that list). The rule makes
+its folder since 023d4e4, and the same clone, pulled to 023d4e4, went on:
+
+- Releases 1.0 to 1.3: every checksum held.
+- Release 1.4: the 12 final DEFs and netlists of the bases and levels have
+  the checksums of ``eco/release_1.4.sha256`` (the layouts that the whole runs
+  signed).
+- Own timing, leakage, changed cells and paths through the change passed on
+  every base and level but one: the grade 1.4's own timing, +8.5 ps at SS
+  against 10 ps, as in the main build. ``release-1.4`` therefore fails, and
+  with it ``make signoff``, which was not run.
+
 Not run
 -------
 
-- A clean-checkout release run of the layouts of 1540eba. The first one (of
-  a7136e9) is above.
+- A clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of the layouts of
+  1540eba: it stops at the grade's own timing before any sign-off. The first
+  one (of a7136e9) is above.
 - A proof that the change with CONTROL at 0 equals the release (finding
   T-18).
 - IR drop of the bases (sign-off's ``ir`` was not in their subsets); the

@@ -550,3 +550,13 @@ is the placed standard-cell area without macros.
      - 0
      - 8,171
      - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - clean-1.4b
+     - 023d4e4
+     - clean checkout, make release-1.4 release-1.4-check: every 1.0 to 1.4 checksum held; the grade 1.4's own timing fails (+8.5 ps, guard 10), so make signoff was not run
+     - +8.5 (grade, own, SS)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,171
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_

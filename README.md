@@ -48,6 +48,7 @@ state of 1.4, from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst)
 - Skew of `clk` at SS (own script, target 80 ps): A0 65.0, B0 66.7, grade 61.3 ps. Utilisation 58.4% (A0, B0),
   58.5% (grade); SLVT 0.3% and 0.6%; IR drop 1.09% and 1.28% of VDD.
 - Views of all three 1.4 layouts rebuilt and read back; no port of a timing model is optimistic at SS, TT or FF.
+- A clean checkout of commit 023d4e4 rebuilt every 1.0 to 1.4 layout with its checksums (clean-1.4b).
 - Open: the grade's own guard (its lane 0 `rsp[2]` path lost 2.9 ps to wires of the change routed beside it), a
   clean-checkout `make signoff SIGNOFF_FLAGS=--release` of these layouts, and review finding T-18.
 
