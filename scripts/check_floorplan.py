@@ -322,9 +322,9 @@ def check_scan(report, layout, lef, settings):
     # An unused spare flop (release 1.4: named spare_*, with no net on its output) holds no state of the design and
     # is left out of the chains, so that a base changes no chain; it is counted apart. A spare flop that a change uses
     # is a register like any other and must be in a chain.
-    spares = [name for name in layout.components if name.startswith("spare_") and netlist.is_register(name)
-              and netlist.net_of.get((name, "QN")) is None and netlist.net_of.get((name, "Q")) is None]
-    registers = [name for name in layout.components if netlist.is_register(name) and name not in set(spares)]
+    spares = {name for name in layout.components if name.startswith("spare_") and netlist.is_register(name)
+              and netlist.net_of.get((name, "QN")) is None and netlist.net_of.get((name, "Q")) is None}
+    registers = [name for name in layout.components if netlist.is_register(name) and name not in spares]
     if spares:
         print(f"note {len(spares)} unused spare flops set aside")
     scan = [name for name in registers if netlist.master(name).name.startswith("SDF")]
