@@ -69,6 +69,7 @@ $(1)/swaps.png: $(1)/finish.def $(1)/vt_swap.tsv scripts/picture_swaps.py
 
 # The swap keeps every scan chain as it was.
 $(1)/scan_chains.txt: $(2)/scan_chains.txt
+	@mkdir -p $(1)
 	cp $$< $$@
 endef
 
