@@ -379,32 +379,6 @@ dict for {name place} $aim {
 # SPARES
 # The spare flops hang on leaves of the tree since the base; one used for CONTROL must be on the core clock with no
 # clock gate above it, so the CONTROL flops take only such spares.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "" || $net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
 # A spare is free while every input but a flop's clock is on a tie net of the spares and no output has a net.
 proc spare_free {inst} {
   foreach iterm [$inst getITerms] {

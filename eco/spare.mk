@@ -41,8 +41,8 @@ $(CONTROL_PATCH): eco/control_patch.sv eco/control_patch_synth.tcl eco/control_p
 
 # $(call edit_route,FOLDER,STAGE,SDC): detailed routing of the nets that the edit stage left without wires.
 define edit_route
-$(1)/route.stamp: eco/spare_route.tcl $(ECO_INPUTS) $(1)/$(2).odb FORCE
-	$$(call stamp,eco/spare_route.tcl $(ECO_INPUTS) $(1)/$(2).odb,$(PNR_VERSION))
+$(1)/route.stamp: eco/spare_route.tcl $(ECO_INPUTS) $(1)/$(2).odb $(1)/$(2)_nets.txt FORCE
+	$$(call stamp,eco/spare_route.tcl $(ECO_INPUTS) $(1)/$(2).odb $(1)/$(2)_nets.txt,$(PNR_VERSION))
 
 $(1)/route.odb: $(1)/route.stamp
 	@echo "routing of the nets that $(2) touched into $$@"
@@ -68,15 +68,22 @@ endef
 
 # $(call spare_rules,BASE,START,SDC,GUARD)
 define spare_rules
-$(1)/spares.stamp: eco/spares.tcl $(SPARE_INPUTS) $(3) $(2)/finish.def $(2)/finish.v FORCE
-	$$(call stamp,eco/spares.tcl $(SPARE_INPUTS) $(3) $(2)/finish.def $(2)/finish.v,$(PNR_VERSION))
+# The start's extraction, on which the leaves for the spare flops are chosen. The SPEF carries a date, so the stamp
+# holds the extraction's inputs in its place.
+$(1)/start.spef: $(2)/finish.def flow/extract.tcl
+	$$(call extract_spef,$(2)/finish.def,$$@,$(1)/start_extract.log)
+
+$(1)/spares.stamp: eco/spares.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(2)/finish.def $(2)/finish.v $(1)/start.spef FORCE
+	$$(call stamp,eco/spares.tcl flow/extract.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(2)/finish.def $(2)/finish.v,$(PNR_VERSION))
 
 $(1)/spares.odb: $(1)/spares.stamp
 	@echo "spare cells into $(2)/finish.odb, saved as $$@"
 	@mkdir -p $(1)
-	@BUILD=$(1) START_DB=$(2)/finish.odb SDC=$(3) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	@BUILD=$(1) START_DB=$(2)/finish.odb START_SPEF=$(1)/start.spef SDC=$(3) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
 	  $(PNR) -exit eco/spares.tcl > $(1)/spares.log 2>&1 || { grep '^spares:' $(1)/spares.log; tail -20 $(1)/spares.log; exit 1; }
 	@grep '^spares:' $(1)/spares.log
+
+$(1)/spares_nets.txt: $(1)/spares.odb ;
 
 $(call edit_route,$(1),spares,$(3))
 $(call finish_stage,$(1),$(3))

@@ -38,7 +38,15 @@ set spare_flavour R
 # Ties: every input, the flops' scan enable and scan input too, is held low; the flops' clock pins are on the tree.
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_tie_pin L
-set spare_tie_fanout 24
+set spare_tie_fanout 12
+
+# A leaf of the tree takes spare flops only where its registers keep room for the load and the new wire: setup slack
+# of at least spare_leaf_setup ps on the paths that they launch, and hold slack of at least spare_leaf_hold ps on the
+# paths that they capture, on the start's extraction (the plan gives the figures behind them).
+set spare_leaf_setup 40.0
+set spare_leaf_hold 20.0
+# and takes at most this many spare flops, so that no leaf is loaded far beyond its neighbours.
+set spare_leaf_flops 2
 
 # Keep-out round each macro, in um: its halo and the channels between macros.
 set spare_macro_clearance 6.0
@@ -51,3 +59,32 @@ set spare_flop SDFHx1
 
 # The buffer of the mix, which drives a long net of a change.
 set spare_buffer BUFx4
+
+# The clock port that a net of the tree comes from, through buffers and inverters only; "" behind a clock gate or
+# any other cell. The spare flops hang on leaves with such a root, and a change's flops take only those.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}

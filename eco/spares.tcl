@@ -8,19 +8,27 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
 
-define_corner_scenes
-read_db [env_or START_DB ""]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
 proc fail {message} {
   puts "spares: FAIL $message"
   exit 1
 }
+
+define_corner_scenes
+read_db [env_or START_DB ""]
+# The start's extraction (flow/extract.tcl), read ahead of the constraints as sign-off reads it, so that the leaves
+# that take spare flops are chosen by the slack of their registers on the start's own wires.
+read_spef [env_or START_SPEF ""]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+if {[info procs time_extracted_wires] eq ""} {
+  fail "the hooks give no way to time extracted wires as sign-off does"
+}
+time_extracted_wires
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
 
 # The B0 timing ECO left its registers and clock cells dont_touch; nothing here edits them.
 foreach inst [$block getInsts] {
@@ -210,32 +218,6 @@ proc add_cell {name master_name cx cy} {
 # CLOCK LEAVES
 # Leaf nets of the tree with no clock gate between them and the clock port, by port. The spare flops hang on the
 # nearest such leaf of their island's clock, so that a later change touches no clock net.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "" || $net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
 # A leaf qualifies only if every load on it is a flop's clock pin. A leaf that also feeds clock gates or buffers of
 # the tree sits higher in it, and a spare flop there would arrive up to 150 ps before the registers and break the
 # 80 ps skew target (the first base put two spare flops on such leaves at 117 ps against 268 ps).
@@ -251,34 +233,79 @@ proc register_leaf {net} {
   }
   return [expr {$loads > 0}]
 }
+# The leaf's registers: the worst setup slack of the paths that they launch (at their outputs) and the worst hold
+# slack of those that they capture (at their data and scan inputs). A spare flop makes the leaf's edge later and
+# slower: on the grade's first base, a lane register launched 3.9 ps later and its output came 3.3 ps later still.
+proc leaf_slacks {net} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[sta::pin_direction $pin] ne "input"} {
+      continue
+    }
+    foreach other [get_pins -quiet -of_objects [$pin instance]] {
+      set direction [sta::pin_direction $other]
+      set port [get_property $other lib_pin_name]
+      if {$direction eq "output"} {
+        set slack [get_property $other slack_max]
+        if {$slack ne "" && $slack < $setup} {
+          set setup $slack
+        }
+      } elseif {$port in {D SI}} {
+        set slack [get_property $other slack_min]
+        if {$slack ne "" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+  }
+  return [list $setup $hold]
+}
 set leaves [dict create]
+set leaves_held 0
 foreach net [$block getNets] {
   if {[string match clknet_leaf_* [$net getName]] && [register_leaf $net]} {
     set root [clock_root $net]
-    if {$root ne ""} {
-      dict lappend leaves $root $net
+    if {$root eq ""} {
+      continue
     }
+    lassign [leaf_slacks $net] setup hold
+    if {$setup < $spare_leaf_setup || $hold < $spare_leaf_hold} {
+      incr leaves_held
+      continue
+    }
+    dict lappend leaves $root $net
   }
 }
+puts "spares: $leaves_held register leaves kept free of spare flops, for setup under $spare_leaf_setup ps or hold under $spare_leaf_hold ps"
+# Each leaf takes at most spare_leaf_flops spare flops while another leaf of the clock has room: the first base of
+# this rule put twelve on one leaf of the grade, up to 64 um from its driver, and its clock skew rose from 61.2 to
+# 73.9 ps. Where every qualifying leaf is full (fab_clk on A0 and B0 has one), the least loaded takes the flop.
+set leaf_flops [dict create]
 proc nearest_leaf {clock x y} {
   if {![dict exists $::leaves $clock]} {
     fail "no leaf net of $clock without a clock gate"
   }
   set best ""
-  set best_distance 1e30
+  set best_key {}
   foreach net [dict get $::leaves $clock] {
+    set count [expr {[dict exists $::leaf_flops [$net getName]] ? [dict get $::leaf_flops [$net getName]] : 0}]
+    # a leaf with room first; where every leaf is full, the least loaded
+    set load [expr {$count < $::spare_leaf_flops ? 0 : $count}]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set box [[$iterm getInst] getBBox]
         set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$d < $best_distance} {
+        if {$best eq "" || $load < [lindex $best_key 0] || ($load == [lindex $best_key 0] && $d < [lindex $best_key 1])} {
           set best $net
-          set best_distance $d
+          set best_key [list $load $d]
         }
       }
     }
   }
-  return $best
+  set best_distance [lindex $best_key 1]
+  dict incr ::leaf_flops [$best getName]
+  return [list $best $best_distance]
 }
 
 # TIES
@@ -291,7 +318,9 @@ proc tie_inputs {island clock insts cx cy} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set box [$inst getBBox]
-        set leaf [nearest_leaf $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lassign [nearest_leaf $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
+          leaf distance
+        puts [format "spares: %s on %s, %.1f um from its driver" [$inst getName] [$leaf getName] [expr {double($distance) / $::dbu}]]
         $iterm connect $leaf
         dict set ::clock_nets [$leaf getName] $leaf
         incr clocked
@@ -300,14 +329,32 @@ proc tie_inputs {island clock insts cx cy} {
       }
     }
   }
+  # The pins in the order of their cells' rows and places in the row, so that each tie net serves neighbours; its
+  # tie cell goes near their mean place.
+  set placed {}
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    lappend placed [list $iterm [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set pins {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $placed]] {
+    lappend pins $entry
+  }
   set ties {}
   set count 0
   for {set start 0} {$start < [llength $pins]} {incr start $::spare_tie_fanout} {
-    set tie [add_cell spare_${island}_tie_$count $::spare_tie_cell $cx $cy]
+    set group [lrange $pins $start [expr {$start + $::spare_tie_fanout - 1}]]
+    set sx 0
+    set sy 0
+    foreach entry $group {
+      incr sx [lindex $entry 2]
+      incr sy [lindex $entry 1]
+    }
+    set tie [add_cell spare_${island}_tie_$count $::spare_tie_cell [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
     set net [odb::dbNet_create $::block spare_${island}_low_$count]
     [$tie findITerm $::spare_tie_pin] connect $net
-    foreach iterm [lrange $pins $start [expr {$start + $::spare_tie_fanout - 1}]] {
-      $iterm connect $net
+    foreach entry $group {
+      [lindex $entry 0] connect $net
     }
     lappend ties $tie
     incr count
@@ -382,6 +429,16 @@ foreach name [lsort [dict keys $clock_nets]] {
   }
 }
 puts "spares: [dict size $clock_nets] leaf nets of the tree took spare flops: [lsort [dict keys $clock_nets]]"
+# The nets to route, for the routing stage.
+set routed [lsort [dict keys $clock_nets]]
+foreach inst $added {
+  if {[string match *_tie_* [$inst getName]]} {
+    lappend routed [[[$inst findITerm $spare_tie_pin] getNet] getName]
+  }
+}
+set listing [open $build_dir/spares_nets.txt w]
+puts $listing [join $routed \n]
+close $listing
 global_route -end_incremental -congestion_report_file $build_dir/spares_congestion.rpt
 
 save_stage spares
