@@ -66,24 +66,24 @@ $(1)/leakage.txt: $(1)/finish.v $(2)/finish.v scripts/check_leakage.py
 	@cat $$@
 endef
 
-# $(call spare_rules,BASE,START,SDC,GUARD)
+# $(call spare_rules,BASE,START,SDC,GUARD,LEAF_MAP)
 define spare_rules
 # The start's extraction, on which the leaves for the spare flops are chosen. The SPEF carries a date, so the stamp
 # holds the extraction's inputs in its place.
 $(1)/start.spef: $(2)/finish.def flow/extract.tcl
 	$$(call extract_spef,$(2)/finish.def,$$@,$(1)/start_extract.log)
 
-$(1)/spares.stamp: eco/spares.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(2)/finish.def $(2)/finish.v $(1)/start.spef FORCE
-	$$(call stamp,eco/spares.tcl flow/extract.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(2)/finish.def $(2)/finish.v,$(PNR_VERSION))
+$(1)/spares.stamp: eco/spares.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(2)/finish.def $(2)/finish.v $(1)/start.spef $(5) FORCE
+	$$(call stamp,eco/spares.tcl flow/extract.tcl $(SPARE_INPUTS) $(VT_HOOKS) $(3) $(2)/finish.def $(2)/finish.v $(5),$(PNR_VERSION))
 
 $(1)/spares.odb: $(1)/spares.stamp
 	@echo "spare cells into $(2)/finish.odb, saved as $$@"
 	@mkdir -p $(1)
-	@BUILD=$(1) START_DB=$(2)/finish.odb START_SPEF=$(1)/start.spef SDC=$(3) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	@BUILD=$(1) START_DB=$(2)/finish.odb START_SPEF=$(1)/start.spef LEAF_MAP=$(5) SDC=$(3) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
 	  $(PNR) -exit eco/spares.tcl > $(1)/spares.log 2>&1 || { grep '^spares:' $(1)/spares.log; tail -20 $(1)/spares.log; exit 1; }
 	@grep '^spares:' $(1)/spares.log
 
-$(1)/spares_nets.txt: $(1)/spares.odb ;
+$(1)/spares_nets.txt $(1)/spare_leaves.txt: $(1)/spares.odb ;
 
 $(call edit_route,$(1),spares,$(3))
 $(call finish_stage,$(1),$(3))
@@ -140,7 +140,7 @@ $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 endef
 
 $(eval $(call spare_rules,$(A0_14_BASE),$(A0_12),$(FUNC_SDC),$(ECO_14_MIN_SETUP)))
-$(eval $(call spare_rules,$(B0_14_BASE),$(B0_12),$(B0_SDC),$(ECO_14_MIN_SETUP)))
+$(eval $(call spare_rules,$(B0_14_BASE),$(B0_12),$(B0_SDC),$(ECO_14_MIN_SETUP),$(A0_14_BASE)/spare_leaves.txt))
 $(eval $(call spare_rules,$(GRADE_14_BASE),$(GRADE_13),$(GRADE_SDC),$(ECO_14_MIN_SETUP)))
 $(eval $(call control_rules,$(A0_14),$(A0_14_BASE),$(FUNC_SDC),$(ECO_14_MIN_SETUP),$(CHANGE_14_MIN_SETUP)))
 $(eval $(call control_rules,$(B0_14),$(B0_14_BASE),$(B0_SDC),$(ECO_14_MIN_SETUP),$(CHANGE_14_MIN_SETUP)))

@@ -282,6 +282,37 @@ puts "spares: $leaves_held register leaves kept free of spare flops, for setup u
 # this rule put twelve on one leaf of the grade, up to 64 um from its driver, and its clock skew rose from 61.2 to
 # 73.9 ps. Where every qualifying leaf is full (fab_clk on A0 and B0 has one), the least loaded takes the flop.
 set leaf_flops [dict create]
+# B0 is judged against A0 with the clock tree kept, so B0's base takes A0's base's leaf for a spare flop
+# (LEAF_MAP, "spare leaf" lines) wherever that leaf qualifies on B0 too, however many spare flops it has.
+set leaf_map [dict create]
+if {[env_or LEAF_MAP ""] ne ""} {
+  foreach line [split [string trim [read [open [env_or LEAF_MAP ""]]]] \n] {
+    dict set leaf_map [lindex $line 0] [lindex $line 1]
+  }
+}
+proc mapped_leaf {inst clock} {
+  if {![dict exists $::leaf_map [$inst getName]] || ![dict exists $::leaves $clock]} {
+    return ""
+  }
+  set name [dict get $::leaf_map [$inst getName]]
+  foreach net [dict get $::leaves $clock] {
+    if {[$net getName] eq $name} {
+      dict incr ::leaf_flops $name
+      return $net
+    }
+  }
+  puts "spares: [$inst getName] cannot take its mapped leaf $name, which does not qualify here"
+  return ""
+}
+proc leaf_distance {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    }
+  }
+  return 0
+}
 proc nearest_leaf {clock x y} {
   if {![dict exists $::leaves $clock]} {
     fail "no leaf net of $clock without a clock gate"
@@ -318,8 +349,15 @@ proc tie_inputs {island clock insts cx cy} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set box [$inst getBBox]
-        lassign [nearest_leaf $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
-          leaf distance
+        set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set leaf [mapped_leaf $inst $clock]
+        if {$leaf ne ""} {
+          set distance [leaf_distance $leaf $fx $fy]
+        } else {
+          lassign [nearest_leaf $clock $fx $fy] leaf distance
+        }
+        dict set ::spare_leaves [$inst getName] [$leaf getName]
         puts [format "spares: %s on %s, %.1f um from its driver" [$inst getName] [$leaf getName] [expr {double($distance) / $::dbu}]]
         $iterm connect $leaf
         dict set ::clock_nets [$leaf getName] $leaf
@@ -363,6 +401,7 @@ proc tie_inputs {island clock insts cx cy} {
 }
 
 # ISLANDS
+set spare_leaves [dict create]
 set added {}
 set summary {}
 set clock_nets [dict create]
@@ -429,6 +468,12 @@ foreach name [lsort [dict keys $clock_nets]] {
   }
 }
 puts "spares: [dict size $clock_nets] leaf nets of the tree took spare flops: [lsort [dict keys $clock_nets]]"
+# The leaf of each spare flop, for B0's base.
+set listing [open $build_dir/spare_leaves.txt w]
+dict for {name leaf} $spare_leaves {
+  puts $listing "$name $leaf"
+}
+close $listing
 # The nets to route, for the routing stage.
 set routed [lsort [dict keys $clock_nets]]
 foreach inst $added {

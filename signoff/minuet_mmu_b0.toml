@@ -220,8 +220,8 @@ fails = "bench:run/test=fabric_reset"
 [frozen]
 start = "build/minuet_mmu_a0_1.4/finish.def"
 keep = ["clock_tree", "logic", "ports", "outline", "pins"]
-except = ["l2_*"]
-reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge"
+except = ["l2_*", "spare_command_sdfhx1_0", "spare_command_sdfhx1_1"]
+reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge; B0's base hangs two spare flops of the command island on another clock leaf than A0's base, since A0's leaf for them has under the plan's 40 ps of setup slack on B0 (the plan, Spare cells and metal-only changes, Clock, scan and ties)"
 
 # Leakage and power of the TT workload no higher than release 1.1's (b0-release-1.1).
 [[goal]]
