@@ -1091,7 +1091,7 @@ AND2x2, OR2x2, AND3x1, AND4x1, AO21x1, AO22x1 and BUFx4, 1 each of OR3x1,
 AOI21x1 and OAI21x1, and 2 SDFHx1. Twelve sets go in: three at the AHB slave,
 two at the command path, and one each at the descriptor loader, the miss unit,
 the walker and the four lanes. That is 348 gates and 24 flops, with a tie cell
-for every 24 tied inputs.
+for every 12 tied inputs of neighbouring spares (81 tie cells a level).
 
 - Three changes of CONTROL's size fit in every kind that CONTROL uses: INV
   48 against 3 x 11, AO22 24 against 3 x 4, AND4 24 against 3 x 5, OR3 12
@@ -1106,7 +1106,7 @@ for every 24 tied inputs.
   smaller: CONTROL's AHB decode, the largest group, took 20 of the AHB
   slave's 93 spares on A0.
 - Area: the spares take about 55 um2, 0.25% of the die, and the utilisation
-  rises by about 0.3 points. The 45 tie cells add 1.5 um2.
+  rises by about 0.3 points. The 81 tie cells add about 2.7 um2.
 
 Flavour
 ~~~~~~~
@@ -1125,7 +1125,11 @@ Clock, scan and ties
 ~~~~~~~~~~~~~~~~~~~~
 
 - Every input of a spare, the flops' scan enable, scan input and data too, is
-  tied low by a TIELOx1 of its island. No output is connected.
+  tied low by a TIELOx1 of its island. No output is connected. The inputs are
+  taken in the order of their cells' rows and places, twelve to a tie cell
+  that stands near their mean place, so that each tie net is short: with 24
+  inputs to a tie cell at the island's centre, the tie nets of the grade's
+  command island ran beside a lane's response logic and took 3 ps from it.
 - The spare flops' clock pins go, in the base, to the nearest leaf net of
   their island's clock that has no clock gate above it and drives flops
   alone: ``fab_clk`` at the AHB slave, ``clk`` elsewhere. A later change then
@@ -1135,6 +1139,23 @@ Clock, scan and ties
   against the registers' 268 ps, a skew of 151 ps against the 80 ps target.
   The base routes again the leaf nets that gained a flop and the tie nets; a
   spare flop adds about 0.6 fF to a leaf that drives about twenty flops.
+- That load and the new leaf wire make the leaf's edge later and slower for
+  every register on it. On the bases of release 1.4's first layouts, which
+  took the nearest leaf alone, a lane register of the grade launched 3.9 ps
+  later with an output 3.3 ps slower (unified TLB way 3's address, 15.0 to
+  11.0 ps), and B0's walker leaf took its page-directory path from 25.2 to
+  16.5 ps. A leaf therefore takes spare flops only if its registers keep
+  40 ps of setup slack on the paths that they launch and 20 ps of hold slack
+  on those that they capture, read on an extraction of the start
+  (``spare_leaf_setup``, ``spare_leaf_hold``), and at most two spare flops
+  while another leaf has room (``spare_leaf_flops``): twelve on one leaf of
+  the grade took its skew from 61.2 to 73.9 ps. On the grade no lane leaf
+  qualifies, so the lane islands' flops hang on leaves up to 83 um from
+  their driver; the skew stays 61.8 ps. B0 is judged against A0 with the
+  clock tree kept, so B0's base takes A0's base's leaf for each spare flop
+  where that leaf qualifies on B0 too; two flops of the command island do
+  not (their A0 leaf has under 40 ps on B0), and B0's sign-off lists them
+  under its frozen check's exceptions with that reason.
 - The unused spare flops are in no scan chain, and the base keeps the chains
   and their lengths. They hold no state of the design; the own scan checks
   count them apart. A spare flop that a change uses is a register of the
@@ -1243,8 +1264,20 @@ reads), so it errs on the safe side.
 The swap's guard was set so that a later ECO's side effects on the paths it
 does not change still leave the flow's 10 ps of repair aim. Release 1.4 is
 that ECO, so every other path is held to 10 ps at SS after each step
-(``ECO_14_MIN_SETUP``), and sign-off to 0 at every corner. The base alone
-takes 3 to 6 ps, from the clock leaves that take spare flops.
+(``ECO_14_MIN_SETUP``), and sign-off to 0 at every corner. With the leaf and
+tie rules above the base takes about 2 ps on the grade (15.0 to 12.9 ps at
+SS) and at most 1.2 ps on A0 and B0 (25.1 to 23.9 and 25.2 to 24.8 ps).
+
+Wires of an edit, the tie and leaf nets of a base and the nets that a change
+touches, are routed first and without timing (``eco/spare_route.tcl``), so
+that they keep to their guides' layers and keep off their neighbours. Timed,
+they have the slack to run on the next track beside any wire: on the grade a
+CONTROL net beside a unified-TLB net added 2.1 fF to it and took that path
+from 19.7 to 10.0 ps; routed first without timing, the coupling was 0.6 fF.
+The change still takes 2.1 ps from the grade's worst untouched paths (12.9 to
+10.8 ps at SS), and 5.2 and 6.0 ps from A0's and B0's (23.9 to 18.7 and 24.8
+to 18.8 ps), through the coupling of its new wires; the guard holds on all
+three, the grade's with 0.8 ps to spare.
 
 Checks
 ~~~~~~
