@@ -588,8 +588,8 @@ Release 1.4: spare cells and CONTROL
 The plan's section on spare cells and metal-only changes and the interface's
 CONTROL text went to a reviewer with the requirements, and nothing else. T-1 to
 T-6 were raised as faults, the others as weaknesses or notes. The state is that
-of the release 1.4 run record, on the layouts of commit 1540eba; release 1.4 is
-not released.
+of the release 1.4 run record, on the layouts of commits e2278d1 (A0, the
+grade) and 4555980 (B0).
 
 .. list-table::
    :header-rows: 1
@@ -609,11 +609,13 @@ not released.
        100 ps; late inputs go on the last gate; CONTROL nets pull no aim. The
        80 um reach stands. The paths through the change are held to 25 ps
        (15 ps on the grade) by ``eco/change_paths.tcl``.
-     - Own timing of each change (run record): A0 +19.1 ps, B0 +16.4 ps, the
-       grade +8.5 ps (from -38.6 ps); paths through the change 147.1, 104.1
-       and 23.2 ps.
-     - closed for the paths through the change; the grade misses the own
-       10 ps on an untouched lane path (coupling), open
+     - Own timing of each change (run record): A0 +18.7 ps, B0 +18.8 ps, the
+       grade +10.8 ps (from -38.6 ps at the first change and +8.5 ps at
+       1540eba, which missed the own 10 ps on an untouched lane path through
+       coupling); paths through the change 147.8, 101.6 and 18.9 ps. Since
+       e2278d1 spare flops take only leaves with slack to spare, tie nets are
+       short, and an edit's nets are routed first without timing.
+     - closed
    * - T-2
      - B0's spares may stand in other sites than A0's, and the 4% late-change
        limit is only reported.
@@ -621,28 +623,36 @@ not released.
        did not move, and the spares stand in the same sites. The own script
        holds B0 against A0 at 4% as a pass or fail.
      - ``eco/changed_cells.py`` A0 1.4 against B0 1.4: 492 cells, 0.89%, no
-       spare among them.
-     - closed by the count; sign-off's figure not yet run
+       spare among them; sign-off's ``frozen_changed_pct`` 0.896% (b0-1.4e).
+       Since e2278d1 each level chooses its spare flops' leaves by its own
+       slack: B0's first whole run of that commit (b0-1.4d) failed
+       ``frozen`` clock_tree on ten spare flops. B0's base now takes A0's
+       leaves where they qualify on B0; two command-island flops do not, and
+       are listed under B0's frozen exceptions with the reason.
+     - closed
    * - T-3
      - The bases and changes are judged by sign-off subsets only.
      - Each 1.4 level is signed off in a whole run by ``make signoff``; the
        bases get their ``frozen`` run there, and A0's base was judged by a
        subset with DRC, LVS, timing and electrical.
-     - Base subsets: A0 and B0 11 passed each. Whole runs with the record:
-       a0-1.4c and b0-1.4c PASS (30 passed); the grade's in the run record.
+     - Base subsets: A0 and B0 11 passed each, the grade 10 (clocks failed).
+       Whole runs with the record: a0-1.4d and b0-1.4e PASS (30 passed); the
+       grade's 1ghz-1.4e FAIL on clock slew at TT.
        A clean checkout of a7136e9 passed A0 and B0 at the release bars and
        found the own scripts failing on every 1.4 level (scan, skew), mended
        in 1540eba.
-     - open: no clean-checkout run of 1540eba
+     - open: no clean-checkout release run of e2278d1 and 4555980 (the grade
+       fails sign-off's clock slew; clean-1.4c rebuilt every layout with its
+       checksums)
    * - T-4
      - The CONTROL flops are in no scan chain and are unknown in capture.
      - The change puts each CONTROL flop into the chain of the nearest chain
        flop on its clock leaf, by pins alone, and writes the new chain list.
        Unused spare flops stay out of the chains and the own scan checks
        count them apart; a used one out of a chain still fails them.
-     - Scan shift of A0 1.4 and B0 1.4: 20 chains, chain 10 with 473 flops,
-       PASS; the layout of a7136e9, with the CONTROL flops out of the chains,
-       fails both scan checks.
+     - Scan shift of A0 1.4 and B0 1.4: 20 chains (chain 7 with 474 flops at
+       e2278d1), PASS; the layout of a7136e9, with the CONTROL flops out of
+       the chains, fails both scan checks.
      - closed
    * - T-5
      - A write whose data phase a fabric reset cuts: whether it executes, and
@@ -688,10 +698,14 @@ not released.
      - Spare flops on clock leaves shift those leaves' sinks; new short paths.
      - Measured: hold at FF unchanged. The first bases hung two spare flops
        on leaves that also drive clock gates, and the own skew check failed
-       (151 ps); a spare flop now takes only a leaf that drives flops alone.
-     - Own skew check: A0 base 64.9 / 68.5 ps, B0 base 67.0 / 68.7 ps, A0 1.4
-       65.0 / 68.6 ps, B0 1.4 66.7 / 68.4 ps at SS, at most 80.
-     - closed for A0 and B0; the grade in the run record
+       (151 ps); a spare flop now takes only a leaf that drives flops alone,
+       whose registers keep 40 ps of setup and 20 ps of hold slack, at most
+       two to a leaf (twelve on one leaf of the grade gave 73.9 ps).
+     - Own skew check of ``clk`` at SS on the whole runs' parasitics: A0 1.4
+       64.9 / 68.5 ps, B0 1.4 65.7 / 68.5 ps, the grade 1.4 61.8 / 63.4 ps; at
+       most 80. Sign-off's clock slew fails on the grade 1.4 at TT (60.97 ps,
+       limit 60) at two lane spare flops on a leaf 77 um away.
+     - closed for A0 and B0; open on the grade (clock slew)
    * - T-12
      - RVT-only lane spares at 1 GHz.
      - None: CONTROL uses no lane spare.
@@ -699,8 +713,10 @@ not released.
      - open, listed
    * - T-13
      - 24 inputs on one TIELO, and each change rerouting it.
-     - Kept: tie nets are constant, and sign-off's electrical check passed on
-       them.
+     - Since e2278d1 12 inputs of neighbouring spares to a TIELO near them,
+       for shorter tie nets (the grade's command-island tie nets had taken
+       3 ps from a lane path); tie nets are constant, and sign-off's
+       electrical check passed on them.
      - A0 base and A0 1.4 fixed electrical (13 of 13).
      - closed
    * - T-14

@@ -1255,8 +1255,9 @@ Release 1.4 (in progress): CONTROL and spare cells
 --------------------------------------------------
 
 Release 1.4 is not released; the figures here are those of the release 1.4
-run record, on the layouts of commit 1540eba. They are given so that system
-software and the core's ECO planning can start from them.
+run record, on the layouts of commits e2278d1 (A0, the grade) and 4555980
+(B0). They are given so that system software and the core's ECO planning can
+start from them.
 
 CONTROL, for system software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1286,8 +1287,8 @@ Spare cells
 Each 1.4 layout carries 372 spare cells in twelve sets of 29 gates (4 INVx2,
 3 NAND2x1, 5 NOR2x1, 2 each of AND2x2, OR2x2, AND3x1, AND4x1, AO21x1, AO22x1
 and BUFx4, 1 each of OR3x1, AOI21x1 and OAI21x1) and 2 SDFHx1, all RVT,
-named ``spare_<island>_<cell>_<n>``, with 45 tie cells
-(``spare_<island>_tie_<n>``). The islands and what CONTROL left
+named ``spare_<island>_<cell>_<n>``, with 81 tie cells of up to 12 inputs
+each (``spare_<island>_tie_<n>``). The islands and what CONTROL left
 (``runs/spares_a0_1.4.txt`` and ``runs/spares_1ghz_1.4.txt``, written by
 scripts/picture_spares.py; B0 is A0's):
 
@@ -1350,9 +1351,16 @@ The grade has two INVx2 fewer (38): it reads two command-state bits through
 spare inverters.
 
 The spare flops hang on ungated leaves of ``fab_clk`` (ahb) or ``clk`` (the
-others) that drive flops alone, with data, scan input and scan enable tied
-low. The unused ones are in no scan chain. The CONTROL flops are in chain 10
-on A0 and B0 (473 flops) and chain 12 on the grade.
+others) that drive flops alone and whose registers had 40 ps of setup and
+20 ps of hold slack before the spares, at most two to a leaf where another
+leaf has room; data, scan input and scan enable are tied low. On the grade
+the lane islands' flops hang on leaves outside the lanes, up to 83 um from
+their driver, since no lane leaf has that slack. B0's spare flops are on A0's
+leaves but for two of the command island. The leaf of each spare flop is in
+``spare_leaves.txt`` of each base's build folder. The unused ones are in no
+scan chain. The CONTROL flops are both in chain 7 on A0 and B0 (474 flops) and
+in chain 16 on the grade (474 flops), each in front of the chain flop nearest
+to it on its own leaf.
 
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1369,7 +1377,12 @@ The next metal-only change
 4. A flop of the change takes a spare flop on an ungated ``clk`` leaf and
    joins the chain of the nearest chain flop on that leaf; the stage writes
    the new chain list.
-5. Judge it as release 1.4 does: own timing at 10 ps, the paths through the
+5. The routing stage (``eco/spare_route.tcl``) takes the change's list of
+   touched nets and routes them first, without timing, so that its wires keep
+   off their neighbours; a change still costs the untouched paths 2 to 6 ps
+   at SS through coupling (release 1.4: 2.1 ps on the grade, 5.2 and 6.0 ps
+   on A0 and B0).
+6. Judge it as release 1.4 does: own timing at 10 ps, the paths through the
    change at the level's guard (``eco/change_paths.tcl``), ``frozen`` with
    ``base_layers`` against the layout it started from, equiv, rtl, gatesim
    and the scan shift.

@@ -14,17 +14,20 @@ Release 1.4 adds spare cells to A0 1.2, B0 1.2 and the grade 1.3, and the
 CONTROL register (0x01C, the interface, CONTROL) as a metal-only change on them.
 It is the RTL's first change since release 1.1 (``eco/rtl_1.4.patch``).
 Releases 1.0 to 1.3 still rebuild byte for byte: their checksums held in a
-clean checkout after the RTL change (clean-1.4a). The state, from the release
-1.4 run record, on the layouts of commit 1540eba:
+clean checkout after the RTL change (clean-1.4a), and again on a new machine
+(clean-1.4c). The state, from the release 1.4 run record, on the layouts of
+commit e2278d1 (A0, the grade) and 4555980 (B0):
 
-- A0 1.4: SIGNOFF PASS in a whole run (a0-1.4c, 30 passed), setup +23.7 ps,
-  hold +13.5 ps; own scripts passed.
-- B0 1.4: SIGNOFF PASS in a whole run (b0-1.4c, 30 passed), setup +17.5 ps,
-  hold +13.5 ps, ``frozen_changed_pct`` 0.897% against A0 1.4; own scripts
-  passed.
-- The grade 1.4: SIGNOFF PASS in a whole run (1ghz-1.4d, 30 passed), setup
-  +9.0 ps, hold +12.3 ps; its own timing, +8.5 ps at SS, misses the plan's
-  10 ps per-step guard, so ``make signoff`` fails.
+- A0 1.4: SIGNOFF PASS in a whole run (a0-1.4d, 30 passed), setup +21.7 ps,
+  hold +13.5 ps, 38.84 mW; own scripts passed.
+- B0 1.4: SIGNOFF PASS in a whole run (b0-1.4e, 30 passed), setup +20.5 ps,
+  hold +13.5 ps, 38.95 mW, ``frozen_changed_pct`` 0.896% against A0 1.4
+  (two spare flops listed under its frozen exceptions, with the reason); own
+  scripts passed.
+- The grade 1.4: own timing +10.8 ps at SS (guard 10), paths through the
+  change 18.9 ps (guard 15); its whole run (1ghz-1.4e) FAILS ``clocks``:
+  clock slew 60.97 ps at TT against 60 ps at two lane spare flops, so
+  ``make signoff`` fails.
 - Bases and changes EQUIVALENT to the released and the new RTL;
   ``eco/release_1.4.sha256`` holds the 1.4 checksums; views rebuilt and read
   back.
@@ -32,8 +35,10 @@ clean checkout after the RTL change (clean-1.4a). The state, from the release
 
 Misses listed for release 1.4:
 
-- The grade's change leaves 8.5 ps at SS, under the plan's own 10 ps, on a
-  lane path that it does not touch (coupling to the change's new wires).
+- The grade's lane spare flops hang on leaves 70 to 83 um away, since no lane
+  leaf has the 40 ps of setup slack that the spare rule asks, and two of them
+  break the clock slew limit at TT by 0.97 ps.
+- The grade's change leaves 0.8 ps over the plan's own 10 ps guard.
 - The mapping rule's reach, 80 um, is not derived per endpoint.
 - No proof that the change with CONTROL at 0 equals the release (T-18).
 

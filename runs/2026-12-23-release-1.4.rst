@@ -6,11 +6,13 @@ register that turns off the stager's prefetch and the descriptor prefetch (the
 interface, CONTROL), mapped onto the spares and wired in metal. The plan is in
 the plan's section Release 1.4: spare cells and metal-only changes. This record
 gives what was run, in order. **Release 1.4 is not released**: on the layouts
-of commit 1540eba, A0 1.4 and B0 1.4 passed whole sign-offs and every own
-script; the grade 1.4 passed its whole sign-off (setup +9.0 ps) but misses the
-plan's own 10 ps per-step guard (+8.5 ps at SS on an untouched lane path), so
-``make signoff`` fails on it, and no clean-checkout release run of 1540eba was
-made.
+of commit e2278d1 (A0, the grade) and 4555980 (B0), A0 1.4 and B0 1.4 passed
+whole sign-offs and every own script; the grade 1.4 meets the plan's own
+10 ps guard (+10.8 ps) but fails sign-off's clock slew at TT (60.97 ps against
+60 ps at two lane spare flops), so ``make signoff`` fails on it, and no
+clean-checkout release run was made. The last section gives that step; the
+sections before it give the layouts of 1540eba, on which the grade missed the
+own guard (+8.5 ps).
 
 Earlier steps name their commits: 00711d9 (bases and the first change), 77897a0
 (the change mended after A0's first whole run), 50e371b (the grade's reads),
@@ -467,12 +469,191 @@ its folder since 023d4e4, and the same clone, pulled to 023d4e4, went on:
   against 10 ps, as in the main build. ``release-1.4`` therefore fails, and
   with it ``make signoff``, which was not run.
 
+The leaf and tie rules, and the layouts of e2278d1 and 4555980
+---------------------------------------------------------------
+
+The machine was replaced before this step. A first ``make -j3 -k
+release-1.4`` from committed files on the new machine rebuilt every 1.0 to
+1.4 layout with the checksums of 1540eba, and found the grade 1.4 at +8.5 ps
+again. (The rule that copies the grade 1.3 chain list then made its folder;
+f1a81f6.)
+
+What the grade lost, read from the layouts and their extractions:
+
+- The base: the binding path of the base (unified TLB way 3 ``addr_in[6]``,
+  15.0 to 11.0 ps) lost 7.2 ps at its launch register
+  ``g_lane[3].u_lane.blocked``: its leaf took spare flops and was routed
+  again, and the register's clock came 3.9 ps later with a slew of 35.4
+  against 26.3 ps, so its output 3.3 ps later still. Lane 0's ``rsp[2]``
+  lost 3.0 ps at the OR5 ``_058104_``, whose net gained coupling to the tie
+  nets of the command island (``spare_command_low_*``), 24 inputs a tie cell
+  at the island's centre.
+- The change: lane 0's ``rsp[2]`` lost 2.9 ps to CONTROL wires beside
+  ``net1371`` (``eco_control_013`` 1.3 fF on M6, 0.06 um away over 7 um),
+  and after the leaf rule below, lane 2's ``rsp[53]`` lost 9.7 ps to
+  ``eco_control_005`` (2.1 fF) beside the unified-TLB net ``_016677_``.
+
+Trials on the grade's change that were read and dropped (each a full change,
+route, finish, extraction and own timing, outside the build):
+
+- A spacing rule (twice and three times the layer's) on the change's nets:
+  -1.8 and -1.1 ps; the router moved 2,314 and 2,475 other nets.
+- The nets of the paths under 12 ps routed again with double spacing: +0.4
+  ps; their capacitance fell (net1371 16.7 to 14.9 fF) but their wires went
+  to slower layers and longer ways.
+- The same nets routed again first, with timing: +5.2 ps.
+- The nets under 20 ps of slack passed as first nets, not routed again: no
+  change.
+- Double spacing given to those nets without routing them again: no change
+  (+10.0 against +10.0 ps): the router does not hold kept wires to it.
+- The layout tool's routed-timing repair with every cell held: it found no
+  way without a cell change.
+
+Adopted (e2278d1), each in ``eco/spares.tcl``, ``eco/spare_cells.tcl`` or
+``eco/spare_route.tcl``, and argued in the plan:
+
+- Spare flops take a leaf only if its registers keep 40 ps of setup and
+  20 ps of hold slack on an extraction of the start (``start.spef``, a new
+  step of each base), at most two to a leaf while another has room
+  (twelve on one leaf of the grade took its skew to 73.9 ps before this cap).
+  79, 71 and 72 register leaves of the grade, A0 and B0 are kept free.
+- Tie nets of 12 inputs, taken in the order of their cells' places, with the
+  tie cell at their mean place: 81 tie cells a level (45 before).
+- The edit's own nets are routed first without timing, so that they keep to
+  their guides' layers and keep off their neighbours: ``eco_control_005`` to
+  ``_016677_`` fell from 2.1 to 0.6 fF.
+- ``clock_root`` is one procedure in ``eco/spare_cells.tcl`` for both stages.
+
+B0's first whole run of these layouts (b0-1.4d, ``-j 8``, ``--record``)
+failed ``frozen`` against A0 1.4: ten spare flops were on other leaves than
+A0's, since each level chose its leaves by its own slack. That failing run
+also wrote its figures to ``runs/signoff.csv``; the B0 rows were put back by
+hand before any commit. Since 4555980 B0's base takes A0's base's leaf for
+each spare flop where that leaf qualifies on B0; two command-island flops'
+A0 leaf has under 40 ps on B0, and B0's sign-off lists those two under its
+frozen exceptions with that reason. A0 and the grade rebuilt byte for byte
+through both commits.
+
+Results of the layouts of e2278d1 (A0, the grade) and 4555980 (B0); own timing
+at SS / FF in functional mode, shift mode at SS / FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - func SS setup (guard 10)
+     - func FF / shift SS / shift FF setup
+     - hold func FF / shift FF
+     - binding path at SS
+   * - A0 1.4 base
+     - +23.9
+     - +318.3 / +843.8 / +1013.7
+     - +13.5 / +13.5
+     - lane 0 ``rsp[57]``
+   * - A0 1.4
+     - +18.7
+     - +317.7 / +843.8 / +1013.7
+     - +13.5 / +13.5
+     - lane 0 ``rsp[57]``
+   * - B0 1.4 base
+     - +24.8
+     - +312.4 / +844.4 / +1014.0
+     - +13.5 / +13.5
+     - lane 0 ``rsp[56]``
+   * - B0 1.4
+     - +18.8
+     - +313.0 / +844.4 / +1014.0
+     - +13.5 / +13.5
+     - lane 0 ``rsp[33]``
+   * - Grade 1.4 base
+     - +12.9
+     - +298.9 / +670.7 / +831.8
+     - +12.3 / +12.3
+     - lane 0 ``rsp[2]``
+   * - Grade 1.4
+     - +10.8
+     - +284.9 / +667.4 / +830.4
+     - +12.3 / +12.3
+     - unified TLB entry 9 clock gate enable
+
+Paths through the change: A0 147.8 ps, B0 101.6 ps (guard 25), the grade
+18.9 ps (guard 15). Standard-cell leakage at SS, against 1.2 (the grade
+against 1.3): A0 206.9 to 207.6 uW, B0 210.5 to 211.2 uW, the grade 226.6 to
+227.2 uW (+0.3% each, all of it the spares; the change adds 0); TT and FF in
+each level's ``leakage.txt``. Changed cells of each change against its base:
+0 added, removed, resized or moved. Nets that the change touched and routed
+again: 122 (A0, B0) and 130 (the grade); sign-off's ``frozen`` counts 140
+rerouted nets on A0 and 157 on the grade. Spares used and left are as at
+1540eba (45 and 327 on A0 and B0, 47 and 325 on the grade); the CONTROL flops
+joined chain 7 on A0 and B0 (474 flops) and chain 16 on the grade (474).
+
+Sign-off:
+
+- A0 base (``--only`` the 12 checks above, build/so_a0_base): 11 passed,
+  antenna n/a; setup +25.3 ps, hold +13.5 ps. B0 base: 11 passed, +25.5 /
+  +13.5 ps. The grade's base: 10 passed, +13.3 / +12.3 ps; ``clocks`` failed
+  (clock slew at TT, below).
+- A0 1.4 (a0-1.4d, whole, ``-j 8``, ``--record``): SIGNOFF PASS, 30 passed;
+  setup +21.7 ps, hold +13.5 ps, power 38.84 mW, IR drop 1.088% of VDD.
+  Own scripts (``make final-checks-a0-1.4``): all passed; skew of ``clk``
+  64.9 / 68.5 ps at SS, 45.5 / 50.5 ps at FF; utilisation 58.4%; SLVT 0.3%.
+- B0 1.4 (b0-1.4e, whole, ``-j 8``, ``--record``): SIGNOFF PASS, 30 passed;
+  setup +20.5 ps, hold +13.5 ps, power 38.95 mW, ``frozen_changed_pct``
+  0.896% against A0 1.4 (own count 492 cells, 0.89%), IR drop 1.088%. Own
+  scripts (``make final-checks-b0-1.4``): all passed; skew of ``clk`` 65.7 /
+  68.5 ps at SS.
+- The grade 1.4 (1ghz-1.4e, whole, ``-j 8``): SIGNOFF FAIL, 29 passed;
+  ``clocks`` failed: clock slew 60.97 ps at TT (limit 60) at
+  ``spare_lane0_sdfhx1_1/CLK``, 2 of 9,114 clock pins over, in both modes.
+  Setup +11.1 ps, hold +12.3 ps, power 45.09 mW, IR drop 1.28%. The run wrote
+  its figures to ``runs/signoff.csv`` although it failed; they were taken out
+  again (the grade's rows are those of 1ghz-1.4d). Own scripts (``make
+  final-checks-1ghz-1.4`` on that run's parasitics): all passed; skew of ``clk``
+  61.8 / 63.4 ps at SS and 43.3 / 45.8 ps at FF; utilisation 58.5%; SLVT 0.6%.
+- ``make spares-equiv release-1.4-equiv``: the three bases EQUIVALENT to the
+  released RTL and the three 1.4 netlists EQUIVALENT to the RTL (B0's after
+  4555980 too).
+- Views: ``make views views-ports``, ``views-b0 views-b0-ports``,
+  ``views-1ghz views-1ghz-ports``: no port optimistic in 5,988 checks at SS,
+  TT and FF on each (the grade's against its failing run); the port tables
+  are in ``runs/views_ports_*_1.4.txt``.
+
+Why the grade's slew fails: no register leaf in or near the grade's lanes has
+the 40 ps of setup slack that the leaf rule asks, so the lane islands' spare
+flops hang on the nearest qualifying leaves, whose drivers are 70 to 83 um
+away; lane 0's pair on ``clknet_leaf_63_clk`` (77 um) reaches 60.97 ps at TT.
+Three further rules were tried on the grade and dropped, each judged by the
+own timing of the rebuilt base and change (the layouts are not committed):
+
+- A reach of 50 um, and within it the leaf with the most setup slack and
+  room: the lanes' flops took leaves with 18.3 and 19.3 ps; the base fell to
+  +8.2 ps and the change to +7.0 ps.
+- Within reach, the qualifying leaf with a pin nearest the flop: lane 1's
+  nearest such pin was 80.8 um away, on the same leaf 63.
+- Within 50 um of a leaf's own pins, a leaf with at least 20 ps and room
+  first: five spare flops on a leaf with 32.6 ps; base +5.4 ps, change +3.9
+  ps, and the paths through the change 14.3 ps (guard 15).
+
+A next step is the clock connection of spare flops that have no qualifying
+leaf within reach (tied low until a change uses them, at the cost of a
+clock-net edit in that change), or a clock buffer for the far pair placed in
+the base; neither was tried.
+
+Clean checkout (clean-1.4c): a clone of b1315a2 with an empty build folder,
+``make -j2 -k release-1.2 release-1.3 release-1.4 THREADS=4
+ROUTE_THREADS=4`` on the new machine: every 1.0 to 1.4 checksum held; pulled
+to d52c2d0 (B0's leaf rule), ``make release-1.4`` rebuilt B0's base and
+change, and ``make release-1.4-check`` held every checksum of
+``eco/release_1.4.sha256``. No clean-checkout ``make signoff
+SIGNOFF_FLAGS=--release`` was run: it would fail on the grade's sign-off, and
+three whole runs did not fit in the session after the grade's run.
+
 Not run
 -------
 
 - A clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of the layouts of
-  1540eba: it stops at the grade's own timing before any sign-off. The first
-  one (of a7136e9) is above.
+  e2278d1 and 4555980 (nor of 1540eba, which stopped at the grade's own
+  timing). The first one (of a7136e9) is above.
 - A proof that the change with CONTROL at 0 equals the release (finding
   T-18).
 - IR drop of the bases (sign-off's ``ir`` was not in their subsets); the

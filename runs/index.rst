@@ -560,3 +560,83 @@ is the placed standard-cell area without macros.
      - 0
      - 8,171
      - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - a0-base-1.4c
+     - e2278d1
+     - A0 1.4 base, sign-off --only 12 checks: 11 passed
+     - +25.3 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,145
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - b0-base-1.4d
+     - 4555980
+     - B0 1.4 base, sign-off --only 12 checks: 11 passed
+     - +25.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,151
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - 1ghz-base-1.4c
+     - e2278d1
+     - grade 1.4 base, sign-off --only 12 checks: 10 passed, clocks failed (clock slew at TT, 60.93 ps)
+     - +13.3 (SS, extracted)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,173
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - a0-1.4d
+     - e2278d1
+     - A0 1.4, whole sign-off with the record: PASS (30 passed); own scripts passed
+     - +21.7 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,145
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - b0-1.4d
+     - e2278d1
+     - B0 1.4, whole sign-off: FAIL (frozen clock_tree against A0 1.4, 10 spare flops on other leaves); its figures, written to the record, were taken out
+     - +19.2 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,151
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - b0-1.4e
+     - 4555980
+     - B0 1.4, whole sign-off with the record: PASS (30 passed), frozen_changed_pct 0.896%; own scripts passed
+     - +20.5 (SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 8,151
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - 1ghz-1.4e
+     - e2278d1
+     - grade 1.4, whole sign-off: FAIL (clocks: clock slew 60.97 ps at TT, limit 60, at two lane spare flops); own timing +10.8 ps (guard 10); its figures were taken out of the record
+     - +11.1 (SS, extracted)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,173
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - clean-1.4c
+     - b1315a2, d52c2d0
+     - clean checkout on a new machine, make release-1.2 release-1.3 release-1.4 and release-1.4-check: every 1.0 to 1.4 checksum held; no make signoff
+     - +10.8 (grade, own, SS)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,173
+     - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_

@@ -25,32 +25,59 @@ The grade's picture is its routed layout before its own swap, which changed no p
 
 ## Status
 
-**Release 1.4 is open: A0 1.4, B0 1.4 and the grade 1.4 pass whole sign-offs (SIGNOFF PASS), and A0 and B0 pass
-every own script; the grade misses the plan's own 10 ps per-step setup guard (+8.5 ps), so `make signoff` fails on
-it, and no clean-checkout release run of these layouts was made.** Release 1.3 below is the released state. The
-state of 1.4, from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst) (layouts of commit 1540eba):
+**Release 1.4 is open: A0 1.4 and B0 1.4 pass whole sign-offs (SIGNOFF PASS) and every own script; the grade 1.4
+passes its own timing guard but fails sign-off's clock slew limit at TT (60.97 ps against 60 ps, at two lane spare
+flops), so `make signoff` fails, and no clean-checkout release run of these layouts was made.** Release 1.3 below is
+the released state. The state of 1.4, from the [release 1.4 run record](runs/2026-12-23-release-1.4.rst) (layouts of
+commit e2278d1 for A0 and the grade and 4555980 for B0; A0's and B0's records in commits d52c2d0 and e83a27e):
 
 - RTL, bench and model: CONTROL in the RTL (`eco/rtl_1.4.patch`), the interface and the reference model; sign-off
   on the RTL: bench 16 of 16, faults 19 of 19, mutants 28 of 30 and 20 of 20; the walker's model passes with CONTROL
   writes at any time.
-- Bases (`eco/spares.tcl`): 372 spares and 45 tie cells on each level, no start cell moved, spare flops on leaves that
-  drive flops alone; each base passed sign-off's frozen, DRC, LVS, timing and electrical checks (11 passed each) and
-  is EQUIVALENT to the released RTL.
-- Changes (`eco/control_eco.tcl`): CONTROL on 45 spares (A0, B0) and 47 (the grade), its two flops joined to a scan
-  chain by pins; no cell added, removed, resized or moved; each netlist EQUIVALENT to the RTL.
+- Bases (`eco/spares.tcl`): 372 spares and 81 tie cells on each level, no start cell moved, spare flops on leaves that
+  drive flops alone and keep 40 ps of setup and 20 ps of hold slack, two to a leaf; A0's and B0's bases passed
+  sign-off's frozen, DRC, LVS, timing and electrical checks (11 passed each), the grade's 10 of them (clocks failed);
+  each is EQUIVALENT to the released RTL.
+- Changes (`eco/control_eco.tcl`, routed by `eco/spare_route.tcl` with the edit's nets first): CONTROL on 45 spares
+  (A0, B0) and 47 (the grade), its two flops joined to a scan chain by pins; no cell added, removed, resized or
+  moved; each netlist EQUIVALENT to the RTL.
 
 | Level (run) | Sign-off | Setup SS / hold FF (sign-off) | Own timing func SS (guard 10) | Paths through the change (guard) | Power | Own scripts |
 | --- | --- | --- | --- | --- | --- | --- |
-| A0 1.4 (a0-1.4c) | PASS, 30 | +23.7 / +13.5 ps | +19.1 ps | 147.1 ps (25) | 38.83 mW | passed |
-| B0 1.4 (b0-1.4c) | PASS, 30 | +17.5 / +13.5 ps | +16.4 ps | 104.1 ps (25) | 38.94 mW | passed; 0.897% changed against A0 1.4 |
-| Grade 1.4 (1ghz-1.4d) | PASS, 30 | +9.0 / +12.3 ps | **+8.5 ps: FAIL** | 23.2 ps (15) | 45.05 mW | own timing fails, the rest passed |
+| A0 1.4 (a0-1.4d) | PASS, 30 | +21.7 / +13.5 ps | +18.7 ps | 147.8 ps (25) | 38.84 mW | passed |
+| B0 1.4 (b0-1.4e) | PASS, 30 | +20.5 / +13.5 ps | +18.8 ps | 101.6 ps (25) | 38.95 mW | passed; 0.896% changed against A0 1.4 |
+| Grade 1.4 (1ghz-1.4e, not recorded) | **FAIL, 29 passed: clocks** | +11.1 / +12.3 ps | +10.8 ps | 18.9 ps (15) | 45.09 mW | passed |
 
-- Skew of `clk` at SS (own script, target 80 ps): A0 65.0, B0 66.7, grade 61.3 ps. Utilisation 58.4% (A0, B0),
-  58.5% (grade); SLVT 0.3% and 0.6%; IR drop 1.09% and 1.28% of VDD.
+- Bases, sign-off subsets (12 checks): A0 11 passed, setup +25.3 / hold +13.5 ps; B0 11 passed, +25.5 / +13.5 ps;
+  the grade 10 passed, +13.3 / +12.3 ps, and fails clocks on the same slew. Own timing at SS 23.9, 24.8 and 12.9 ps.
+- Skew of `clk` at SS (own script on the whole runs' parasitics, target 80 ps): A0 64.9, B0 65.7, grade 61.8 ps.
+  Utilisation 58.4% (A0, B0), 58.5% (grade); SLVT 0.3% and 0.6%; IR drop 1.09% (A0, B0) and 1.28% (grade) of VDD.
 - Views of all three 1.4 layouts rebuilt and read back; no port of a timing model is optimistic at SS, TT or FF.
-- A clean checkout of commit 023d4e4 rebuilt every 1.0 to 1.4 layout with its checksums (clean-1.4b).
-- Open: the grade's own guard (its lane 0 `rsp[2]` path lost 2.9 ps to wires of the change routed beside it), a
-  clean-checkout `make signoff SIGNOFF_FLAGS=--release` of these layouts, and review finding T-18.
+- Checksums of every 1.0 to 1.4 layout held in a clone with an empty build folder (clean-1.4c) on a new machine.
+- Open: the grade's clock slew (no lane leaf of the grade has the 40 ps that the spare rule asks, so the lane
+  islands' spare flops hang on leaves 70 to 83 um away, and the two of lane 0 reach 60.97 ps at TT); a clean-checkout
+  release run; review findings T-12 (RVT-only lane spares at 1 GHz) and T-18 (a proof with CONTROL at 0 against the
+  release, not done). The grade's change leaves 0.8 ps over its own 10 ps guard.
+
+Targets of release 1.4 (the runs above; own scripts on the same layouts):
+
+| Target | Required | A0 1.4 | B0 1.4 | Grade 1.4 |
+| --- | --- | --- | --- | --- |
+| Sign-off, whole run | SIGNOFF PASS | PASS (a0-1.4d) | PASS (b0-1.4e) | **FAIL: clock slew at TT** (1ghz-1.4e) |
+| Own setup guard after each step, func SS | >= 10 ps | base +23.9, change +18.7 ps | +24.8, +18.8 ps | +12.9, +10.8 ps |
+| Paths through the change, func SS | >= 25 ps (grade 15) | 147.8 ps | 101.6 ps | 18.9 ps |
+| Hold, FF (own) | >= 0 | +13.5 ps | +13.5 ps | +12.3 ps |
+| Change: cells added, removed, resized, moved | 0 | 0 (sign-off frozen, base_layers kept) | 0 | 0 |
+| Nets routed again by the change | reported | 122 (sign-off: 140) | 122 | 130 (sign-off: 157) |
+| B0 changed cells against A0 1.4 | <= 4% | - | 0.896% (own count 0.89%) | - |
+| Spares used / left | reported | 45 / 327 | 45 / 327 | 47 / 325 |
+| Standard-cell leakage at SS, from 1.2 (grade 1.3) | spares at most +1% | 206.9 to 207.6 uW | 210.5 to 211.2 uW | 226.6 to 227.2 uW |
+| SLVT share | <= 32% | 0.3% | 0.3% | 0.6% |
+| Utilisation | reported | 58.4% | 58.4% | 58.5% |
+| Clock skew of `clk`, SS / FF (own) | <= 80 ps | 64.9 / 45.5 ps | 65.7 / 45.5 ps | 61.8 / 43.3 ps |
+| Static IR drop, VDD | <= 3% | 1.09% | 1.09% | 1.28% |
+| Equivalence, base and 1.4 netlist | EQUIVALENT | both | both | both |
+| Scan shift, four-state reset run (own) | pass | pass | pass | pass |
 
 | Spares on A0 1.4 (red: used by CONTROL) | Spares on B0 1.4 | Spares on the grade 1.4 |
 | --- | --- | --- |
@@ -156,7 +183,7 @@ rerun when the content of their inputs changes.
 | `make grade-place`, `make grade-layout` | the 1 GHz grade's synthesis and stages to placement, or to GDS, in `build/minuet_mmu_1ghz` |
 | `make release-1.3` | the 1.2 checksums held, then the swap on the grade's layout: `build/minuet_mmu_1ghz_1.3/finish.*`, its timing, leakage, changed cells and picture; `make release-1.3-check` holds it to the 1.3 checksums |
 | `make grade-probe`, `make grade-cases` | B0 1.1's endpoints at the grade's period; the grade's netlist edit on two bad inputs |
-| `make signoff` | releases 1.0 to 1.3 rebuilt and checked, release 1.4 built (bases and CONTROL change on all three levels), the whole sign-off of A0 1.4, B0 1.4 and the grade 1.4 with the own scripts, the frozen checks of the bases, of B0's change and of B0's 1.2 swap, and the equivalence of bases and 1.4 netlists; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars). At commit 1540eba it fails on the grade 1.4's own timing guard |
+| `make signoff` | releases 1.0 to 1.3 rebuilt and checked, release 1.4 built (bases and CONTROL change on all three levels), the whole sign-off of A0 1.4, B0 1.4 and the grade 1.4 with the own scripts, the frozen checks of the bases, of B0's change and of B0's 1.2 swap, and the equivalence of bases and 1.4 netlists; fails if any fails (`SIGNOFF_FLAGS=--release` for the release bars). On the layouts of e2278d1 and 4555980 it fails on the grade 1.4's sign-off (clock slew at TT) |
 | `make release-1.4` | the 1.4 bases and changes of the three levels with their own timing, leakage and changed cells, and the pictures of the spares |
 | `make views views-b0 views-1ghz` | hand-off views of A0 1.2, B0 1.2 and the grade (GDS, DEF, LEF, netlists, SPEF and Liberty with leakage at SS, TT and FF, SDC per mode), read back; `-ports` targets compare the models' port figures with sign-off's |
 | `make final-checks-a0-1.2 final-checks-b0-1.2 final-checks-1ghz` | the own scripts on a released layout (`-1.1` for 1.1) |
