@@ -622,8 +622,9 @@ Why the grade's slew fails: no register leaf in or near the grade's lanes has
 the 40 ps of setup slack that the leaf rule asks, so the lane islands' spare
 flops hang on the nearest qualifying leaves, whose drivers are 70 to 83 um
 away; lane 0's pair on ``clknet_leaf_63_clk`` (77 um) reaches 60.97 ps at TT.
-Three further rules were tried on the grade and dropped, each judged by the
-own timing of the rebuilt base and change (the layouts are not committed):
+Four further rules were tried on the grade and dropped, each judged by the
+own timing of the rebuilt base and change (the code of each trial is not
+committed; the committed code rebuilds the layouts of e2278d1):
 
 - A reach of 50 um, and within it the leaf with the most setup slack and
   room: the lanes' flops took leaves with 18.3 and 19.3 ps; the base fell to
@@ -633,11 +634,15 @@ own timing of the rebuilt base and change (the layouts are not committed):
 - Within 50 um of a leaf's own pins, a leaf with at least 20 ps and room
   first: five spare flops on a leaf with 32.6 ps; base +5.4 ps, change +3.9
   ps, and the paths through the change 14.3 ps (guard 15).
+- The clock of a spare flop whose nearest qualifying leaf's driver is over
+  60 um away tied low with its other inputs (six lane flops): the remaining
+  flops took other leaves, and the base fell to +8.2 ps, the change to
+  +6.8 ps.
 
-A next step is the clock connection of spare flops that have no qualifying
-leaf within reach (tied low until a change uses them, at the cost of a
-clock-net edit in that change), or a clock buffer for the far pair placed in
-the base; neither was tried.
+A next step not tried: a clock buffer for a far island's flops placed in the
+base as a spare of its own, fed from a qualifying leaf, so that the long wire
+is driven afresh; or a lane set without flops on the grade. Each changes the
+plan's mix or the clock tree's frozen check, and needs a whole run.
 
 Clean checkout (clean-1.4c): a clone of b1315a2 with an empty build folder,
 ``make -j2 -k release-1.2 release-1.3 release-1.4 THREADS=4
@@ -646,7 +651,7 @@ to d52c2d0 (B0's leaf rule), ``make release-1.4`` rebuilt B0's base and
 change, and ``make release-1.4-check`` held every checksum of
 ``eco/release_1.4.sha256``. No clean-checkout ``make signoff
 SIGNOFF_FLAGS=--release`` was run: it would fail on the grade's sign-off, and
-three whole runs did not fit in the session after the grade's run.
+its three whole runs were not started after the grade's run failed.
 
 Not run
 -------
