@@ -1355,7 +1355,9 @@ others) that drive flops alone and whose registers had 40 ps of setup and
 20 ps of hold slack before the spares, at most two to a leaf where another
 leaf has room; data, scan input and scan enable are tied low. On the grade
 the lane islands' flops hang on leaves outside the lanes, up to 83 um from
-their driver, since no lane leaf has that slack. B0's spare flops are on A0's
+their driver, since no lane leaf has that slack; lane 0's two break sign-off's
+clock slew limit at TT (60.97 ps against 60 ps), which keeps the grade 1.4
+from sign-off. B0's spare flops are on A0's
 leaves but for two of the command island. The leaf of each spare flop is in
 ``spare_leaves.txt`` of each base's build folder. The unused ones are in no
 scan chain. The CONTROL flops are both in chain 7 on A0 and B0 (474 flops) and
