@@ -615,8 +615,9 @@ Sign-off:
   4555980 too).
 - Views: ``make views views-ports``, ``views-b0 views-b0-ports``,
   ``views-1ghz views-1ghz-ports``: no port optimistic in 5,988 checks at SS,
-  TT and FF on each (the grade's against its failing run); the port tables
-  are in ``runs/views_ports_*_1.4.txt``.
+  TT and FF on each (the grade's against its failing run 1ghz-1.4e, after
+  the trials above, on the restored layout of e2278d1); the port tables are
+  in ``runs/views_ports_*_1.4.txt``.
 
 Why the grade's slew fails: no register leaf in or near the grade's lanes has
 the 40 ps of setup slack that the leaf rule asks, so the lane islands' spare
