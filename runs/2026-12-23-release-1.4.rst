@@ -640,10 +640,14 @@ committed; the committed code rebuilds the layouts of e2278d1):
   flops took other leaves, and the base fell to +8.2 ps, the change to
   +6.8 ps.
 
-A next step not tried: a clock buffer for a far island's flops placed in the
-base as a spare of its own, fed from a qualifying leaf, so that the long wire
-is driven afresh; or a lane set without flops on the grade. Each changes the
-plan's mix or the clock tree's frozen check, and needs a whole run.
+Not tried: since e2278d1 the base routes its leaf nets in the same call as
+the tie nets, first and without timing, so the router weighs no slew limit on
+them; routing the base with timing (the change keeping its untimed call) may
+shorten the far flops' clock wires or put them on faster layers. It changes
+every base, so A0 and B0 would need whole runs again. Beyond it: a clock
+buffer for a far island's flops placed in the base as a spare of its own, fed
+from a qualifying leaf; or a lane set without flops on the grade. Each needs a
+whole run.
 
 Clean checkout (clean-1.4c): a clone of b1315a2 with an empty build folder,
 ``make -j2 -k release-1.2 release-1.3 release-1.4 THREADS=4
