@@ -640,14 +640,17 @@ committed; the committed code rebuilds the layouts of e2278d1):
   flops took other leaves, and the base fell to +8.2 ps, the change to
   +6.8 ps.
 
-Not tried: since e2278d1 the base routes its leaf nets in the same call as
-the tie nets, first and without timing, so the router weighs no slew limit on
-them; routing the base with timing (the change keeping its untimed call) may
-shorten the far flops' clock wires or put them on faster layers. It changes
-every base, so A0 and B0 would need whole runs again. Beyond it: a clock
-buffer for a far island's flops placed in the base as a spare of its own, fed
-from a qualifying leaf; or a lane set without flops on the grade. Each needs a
-whole run.
+A last trial read the clock slew at TT in the layout tool on the own
+extraction (not sign-off): the grade's base gives 60.98 and 60.99 ps at lane
+0's two spare flops, as sign-off's 60.97 ps, and 43.6, 39.8 and 34.4 ps at
+lanes 1 to 3, although lane 1's flops are farther (83 um) from their leaf's
+driver. Routed again with timing (the base's leaf and tie nets routed first
+but timed), lane 0 stays at 60.98 ps: the untimed routing is not the cause.
+The leaf decides, not the distance: ``clknet_leaf_63_clk`` has no room for a
+77 um branch. Not tried: choosing among qualifying leaves by their slew at TT
+on the start's extraction; a clock buffer for a far island's flops placed in
+the base as a spare of its own; a lane set without flops on the grade. Each
+changes every base or the mix, and needs whole runs again.
 
 Clean checkout (clean-1.4c): a clone of b1315a2 with an empty build folder,
 ``make -j2 -k release-1.2 release-1.3 release-1.4 THREADS=4
