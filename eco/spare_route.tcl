@@ -21,8 +21,12 @@ if {![file exists $edit_nets_file]} {
 }
 set edit_nets [split [string trim [read [open $edit_nets_file]]] \n]
 puts "route: [llength $edit_nets] nets of the edit routed first, without timing"
+proc route_edit {} {
+  detailed_route -first_nets $::edit_nets -no_timing -droute_end_iter $::route_iterations \
+    -output_drc $::build_dir/route_drc.rpt -verbose 1
+}
 set_thread_count [env_or ROUTE_THREADS $threads]
-detailed_route -first_nets $edit_nets -no_timing -droute_end_iter $route_iterations -output_drc $build_dir/route_drc.rpt -verbose 1
+route_edit
 for {set round 1} {$round <= 3} {incr round} {
   set antennas [check_antennas -report_file $build_dir/route_antennas.rpt]
   puts "route: round $round, $antennas antenna violations"
@@ -30,7 +34,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas
-  detailed_route -first_nets $edit_nets -no_timing -droute_end_iter $route_iterations -output_drc $build_dir/route_drc.rpt -verbose 1
+  route_edit
 }
 set_thread_count $threads
 

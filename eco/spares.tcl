@@ -304,6 +304,7 @@ proc mapped_leaf {inst clock} {
   puts "spares: [$inst getName] cannot take its mapped leaf $name, which does not qualify here"
   return ""
 }
+# The distance from a leaf's driver.
 proc leaf_distance {net x y} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -323,15 +324,10 @@ proc nearest_leaf {clock x y} {
     set count [expr {[dict exists $::leaf_flops [$net getName]] ? [dict get $::leaf_flops [$net getName]] : 0}]
     # a leaf with room first; where every leaf is full, the least loaded
     set load [expr {$count < $::spare_leaf_flops ? 0 : $count}]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$best eq "" || $load < [lindex $best_key 0] || ($load == [lindex $best_key 0] && $d < [lindex $best_key 1])} {
-          set best $net
-          set best_key [list $load $d]
-        }
-      }
+    set d [leaf_distance $net $x $y]
+    if {$best eq "" || $load < [lindex $best_key 0] || ($load == [lindex $best_key 0] && $d < [lindex $best_key 1])} {
+      set best $net
+      set best_key [list $load $d]
     }
   }
   set best_distance [lindex $best_key 1]
@@ -374,10 +370,7 @@ proc tie_inputs {island clock insts cx cy} {
     set box [[$iterm getInst] getBBox]
     lappend placed [list $iterm [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
-  set pins {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $placed]] {
-    lappend pins $entry
-  }
+  set pins [lsort -integer -index 1 [lsort -integer -index 2 $placed]]
   set ties {}
   set count 0
   for {set start 0} {$start < [llength $pins]} {incr start $::spare_tie_fanout} {
