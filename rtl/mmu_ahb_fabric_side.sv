@@ -1,8 +1,8 @@
 // Fabric side of the AHB command crossing: request flop, held command, synchronised acknowledge.
 module mmu_ahb_fabric_side (
   input  logic         clk,              // fab_clk
-  input  logic         rst_n,            // synchronised fabric reset
-  input  logic         core_rst_n,       // core reset as seen on fab_clk
+  input  logic         rst_n,            // fabric reset, asserted at an edge of clk
+  input  logic         core_rst_n,       // core reset on fab_clk, asserted at an edge of clk
   input  logic         scan_en,
 
   // SLAVE

@@ -1,8 +1,8 @@
 // AHB-Lite slave on the fabric clock: register map, fabric registers and the core-domain crossing.
 module mmu_ahb_slave (
   input  logic         clk,              // fab_clk
-  input  logic         rst_n,            // synchronised fabric reset
-  input  logic         core_rst_n,       // core reset as seen on fab_clk
+  input  logic         rst_n,            // fabric reset, asserted at an edge of clk
+  input  logic         core_rst_n,       // core reset on fab_clk, asserted at an edge of clk
   input  logic         scan_en,
 
   // AHB-LITE
@@ -115,7 +115,7 @@ module mmu_ahb_slave (
   end
 
   // CORE-DOMAIN DATA PHASE
-  // A phase is dropped while the synchronised fabric reset is low.
+  // A phase is dropped while the fabric reset is low.
   logic core_start;
   logic core_phase;
   logic abort;

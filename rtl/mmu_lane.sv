@@ -225,6 +225,11 @@ module mmu_lane
     end else begin
       type_ok = data_segment | (code_segment & seg.kind[1]);
     end
+
+    // Real-mode code reads and writes through CS, whatever its type.
+    if (!IS_FETCH && !ctrl.pe && ea_seg_select[SEG_CS]) begin
+      type_ok = 1'b1;
+    end
   end
 
   assign access_fault = seg_reserved | size_reserved | ~seg.usable | ~type_ok;

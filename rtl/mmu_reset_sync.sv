@@ -3,7 +3,8 @@ module mmu_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic scan_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,    // asserted with the pin
+  output logic rst_edge_n     // asserted at the first edge after the pin, released with rst_sync_n
 );
 
   logic first_n;
@@ -28,5 +29,17 @@ module mmu_reset_sync (
   );
 
   assign rst_sync_n = scan_mode ? rst_pin_n : second_n;
+
+  // COPY OF THE SECOND STAGE
+  // Logic that reads the reset as data, and flops that it does not clear, take this copy. It has no
+  // asynchronous set, so it falls at the first edge after the pin and a flop reading it cannot split
+  // from its neighbours at that edge. It rises with the second stage.
+  logic copy_n;
+
+  always_ff @(posedge clk) begin
+    copy_n <= ~first_n;
+  end
+
+  assign rst_edge_n = scan_mode ? rst_pin_n : copy_n;
 
 endmodule

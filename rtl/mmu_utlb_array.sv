@@ -75,6 +75,8 @@ module mmu_utlb_array
   assign write        = refill_taken ? target : '0;
 
   // INVALIDATION
+  // An entry may be a 4 KB piece of a 4 MB page and carries no page size, so a page event drops
+  // every entry of its 4 MB region.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       clear[e] = clear_mask[e];
@@ -85,7 +87,7 @@ module mmu_utlb_array
         if (inval.nonglobal & ~entries[e].global_page) begin
           clear[e] = 1'b1;
         end
-        if (inval.page & (entries[e].vpn == inval.vpn)) begin
+        if (inval.page & (entries[e].vpn[19:10] == inval.vpn[19:10])) begin
           clear[e] = 1'b1;
         end
       end
