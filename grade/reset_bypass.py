@@ -8,7 +8,7 @@ is redundant, so the cell loses it: AO222 becomes AO22 and OA222 becomes OA22, o
 import re
 import sys
 
-SYNCHRONISERS = ("u_core_reset", "u_fabric_reset", "u_core_reset_fabric")
+SYNCHRONISERS = ("u_core_reset", "u_fabric_reset", "u_fabric_reset_edge", "u_core_reset_fabric")
 TWO_TERM = {"AO222": "AO22", "OA222": "OA22"}
 CELL = re.compile(r"^(  )(\S+)(\s+)(\S+)( \(\n)((?:    \.\w+\(.*?\),?\n)+)(  \);)$", re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)")

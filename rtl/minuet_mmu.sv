@@ -149,33 +149,43 @@ module minuet_mmu
   localparam int LANES = 4;
 
   // RESET SYNCHRONISERS
+  // The fabric logic reads both resets as data, so it takes copies asserted at an edge of fab_clk.
+  // The asynchronous fabric copy only forces the AHB outputs.
   logic core_rst_n;          // rst_n on clk
   logic fab_sync_rst_n;      // fab_rst_n on fab_clk
   logic fab_edge_rst_n;      // fab_rst_n on fab_clk, asserted at an edge
-  logic core_rst_fab_edge_n; // rst_n on fab_clk, asserted at an edge
+  logic core_rst_fab_n;      // rst_n on fab_clk, asserted at an edge
 
   mmu_reset_sync u_core_reset (
     .clk        (clk),
     .rst_pin_n  (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (core_rst_n),
-    .rst_edge_n ()
+    .rst_sync_n (core_rst_n)
   );
 
   mmu_reset_sync u_fabric_reset (
     .clk        (fab_clk),
     .rst_pin_n  (fab_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (fab_sync_rst_n),
-    .rst_edge_n (fab_edge_rst_n)
+    .rst_sync_n (fab_sync_rst_n)
   );
 
-  mmu_reset_sync u_core_reset_fabric (
+  mmu_reset_sync #(
+    .ASYNC_SET (1'b0)
+  ) u_fabric_reset_edge (
+    .clk        (fab_clk),
+    .rst_pin_n  (fab_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (fab_edge_rst_n)
+  );
+
+  mmu_reset_sync #(
+    .ASYNC_SET (1'b0)
+  ) u_core_reset_fabric (
     .clk        (fab_clk),
     .rst_pin_n  (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (),
-    .rst_edge_n (core_rst_fab_edge_n)
+    .rst_sync_n (core_rst_fab_n)
   );
 
   // Scan stitching connects the chains later.
@@ -692,7 +702,7 @@ module minuet_mmu
   mmu_ahb_slave u_ahb_slave (
     .clk           (fab_clk),
     .rst_n         (fab_edge_rst_n),
-    .core_rst_n    (core_rst_fab_edge_n),
+    .core_rst_n    (core_rst_fab_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
