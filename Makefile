@@ -92,6 +92,8 @@ $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
 
+$(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb ;
+
 place: detail_place
 
 # CLOCK TREE, ROUTING AND FINISHING
@@ -103,7 +105,7 @@ $(eval $(call layout_stage,finish,$(BUILD)/route.odb))
 $(BUILD)/route.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
 
 # The finishing stage writes the DEF and GDS that sign-off reads beside its database.
-$(BUILD)/finish.def $(BUILD)/finish.gds: $(BUILD)/finish.odb ;
+$(BUILD)/finish.def $(BUILD)/finish.v $(BUILD)/finish.gds: $(BUILD)/finish.odb ;
 
 layout: $(BUILD)/finish.def $(BUILD)/finish.gds
 
@@ -139,12 +141,12 @@ equiv-final: $(BUILD)/finish.odb
 equiv-netlist:
 	$(call prove_equal,$(NETLIST),$(STAGES),$(EQ_OUT))
 
-# The B0 timing ECO on the routed A0 database, and the hand-off views of both revisions.
+# The B0 timing ECO on the routed A0 database, the grade, the swaps, the spares and the hand-off views of each level.
 include eco/eco.mk
-include eco/func.mk
 include eco/vt.mk
 include grade/grade.mk
 include eco/spare.mk
+include eco/release.mk
 include scripts/leakage.mk
 include scripts/views.mk
 
@@ -152,6 +154,7 @@ include scripts/views.mk
 include scripts/checks.mk
 include scripts/sim.mk
 include scripts/bench.mk
+include scripts/reset_data.mk
 
 # The protocol models: their rules and target come with model/model.mk.
 -include model/model.mk
@@ -159,7 +162,7 @@ include scripts/bench.mk
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and its coverage on the RTL, the flow through placement with its own checks, the placed netlist proved equal
 # to the RTL, and the constraints held to the locked limits on the placed design. Any failure stops the run.
-CI_STEPS := bench mutants coverage bench-run-cases xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early
+CI_STEPS := bench mutants coverage bench-run-cases xprop xprop-cases reset-data reset-data-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early
 
 ci:
 	@rm -rf build/ci
@@ -168,47 +171,35 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench -j $(THREADS)
 	signoff run $(CONFIG) --only mutants --out build/ci/mutants -j $(THREADS)
 	signoff run $(CONFIG) --only coverage --out build/ci/coverage -j $(THREADS)
-	$(MAKE) bench-run-cases xprop xprop-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early THREADS=$(THREADS)
+	$(MAKE) bench-run-cases xprop xprop-cases reset-data reset-data-cases place verify verify-cases check-cases checks scan-sim scan-sim-cases equiv-place early THREADS=$(THREADS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Releases 1.0 to 1.3 are rebuilt and their checksums compared; release 1.4 is built from them: on each level a base with
-# spare cells (A0 1.2, B0 1.2, the grade 1.3) and CONTROL mapped onto the spares. Each 1.4 level is signed off in a whole
-# run and held to the project's own scripts. B0's whole run judges the late change against A0 1.4. Frozen checks of
-# their own show that each base kept its release, that B0's metal-only change kept B0's base, and that release 1.2's
-# swap kept B0 1.1. The equivalence checker proves each base equal to the released RTL and each 1.4 netlist equal to
-# the RTL, and the 1.4 checksums are compared. Every step runs, and the target fails at the end if any of them failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the release bars (--release) need a run of their own after it.
+# Release 1.5 is built from the RTL (eco/release.mk); each level is signed off in a whole run and held to the
+# project's own scripts. B0's whole run judges its ECO against A0 1.5. The equivalence checker proves each final
+# netlist equal to the RTL, the swapped layouts keep their guard, and the checksums of release 1.5 are compared. Every
+# step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
+# the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
 SIGNOFF_B0 := build/signoff_b0
-SIGNOFF_B0_SWAP := build/signoff_b0_swap
-SIGNOFF_B0_CHANGE := build/signoff_b0_change
 SIGNOFF_1GHZ := build/signoff_1ghz
-SIGNOFF_BASES := a0 b0 1ghz
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: release-1.2 release-1.3 release-1.4
+signoff: release-1.5
 	@failed=""; \
 	signoff run $(CONFIG) --out $(SIGNOFF_A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed A0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-a0-1.4 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-a0-1.5 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
 	signoff run $(B0_CONFIG) --out $(SIGNOFF_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed B0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-b0-1.4 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
-	signoff run signoff/$(TOP)_b0_change.toml --only frozen --out $(SIGNOFF_B0_CHANGE) -j $(SIGNOFF_JOBS) || failed="$$failed B0-change-frozen"; \
-	signoff run signoff/$(TOP)_b0_swap.toml --only frozen --out $(SIGNOFF_B0_SWAP) -j $(SIGNOFF_JOBS) || failed="$$failed B0-swap-frozen"; \
+	$(MAKE) --no-print-directory final-checks-b0-1.5 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
 	signoff run $(GRADE_CONFIG) --out $(SIGNOFF_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed 1GHz-signoff"; \
-	$(MAKE) --no-print-directory final-checks-1ghz-1.4 SIGNOFF_OUT=$(SIGNOFF_1GHZ) || failed="$$failed 1GHz-own-scripts"; \
-	for level in $(SIGNOFF_BASES); do \
-	  signoff run signoff/$(TOP)_$${level}_base.toml --only frozen --out build/signoff_$${level}_base -j $(SIGNOFF_JOBS) \
-	    || failed="$$failed $$level-base-frozen"; \
-	done; \
-	$(MAKE) --no-print-directory base-checks-1.4 || failed="$$failed base-own-scripts"; \
-	$(MAKE) --no-print-directory spares-equiv || failed="$$failed base-equivalence"; \
-	$(MAKE) --no-print-directory release-1.4-equiv || failed="$$failed 1.4-equivalence"; \
-	$(MAKE) --no-print-directory release-1.4-check || failed="$$failed 1.4-checksums"; \
+	$(MAKE) --no-print-directory final-checks-1ghz-1.5 SIGNOFF_OUT=$(SIGNOFF_1GHZ) || failed="$$failed 1GHz-own-scripts"; \
+	$(MAKE) --no-print-directory swap-checks || failed="$$failed swap-checks"; \
+	$(MAKE) --no-print-directory release-1.5-equiv || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory release-1.5-check || failed="$$failed checksums"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: A0 1.4, B0 1.4 and the 1 GHz grade 1.4 signed off, with their bases; own scripts passed"
+	echo "signoff: A0 1.5, B0 1.5 and the 1 GHz grade 1.5 signed off; own scripts passed"
 
 clean::
-	rm -rf $(BUILD) $(B0_BUILD) build/signoff build/signoff_bench $(SIGNOFF_A0) $(SIGNOFF_B0) $(SIGNOFF_B0_SWAP) $(SIGNOFF_B0_CHANGE) \
-	  $(SIGNOFF_1GHZ) $(SIGNOFF_BASES:%=build/signoff_%_base)
+	rm -rf $(BUILD) $(B0_BUILD) $(GRADE_BUILD) $(SWAPS) $(LEVELS_15) build/signoff build/signoff_bench $(SIGNOFF_A0) \
+	  $(SIGNOFF_B0) $(SIGNOFF_1GHZ)

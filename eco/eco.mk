@@ -15,6 +15,19 @@ $(B0_SDC): $(FUNC_SDC) eco/func_b0.patch
 
 ECO_INPUTS := flow/setup.tcl flow/settings.tcl flow/libraries.tcl $(B0_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 
+# $(call finish_stage,FOLDER,SDC): the flow's finishing stage on FOLDER/route.odb.
+define finish_stage
+$(1)/finish.stamp: flow/finish.tcl $(ECO_INPUTS) $(1)/route.odb FORCE
+	$$(call stamp,flow/finish.tcl $(ECO_INPUTS) $(1)/route.odb,$(PNR_VERSION))
+
+$(1)/finish.odb: $(1)/finish.stamp
+	@echo "finishing stage into $$@"
+	@BUILD=$(1) SDC=$(2) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR) -exit flow/finish.tcl > $(1)/finish.log 2>&1 || { tail -30 $(1)/finish.log; exit 1; }
+
+$(1)/finish.def $(1)/finish.v $(1)/finish.gds: $(1)/finish.odb ;
+endef
+
 # $(call eco_step,STAGE,SCRIPT)
 define eco_step
 	@echo "ECO stage $(1) into $(B0_BUILD)/$(1).odb"
@@ -38,7 +51,12 @@ $(eval $(call eco_stage,route,eco/route.tcl,$(B0_BUILD)/eco_repair.odb))
 # The finishing stage is A0's own: fill, checks, DEF, netlist and GDS.
 $(eval $(call eco_stage,finish,flow/finish.tcl,$(B0_BUILD)/route.odb))
 
-$(B0_BUILD)/finish.def $(B0_BUILD)/finish.gds: $(B0_BUILD)/finish.odb ;
+$(B0_BUILD)/finish.def $(B0_BUILD)/finish.v $(B0_BUILD)/finish.gds: $(B0_BUILD)/finish.odb ;
+
+# The ECO moves no flop and keeps every chain.
+$(B0_BUILD)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # CHANGED CELLS
 $(B0_BUILD)/changed_cells.txt: $(BUILD)/finish.def $(B0_BUILD)/finish.def eco/changed_cells.py

@@ -1,16 +1,15 @@
-# RELEASE 1.2 BY THRESHOLD-VOLTAGE SWAP
-# Included by the Makefile after eco/func.mk.
-#
-# Release 1.2 of each revision is its 1.1 final database with logic cells swapped to slower flavours of themselves
-# (eco/vt_swap.tcl) and the flow's finishing stage. No cell moves and no wire changes. A0 chooses its swaps from its own
-# timing; B0 tries the same swaps, each checked again at the B0 budgets, so that B0 1.2 stays close to A0 1.2.
-A0_12 := build/$(TOP)_a0_1.2
-B0_12 := build/$(TOP)_b0_1.2
+# THRESHOLD-VOLTAGE SWAP
+# Included by the Makefile after eco/eco.mk. Each level's routed layout has its logic cells swapped to slower flavours
+# of themselves (eco/vt_swap.tcl), then takes the flow's finishing stage. No cell moves and no wire changes. A0 chooses
+# its swaps from its own timing; B0 tries the same swaps, each checked again at the B0 budgets, so that B0 stays close
+# to A0. The grade swaps at its own guard in grade/grade.mk.
+A0_SWAP := build/$(TOP)_a0_swap
+B0_SWAP := build/$(TOP)_b0_swap
 VT_HOOKS := $(wildcard tools/extracted_hooks.tcl)
-# Setup slack in ps that every path keeps after the swap, derived in the plan (Release 1.2).
+# Setup slack in ps that every path keeps after the swap, derived in the plan (Release 1.2: leakage by threshold-voltage swap).
 VT_GUARD := 25
 
-.PHONY: release-1.2 vt-cases
+.PHONY: vt-cases
 
 # $(call vt_rules,FOLDER,START,SDC,SWAP_LIST[,GUARD[,HOLD_UNTIMED]])
 # $(call timing_rules,FOLDER,SDC,GUARD): setup and hold of FOLDER/finish.odb on FOLDER/parasitics.spef in both modes at SS
@@ -54,7 +53,7 @@ $(call finish_stage,$(1),$(3))
 # Each mode at the slow and the fast corner, one session each.
 $(call timing_rules,$(1),$(3),$(or $(5),$(VT_GUARD)))
 
-# Every change against 1.1 must be a cell swapped in place for another flavour of itself.
+# Every change against the start must be a cell swapped in place for another flavour of itself.
 $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 	$$(PYTHON) eco/changed_cells.py $(2)/finish.def $(1)/finish.def --flavour-only --max-pct 100 \
 	  --list $(1)/changed_cells.tsv > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
@@ -73,47 +72,19 @@ $(1)/scan_chains.txt: $(2)/scan_chains.txt
 	cp $$< $$@
 endef
 
-$(eval $(call vt_rules,$(A0_12),$(A0_11),$(FUNC_SDC),))
-$(eval $(call vt_rules,$(B0_12),$(B0_11),$(B0_SDC),$(A0_12)/vt_swap.tsv))
+$(eval $(call vt_rules,$(A0_SWAP),$(BUILD),$(FUNC_SDC),))
+$(eval $(call vt_rules,$(B0_SWAP),$(B0_BUILD),$(B0_SDC),$(A0_SWAP)/vt_swap.tsv))
 
-# B0 1.2 against the A0 1.2 that it derives from, at the late-change limit.
-$(B0_12)/changed_from_a0.txt: $(A0_12)/finish.def $(B0_12)/finish.def eco/changed_cells.py
-	$(PYTHON) eco/changed_cells.py $(A0_12)/finish.def $(B0_12)/finish.def --max-pct $(ECO_MAX_PCT) \
-	  --list $(B0_12)/changed_from_a0.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-	@cat $@
-
-release-1.2: release-1.1 release-1.1-check $(foreach folder,$(A0_12) $(B0_12),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/changed_cells.txt \
-  $(folder)/leakage.txt $(folder)/swaps.png) $(B0_12)/changed_from_a0.txt
-
-.PHONY: release-1.2-check
-release-1.2-check: $(A0_12)/finish.def $(A0_12)/finish.v $(B0_12)/finish.def $(B0_12)/finish.v
-	grep -v "^#" eco/release_1.2.sha256 | (cd build && sha256sum --check --strict -)
-	@echo "release-1.2-check: the final DEF and netlist of A0 and B0 have the checksums of release 1.2"
-
-# Bad inputs: the timing check at a guard that the layout cannot keep must fail, and the 1.1 functional ECO, which
-# added and removed cells, is no flavour swap.
-vt-cases: $(A0_12)/finish.odb
-	! env BUILD=$(A0_12) MODE=func CORNER=SS SDC=$(FUNC_SDC) MIN_SETUP=500 THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
-	  $(PNR) -exit eco/vt_check.tcl > $(A0_12)/vt_check_bad.log 2>&1
-	grep -q '^vt_check: func SS setup .* (at least 500).*: FAIL$$' $(A0_12)/vt_check_bad.log
-	! $(PYTHON) eco/changed_cells.py $(REL10_A0)/finish.def $(A0_11)/finish.def --flavour-only --max-pct 100 \
-	  > $(A0_12)/changed_cells_bad.txt
-	grep -q '^FAIL: .* changes are not flavour swaps in place' $(A0_12)/changed_cells_bad.txt
+# Bad inputs: the timing check at a guard that the layout cannot keep must fail, and the B0 ECO, which adds and
+# resizes cells, is no flavour swap.
+vt-cases: $(A0_SWAP)/finish.odb $(B0_BUILD)/finish.def
+	! env BUILD=$(A0_SWAP) MODE=func CORNER=SS SDC=$(FUNC_SDC) MIN_SETUP=500 THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	  $(PNR) -exit eco/vt_check.tcl > $(A0_SWAP)/vt_check_bad.log 2>&1
+	grep -q '^vt_check: func SS setup .* (at least 500).*: FAIL$$' $(A0_SWAP)/vt_check_bad.log
+	! $(PYTHON) eco/changed_cells.py $(BUILD)/finish.def $(B0_BUILD)/finish.def --flavour-only --max-pct 100 \
+	  > $(A0_SWAP)/changed_cells_bad.txt
+	grep -q '^FAIL: .* changes are not flavour swaps in place' $(A0_SWAP)/changed_cells_bad.txt
 	@echo "vt-cases: a guard the layout misses and a change that is no flavour swap are caught"
 
-# OWN SCRIPTS ON A 1.2 REVISION
-# Those of release 1.1 (eco/func.mk), the timing of each mode at SS and FF and the leakage against 1.1; for B0 also the
-# cells changed against A0 1.2 at the late-change limit.
-.PHONY: final-checks-a0-1.2 final-checks-b0-1.2
-final-checks-a0-1.2:
-	$(call func_checks,$(A0_12),,$(SIGNOFF_OUT),$(VT_CHECKS_A0))
-
-final-checks-b0-1.2:
-	$(call func_checks,$(B0_12),--l2-east,$(SIGNOFF_OUT),$(VT_CHECKS_B0))
-
-# $(call vt_checks,FOLDER): the timing of each mode and the leakage of a swapped layout, as a step of func_checks.
+# $(call vt_checks,FOLDER): the timing of each mode and the leakage of a layout, as a step of level_checks.
 vt_checks = $(MAKE) --no-print-directory $(1)/vt_timing.txt $(1)/leakage.txt || failed="$$failed timing-and-leakage";
-VT_CHECKS_A0 = $(call vt_checks,$(A0_12))
-VT_CHECKS_B0 = $(call vt_checks,$(B0_12)) \
-  $(MAKE) --no-print-directory $(B0_12)/changed_from_a0.txt || failed="$$failed changed-from-A0";

@@ -1,16 +1,16 @@
-# The B0 core at 1 GHz: a layout of its own from the RTL of release 1.1, with B0's pin order and budgets kept as shares
-# of the period. The constraints are those of B0 under CLK_PERIOD_PS.
+# The B0 core at 1 GHz: a layout of its own from the RTL, with B0's pin order and budgets kept as shares of the
+# period. The constraints are those of B0 under CLK_PERIOD_PS.
 include = ["signoff/minuet_mmu_1ghz.limits.toml"]
 name = "minuet_mmu_1ghz"
 design = "design_1ghz.json"
 patience = 2
 
 [files]
-# The final netlist is compared with the release 1.4 RTL as synthesis builds it at the A0 settings: the equivalence
+# The final netlist is compared with the RTL as synthesis builds it at the A0 settings: the equivalence
 # checks compare next states, which the period does not change.
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_1ghz_1.4/finish.def"
-gds = "build/minuet_mmu_1ghz_1.4/finish.gds"
+def = "build/minuet_mmu_1ghz_1.5/finish.def"
+gds = "build/minuet_mmu_1ghz_1.5/finish.gds"
 
 [power]
 mode = "func"
@@ -93,12 +93,6 @@ scheme = "qualified"
 from = ["u_ahb_slave.u_fabric_side.cross_reg", "u_ahb_slave.u_fabric_side.cross_vpn", "u_ahb_slave.u_fabric_side.cross_bits",
         "u_ahb_slave.u_fabric_side.cross_index", "u_ahb_core_side.rdata_q", "u_ahb_core_side.cross_inspect"]
 reason = "held command and response words, stable while the synchronised request or acknowledge that guards them is high"
-
-# RENAMED REGISTERS
-# Release 1.4 puts CONTROL on two spare flops of the base, which the metal-only change keeps under their spare names.
-[[retimed]]
-registers = ["u_cmd_unit.control_q*"]
-reason = "the CONTROL register of release 1.4 stands on spare flops of the base (eco/control_eco.tcl), which keep their names"
 
 # STRUCTURE
 [[allow]]
@@ -216,16 +210,12 @@ name = "control1_hint_reads"
 patch = "tests/faults/control1_hint_reads.patch"
 fails = "bench:run/test=fabric_reset"
 
-# RELEASE 1.4
-# The grade 1.4 is its spare-cell base with CONTROL mapped onto spare cells and wired in metal (eco/control_eco.tcl). The base
-# is grade 1.3 with the spares added (signoff/minuet_mmu_1ghz_base.toml judges it against grade 1.3). Against the base, every
-# cell, filler and place is kept, and the tree too: the spare flops were clocked in the base.
+# SPARE CELLS
+# The grade 1.5 is the swapped layout with the spare cells of eco/spares.tcl, which stand in free sites, tied low, and
+# drive nothing: every cell of the swapped layout keeps its place, the tree its cells and sinks, and the logic its
+# function.
 [frozen]
-start = "build/minuet_mmu_1ghz_1.4_base/finish.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-
-# A metal-only change adds, removes, resizes and moves no cell.
-[[goal]]
-figure = "cells_changed"
-value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 0
+start = "build/minuet_mmu_1ghz_swap/finish.def"
+keep = ["placement", "clock_tree", "logic", "ports", "pins", "pin_order", "outline"]
+except = ["spare*"]
+reason = "the spare cells and their tie cells are added in free sites; their inputs are tied low and their outputs are open"

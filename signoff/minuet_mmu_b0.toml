@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_b0_1.4/finish.def"
-gds = "build/minuet_mmu_b0_1.4/finish.gds"
+def = "build/minuet_mmu_b0_1.5/finish.def"
+gds = "build/minuet_mmu_b0_1.5/finish.gds"
 
 [power]
 mode = "func"
@@ -88,12 +88,6 @@ scheme = "qualified"
 from = ["u_ahb_slave.u_fabric_side.cross_reg", "u_ahb_slave.u_fabric_side.cross_vpn", "u_ahb_slave.u_fabric_side.cross_bits",
         "u_ahb_slave.u_fabric_side.cross_index", "u_ahb_core_side.rdata_q", "u_ahb_core_side.cross_inspect"]
 reason = "held command and response words, stable while the synchronised request or acknowledge that guards them is high"
-
-# RENAMED REGISTERS
-# Release 1.4 puts CONTROL on two spare flops of the base, which the metal-only change keeps under their spare names.
-[[retimed]]
-registers = ["u_cmd_unit.control_q*"]
-reason = "the CONTROL register of release 1.4 stands on spare flops of the base (eco/control_eco.tcl), which keep their names"
 
 # STRUCTURE
 [[allow]]
@@ -212,16 +206,14 @@ patch = "tests/faults/control1_hint_reads.patch"
 fails = "bench:run/test=fabric_reset"
 
 # RELEASE 1.2
-# RELEASE 1.4
-# B0 1.4 is its spare-cell base (B0 1.2 with the spares, signoff/minuet_mmu_b0_base.toml) with CONTROL mapped onto spare
-# cells and wired in metal. The specification's late change is judged, as at every release, against the A0 that B0
-# derives from, here A0 1.4. signoff/minuet_mmu_b0_change.toml shows that the change kept the base's cells, places and
-# tree, and signoff/minuet_mmu_b0_swap.toml that release 1.2's swap kept B0 1.1's layout.
+# LATE CHANGE
+# B0 1.5 is the timing ECO on A0's routed layout, swapped with A0's swaps where they hold at the B0 budgets and given the
+# spare cells on A0's clock leaves where they qualify. The specification's late change is judged against A0 1.5.
 [frozen]
-start = "build/minuet_mmu_a0_1.4/finish.def"
+start = "build/minuet_mmu_a0_1.5/finish.def"
 keep = ["clock_tree", "logic", "ports", "outline", "pins"]
-except = ["l2_*", "spare_command_sdfhx1_0", "spare_command_sdfhx1_1"]
-reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge; B0's base hangs two spare flops of the command island on another clock leaf than A0's base, since A0's leaf for them has under the plan's 40 ps of setup slack on B0 (the plan, Spare cells and metal-only changes, Clock, scan and ties)"
+except = ["l2_*"]
+reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge"
 
 # Leakage and power of the TT workload no higher than release 1.1's (b0-release-1.1).
 [[goal]]
