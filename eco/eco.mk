@@ -65,6 +65,8 @@ $(B0_BUILD)/changed_cells.txt: $(BUILD)/finish.def $(B0_BUILD)/finish.def eco/ch
 	@mv $@.new $@
 	@cat $@
 
+$(B0_BUILD)/changed_cells.tsv: $(B0_BUILD)/changed_cells.txt ;
+
 b0: $(B0_BUILD)/finish.def $(B0_BUILD)/finish.gds $(B0_BUILD)/changed_cells.txt
 
 # A limit below the count must fail.

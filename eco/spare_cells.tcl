@@ -47,6 +47,11 @@ set spare_leaf_setup 40.0
 set spare_leaf_hold 20.0
 # and takes at most this many spare flops, so that no leaf is loaded far beyond its neighbours.
 set spare_leaf_flops 2
+# An island whose leaf driver is farther than this (um) clocks its spare flops through a buffer of its own on the leaf:
+# on the grade's first spare layout two flops 75 um from their leaf's driver read 60.97 ps of clock slew at TT, over
+# the 60 ps limit.
+set spare_clock_wire 60.0
+set spare_clock_buffer BUFx2_ASAP7_75t_L
 
 # Keep-out round each macro, in um: its halo and the channels between macros.
 set spare_macro_clearance 6.0

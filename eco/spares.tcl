@@ -30,9 +30,13 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 
-# The B0 timing ECO left its registers and clock cells dont_touch; nothing here edits them.
+# The B0 timing ECO left its registers, clock cells and clock nets dont_touch. Nothing here edits those cells, but the
+# spare flops join clock leaves.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
 }
 
 # FREE SITES
@@ -338,31 +342,76 @@ proc nearest_leaf {clock x y} {
 # TIES
 # Each island's inputs are shared among tie cells of at most spare_tie_fanout pins each. A flop's clock goes to the
 # nearest leaf of the island's clock instead.
+proc leaf_for {inst clock} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set leaf [mapped_leaf $inst $clock]
+  if {$leaf ne ""} {
+    return [list $leaf [leaf_distance $leaf $x $y]]
+  }
+  return [nearest_leaf $clock $x $y]
+}
+
+proc hang_on_leaf {inst iterm leaf distance} {
+  dict set ::spare_leaves [$inst getName] [$leaf getName]
+  puts [format "spares: %s on %s, %.1f um from its driver" [$inst getName] [$leaf getName] [expr {double($distance) / $::dbu}]]
+  $iterm connect $leaf
+  dict set ::clock_nets [$leaf getName] $leaf
+}
+
 proc tie_inputs {island clock insts cx cy} {
   set pins {}
-  set clocked 0
+  set clocks {}
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        set box [$inst getBBox]
-        set fx [expr {([$box xMin] + [$box xMax]) / 2}]
-        set fy [expr {([$box yMin] + [$box yMax]) / 2}]
-        set leaf [mapped_leaf $inst $clock]
-        if {$leaf ne ""} {
-          set distance [leaf_distance $leaf $fx $fy]
-        } else {
-          lassign [nearest_leaf $clock $fx $fy] leaf distance
-        }
-        dict set ::spare_leaves [$inst getName] [$leaf getName]
-        puts [format "spares: %s on %s, %.1f um from its driver" [$inst getName] [$leaf getName] [expr {double($distance) / $::dbu}]]
-        $iterm connect $leaf
-        dict set ::clock_nets [$leaf getName] $leaf
-        incr clocked
+        lappend clocks [list $inst $iterm]
       } elseif {[$iterm isInputSignal]} {
         lappend pins $iterm
       }
     }
   }
+
+  # The flops' clocks: on the nearest leaf, or through the island's clock buffer where that leaf is far.
+  if {[llength $clocks] > 0} {
+    lassign [lindex $clocks 0] first
+    lassign [leaf_for $first $clock] leaf distance
+    if {$distance > $::spare_clock_wire * $::dbu} {
+      dict incr ::leaf_flops [$leaf getName] -1
+      set buffer [add_cell spare_${island}_clkbuf $::spare_clock_buffer $cx $cy]
+      lassign [leaf_for $buffer $clock] leaf distance
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          hang_on_leaf $buffer $iterm $leaf $distance
+        }
+      }
+      set net [odb::dbNet_create $::block spare_${island}_clk]
+      $net setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      foreach entry $clocks {
+        lassign $entry inst iterm
+        $iterm connect $net
+        dict set ::spare_leaves [$inst getName] [$leaf getName]
+      }
+      dict set ::clock_nets [$net getName] $net
+      puts [format "spares: %s drives the %d spare flops of %s, %.1f um from the driver of %s" [$buffer getName] \
+        [llength $clocks] $island [expr {double($distance) / $::dbu}] [$leaf getName]]
+      lappend ::clock_buffers $buffer
+    } else {
+      dict incr ::leaf_flops [$leaf getName] -1
+      foreach entry $clocks {
+        lassign $entry inst iterm
+        lassign [leaf_for $inst $clock] leaf distance
+        hang_on_leaf $inst $iterm $leaf $distance
+      }
+    }
+  }
+  set clocked [llength $clocks]
   # The pins in the order of their cells' rows and places in the row, so that each tie net serves neighbours; its
   # tie cell goes near their mean place.
   set placed {}
@@ -395,6 +444,7 @@ proc tie_inputs {island clock insts cx cy} {
 
 # ISLANDS
 set spare_leaves [dict create]
+set clock_buffers {}
 set added {}
 set summary {}
 set clock_nets [dict create]
@@ -423,6 +473,7 @@ foreach {island spec} $spare_islands {
     $island [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $count $patterns [llength $insts] $tied [llength $ties] \
     $clocked $clock]
 }
+set added [concat $added $clock_buffers]
 
 # FILLERS UNDER THE SPARES
 set removed_fillers 0

@@ -11,7 +11,7 @@ VT_GUARD := 25
 
 .PHONY: vt-cases
 
-# $(call vt_rules,FOLDER,START,SDC,SWAP_LIST[,GUARD[,HOLD_UNTIMED]])
+# $(call vt_rules,FOLDER,START,SDC,SWAP_LIST[,GUARD[,HOLD_UNTIMED[,ADDED_LIST]]])
 # $(call timing_rules,FOLDER,SDC,GUARD): setup and hold of FOLDER/finish.odb on FOLDER/parasitics.spef in both modes at SS
 # and FF (eco/vt_check.tcl), with setup at least GUARD ps in functional mode at SS.
 define timing_rules
@@ -35,14 +35,14 @@ $(1)/parasitics.spef: $(2)/finish.def flow/extract.tcl
 	$$(call extract_spef,$(2)/finish.def,$$@,$(1)/extract.log)
 
 # The SPEF carries a date, so the stamp holds the extraction's inputs in its place.
-$(1)/route.stamp: eco/vt_swap.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(1)/parasitics.spef $(4) FORCE
-	$$(call stamp,eco/vt_swap.tcl flow/extract.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(4),$(PNR_VERSION) guard $(or $(5),$(VT_GUARD))$(if $(6), untimed held))
+$(1)/route.stamp: eco/vt_swap.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(1)/parasitics.spef $(4) $(7) FORCE
+	$$(call stamp,eco/vt_swap.tcl flow/extract.tcl $(ECO_INPUTS) $(VT_HOOKS) $(2)/finish.def $(2)/finish.v $(4) $(7),$(PNR_VERSION) guard $(or $(5),$(VT_GUARD))$(if $(6), untimed held))
 
 # The finishing stage reads route.odb, so the swap writes its database under that name.
 $(1)/route.odb: $(1)/route.stamp
 	@echo "threshold-voltage swap of $(2)/finish.odb into $$@"
 	@mkdir -p $(1)
-	@BUILD=$(1) START_DB=$(2)/finish.odb SDC=$(3) SWAP_LIST=$(4) SETUP_GUARD=$(or $(5),$(VT_GUARD)) HOLD_UNTIMED=$(6) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
+	@BUILD=$(1) START_DB=$(2)/finish.odb SDC=$(3) SWAP_LIST=$(4) SETUP_GUARD=$(or $(5),$(VT_GUARD)) HOLD_UNTIMED=$(6) ADDED_LIST=$(7) THREADS=$(THREADS) PNR_HOOKS=$(VT_HOOKS) \
 	  $(PNR) -exit eco/vt_swap.tcl > $(1)/route.log 2>&1 || { grep '^vt_swap:' $(1)/route.log; tail -20 $(1)/route.log; exit 1; }
 	@grep '^vt_swap:' $(1)/route.log
 
@@ -73,7 +73,7 @@ $(1)/scan_chains.txt: $(2)/scan_chains.txt
 endef
 
 $(eval $(call vt_rules,$(A0_SWAP),$(BUILD),$(FUNC_SDC),))
-$(eval $(call vt_rules,$(B0_SWAP),$(B0_BUILD),$(B0_SDC),$(A0_SWAP)/vt_swap.tsv))
+$(eval $(call vt_rules,$(B0_SWAP),$(B0_BUILD),$(B0_SDC),$(A0_SWAP)/vt_swap.tsv,,,$(B0_BUILD)/changed_cells.tsv))
 
 # Bad inputs: the timing check at a guard that the layout cannot keep must fail, and the B0 ECO, which adds and
 # resizes cells, is no flavour swap.

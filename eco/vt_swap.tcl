@@ -1,8 +1,9 @@
-# RELEASE 1.2: THRESHOLD-VOLTAGE SWAP
+# THRESHOLD-VOLTAGE SWAP
 # Each logic cell of a faster flavour takes the slowest flavour of the same cell that keeps every path through it at
 # the setup guard, at the slow corner in functional mode on the extracted wires of the routed database. The flavours
 # of a cell share footprint and pins, so no cell moves and no wire changes. With SWAP_LIST the candidates are the
-# cells of that list, each tried first at the flavour that the list gives (B0 1.2 from the swaps of A0 1.2).
+# cells of that list, each tried first at the flavour that the list gives (B0 from the swaps of A0), and the cells of
+# ADDED_LIST.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 read_db [env_or START_DB ""]
@@ -118,6 +119,22 @@ if {[env_or SWAP_LIST ""] ne ""} {
     lappend candidates [list $name $master [flavour $to]]
   }
   close $list_file
+
+  # The cells that the start added to the list's layout (B0's ECO on A0) are not in the list, so they are tried as
+  # any cell is without one.
+  if {[env_or ADDED_LIST ""] ne ""} {
+    set added_file [open $::env(ADDED_LIST)]
+    foreach line [split [read $added_file] \n] {
+      lassign [split $line \t] change name
+      if {$change ne "added"} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[flavour $master] ni {SL L} || [clock_cell $inst]} continue
+      lappend candidates [list $name $master R]
+    }
+    close $added_file
+  }
 } else {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
