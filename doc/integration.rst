@@ -867,14 +867,18 @@ power-up and at every later assertion.
      - 2 edges of ``clk``
      - Every ready output goes low at once, all core-domain state returns to
        its reset value and responses in flight are lost. The fabric side keeps
-       its registers, and AHB accesses to the core domain end with ERROR. The
-       core's L2 queue must take the same ``rst_n``, because no L2 response may
-       cross a core reset.
+       its registers, and from the first or second ``fab_clk`` edge after the
+       fall AHB accesses to the core domain end with ERROR. The core's L2 queue
+       must take the same ``rst_n``, because no L2 response may cross a core
+       reset.
    * - ``fab_rst_n``
      - 3 edges of ``fab_clk``
      - The AHB slave returns to idle; translation goes on. From the fall of
        the pin until the synchronised reset ends, every AHB transfer gets a
-       zero-wait OKAY with ``hrdata`` 0 and has no effect.
+       zero-wait OKAY with ``hrdata`` 0. The slave's registers take the reset
+       at the first or second ``fab_clk`` edge after the fall, so a
+       core-domain write whose data phase had begun may still execute; a
+       transfer taken later has no effect.
 
 ``fab_rst_n`` must be the HRESETn of the AHB-Lite interconnect and of every
 master that can select the slave, and must rise just after a rising edge of

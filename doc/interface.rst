@@ -111,7 +111,7 @@ form, with or without base and index, takes the same pipeline.
 ``ready`` is high whenever the port can take a request. It is low while the
 core reset is asserted and in the first cycles after its release (see Resets
 alone), from the cycle after the lookup in which a request of that port misses
-(cycle 4 of that request) until the cycle after that miss has been answered,
+(cycle 4 of that request) until the cycle in which that miss is answered,
 and while a sideband or AHB command is being executed (see Ordering).
 
 Response ports
@@ -214,7 +214,8 @@ failing check gives the fault.
 3. The access type must suit the segment type. Fetch needs a code segment
    (S=1, type bit 3 set). A read needs a data segment or a readable code segment
    (type bit 1 set). A write needs a writable data segment (type bit 3 clear, bit
-   1 set). Otherwise GP_ACCESS.
+   1 set). Otherwise GP_ACCESS. With CR0.PE 0 no access through CS is refused
+   for its type, since real-mode code reads and writes through CS.
 4. Limit, with ``L = G ? {limit, 12'hFFF} : limit`` and ``last = EA + 2^size -
    1`` computed in 33 bits. An expand-up segment (a code segment, or data with
    type bit 2 clear) faults when ``last > L``. An expand-down data segment
@@ -224,7 +225,7 @@ failing check gives the fault.
 
 The limit check covers every byte of the access, so an access that crosses the
 limit faults before any byte is performed. The faulting linear address reported
-in ``paddr`` is ``LA``.
+in ``paddr`` is ``LA``. For a reserved ``seg``, ``paddr`` is EA.
 
 Paging
 ------
@@ -255,7 +256,8 @@ are set only for a page whose part of the access does not fault. The first page
 of a crossing access is translated, and its A and D bits set, before the second
 page is walked, so a fault in the second page can leave the first page's bits
 set. A fault in the first page stops the access before its second page is
-walked. The PDE's A bit is set before the PTE's.
+walked. The PDE's A bit is set before the PTE's. The PDE's A bit, once set,
+stays set if the PTE's swap then fails or errs and the access faults.
 
 A global entry (G=1 in the leaf with CR4.PGE set) survives a write of CR3.
 
@@ -279,9 +281,17 @@ must keep descriptor tables identity-mapped.
 
 When a response reports a page fault on page P, every cached translation of P
 and the whole page-directory cache are dropped before any request that is
-accepted after that response can look them up. A fault answered in cycle R is
-broadcast in cycle R+1. Requests accepted before the fault response, on any
-port, may still use the old translation.
+accepted after that response can look them up. For a 4 MB page, P is the whole
+4 MB page. A fault answered in cycle R is broadcast in cycle R+1. Requests
+accepted before the fault response, on any port, may still use the old
+translation.
+
+A page event (a fault broadcast or INVLPG) drops more than its page. The
+micro-TLB and the stager hold a 4 MB page as 4 KB translations, so they drop
+every translation in the 4 MB region of the page. The unified TLB clears the
+whole set of the page. Faults answered on more than one source in one cycle
+drop every translation and the page-directory cache. A page that was cached
+can therefore miss afterwards.
 
 A retried access uses no entry that was cached before the fault. It can still
 meet an entry that a walk read from memory after the broadcast. If software
@@ -430,7 +440,8 @@ after a command is accepted until the cycle after its response.
    * - 6
      - INVLPG
      - Drops the translations of the page that holds linear address ``data``,
-       global ones too, and the whole page-directory cache.
+       global ones too, and the whole page-directory cache. For a 4 MB page
+       that is every translation of the 4 MB page.
    * - 7
      - FLUSH
      - Drops every cached translation, global ones too, the page-directory cache
@@ -439,7 +450,8 @@ after a command is accepted until the cycle after its response.
      - HINT_FAR
      - A far transfer to ``sel`` is predicted. The descriptor is read into the
        descriptor cache. Never faults and changes no architectural state.
-       With CONTROL bit 1 set it reads nothing (see CONTROL).
+       With CONTROL bit 1 set it reads nothing (see CONTROL). It reads nothing
+       for a selector that a segment load refuses before reading.
    * - 9 to 15
      - reserved
      - Answered with ``fault`` 1 and code 1. No other effect.
@@ -503,14 +515,17 @@ and a table whose base plus ``8 * sel[15:3]`` passes 0xFFFFFFFF continues at 0.
    * - Not present: SS gives 3 (SS), any other register 2 (NP)
      - 2 or 3
 
+A reserved ``sreg`` also faults with code 1 when CR0.PE is 0.
+
 A successful load sets the selector, base ``{desc[63:56], desc[39:16]}``, limit
 ``{desc[51:48], desc[15:0]}``, G (bit 55), D/B (54), type (43:40), S (44), DPL
 (46:45) and P (47), and makes the register usable. With CR0.PE 0 a segment load
-sets the selector and ``base = sel << 4`` and keeps the limit and attributes, so
+sets the selector and ``base = sel << 4``, keeps the limit and attributes and
+makes the register usable, so
 a limit set in protected mode stays in force after a return to real mode. LOAD_LDTR
 with a null selector makes the LDT unusable. Otherwise its descriptor must come
 from the GDT, be a system segment of type 2 and be present, or the load faults
-with code 1 or 2.
+with code 1 or 2. The LDT limit is scaled by its G bit like a segment limit.
 
 Reset state
 -----------
@@ -562,7 +577,9 @@ Ordering
 Every sideband command and every AHB access that acts in the core domain is
 executed in the core domain only when no accepted request is still unanswered.
 Request ``ready`` is low on all four ports from the cycle after such a command
-is accepted until the cycle after its completion. A request accepted at the same
+is accepted until it completes. For a sideband command ``ready`` stays low
+through the cycle of the command's response and rises in the next cycle. A
+request accepted at the same
 edge as a command counts as earlier and uses the old state; a request accepted
 after the command's response (or, for AHB, after the end of its data phase) uses
 the new state. A command whose data phase a fabric reset ends early takes
@@ -651,7 +668,8 @@ unmapped gets a two-cycle ERROR response. After a fabric reset the master
 must take no address phase before R+2 (see Reset assertion). Other accesses to
 fabric registers
 complete with no wait state. Accesses to core-domain registers insert wait
-states until the core has completed them. ``hrdata`` is 0 except in the data
+states until the core has completed them. Writes of RO and reads of WO
+registers complete with no wait state, without the core. ``hrdata`` is 0 except in the data
 phase of a read that completes with OKAY.
 
 .. list-table:: Registers
@@ -716,19 +734,23 @@ phase of a read that completes with OKAY.
      - fabric
      - Bits 1:0 structure (0 micro-TLB, 1 4 MB array, 2 unified TLB), bits 17:8
        entry (micro-TLB entry, 4 MB entry, or unified way in 17:16 and set in
-       15:8).
+       15:8). Other bits read 0 and ignore writes.
    * - 0x024
      - INSPECT_TAG
      - RO
      - core
      - Reads the selected entry. Bit 31 valid, bit 30 global, bits 19:0 the
-       virtual page number (for a 4 MB entry, bits 19:10). Bits 29:20 are 0.
+       virtual page number (for a 4 MB entry, bits 19:10, and bits 9:0 read 0).
+       Bits 29:20 are 0. Structure 3, and an entry beyond the size of its
+       structure, read as an invalid entry (0).
    * - 0x028
      - INSPECT_DATA
      - RO
      - fabric
      - The rest of the entry read by the last INSPECT_TAG: bits 31:12 frame,
-       bit 4 U/S, bit 3 R/W, bit 2 D, bit 1 PCD, bit 0 PWT.
+       bit 4 U/S, bit 3 R/W, bit 2 D, bit 1 PCD, bit 0 PWT. For a 4 MB entry,
+       frame bits 21:12 read 0. Structure 3, and an entry beyond the size of its
+       structure, read 0.
 
 A parity error found in the unified TLB, the page-directory cache or the
 descriptor cache reads as a miss, drops that entry and counts.
@@ -743,7 +765,9 @@ its entries, so a repeated access to that page answers in 4 cycles.
 The unified TLB holds a 4 KB translation in set ``VPN[7:0]``. A new translation
 is written into the way that already holds its page, else into the
 lowest-numbered free way of the set, else into way N mod 4, where N is the number
-of 4 KB translations written into the unified TLB since the core reset.
+of 4 KB translations written into the unified TLB since the core reset. A
+background walk also writes its page into the unified TLB, and that write
+counts in N.
 
 Writes to RO registers and reads of WO registers complete with OKAY and have no
 effect (a read returns 0). The slave's behaviour in and after each reset is
@@ -802,12 +826,13 @@ from cycle E+1. No other command executes before cycle E+4.
 A core reset clears CONTROL to 0, at an edge of ``clk`` while ``rst_n`` is low
 (see Reset assertion). A fabric reset leaves it unchanged, like every
 core-domain register. A write whose data phase a fabric reset ends early
-executes if the slave had raised its crossing request before the reset fell,
-with the ``hwdata`` that its data phase held when the request rose, and is lost
-otherwise (see
-Resets alone); a read of CONTROL shows which. While the core reset is asserted,
-an access to CONTROL gets an ERROR response, like any core-domain register, and
-a write that the core had not executed when the reset fell never executes.
+executes if the slave raised its crossing request no later than the edge at
+which its registers took the reset, with the ``hwdata`` that its data phase
+held when the request rose, and is lost otherwise (see Resets alone). A read
+of CONTROL shows which. While the slave sees the core reset (see Resets
+alone), an access to CONTROL gets an ERROR response, like any core-domain
+register, and a write that the core had not executed when the reset fell never
+executes.
 
 Resets alone
 ------------
@@ -825,14 +850,21 @@ reset, and the rules that each accepted request and command gets one response
 hold between core resets. The L2 queue takes no request at an edge at which
 ``rst_n`` is low.
 
-A fabric reset clears INSPECT_INDEX and INSPECT_DATA. Translation goes on. A
-core-domain access is handed to the core at the ``fab_clk`` edge at which the
-slave raises its crossing request, in the data phase of that access. A fabric
-reset that falls before that edge drops the access. One that falls after it
-does not withdraw the request: the core completes the command and its result
-is dropped. A core-domain access taken after the reset waits until that
-handshake has returned to idle. No command is issued that the fabric did not
-send.
+A fabric reset clears INSPECT_INDEX and INSPECT_DATA. Translation goes on.
+The AHB outputs show the reset's response from the fall of ``fab_rst_n``. The
+slave's registers take the reset at the first ``fab_clk`` edge after the fall,
+or at the second if the pin falls within a setup time of the first, and all of
+them at the same edge. A core-domain access is handed to the core at the
+``fab_clk`` edge at which the slave raises its crossing request, in the data
+phase of that access. A request raised up to and including the edge at which
+the registers take the reset is not withdrawn: the core completes the command
+and its result is dropped, although the data phase may already have ended with
+the reset's OKAY. An access whose request would rise later is dropped. A
+core-domain access taken after the reset waits until that handshake has
+returned to idle. No command is issued that the fabric did not send.
+
+The slave takes ``rst_n`` in the same way, at the first or second ``fab_clk``
+edge after the pin falls, for its ERROR responses and STATUS bit 0.
 
 No port accepts a transfer while the logic behind it is in reset. The table
 gives what each port does with a transfer offered then. After a core reset the
@@ -840,10 +872,11 @@ rising edges of ``clk`` are counted from the first at which ``rst_n`` is high
 (edge 1), and those of ``fab_clk`` likewise (edge F1). Edge R of ``fab_clk`` is
 defined under Reset assertion. The edge numbers hold for a pin that rises at
 least a setup time before the next edge. Since ``rst_n`` is asynchronous,
-each of its events may otherwise come one edge later. The response outputs
-(``rsp_<port>_*``, ``sb_rsp_*``) carry no transfer at an edge at which
-``rst_n`` is low, and ``sb_cmd_valid`` may fall without a transfer when the
-sender is reset.
+each of its events may otherwise come one edge later. At the first ``clk``
+edge after ``rst_n`` falls a response output (``rsp_<port>_*``,
+``sb_rsp_*``) may still show ``valid``, which the receiver, in reset, ignores.
+From the second edge ``valid`` is 0. ``sb_cmd_valid`` may fall without a
+transfer when the sender is reset.
 
 .. list-table:: Transfers offered during a reset
    :header-rows: 1
@@ -878,15 +911,19 @@ sender is reset.
      - ``l2_rsp_ready`` rises after edge 3. The first response is that of the
        first request offered after the release.
    * - AHB-Lite (``ahb_h*``)
-     - An access to a core-domain register gets the two-cycle ERROR, and so
-       does one that is waiting for the core when ``rst_n`` falls. Such an
-       access has no effect, before or after the release. Fabric registers
-       are served, and STATUS bit 0 reads 1.
+     - From the first ``fab_clk`` edge after ``rst_n`` falls (the second, if
+       the pin falls within a setup time of the first), an access to a
+       core-domain register gets the two-cycle ERROR, and so does one that is
+       still waiting for the core then. Such an access has no effect, before
+       or after the release. Fabric registers are served, and STATUS bit 0
+       reads 1 from that edge.
      - From the fall of ``fab_rst_n``, at once, until edge R+2,
        ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. An address phase
        taken from the fall of the pin to R+1 gets this zero-wait OKAY and has
        no effect. A data phase under way when the pin falls ends at the next
-       edge with this OKAY, and a read then returns 0.
+       edge with this OKAY, and a read then returns 0. A core-domain write
+       whose crossing request rises at the edge at which the slave's
+       registers take the reset still executes (see above).
      - After ``rst_n``, a core-domain access taken at F1 or F2 gets the
        ERROR, one taken at F3 gets the ERROR or is served (the synchroniser
        may miss F1), and one taken at F4 or later is served. STATUS bit 0

@@ -321,9 +321,14 @@ cache. A command is broadcast in a cycle with no fault event.
    * - FLUSH (sideband or AHB bit 0)
      - All translations, the page-directory cache and the descriptor cache.
    * - Page fault on page P
-     - Page P and the page-directory cache.
+     - Page P (for a 4 MB page, all of it) and the page-directory cache.
 
-The flop arrays compare the VPN of a page event. The unified TLB clears the
+The flop arrays compare ``VPN[19:10]`` of a page event. They hold a 4 MB page
+as 4 KB entries that carry no page size, so a page event drops every entry of
+its 4 MB region. That covers each 4 KB piece of a 4 MB page, also one whose
+page the 4 MB array no longer holds, and it drops the other 4 KB pages of the
+region too, which refill from the unified TLB. A page-size bit in each entry
+would drop less but costs 56 flops and a wider refill path. The unified TLB clears the
 four ways of set ``VPN[7:0]``, which can drop a neighbour and is allowed. A
 non-global event clears the unified valid bits whose global bit is 0. The 4 MB
 array compares ``VPN[19:10]``.
@@ -345,8 +350,10 @@ A page fault is invalidated from two sides. The lane that answers a fault from
 a micro-TLB or stager hit registers the faulting VPN and the masks of the
 entries it hit, at the edge that registers the response. The masks clear those
 entries at the next edge, while the response is on the pins, and the controller
-broadcasts a page event for the unified TLB, the 4 MB array and the
-page-directory cache one cycle later. A request accepted after the response
+broadcasts a page event one cycle later. The event drops the rest of the page's
+4 MB region from the micro-TLB and the stager, so a 4 MB page leaves with every
+4 KB piece that the lanes had touched, and it acts on the unified TLB, the 4 MB
+array and the page-directory cache. A request accepted after the response
 reaches its TLB stage only after both have acted, so a retried access uses no
 entry cached before the fault. It can meet one that a walk of another port read
 after the broadcast, which the interface specification allows.
@@ -469,12 +476,16 @@ Clocks and resets
      - core reset release
    * - ``rst_n``
      - ``fab_clk``
-     - ``mmu_reset_sync``
+     - ``mmu_reset_sync``, no asynchronous set
      - STATUS bit 0 and the ERROR of core-domain accesses
    * - ``fab_rst_n``
      - ``fab_clk``
      - ``mmu_reset_sync``
-     - fabric reset release
+     - forces the AHB outputs in reset
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - ``mmu_reset_sync``, no asynchronous set
+     - the fabric reset of the AHB slave's registers
    * - crossing request
      - ``clk``
      - ``mmu_sync2``
@@ -488,6 +499,18 @@ Each reset is asserted asynchronously at its pin and released through its own
 synchroniser. The behaviour of each reset alone is given in the interface
 specification. The design provides it as follows.
 
+- The AHB slave reads both resets as data, not only to clear flops: they feed
+  the crossing request, the held command's clock gate, the wait and ERROR
+  flops and the response registers, most of which no reset clears. A reset
+  that fell between edges would reach some of these flops before an edge and
+  others after it, so a request could rise over an old command word, or a
+  waiting access could end as a zero-wait OKAY. The slave's two synchronisers
+  therefore have no asynchronous set on their second stage. Their output
+  falls at the first ``fab_clk`` edge after the pin, or the second when the
+  first stage goes metastable, and every slave flop sees it at that same
+  edge. They release at the same edge as a synchroniser with the set, so the
+  release rules do not move. The core flops take ``core_rst_n`` only as a
+  synchronous clear.
 - Every ``ready`` output (``req_<port>_ready``, ``sb_cmd_ready``,
   ``l2_rsp_ready``) is ANDed after its flop with the raw ``rst_n``, so no
   transfer completes at an edge while the pin is low.
@@ -499,9 +522,12 @@ specification. The design provides it as follows.
   has seen the request low.
 - While the synchronised ``rst_n`` is asserted on ``fab_clk``, core-domain
   accesses end with the two-cycle ERROR.
-- While the synchronised fabric reset is low, ``ahb_hreadyout`` is forced
-  high and ``ahb_hresp`` and ``ahb_hrdata`` low after their flops, and a data
-  phase acts only if that reset is high in its first cycle. The address-phase
+- From the fall of ``fab_rst_n``, through a synchroniser with the asynchronous
+  set, ``ahb_hreadyout`` is forced high and ``ahb_hresp`` and ``ahb_hrdata``
+  low after their flops. A data phase acts only if the slave's own copy of the
+  reset is high in its first cycle, so a request can still rise at the edge
+  at which the slave takes the reset, while the outputs already show its
+  OKAY. The address-phase
   flops take no reset, so the phase taken at the edge that ends the
   synchronised reset, the second after ``fab_rst_n`` rises, is served and
   every earlier one has no effect. The registers see the pin only through the

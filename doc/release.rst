@@ -370,7 +370,7 @@ Known limitations
 - GDTR and LDT bases are physical, the block never sets a descriptor's accessed
   bit, background walks never set A or D, and ``sb_cmd_ready`` waits for
   ``sb_cmd_valid``.
-- The minimum reset lengths (``rst_n`` 1 ``clk`` edge, ``fab_rst_n`` 3
+- The minimum reset lengths (``rst_n`` 2 ``clk`` edges, ``fab_rst_n`` 3
   ``fab_clk`` edges) are requirements on the system.
 
 Listed misses
