@@ -826,10 +826,9 @@ from cycle E+1. No other command executes before cycle E+4.
 A core reset clears CONTROL to 0, at an edge of ``clk`` while ``rst_n`` is low
 (see Reset assertion). A fabric reset leaves it unchanged, like every
 core-domain register. A write whose data phase a fabric reset ends early
-executes if the slave raised its crossing request no later than the edge at
-which its registers took the reset, with the ``hwdata`` that its data phase
-held when the request rose, and is lost otherwise (see Resets alone). A read
-of CONTROL shows which. While the slave sees the core reset (see Resets
+executes if the reset fell after the edge at which the slave took its word,
+with the ``hwdata`` of that edge, and is lost otherwise (see Resets alone). A
+read of CONTROL shows which. While the slave sees the core reset (see Resets
 alone), an access to CONTROL gets an ERROR response, like any core-domain
 register, and a write that the core had not executed when the reset fell never
 executes.
@@ -854,12 +853,13 @@ A fabric reset clears INSPECT_INDEX and INSPECT_DATA. Translation goes on.
 The AHB outputs show the reset's response from the fall of ``fab_rst_n``. The
 slave's registers take the reset at the first ``fab_clk`` edge after the fall,
 or at the second if the pin falls within a setup time of the first, and all of
-them at the same edge. A core-domain access is handed to the core at the
-``fab_clk`` edge at which the slave raises its crossing request, in the data
-phase of that access. A request raised up to and including the edge at which
-the registers take the reset is not withdrawn: the core completes the command
-and its result is dropped, although the data phase may already have ended with
-the reset's OKAY. An access whose request would rise later is dropped. A
+them at the same edge. A core-domain access is handed to the core in its data
+phase: the slave takes the command word at the end of the data phase's first
+cycle and raises its crossing request at the next edge. A fabric reset that
+falls before the edge that takes the word drops the access. One that falls
+after it does not withdraw the request: the core completes the command and its
+result is dropped, although the data phase has already ended with the reset's
+OKAY. A pin that falls within a setup time of that edge may do either. A
 core-domain access taken after the reset waits until that handshake has
 returned to idle. No command is issued that the fabric did not send.
 
@@ -922,8 +922,8 @@ transfer when the sender is reset.
        taken from the fall of the pin to R+1 gets this zero-wait OKAY and has
        no effect. A data phase under way when the pin falls ends at the next
        edge with this OKAY, and a read then returns 0. A core-domain write
-       whose crossing request rises at the edge at which the slave's
-       registers take the reset still executes (see above).
+       whose word the slave took before the pin fell still executes (see
+       above).
      - After ``rst_n``, a core-domain access taken at F1 or F2 gets the
        ERROR, one taken at F3 gets the ERROR or is served (the synchroniser
        may miss F1), and one taken at F4 or later is served. STATUS bit 0

@@ -524,10 +524,13 @@ specification. The design provides it as follows.
   accesses end with the two-cycle ERROR.
 - From the fall of ``fab_rst_n``, through a synchroniser with the asynchronous
   set, ``ahb_hreadyout`` is forced high and ``ahb_hresp`` and ``ahb_hrdata``
-  low after their flops. A data phase acts only if the slave's own copy of the
-  reset is high in its first cycle, so a request can still rise at the edge
-  at which the slave takes the reset, while the outputs already show its
-  OKAY. The address-phase
+  low after their flops. The fabric side loads the held command at the end of
+  a core-domain data phase's first cycle, whatever the resets, and raises the
+  request one edge later only if the slave's own copy of each reset is still
+  high. A master reset by the same pin may drive its reset values from the
+  fall, and the slave's copy falls at the next edge, so a reset that falls in
+  that first cycle stops the request before it can rise over such a word. The
+  cost is one wait state on every core-domain access. The address-phase
   flops take no reset, so the phase taken at the edge that ends the
   synchronised reset, the second after ``fab_rst_n`` rises, is served and
   every earlier one has no effect. The registers see the pin only through the

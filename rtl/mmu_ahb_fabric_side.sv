@@ -35,10 +35,25 @@ module mmu_ahb_fabric_side (
   // The fabric reset leaves the request alone, so a command that was handed over completes
   // in the core and the handshake returns to zero before anything new is held. Only the core
   // reset clears it, and that also clears the acknowledge.
+  // The held command is loaded at the end of the data phase's first cycle and the request rises
+  // one edge later. A master may drive its reset values from the moment fab_rst_n falls, and the
+  // slave's registers see that reset only at the next edge, so a reset in that first cycle has
+  // reached them before any request can rise over the word.
   logic owned_q;
+  logic loaded_q;
+  logic load;
   logic start;
 
-  assign start = send && !owned_q && !cross_req && !ack_sync && rst_n && core_rst_n;
+  assign load  = send && !owned_q && !cross_req && !ack_sync && !loaded_q;
+  assign start = send && loaded_q && rst_n && core_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_rst_n) begin
+      loaded_q <= 1'b0;
+    end else begin
+      loaded_q <= load;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -69,7 +84,7 @@ module mmu_ahb_fabric_side (
 
   mmu_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
