@@ -73,3 +73,12 @@ swap-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "swap checks failed:$$failed"; exit 1; fi; \
 	echo "swap checks: passed"
+
+# PICTURES
+# The routed layout of each level, as in runs/ (make release-pictures, then copied there by hand).
+.PHONY: release-pictures
+release-pictures: $(foreach folder,$(LEVELS_15),$(folder)/finish.png)
+
+$(foreach folder,$(LEVELS_15),$(folder)/finish.png): %/finish.png: %/finish.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$*/finish.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  openroad -threads $(THREADS) -exit scripts/picture.tcl > $*/picture_route.log 2>&1 || { tail -5 $*/picture_route.log; exit 1; }

@@ -110,6 +110,11 @@ what = "unread_input"
 names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]"]
 reason = "no register of the map has a bit there: FLUSH and PARITY_INJECT use bits 2:0, INSPECT_INDEX bits 17:8 and 1:0, INVLPG bits 31:12"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[20]", "ahb_hwdata[21]"]
+reason = "INVLPG's VPN bits 9:8: its page event picks the unified TLB's set by VPN bits 7:0 and clears it whole, and the flop arrays and the 4 MB array compare VPN bits 19:10, since an entry may be a 4 KB piece of a 4 MB page (the plan, Invalidation and stale marking)"
+
 # FAULTS
 # The grade runs the RTL and bench of A0 and B0, so the same findings must fail the same runs.
 
