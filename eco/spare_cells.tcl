@@ -47,11 +47,16 @@ set spare_leaf_setup 40.0
 set spare_leaf_hold 20.0
 # and takes at most this many spare flops, so that no leaf is loaded far beyond its neighbours.
 set spare_leaf_flops 2
-# An island whose leaf driver is farther than this (um) clocks its spare flops through a buffer of its own on the leaf:
-# on the grade's first spare layout two flops 75 um from their leaf's driver read 60.97 ps of clock slew at TT, over
-# the 60 ps limit.
+# An island whose nearest qualifying leaf driver is farther than this (um) clocks its spare flops through a buffer of
+# its own, tapped from the nearest pin of a register leaf that arrives in time. On the grade 1.4 two flops 75 um from
+# their leaf's driver read 60.97 ps of clock slew at TT, over the 60 ps limit. On the grade 1.5 a BUFx2 at the end of
+# such a leaf's wire, or a BUFx4f beside its driver with the long wire behind it, clocked them up to 50 ps after the
+# latest register (skew of clk 112 to 114 ps at SS); a BUFx4f at a near leaf pin still reached 82.3 ps on the falling
+# edge, and a BUFx12f there 77.7 ps.
 set spare_clock_wire 60.0
-set spare_clock_buffer BUFx2_ASAP7_75t_L
+set spare_clock_buffer BUFx12f_ASAP7_75t_L
+set spare_clock_delay 30.0                  ;# ps at SS from the tap to the buffer's flops
+set spare_clock_skew 75.0                   ;# ps at SS, the 80 ps skew target less a margin
 
 # Keep-out round each macro, in um: its halo and the channels between macros.
 set spare_macro_clearance 6.0

@@ -339,6 +339,64 @@ proc nearest_leaf {clock x y} {
   return [list $best $best_distance]
 }
 
+# CLOCK TAPS
+# The clock buffer of a far island takes its input from the nearest pin of a register leaf of the island's clock whose
+# arrival, with the buffer's delay, keeps the spread of the clock's pins (as the own skew check reads it) within
+# spare_clock_skew at the slow corner on the start's extraction. A buffer's input beside a pin adds about a flop's load
+# and no long wire, so the leaf needs no slack rule, but it takes one buffer at most. Trunk nets take none: on the
+# grade, buffers on them moved the clocks of the SRAMs and clock gates that hang from the trunk.
+set tap_window [dict create]
+proc tap_window {clock} {
+  if {![dict exists $::tap_window $clock]} {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -scenes slow
+    set text [sta::redirect_string_end]
+    set window ""
+    foreach line [split $text "\n"] {
+      if {$window eq "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $line -> low high]} {
+        set window [list [expr {$high - $::spare_clock_skew}] [expr {$low + $::spare_clock_skew}]]
+      }
+    }
+    if {$window eq ""} {
+      fail "no clock latency of $clock to place a spare clock buffer by"
+    }
+    dict set ::tap_window $clock $window
+  }
+  return [dict get $::tap_window $clock]
+}
+
+set tapped [dict create]
+proc clock_tap {clock x y} {
+  lassign [tap_window $clock] low high
+  set best ""
+  set best_distance 1e30
+  foreach net [$::block getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || ![register_leaf $net] || [clock_root $net] ne $clock
+        || [dict exists $::tapped [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$d >= $best_distance} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival + $::spare_clock_delay < $low || $arrival + $::spare_clock_delay > $high} continue
+      set best $net
+      set best_distance $d
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    fail [format "no register leaf of %s arrives in time for a spare clock buffer, within %.1f to %.1f ps less %.1f ps" $clock $low $high $::spare_clock_delay]
+  }
+  puts [format "spares: tap %s arrives at %.1f ps, window %.1f to %.1f ps" [$best getName] $best_arrival $low $high]
+  dict set ::tapped [$best getName] 1
+  return [list $best $best_distance]
+}
+
 # TIES
 # Each island's inputs are shared among tie cells of at most spare_tie_fanout pins each. A flop's clock goes to the
 # nearest leaf of the island's clock instead.
@@ -380,10 +438,20 @@ proc tie_inputs {island clock insts cx cy} {
     if {$distance > $::spare_clock_wire * $::dbu} {
       dict incr ::leaf_flops [$leaf getName] -1
       set buffer [add_cell spare_${island}_clkbuf $::spare_clock_buffer $cx $cy]
-      lassign [leaf_for $buffer $clock] leaf distance
+      set bbox [$buffer getBBox]
+      set tap [mapped_leaf $buffer $clock]
+      if {$tap ne ""} {
+        set wire 0
+      } else {
+        lassign [clock_tap $clock [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]] tap wire
+      }
       foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
-          hang_on_leaf $buffer $iterm $leaf $distance
+          dict set ::spare_leaves [$buffer getName] [$tap getName]
+          puts [format "spares: %s on %s, %.1f um from its nearest pin" [$buffer getName] [$tap getName] \
+            [expr {double($wire) / $::dbu}]]
+          $iterm connect $tap
+          dict set ::clock_nets [$tap getName] $tap
         }
       }
       set net [odb::dbNet_create $::block spare_${island}_clk]
@@ -399,8 +467,8 @@ proc tie_inputs {island clock insts cx cy} {
         dict set ::spare_leaves [$inst getName] [$leaf getName]
       }
       dict set ::clock_nets [$net getName] $net
-      puts [format "spares: %s drives the %d spare flops of %s, %.1f um from the driver of %s" [$buffer getName] \
-        [llength $clocks] $island [expr {double($distance) / $::dbu}] [$leaf getName]]
+      puts [format "spares: %s drives the %d spare flops of %s, whose nearest leaf is %.1f um away" [$buffer getName] \
+        [llength $clocks] $island [expr {double($distance) / $::dbu}]]
       lappend ::clock_buffers $buffer
     } else {
       dict incr ::leaf_flops [$leaf getName] -1
