@@ -38,17 +38,17 @@ minuet_mmu_b0,bench_hit_translations_per_cycle,4
 minuet_mmu_b0,bench_unified_hit_latency,7
 minuet_mmu_b0,bench_utlb_hit_latency,4
 minuet_mmu_b0,bench_utlb_hit_latency_3op,4
-minuet_mmu_b0,cell_area_um2,8150.63
-minuet_mmu_b0,core_area_um2,21025.8
-minuet_mmu_b0,die_area_um2,21694.7
-minuet_mmu_b0,excepted_endpoints,392
+minuet_mmu_b0,cell_area_um2,8045.96
+minuet_mmu_b0,core_area_um2,20821.5
+minuet_mmu_b0,die_area_um2,21487.2
+minuet_mmu_b0,excepted_endpoints,384
 minuet_mmu_b0,exceptions,17
-minuet_mmu_b0,frozen_changed_pct,0.896187
-minuet_mmu_b0,hold_slack_ns,0.013505
+minuet_mmu_b0,frozen_changed_pct,1.7045
+minuet_mmu_b0,hold_slack_ns,0.01207
 minuet_mmu_b0,max_delays_ns,1.764
 minuet_mmu_b0,period_ns,1.176
-minuet_mmu_b0,power_mw,38.946
-minuet_mmu_b0,setup_slack_ns,0.020488
-minuet_mmu_b0,synth_cells,44792
-minuet_mmu_b0,timed_endpoints,38125
-minuet_mmu_b0,wire_length_um,502410
+minuet_mmu_b0,power_mw,38.6132
+minuet_mmu_b0,setup_slack_ns,0.026054
+minuet_mmu_b0,synth_cells,43829
+minuet_mmu_b0,timed_endpoints,38059
+minuet_mmu_b0,wire_length_um,485689
