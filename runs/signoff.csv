@@ -20,20 +20,19 @@ minuet_mmu_1ghz,bench_hit_translations_per_cycle,4
 minuet_mmu_1ghz,bench_unified_hit_latency,7
 minuet_mmu_1ghz,bench_utlb_hit_latency,4
 minuet_mmu_1ghz,bench_utlb_hit_latency_3op,4
-minuet_mmu_1ghz,cell_area_um2,8171.22
-minuet_mmu_1ghz,cells_changed,0
+minuet_mmu_1ghz,cell_area_um2,8003.05
 minuet_mmu_1ghz,core_area_um2,21025.8
 minuet_mmu_1ghz,die_area_um2,21694.7
-minuet_mmu_1ghz,excepted_endpoints,392
+minuet_mmu_1ghz,excepted_endpoints,384
 minuet_mmu_1ghz,exceptions,17
-minuet_mmu_1ghz,hold_slack_ns,0.012313
+minuet_mmu_1ghz,hold_slack_ns,0.011528
 minuet_mmu_1ghz,max_delays_ns,1.5
 minuet_mmu_1ghz,period_ns,1
-minuet_mmu_1ghz,power_mw,45.049
-minuet_mmu_1ghz,setup_slack_ns,0.00896
-minuet_mmu_1ghz,synth_cells,44792
-minuet_mmu_1ghz,timed_endpoints,38125
-minuet_mmu_1ghz,wire_length_um,469018
+minuet_mmu_1ghz,power_mw,44.9008
+minuet_mmu_1ghz,setup_slack_ns,0.013134
+minuet_mmu_1ghz,synth_cells,43829
+minuet_mmu_1ghz,timed_endpoints,38059
+minuet_mmu_1ghz,wire_length_um,429393
 minuet_mmu_b0,bench_hit_translations_per_cycle,4
 minuet_mmu_b0,bench_unified_hit_latency,7
 minuet_mmu_b0,bench_utlb_hit_latency,4
