@@ -9,27 +9,27 @@ revisions have the same function, clocks, resets, scan chains and pins, apart
 from the L2 group's position. The pins and their behaviour are given in the
 interface specification.
 
-These notes describe A0 and B0 as released in 1.2 and 1.3, and the 1 GHz grade
-of release 1.3 in a section of its own (1 GHz speed grade). Release 1.2 is
-release 1.1 with logic cells of each
-revision swapped in place to slower threshold-voltage flavours of themselves,
-which cuts the standard-cell leakage. No cell moved and no wire changed, and
-the clock tree, registers and clock gates kept their cells, so the outline,
-pins, abstract, scan chains and clock tree are those of 1.1.
+These notes describe A0, B0 and the 1 GHz grade of release 1.5, which lays
+every level out again from the RTL of commit 9ca1702: the flow's layout (B0 by
+its ECO on A0's), a swap of logic cells to slower threshold-voltage flavours of
+themselves at a setup guard, and islands of spare cells. The grade has a
+section of its own (1 GHz speed grade).
 
-Every figure below comes from the whole sign-off runs of 1.2 (a0-1.2 and
-b0-1.2, without the release bars, on the layouts of commit 2b8a1ed) or from the
-project's own scripts and views on the same layouts, unless another run is
-named. Later commits built the same final DEF and netlist. Both revisions are
-signed off (SIGNOFF PASS, also at the release bars from a clean checkout of
-commit 6dcba95). Where a figure is still that of an earlier release, the text
-says so.
+The figures of the views, resets, CONTROL and spare cells, and of the clock
+insertion, come from the whole sign-off runs a0-1.5, b0-1.5 and 1ghz-1.5 and
+the own scripts on the layouts of release 1.5. The tables of port figures,
+slack, IR drop, power and leakage further down, and the sections on the B0 ECO
+and the grade, still give the figures of release 1.2 (a0-1.2 and b0-1.2 on the
+layouts of commit 2b8a1ed) and 1.3 (1ghz-1.3), and say so; the release 1.5
+port tables are in ``runs/views_ports_*_1.5.txt`` and its sign-off figures in
+``runs/signoff.csv`` and the release 1.5 run record.
 
 Views
 -----
 
-``make views`` (A0) and ``make views-b0`` (B0) write the views of a revision
-into ``build/minuet_mmu_a0_1.2/views`` and ``build/minuet_mmu_b0_1.2/views``,
+``make views`` (A0), ``make views-b0`` (B0) and ``make views-1ghz`` (the grade)
+write the views of a level into ``build/minuet_mmu_a0_1.5/views``,
+``build/minuet_mmu_b0_1.5/views`` and ``build/minuet_mmu_1ghz_1.5/views``,
 and read each one back before they end. ``make views-cases`` shows that the
 read-back, the leakage step, the widening and the port table catch nine bad
 inputs. None of them is
@@ -62,8 +62,9 @@ committed.
      - The constraints of each mode as the revision was signed off (B0: A0's
        with ``eco/func_b0.patch`` applied).
    * - database
-     - ``build/minuet_mmu_a0_1.2/finish.odb`` and
-       ``build/minuet_mmu_b0_1.2/finish.odb``.
+     - ``build/minuet_mmu_a0_1.5/finish.odb``,
+       ``build/minuet_mmu_b0_1.5/finish.odb`` and
+       ``build/minuet_mmu_1ghz_1.5/finish.odb``.
 
 The timing models carry the block's 5% OCV in their checks but not in their
 delay arcs, so the core applies its own derate to them. They have no arcs from
@@ -1255,17 +1256,11 @@ worst slack of each group, model and sign-off, in ps:
      - 60.5 / 64.1
 
 
-Release 1.4 (in progress): CONTROL and spare cells
---------------------------------------------------
-
-Release 1.4 is not released; the figures here are those of the release 1.4
-run record, on the layouts of commits e2278d1 (A0, the grade) and 4555980
-(B0). They are given so that system software and the core's ECO planning can
-start from them.
+CONTROL and spare cells
+-----------------------
 
 CONTROL, for system software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
 CONTROL (0x01C, the interface, CONTROL) turns off the two speculative units.
 Both reset to on.
 
@@ -1288,88 +1283,32 @@ Both reset to on.
 Spare cells
 ~~~~~~~~~~~
 
-Each 1.4 layout carries 372 spare cells in twelve sets of 29 gates (4 INVx2,
+Each 1.5 layout carries 372 spare cells in twelve sets of 29 gates (4 INVx2,
 3 NAND2x1, 5 NOR2x1, 2 each of AND2x2, OR2x2, AND3x1, AND4x1, AO21x1, AO22x1
 and BUFx4, 1 each of OR3x1, AOI21x1 and OAI21x1) and 2 SDFHx1, all RVT,
 named ``spare_<island>_<cell>_<n>``, with 81 tie cells of up to 12 inputs
-each (``spare_<island>_tie_<n>``). The islands and what CONTROL left
-(``runs/spares_a0_1.4.txt`` and ``runs/spares_1ghz_1.4.txt``, written by
-scripts/picture_spares.py; B0 is A0's):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Island (sets)
-     - Placed
-     - Used on A0 and B0
-     - Left on A0 and B0
-     - Used on the grade
-     - Left on the grade
-   * - ahb, AHB slave (3)
-     - 93
-     - 23
-     - 70
-     - 22
-     - 71
-   * - command, command path (2)
-     - 62
-     - 3
-     - 59
-     - 5
-     - 57
-   * - loader (1)
-     - 31
-     - 5
-     - 26
-     - 4
-     - 27
-   * - miss, miss unit (1)
-     - 31
-     - 8
-     - 23
-     - 13
-     - 18
-   * - walker (1)
-     - 31
-     - 6
-     - 25
-     - 3
-     - 28
-   * - lane0 to lane3 (1 each)
-     - 124
-     - 0
-     - 124
-     - 0
-     - 124
-   * - total
-     - 372
-     - 45
-     - 327
-     - 47
-     - 325
-
-Left by cell on A0 and B0 (``control_eco.log``): 54 NOR2x1, 40 INVx2, 34
-NAND2x1, 22 each of AO22x1, BUFx4 and SDFHx1, 21 each of AND2x2 and OR2x2,
-20 AND4x1, 19 AO21x1, 18 AND3x1, 12 each of AOI21x1 and OAI21x1, 10 OR3x1.
-The grade has two INVx2 fewer (38): it reads two command-state bits through
-spare inverters.
+each (``spare_<island>_tie_<n>``). None is used. By island
+(``runs/spares_a0_1.5.txt``, written by scripts/picture_spares.py; B0 and the
+grade place the same): ahb, the AHB slave, 93 in three sets; command, the
+command path, 62 in two; loader, miss, walker and each of the four lanes, 31.
 
 The spare flops hang on ungated leaves of ``fab_clk`` (ahb) or ``clk`` (the
 others) that drive flops alone and whose registers had 40 ps of setup and
 20 ps of hold slack before the spares, at most two to a leaf where another
-leaf has room; data, scan input and scan enable are tied low. On the grade
-the lane islands' flops hang on leaves outside the lanes, up to 83 um from
-their driver, since no lane leaf has that slack; lane 0's two break sign-off's
-clock slew limit at TT (60.97 ps against 60 ps), which keeps the grade 1.4
-from sign-off. B0's spare flops are on A0's
-leaves but for two of the command island. The leaf of each spare flop is in
-``spare_leaves.txt`` of each base's build folder. The unused ones are in no
-scan chain. The CONTROL flops are both in chain 7 on A0 and B0 (474 flops) and
-in chain 16 on the grade (474 flops), each in front of the chain flop nearest
-to it on its own leaf.
+leaf has room; data, scan input and scan enable are tied low. Where that leaf's
+driver is over 60 um from the island, the island's flops are clocked through a
+spare BUFx12f of their own (``spare_<island>_clkbuf``), tapped from the nearest
+pin of a register leaf whose arrival keeps the clock's spread within 75 ps at
+SS; that is the case for the four lane islands of the grade, whose lane leaves
+have under 40 ps of setup slack. B0's spare flops are on A0's leaves. The leaf
+of each spare flop is in ``spare_leaves.txt`` of each level's build folder. The
+spare flops are in no scan chain.
 
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps below are those by which release 1.4 made CONTROL in metal; their
+scripts run at commit d091af7 and would need their make rules brought back.
 
 1. Write the RTL change, and as ``eco/control_patch.sv`` does, a patch module:
    the new next state of each register it touches from the net on that

@@ -1,49 +1,67 @@
-Minuet-MMU release 1.3
+Minuet-MMU release 1.5
 ======================
 
-Release 1.3 delivers three variants of the Minuet-MMU hard block to core
+Release 1.5 delivers three variants of the Minuet-MMU hard block to core
 integration: A0 with the base port budgets, B0, the timing ECO on the routed
 A0 that moves the L2 port to the east end of the north edge for the core's B0
 floorplan and meets the B0 request and response budgets, and the 1 GHz speed
-grade of B0. A0 and B0 are those of release 1.2, and rebuild byte for byte.
+grade of B0. It repairs three faults of the RTL and lays every level out again
+from the repaired RTL, with the threshold-voltage swap of release 1.2 and the
+spare cells of release 1.4 as steps of the flow.
 
-Release 1.4 (in progress, not released)
----------------------------------------
-
-Release 1.4 adds spare cells to A0 1.2, B0 1.2 and the grade 1.3, and the
-CONTROL register (0x01C, the interface, CONTROL) as a metal-only change on them.
-It is the RTL's first change since release 1.1 (``eco/rtl_1.4.patch``).
-Releases 1.0 to 1.3 still rebuild byte for byte: their checksums held in a
-clean checkout after the RTL change (clean-1.4a), and again on a new machine
-(clean-1.4c). The state, from the release 1.4 run record, on the layouts of
-commit e2278d1 (A0, the grade) and 4555980 (B0):
-
-- A0 1.4: SIGNOFF PASS in a whole run (a0-1.4d, 30 passed), setup +21.7 ps,
-  hold +13.5 ps, 38.84 mW; own scripts passed.
-- B0 1.4: SIGNOFF PASS in a whole run (b0-1.4e, 30 passed), setup +20.5 ps,
-  hold +13.5 ps, 38.95 mW, ``frozen_changed_pct`` 0.896% against A0 1.4
-  (two spare flops listed under its frozen exceptions, with the reason); own
-  scripts passed.
-- The grade 1.4: own timing +10.8 ps at SS (guard 10), paths through the
-  change 18.9 ps (guard 15); its whole run (1ghz-1.4e) FAILS ``clocks``:
-  clock slew 60.97 ps at TT against 60 ps at two lane spare flops, so
-  ``make signoff`` fails.
-- Bases and changes EQUIVALENT to the released and the new RTL;
-  ``eco/release_1.4.sha256`` holds the 1.4 checksums; views rebuilt and read
-  back.
-- Not made: a clean-checkout release run of these layouts.
-
-Misses listed for release 1.4:
-
-- The grade's lane spare flops hang on leaves 70 to 83 um away, since no lane
-  leaf has the 40 ps of setup slack that the spare rule asks, and two of them
-  break the clock slew limit at TT by 0.97 ps.
-- The grade's change leaves 0.8 ps over the plan's own 10 ps guard.
-- The mapping rule's reach, 80 um, is not derived per endpoint.
-- No proof that the change with CONTROL at 0 equals the release (T-18).
-
-Changes from release 1.2
+Changes from release 1.4
 ------------------------
+
+- INVLPG (sideband or AHB) and a page fault, from a lane or the miss unit,
+  drop every micro-TLB and stager entry of the page's 4 MB region, so every
+  4 KB piece of a 4 MB page goes with it. Before, only the piece of the
+  address was dropped, and a remapped 4 MB page kept reaching its old frame.
+- With CR0.PE 0 no access through CS is refused for its type. Before, every
+  real-mode store through CS faulted with GP_ACCESS.
+- The AHB slave takes both resets from synchronisers whose second stage has no
+  asynchronous set, so its flops see a reset at an edge, all alike; the
+  fabric side loads the command word at the end of the data phase's first
+  cycle and raises the request one edge later. The interface's reset rules
+  follow (Resets alone).
+- Every level is laid out again from the RTL; CONTROL is an ordinary register.
+  The spare cells stay, and the grade's lane islands clock their spare flops
+  through a spare BUFx12f each.
+
+State of release 1.5, from its run record (layouts of the RTL of commit
+9ca1702, flow of commit 0c62aea, checksums in ``eco/release_1.5.sha256``):
+
+- A0 1.5: SIGNOFF PASS in a whole run (a0-1.5, 30 passed), setup +25.5 ps at
+  SS, hold +11.9 ps at FF, 38.49 mW; own scripts passed.
+- B0 1.5: SIGNOFF PASS (b0-1.5, 30 passed), +26.1 / +12.1 ps, 38.61 mW,
+  ``frozen_changed_pct`` 1.70% against A0 1.5; own scripts passed.
+- The grade 1.5: SIGNOFF PASS (1ghz-1.5, 30 passed), +13.1 / +11.5 ps,
+  44.90 mW; own scripts passed, own timing +11.5 ps at SS (guard 10).
+- The equivalence checker proves each final netlist equal to the RTL.
+- Not made yet: a clean-checkout ``make signoff SIGNOFF_FLAGS=--release``.
+
+Misses listed for release 1.5:
+
+- Mutant 20 of the default draw (bit 3 of the stager's clear mask) survives:
+  the fault broadcast drops the same entries before any later request looks
+  up, so no test can tell it apart.
+- B0's ECO repairs against its estimate and added 393 cells where A0's
+  extraction showed the B0 budgets met away from the moved L2 paths.
+- The grade's spare clock buffers are placed by a 30 ps delay figure, below
+  what was measured; the own skew check (77.7 ps against 80 ps) holds them.
+
+
+Release 1.4, not closed
+-----------------------
+
+Release 1.4 added spare cells to A0 1.2, B0 1.2 and the grade 1.3, and CONTROL
+as a metal-only change on them. A0 1.4 and B0 1.4 passed whole sign-offs; the
+grade 1.4 failed the clock slew limit at TT at two lane spare flops (60.97 ps
+against 60 ps), and the release was never closed. Release 1.5 keeps CONTROL in
+the RTL and the spare cells, and replaces 1.4. The release 1.4 run record gives
+its runs.
+
+Release 1.3 changes from release 1.2
+------------------------------------
 
 Release 1.3 adds the grade and changes no function. The grade is a layout of
 its own from the release 1.1 RTL (commit 416e3cd) in B0's floorplan, with
@@ -284,24 +302,22 @@ for comparison.
 Contents
 --------
 
-- RTL (release 1.1 frozen at commit 416e3cd; release 1.0 at 67f0b94, which
-  ``eco/rtl_1.1.patch`` gives back), testbench, reference model and protocol
+- RTL (release 1.5 at commit 9ca1702), testbench, reference model and protocol
   models.
-- Constraints by mode, the synthesis script, the layout stages in ``flow/`` and
-  the ECO stages in ``eco/``, which rebuild both 1.0 databases and the 1.1
-  functional ECO on each with ``make signoff`` from a clean checkout.
+- Constraints by mode, the synthesis script, the layout stages in ``flow/``,
+  the B0 ECO, the swap and the spare stages in ``eco/``, which build every
+  level with ``make signoff`` from a clean checkout. The scripts and patches of
+  releases 1.0 to 1.4 that 1.5 no longer needs stay in ``eco/``, ``grade/`` and
+  ``signoff/``, outside the build; they run at commit d091af7.
 - Sign-off configurations of A0 (``signoff/minuet_mmu.toml``), B0
-  (``signoff/minuet_mmu_b0.toml``, with ``minuet_mmu_b0_swap.toml`` for the
-  frozen check of its swap) and the 1 GHz grade
+  (``signoff/minuet_mmu_b0.toml``) and the 1 GHz grade
   (``signoff/minuet_mmu_1ghz.toml``), with the locked limits.
-- The grade's make rules, settings, netlist edit and checksums in ``grade/``.
-- The hand-off views of the 1.2 layouts and the grade, built by ``make views
-  views-b0 views-1ghz``: GDS,
-  DEF, LEF abstract, netlists, SPEF and Liberty with leakage at SS, TT and FF,
-  and the SDC of each mode. The
-  integration notes describe them.
-- The B0 ECO script, the 1.1 functional ECO script, the 1.2 swap, and their
-  changed-cell counts.
+- The grade's make rules, settings and netlist edit in ``grade/``.
+- The hand-off views of the 1.5 levels, built by ``make views views-b0
+  views-1ghz``: GDS, DEF, LEF abstract, netlists, SPEF and Liberty with leakage
+  at SS, TT and FF, and the SDC of each mode. The integration notes describe
+  them.
+- The checksums of the 1.5 final DEF and netlists (``eco/release_1.5.sha256``).
 
 Figures of the release 1.0 run
 ------------------------------
@@ -372,6 +388,18 @@ Known limitations
   ``sb_cmd_valid``.
 - The minimum reset lengths (``rst_n`` 2 ``clk`` edges, ``fab_rst_n`` 3
   ``fab_clk`` edges) are requirements on the system.
+- A page event (INVLPG or a fault) drops every micro-TLB and stager entry of
+  its page's 4 MB region, not only the page's own, and the unified TLB clears
+  the whole set of the page.
+- Every AHB access to a core-domain register takes one wait state more than in
+  release 1.4: the slave takes the command word at the end of the data phase's
+  first cycle and raises its request at the next edge.
+- A fabric reset that falls within a setup time of the edge at which the slave
+  takes a command word may let that command go ahead with the ``hwdata`` of
+  that edge. Where the master's ``hwdata`` is cleared by the same pin, that
+  word can be part old and part cleared if the master's reset reaches
+  ``hwdata`` sooner than the pin reaches the slave's first synchroniser stage.
+  No timing model bounds that race.
 
 Listed misses
 -------------

@@ -640,3 +640,43 @@ is the placed standard-cell area without macros.
      - 0
      - 8,173
      - `2026-12-23 release 1.4 <2026-12-23-release-1.4.rst>`_
+   * - a0-1.5
+     - 9ca1702 (RTL), 18567ee (flow)
+     - whole sign-off of A0 1.5: SIGNOFF PASS, 30 passed
+     - +25.5
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 8,010
+     - `2026-12-24 release 1.5 <2026-12-24-release-1.5.rst>`_
+   * - b0-1.5
+     - 9ca1702, 18567ee
+     - whole sign-off of B0 1.5: SIGNOFF PASS, 30 passed, 1.70% changed against A0 1.5
+     - +26.1
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 8,046
+     - `2026-12-24 release 1.5 <2026-12-24-release-1.5.rst>`_
+   * - 1ghz-1.5a
+     - 9ca1702, 18567ee
+     - whole sign-off of the grade 1.5: FAIL, 29 passed (structure); not recorded
+     - +13.9
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 8,002
+     - `2026-12-24 release 1.5 <2026-12-24-release-1.5.rst>`_
+   * - 1ghz-1.5
+     - 9ca1702, 0c62aea
+     - whole sign-off of the grade 1.5: SIGNOFF PASS, 30 passed
+     - +13.1
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 8,003
+     - `2026-12-24 release 1.5 <2026-12-24-release-1.5.rst>`_

@@ -84,9 +84,9 @@ def widen(text, clock_delay, arrivals):
                 # Every minimum input delay is 0, so an input's early arrival behind its clock's is its driver's delay.
                 if pin not in arrivals:
                     raise Fault(f"no arrival at pin {pin}")
-                input_delay[pin] = arrivals[pin] - clock_delay[clock]
-                if input_delay[pin] < 0:
-                    raise Fault(f"pin {pin} arrives {-input_delay[pin]:.2f} ps before its clock")
+                # An input whose driver is faster than its clock's (scan_in[18] of A0 1.5, by 0.32 ps) keeps the
+                # model's own check, which is never lowered; the port table then holds the model to sign-off.
+                input_delay[pin] = max(0.0, arrivals[pin] - clock_delay[clock])
                 tables, shift, key = ("rise_constraint", "fall_constraint"), input_delay[pin], "hold checks"
         if tables:
             counts[key] += 1
