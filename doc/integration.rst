@@ -302,14 +302,13 @@ ahead of its own registers at the block's ports. The mean is taken over the
 rising-edge registers of the clock (the SRAMs aside), each midway between its
 early and late arrival, with the constraints' BUFx8 driver at the pin, and the
 earliest and latest registers are measured in the same way. The figures come
-from ``make clock-insertion SKEW_BUILD=build/minuet_mmu_a0_1.2
-SIGNOFF_OUT=build/signoff_a0_12`` and the same for B0 with
-``build/minuet_mmu_b0_1.2`` and ``build/signoff_b0_12``, on the 1.2 layouts
-with the parasitics of runs a0-1.2 and b0-1.2. They equal those of 1.1, and
-the means agree with the clock arrivals that both runs count the budgets
-from. The target stops
-without a figure where the parasitics miss a clock net, or where its mean
-differs from the reference that sign-off counts the budgets from.
+from ``make clock-insertion SKEW_BUILD=build/minuet_mmu_a0_1.5
+SIGNOFF_OUT=build/signoff_a0`` and the same for B0 with
+``build/minuet_mmu_b0_1.5`` and ``build/signoff_b0``, on the 1.5 layouts with
+the parasitics of runs a0-1.5 and b0-1.5, over 8,966 ``clk`` and 135
+``fab_clk`` registers. The target stops without a figure where the parasitics
+miss a clock net, or where its mean differs from the reference that sign-off
+counts the budgets from.
 
 .. list-table::
    :header-rows: 1
@@ -320,35 +319,35 @@ differs from the reference that sign-off counts the budgets from.
      - B0 mean (ps)
      - B0 registers (ps)
    * - ``clk``, SS
-     - 231.0
-     - 221.0 to 244.8
-     - 231.6
-     - 221.1 to 246.4
+     - 226.5
+     - 214.9 to 241.4
+     - 226.5
+     - 214.9 to 244.3
    * - ``clk``, TT
-     - 172.3
-     - 163.0 to 183.9
-     - 172.7
-     - 163.1 to 184.1
+     - 169.6
+     - 160.3 to 181.9
+     - 169.6
+     - 160.3 to 182.0
    * - ``clk``, FF
-     - 139.8
-     - 130.8 to 151.5
-     - 140.1
-     - 130.8 to 151.6
+     - 138.2
+     - 129.5 to 150.6
+     - 138.2
+     - 129.5 to 150.7
    * - ``fab_clk``, SS
-     - 161.8
-     - 158.4 to 167.5
-     - 161.8
-     - 158.4 to 167.5
+     - 147.9
+     - 144.3 to 150.8
+     - 147.9
+     - 144.3 to 150.8
    * - ``fab_clk``, TT
-     - 124.3
-     - 122.9 to 125.3
-     - 124.3
-     - 122.9 to 125.3
+     - 111.2
+     - 108.9 to 114.0
+     - 111.2
+     - 108.9 to 114.0
    * - ``fab_clk``, FF
-     - 103.3
-     - 100.1 to 104.5
-     - 103.3
-     - 100.2 to 104.5
+     - 90.7
+     - 87.6 to 93.5
+     - 90.7
+     - 87.6 to 93.5
 
 Timing models
 ~~~~~~~~~~~~~
