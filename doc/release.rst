@@ -1,7 +1,7 @@
 Minuet-MMU release 1.5
 ======================
 
-Release 1.5 delivers three variants of the Minuet-MMU hard block to core
+Release 1.5 is signed off. It delivers three variants of the Minuet-MMU hard block to core
 integration: A0 with the base port budgets, B0, the timing ECO on the routed
 A0 that moves the L2 port to the east end of the north edge for the core's B0
 floorplan and meets the B0 request and response budgets, and the 1 GHz speed
@@ -37,7 +37,10 @@ State of release 1.5, from its run record (layouts of the RTL of commit
 - The grade 1.5: SIGNOFF PASS (1ghz-1.5, 30 passed), +13.1 / +11.5 ps,
   44.90 mW; own scripts passed, own timing +11.5 ps at SS (guard 10).
 - The equivalence checker proves each final netlist equal to the RTL.
-- Not made yet: a clean-checkout ``make signoff SIGNOFF_FLAGS=--release``.
+- A clean checkout of commit c4de892, ``make signoff SIGNOFF_FLAGS=--release``
+  (clean-1.5): SIGNOFF PASS at the release bars on all three levels (31 passed
+  each), own scripts passed, the three netlists EQUIVALENT, every 1.5 checksum
+  held.
 
 Misses listed for release 1.5:
 

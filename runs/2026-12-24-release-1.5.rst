@@ -302,6 +302,18 @@ A0 62.5 and 66.0 ps at SS, 44.3 and 48.7 ps at FF; B0 64.6 and 66.0, 44.2 and
 48.7 ps. The grade passed: 73.1 and 77.7 ps at SS, 45.6 and 49.3 ps at FF;
 own timing +11.5 ps at SS (guard 10), hold +11.5 ps at FF.
 
+Clean checkout
+--------------
+
+A clone of commit c4de892 with an empty build folder (clean-1.5), ``make -j3
+signoff THREADS=4 ROUTE_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release``: the
+three levels rebuilt with every checksum of ``eco/release_1.5.sha256``, SIGNOFF
+PASS at the release bars on A0 1.5, B0 1.5 and the grade 1.5 (31 passed each,
+the record check among them), every own script passed, the swaps' checks
+passed, and the three final netlists EQUIVALENT; ``signoff: A0 1.5, B0 1.5 and
+the 1 GHz grade 1.5 signed off; own scripts passed``. CI (``.ci/run`` in a
+clone of c4de892 with no HOME) passed 17 steps.
+
 Not done, and weaknesses
 ------------------------
 

@@ -680,3 +680,13 @@ is the placed standard-cell area without macros.
      - 0
      - 8,003
      - `2026-12-24 release 1.5 <2026-12-24-release-1.5.rst>`_
+   * - clean-1.5
+     - c4de892
+     - clean checkout, make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS on A0 1.5, B0 1.5 and the grade 1.5 (31 passed each), own scripts passed, EQUIVALENT, checksums held
+     - +13.1 (grade)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 8,003
+     - `2026-12-24 release 1.5 <2026-12-24-release-1.5.rst>`_

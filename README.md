@@ -23,8 +23,9 @@ at its setup guard and carries islands of spare cells for changes in metal.
 
 ## Status
 
-**Release 1.5: A0 1.5 and B0 1.5 are signed off (whole runs, SIGNOFF PASS) with every own script passed; the grade
-1.5 is signed off too (whole run, SIGNOFF PASS) with every own script passed.** Release 1.5 repairs three faults of the RTL and lays every level out again from it (commit
+**Release 1.5 is signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit c4de892 gave
+SIGNOFF PASS at the release bars on A0 1.5, B0 1.5 and the grade 1.5 (31 passed each), every own script passed, the
+three final netlists were proved equal to the RTL and every checksum held.** Release 1.5 repairs three faults of the RTL and lays every level out again from it (commit
 9ca1702, layouts built by the flow of commit 0c62aea; checksums in `eco/release_1.5.sha256`). The figures come from
 the [release 1.5 run record](runs/2026-12-24-release-1.5.rst), the whole runs a0-1.5, b0-1.5 and 1ghz-1.5 recorded in
 [runs/signoff.csv](runs/signoff.csv), and the own scripts on the same layouts.
@@ -61,8 +62,7 @@ the [release 1.5 run record](runs/2026-12-24-release-1.5.rst), the whole runs a0
 | --- | --- | --- |
 | ![Spares A0 1.5](runs/spares_a0_1.5.png) | ![Spares B0 1.5](runs/spares_b0_1.5.png) | ![Spares grade 1.5](runs/spares_1ghz_1.5.png) |
 
-Open: a `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of these layouts (see the release note for its
-state); the integration notes' port, slack, power and leakage tables, which are still those of releases 1.2 and 1.3
+Open: the integration notes' port, slack, power and leakage tables, which are still those of releases 1.2 and 1.3
 (the 1.5 port tables are in `runs/views_ports_*_1.5.txt`); the listed misses of the [release note](doc/release.rst).
 
 ## Earlier releases
