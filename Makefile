@@ -113,9 +113,14 @@ layout: $(BUILD)/finish.def $(BUILD)/finish.gds
 .PHONY: picture-route
 picture-route: $(BUILD)/finish.png
 
+# $(call route_picture,FOLDER): FOLDER/finish.png from FOLDER/finish.def.
+define route_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/finish.def PICTURE_PNG=$(1)/finish.png PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  openroad -threads $(THREADS) -exit scripts/picture.tcl > $(1)/picture_route.log 2>&1 || { tail -5 $(1)/picture_route.log; exit 1; }
+endef
+
 $(BUILD)/finish.png: $(BUILD)/finish.def scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  openroad -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/picture_route.log 2>&1 || { tail -5 $(BUILD)/picture_route.log; exit 1; }
+	$(call route_picture,$(BUILD))
 
 # CHECKS
 # Constraints and taps of the placed design in every mode and corner.

@@ -80,5 +80,4 @@ swap-checks:
 release-pictures: $(foreach folder,$(LEVELS_15),$(folder)/finish.png)
 
 $(foreach folder,$(LEVELS_15),$(folder)/finish.png): %/finish.png: %/finish.def scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$*/finish.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  openroad -threads $(THREADS) -exit scripts/picture.tcl > $*/picture_route.log 2>&1 || { tail -5 $*/picture_route.log; exit 1; }
+	$(call route_picture,$*)

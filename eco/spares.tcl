@@ -308,12 +308,21 @@ proc mapped_leaf {inst clock} {
   puts "spares: [$inst getName] cannot take its mapped leaf $name, which does not qualify here"
   return ""
 }
+# A cell's centre, and its Manhattan distance from a point.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc inst_distance {inst x y} {
+  lassign [inst_centre $inst] cx cy
+  return [expr {abs($cx - $x) + abs($cy - $y)}]
+}
+
 # The distance from a leaf's driver.
 proc leaf_distance {net x y} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      return [inst_distance [$iterm getInst] $x $y]
     }
   }
   return 0
@@ -377,8 +386,7 @@ proc clock_tap {clock x y} {
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set box [[$iterm getInst] getBBox]
-      set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      set d [inst_distance [$iterm getInst] $x $y]
       if {$d >= $best_distance} continue
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {[llength $pin] != 1} continue
@@ -401,9 +409,7 @@ proc clock_tap {clock x y} {
 # Each island's inputs are shared among tie cells of at most spare_tie_fanout pins each. A flop's clock goes to the
 # nearest leaf of the island's clock instead.
 proc leaf_for {inst clock} {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [inst_centre $inst] x y
   set leaf [mapped_leaf $inst $clock]
   if {$leaf ne ""} {
     return [list $leaf [leaf_distance $leaf $x $y]]
@@ -411,9 +417,9 @@ proc leaf_for {inst clock} {
   return [nearest_leaf $clock $x $y]
 }
 
-proc hang_on_leaf {inst iterm leaf distance} {
+proc hang_on_leaf {inst iterm leaf distance {from "its driver"}} {
   dict set ::spare_leaves [$inst getName] [$leaf getName]
-  puts [format "spares: %s on %s, %.1f um from its driver" [$inst getName] [$leaf getName] [expr {double($distance) / $::dbu}]]
+  puts [format "spares: %s on %s, %.1f um from %s" [$inst getName] [$leaf getName] [expr {double($distance) / $::dbu}] $from]
   $iterm connect $leaf
   dict set ::clock_nets [$leaf getName] $leaf
 }
@@ -438,20 +444,15 @@ proc tie_inputs {island clock insts cx cy} {
     if {$distance > $::spare_clock_wire * $::dbu} {
       dict incr ::leaf_flops [$leaf getName] -1
       set buffer [add_cell spare_${island}_clkbuf $::spare_clock_buffer $cx $cy]
-      set bbox [$buffer getBBox]
       set tap [mapped_leaf $buffer $clock]
       if {$tap ne ""} {
         set wire 0
       } else {
-        lassign [clock_tap $clock [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]] tap wire
+        lassign [clock_tap $clock {*}[inst_centre $buffer]] tap wire
       }
       foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
-          dict set ::spare_leaves [$buffer getName] [$tap getName]
-          puts [format "spares: %s on %s, %.1f um from its nearest pin" [$buffer getName] [$tap getName] \
-            [expr {double($wire) / $::dbu}]]
-          $iterm connect $tap
-          dict set ::clock_nets [$tap getName] $tap
+          hang_on_leaf $buffer $iterm $tap $wire "its nearest pin"
         }
       }
       set net [odb::dbNet_create $::block spare_${island}_clk]
