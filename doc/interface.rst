@@ -851,22 +851,32 @@ reset, and the rules that each accepted request and command gets one response
 hold between core resets. The L2 queue takes no request at an edge at which
 ``rst_n`` is low.
 
-A fabric reset clears INSPECT_INDEX and INSPECT_DATA. Translation goes on.
-The AHB outputs show the reset's response from the fall of ``fab_rst_n``. The
+A fabric reset clears INSPECT_INDEX and INSPECT_DATA. Translation goes on. The
+AHB outputs show the reset's response from the fall of ``fab_rst_n``. The
 slave's registers take the reset at the first ``fab_clk`` edge after the fall,
 or at the second if the pin falls within a setup time of the first, and all of
 them at the same edge. A core-domain access is handed to the core in its data
-phase: the slave takes the command word at the end of the data phase's first
-cycle and raises its crossing request at the next edge. A fabric reset that
-falls before the edge that takes the word drops the access. One that falls
-after it does not withdraw the request: the core completes the command and its
-result is dropped, although the data phase has already ended with the reset's
-OKAY. A pin that falls within a setup time of that edge may do either. A
-core-domain access taken after the reset waits until that handshake has
-returned to idle. No command is issued that the fabric did not send.
+phase. The slave takes the command word at the first edge of the data phase at
+which the handshake of the previous core-domain access has returned to idle,
+and raises its crossing request at the next edge. That edge ends the data
+phase's first cycle, except directly behind another core-domain access (a
+CONTROL read followed at once by a CONTROL write, for example), where it comes
+several ``fab_clk`` edges later. A fabric reset that falls before the edge that
+takes the word drops the access. One that falls after it does not withdraw the
+request: the core completes the command and its result is dropped, although the
+data phase has already ended with the reset's OKAY. A pin that falls within a
+setup time of that edge may do either. A core-domain access taken after the
+reset waits until that handshake has returned to idle. No command is issued
+that the fabric did not send.
 
-The slave takes ``rst_n`` in the same way, at the first or second ``fab_clk``
-edge after the pin falls, for its ERROR responses and STATUS bit 0.
+The slave takes ``rst_n`` in the same way, at the first ``fab_clk`` edge after
+the pin falls, or at the second if the pin falls within a setup time of the
+first. We call that edge T. An address phase taken at T is decoded before the
+reset, and one taken after T sees it until the release. A request that the
+slave raised up to T for an access that then gets the ERROR is withdrawn, and
+after its own reset the core takes no request until the slave has taken the
+reset, so such an access never executes. When the pin rises before T, T is
+also F1 (defined below).
 
 No port accepts a transfer while the logic behind it is in reset. The table
 gives what each port does with a transfer offered then. After a core reset the
@@ -913,12 +923,13 @@ transfer when the sender is reset.
      - ``l2_rsp_ready`` rises after edge 3. The first response is that of the
        first request offered after the release.
    * - AHB-Lite (``ahb_h*``)
-     - From the first ``fab_clk`` edge after ``rst_n`` falls (the second, if
-       the pin falls within a setup time of the first), an access to a
-       core-domain register gets the two-cycle ERROR, and so does one that is
-       still waiting for the core then. Such an access has no effect, before
-       or after the release. Fabric registers are served, and STATUS bit 0
-       reads 1 from that edge.
+     - An access to a core-domain register whose address phase is taken
+       after T gets the two-cycle ERROR. So do an access that acts in the
+       core taken at T and one that is still waiting for the core at T. Such
+       an access has no effect, before or after the release. A write of an
+       RO or a read of a WO core-domain register taken at T completes with
+       OKAY, as before the reset. Fabric registers are served, and STATUS
+       bit 0 reads 1 in a read taken after T and 0 in one taken at T.
      - From the fall of ``fab_rst_n``, at once, until edge R+2,
        ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. An address phase
        taken from the fall of the pin to R+1 gets this zero-wait OKAY and has
@@ -926,9 +937,10 @@ transfer when the sender is reset.
        edge with this OKAY, and a read then returns 0. A core-domain write
        whose word the slave took before the pin fell still executes (see
        above).
-     - After ``rst_n``, a core-domain access taken at F1 or F2 gets the
-       ERROR, one taken at F3 gets the ERROR or is served (the synchroniser
-       may miss F1), and one taken at F4 or later is served. STATUS bit 0
+     - After ``rst_n``, an access to a core-domain register taken after T
+       up to F2 gets the ERROR (at T, as in the previous column), one taken
+       at F3 gets the ERROR or is served (the synchroniser may miss F1), and
+       one taken at F4 or later is served. STATUS bit 0
        falls after F2 or F3 in the same way. After ``fab_rst_n``, the address
        phase taken at R+2 is served. A core-domain access waits until any
        command handed to the core before the reset has completed, and STATUS

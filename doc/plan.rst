@@ -494,6 +494,10 @@ Clocks and resets
      - ``fab_clk``
      - ``mmu_sync2``
      - qualifies the held response register
+   * - ``rst_n`` as the slave takes it
+     - ``clk``
+     - ``mmu_sync2``
+     - arms the core side after a core reset
 
 Each reset is asserted asynchronously at its pin and released through its own
 synchroniser. The behaviour of each reset alone is given in the interface
@@ -518,16 +522,22 @@ specification. The design provides it as follows.
   request flop is cleared only by the core reset, so a command handed to the
   core completes across a fabric reset, and a new one waits until the
   handshake is idle. The acknowledge and state flops take their own domain's
-  reset. After its own reset the core side takes a new command only once it
-  has seen the request low.
+  reset. The slave takes a core reset at a ``fab_clk`` edge that can come
+  after the core's release, and a request it raised up to that edge is then
+  ended with ERROR and withdrawn one edge later. After its own reset the core
+  side therefore takes a new command only once it has seen the slave's copy
+  of ``rst_n`` low and then high, through a synchroniser of its own, and the
+  request low after that. The slave's copy stays low for at least one
+  ``fab_clk`` cycle after the pin rises, longer than the core's release takes,
+  so the core side always sees it.
 - While the synchronised ``rst_n`` is asserted on ``fab_clk``, core-domain
   accesses end with the two-cycle ERROR.
 - From the fall of ``fab_rst_n``, through a synchroniser with the asynchronous
   set, ``ahb_hreadyout`` is forced high and ``ahb_hresp`` and ``ahb_hrdata``
-  low after their flops. The fabric side loads the held command at the end of
-  a core-domain data phase's first cycle, whatever the resets, and raises the
-  request one edge later only if the slave's own copy of each reset is still
-  high. A master reset by the same pin may drive its reset values from the
+  low after their flops. The fabric side loads the held command at the first
+  edge of a core-domain data phase at which the previous handshake is idle,
+  whatever the resets, and raises the request one edge later only if the
+  slave's own copy of each reset is still high. A master reset by the same pin may drive its reset values from the
   fall, and the slave's copy falls at the next edge, so a reset that falls in
   that first cycle stops the request before it can rise over such a word. The
   cost is one wait state on every core-domain access. The address-phase
@@ -1360,8 +1370,9 @@ valid is low, and it runs in two- and four-state simulation.
      - Invalidations swept over the cycles of a miss and a walk, and against a
        background walk.
    * - ``+test=resets``
-     - Each reset alone at random phases in mid-traffic, and the first access
-       after each release.
+     - Each reset alone at random phases in mid-traffic, the first access
+       after each release, and a minimum ``rst_n`` swept across the
+       ``fab_clk`` cycle after the slave takes an AHB command word.
    * - ``+test=ahb``
      - AHB-Lite protocol assertions, the register map and ERROR responses.
 

@@ -154,7 +154,7 @@ module minuet_mmu
   logic core_rst_n;          // rst_n on clk
   logic fab_sync_rst_n;      // fab_rst_n on fab_clk
   logic fab_edge_rst_n;      // fab_rst_n on fab_clk, asserted at an edge
-  logic core_rst_fab_n;      // rst_n on fab_clk, asserted at an edge
+  logic core_rst_fab_n;      // rst_n on fab_clk, asserted at an edge, also read by the AHB core side
 
   mmu_reset_sync u_core_reset (
     .clk        (clk),
@@ -743,6 +743,7 @@ module minuet_mmu
   mmu_ahb_core_side u_ahb_core_side (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .fabric_rst_n  (core_rst_fab_n),
     .scan_en       (scan_en),
     .cross_req     (cross_req),
     .cross_reg     (cross_reg),

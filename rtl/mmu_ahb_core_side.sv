@@ -2,6 +2,7 @@
 module mmu_ahb_core_side (
   input  logic         clk,
   input  logic         rst_n,            // synchronised core reset
+  input  logic         fabric_rst_n,     // core reset as the fabric side takes it, on fab_clk
   input  logic         scan_en,
 
   // CROSSING
@@ -26,6 +27,7 @@ module mmu_ahb_core_side (
 );
 
   logic req_sync;
+  logic fabric_reset_sync;
 
   mmu_sync2 u_req_sync (
     .clk (clk),
@@ -33,9 +35,18 @@ module mmu_ahb_core_side (
     .q   (req_sync)
   );
 
+  mmu_sync2 u_fabric_reset_sync (
+    .clk (clk),
+    .d   (fabric_rst_n),
+    .q   (fabric_reset_sync)
+  );
+
   // HANDSHAKE
-  // After a core reset a request that is already high may be one the fabric has ended with
-  // ERROR, so nothing is taken until the request has been seen low once.
+  // The fabric side takes a core reset at one of its own edges, which can come after this side's
+  // release, and a request it raises up to that edge is then ended with ERROR. So after a core reset
+  // nothing is taken until the fabric side has been seen in its reset and out of it, and the
+  // request has then been seen low.
+  logic fabric_seen_q;
   logic armed_q;
   logic take;
 
@@ -43,11 +54,16 @@ module mmu_ahb_core_side (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed_q   <= 1'b0;
-      cmd_valid <= 1'b0;
-      cross_ack <= 1'b0;
+      fabric_seen_q <= 1'b0;
+      armed_q       <= 1'b0;
+      cmd_valid     <= 1'b0;
+      cross_ack     <= 1'b0;
     end else begin
-      if (!req_sync) begin
+      if (!fabric_reset_sync) begin
+        fabric_seen_q <= 1'b1;
+      end
+
+      if (fabric_seen_q && fabric_reset_sync && !req_sync) begin
         armed_q <= 1'b1;
       end
 
