@@ -17,16 +17,19 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
-repair_hold_with_delay_cells -hold_margin $hold_margin
 
 # SCAN ENABLE
 # Case analysis holds scan_en in both modes, so the timer sees no edge on its
-# tree and the repairs above leave its slew alone. Sign-off limits that slew
-# all the same, so the tree is repaired once more with the port free.
+# tree and the repair above leaves its slew alone. Sign-off limits that slew
+# all the same, so the tree is repaired once more with the port free. That
+# repair buffers every net near its limit, the long rst_n net too, so it comes
+# before the timing repairs.
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $scan_enable_slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+repair_timing -setup -setup_margin $setup_margin
+repair_hold_with_delay_cells -hold_margin $hold_margin
 
 # LEGALISATION
 detailed_placement
