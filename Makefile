@@ -180,9 +180,9 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Release 1.5 is built from the RTL (eco/release.mk); each level is signed off in a whole run and held to the
-# project's own scripts. B0's whole run judges its ECO against A0 1.5. The equivalence checker proves each final
-# netlist equal to the RTL, the swapped layouts keep their guard, and the checksums of release 1.5 are compared. Every
+# Release 1.6 is built from the RTL (eco/release.mk); each level is signed off in a whole run and held to the
+# project's own scripts. B0's whole run judges its ECO against A0 1.6. The equivalence checker proves each final
+# netlist equal to the RTL, the swapped layouts keep their guard, and the checksums of release 1.6 are compared. Every
 # step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
 # the release bars (--release) need a run of their own after it.
 SIGNOFF_A0 := build/signoff_a0
@@ -191,20 +191,20 @@ SIGNOFF_1GHZ := build/signoff_1ghz
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: release-1.5
+signoff: release-1.6
 	@failed=""; \
 	signoff run $(CONFIG) --out $(SIGNOFF_A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed A0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-a0-1.5 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-a0-1.6 SIGNOFF_OUT=$(SIGNOFF_A0) || failed="$$failed A0-own-scripts"; \
 	signoff run $(B0_CONFIG) --out $(SIGNOFF_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed B0-signoff"; \
-	$(MAKE) --no-print-directory final-checks-b0-1.5 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-b0-1.6 SIGNOFF_OUT=$(SIGNOFF_B0) || failed="$$failed B0-own-scripts"; \
 	signoff run $(GRADE_CONFIG) --out $(SIGNOFF_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed 1GHz-signoff"; \
-	$(MAKE) --no-print-directory final-checks-1ghz-1.5 SIGNOFF_OUT=$(SIGNOFF_1GHZ) || failed="$$failed 1GHz-own-scripts"; \
+	$(MAKE) --no-print-directory final-checks-1ghz-1.6 SIGNOFF_OUT=$(SIGNOFF_1GHZ) || failed="$$failed 1GHz-own-scripts"; \
 	$(MAKE) --no-print-directory swap-checks || failed="$$failed swap-checks"; \
-	$(MAKE) --no-print-directory release-1.5-equiv || failed="$$failed equivalence"; \
-	$(MAKE) --no-print-directory release-1.5-check || failed="$$failed checksums"; \
+	$(MAKE) --no-print-directory release-1.6-equiv || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory release-1.6-check || failed="$$failed checksums"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: A0 1.5, B0 1.5 and the 1 GHz grade 1.5 signed off; own scripts passed"
+	echo "signoff: A0 1.6, B0 1.6 and the 1 GHz grade 1.6 signed off; own scripts passed"
 
 clean::
-	rm -rf $(BUILD) $(B0_BUILD) $(GRADE_BUILD) $(SWAPS) $(LEVELS_15) build/signoff build/signoff_bench $(SIGNOFF_A0) \
+	rm -rf $(BUILD) $(B0_BUILD) $(GRADE_BUILD) $(SWAPS) $(LEVELS_16) build/signoff build/signoff_bench $(SIGNOFF_A0) \
 	  $(SIGNOFF_B0) $(SIGNOFF_1GHZ)

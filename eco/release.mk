@@ -1,34 +1,34 @@
-# RELEASE 1.5
+# RELEASE 1.6
 # Included by the Makefile after eco/spare.mk. Every level is laid out from the RTL: A0 by the flow, B0 by the timing
 # ECO on A0's routed database, the grade by the flow at its own period in B0's floorplan. Each is then swapped to
-# slower flavours and given its spare cells. A0 1.5, B0 1.5 and the grade 1.5 are the spare stages' layouts.
-.PHONY: release-1.5 release-1.5-check release-1.5-equiv final-checks-a0-1.5 final-checks-b0-1.5 final-checks-1ghz-1.5
+# slower flavours and given its spare cells. A0 1.6, B0 1.6 and the grade 1.6 are the spare stages' layouts.
+.PHONY: release-1.6 release-1.6-check release-1.6-equiv final-checks-a0-1.6 final-checks-b0-1.6 final-checks-1ghz-1.6
 
-# B0 1.5 against A0 1.5, at the late-change limit.
-$(B0_15)/changed_from_a0.txt: $(A0_15)/finish.def $(B0_15)/finish.def eco/changed_cells.py
-	$(PYTHON) eco/changed_cells.py $(A0_15)/finish.def $(B0_15)/finish.def --max-pct $(ECO_MAX_PCT) \
-	  --list $(B0_15)/changed_from_a0.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+# B0 1.6 against A0 1.6, at the late-change limit.
+$(B0_16)/changed_from_a0.txt: $(A0_16)/finish.def $(B0_16)/finish.def eco/changed_cells.py
+	$(PYTHON) eco/changed_cells.py $(A0_16)/finish.def $(B0_16)/finish.def --max-pct $(ECO_MAX_PCT) \
+	  --list $(B0_16)/changed_from_a0.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
 SWAPS := $(A0_SWAP) $(B0_SWAP) $(GRADE_SWAP)
 
-release-1.5: $(BUILD)/synth.v $(B0_BUILD)/changed_cells.txt \
-  $(foreach folder,$(SWAPS) $(LEVELS_15),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/leakage.txt $(folder)/changed_cells.txt) \
-  $(foreach folder,$(SWAPS),$(folder)/swaps.png) $(B0_15)/changed_from_a0.txt spare-pictures
+release-1.6: $(BUILD)/synth.v $(B0_BUILD)/changed_cells.txt \
+  $(foreach folder,$(SWAPS) $(LEVELS_16),$(folder)/finish.gds $(folder)/vt_timing.txt $(folder)/leakage.txt $(folder)/changed_cells.txt) \
+  $(foreach folder,$(SWAPS),$(folder)/swaps.png) $(B0_16)/changed_from_a0.txt spare-pictures
 
 # CHECKSUMS
-# make release-1.5 must give every final DEF and netlist the checksums of the release (eco/release_1.5.sha256).
-release-1.5-check: $(foreach folder,$(LEVELS_15),$(folder)/finish.def $(folder)/finish.v)
-	grep -v "^#" eco/release_1.5.sha256 | (cd build && sha256sum --check --strict -)
-	@echo "release-1.5-check: the final DEF and netlist of every level have the checksums of release 1.5"
+# make release-1.6 must give every final DEF and netlist the checksums of the release (eco/release_1.6.sha256).
+release-1.6-check: $(foreach folder,$(LEVELS_16),$(folder)/finish.def $(folder)/finish.v)
+	grep -v "^#" eco/release_1.6.sha256 | (cd build && sha256sum --check --strict -)
+	@echo "release-1.6-check: the final DEF and netlist of every level have the checksums of release 1.6"
 
 # EQUIVALENCE
 # Each final netlist against the RTL, by the equivalence checker, beside sign-off's equiv and rtl checks.
-release-1.5-equiv: $(foreach folder,$(LEVELS_15),$(folder)/finish.v) $(BUILD)/synth.v $(GRADE_BUILD)/synth.v
-	$(call prove_equal,$(A0_15)/finish.v,$(BUILD)/synth_stages,$(A0_15)/equivalence_final)
-	$(call prove_equal,$(B0_15)/finish.v,$(BUILD)/synth_stages,$(B0_15)/equivalence_final)
-	$(call prove_equal,$(GRADE_15)/finish.v,$(GRADE_BUILD)/synth_stages,$(GRADE_15)/equivalence_final)
+release-1.6-equiv: $(foreach folder,$(LEVELS_16),$(folder)/finish.v) $(BUILD)/synth.v $(GRADE_BUILD)/synth.v
+	$(call prove_equal,$(A0_16)/finish.v,$(BUILD)/synth_stages,$(A0_16)/equivalence_final)
+	$(call prove_equal,$(B0_16)/finish.v,$(BUILD)/synth_stages,$(B0_16)/equivalence_final)
+	$(call prove_equal,$(GRADE_16)/finish.v,$(GRADE_BUILD)/synth_stages,$(GRADE_16)/equivalence_final)
 
 # OWN SCRIPTS ON A LEVEL
 # The scan shift through every chain of the routed netlist, the four-state reset run, utilisation, SLVT share, the
@@ -52,15 +52,15 @@ define level_own_checks
 	echo "own scripts on $(1): passed"
 endef
 
-final-checks-a0-1.5:
-	$(call level_own_checks,$(A0_15),,$(SIGNOFF_OUT))
+final-checks-a0-1.6:
+	$(call level_own_checks,$(A0_16),,$(SIGNOFF_OUT))
 
-final-checks-b0-1.5:
-	$(call level_own_checks,$(B0_15),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_15)/changed_from_a0.txt \
+final-checks-b0-1.6:
+	$(call level_own_checks,$(B0_16),--l2-east,$(SIGNOFF_OUT),$(MAKE) --no-print-directory $(B0_16)/changed_from_a0.txt \
 	  || failed="$$failed changed-from-A0";)
 
-final-checks-1ghz-1.5:
-	$(call level_own_checks,$(GRADE_15),--l2-east,$(SIGNOFF_OUT))
+final-checks-1ghz-1.6:
+	$(call level_own_checks,$(GRADE_16),--l2-east,$(SIGNOFF_OUT))
 
 # The swapped layouts, which the spares start from: their timing at the swap's guard, their leakage against the
 # layout before the swap, and that every change was a flavour swap in place.
@@ -77,7 +77,7 @@ swap-checks:
 # PICTURES
 # The routed layout of each level, as in runs/ (make release-pictures, then copied there by hand).
 .PHONY: release-pictures
-release-pictures: $(foreach folder,$(LEVELS_15),$(folder)/finish.png)
+release-pictures: $(foreach folder,$(LEVELS_16),$(folder)/finish.png)
 
-$(foreach folder,$(LEVELS_15),$(folder)/finish.png): %/finish.png: %/finish.def scripts/picture.tcl
+$(foreach folder,$(LEVELS_16),$(folder)/finish.png): %/finish.png: %/finish.def scripts/picture.tcl
 	$(call route_picture,$*)

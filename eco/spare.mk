@@ -2,10 +2,10 @@
 # Included by the Makefile after grade/grade.mk. Each level's last step (eco/spares.tcl) puts islands of spare cells
 # into its swapped layout, so that a later change can be made in metal alone. The plan (Spare cells and metal-only
 # changes) gives the reasons.
-A0_15 := build/$(TOP)_a0_1.5
-B0_15 := build/$(TOP)_b0_1.5
-GRADE_15 := build/$(TOP)_1ghz_1.5
-LEVELS_15 := $(A0_15) $(B0_15) $(GRADE_15)
+A0_16 := build/$(TOP)_a0_1.6
+B0_16 := build/$(TOP)_b0_1.6
+GRADE_16 := build/$(TOP)_1ghz_1.6
+LEVELS_16 := $(A0_16) $(B0_16) $(GRADE_16)
 
 SPARE_LIBERTY := $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(subst %,RVT,$(CELL_GROUPS)))
 SPARE_INPUTS := eco/spare_cells.tcl $(ECO_INPUTS)
@@ -82,12 +82,12 @@ $(1)/changed_cells.txt: $(1)/finish.def eco/changed_cells.py
 	@cat $$@
 endef
 
-$(eval $(call spare_rules,$(A0_15),$(A0_SWAP),$(FUNC_SDC),$(SPARE_MIN_SETUP)))
-$(eval $(call spare_rules,$(B0_15),$(B0_SWAP),$(B0_SDC),$(SPARE_MIN_SETUP),$(A0_15)/spare_leaves.txt))
-$(eval $(call spare_rules,$(GRADE_15),$(GRADE_SWAP),$(GRADE_SDC),$(SPARE_MIN_SETUP)))
+$(eval $(call spare_rules,$(A0_16),$(A0_SWAP),$(FUNC_SDC),$(SPARE_MIN_SETUP)))
+$(eval $(call spare_rules,$(B0_16),$(B0_SWAP),$(B0_SDC),$(SPARE_MIN_SETUP),$(A0_16)/spare_leaves.txt))
+$(eval $(call spare_rules,$(GRADE_16),$(GRADE_SWAP),$(GRADE_SDC),$(SPARE_MIN_SETUP)))
 
 # Every step of the grade runs at its period.
-$(GRADE_15)/%: export CLK_PERIOD_PS := $(GRADE_PERIOD)
+$(GRADE_16)/%: export CLK_PERIOD_PS := $(GRADE_PERIOD)
 
 # PICTURES
 # The spares of each level's final layout. No spare is used yet, so the list of used spares is empty.
@@ -97,23 +97,23 @@ $(SPARES_UNUSED):
 	@mkdir -p $(@D)
 	printf 'gate\tcell\tspare\tdistance_um\n' > $@
 
-spare-pictures: $(foreach folder,$(LEVELS_15),$(folder)/spares.png)
+spare-pictures: $(foreach folder,$(LEVELS_16),$(folder)/spares.png)
 
-$(foreach folder,$(LEVELS_15),$(folder)/spares.png): %/spares.png: %/finish.def $(SPARES_UNUSED) scripts/picture_spares.py scripts/picture_swaps.py
+$(foreach folder,$(LEVELS_16),$(folder)/spares.png): %/spares.png: %/finish.def $(SPARES_UNUSED) scripts/picture_spares.py scripts/picture_swaps.py
 	$(PYTHON) scripts/picture_spares.py $*/finish.def $(SPARES_UNUSED) $@ --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $*/spares.txt
 	@cat $*/spares.txt
 
 # Bad inputs of the spare picture: the swapped A0 layout, which has no spare cell, and a used spare in an island that
 # the layout does not have.
-SPARE_PICTURE_CASES := $(A0_15)/picture_cases
+SPARE_PICTURE_CASES := $(A0_16)/picture_cases
 
-picture-spares-cases: $(A0_SWAP)/finish.def $(A0_15)/finish.def $(SPARES_UNUSED)
+picture-spares-cases: $(A0_SWAP)/finish.def $(A0_16)/finish.def $(SPARES_UNUSED)
 	@mkdir -p $(SPARE_PICTURE_CASES)
 	! $(PYTHON) scripts/picture_spares.py $(A0_SWAP)/finish.def $(SPARES_UNUSED) $(SPARE_PICTURE_CASES)/no_spares.png \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(SPARE_PICTURE_CASES)/no_spares.log 2>&1
 	grep -q '^FAIL: .* has no spare cell' $(SPARE_PICTURE_CASES)/no_spares.log
 	{ cat $(SPARES_UNUSED); printf '_100_\tINVx2_ASAP7_75t_R\tspare_nowhere_invx2_0\t1.0\n'; } > $(SPARE_PICTURE_CASES)/unknown_spare.tsv
-	! $(PYTHON) scripts/picture_spares.py $(A0_15)/finish.def $(SPARE_PICTURE_CASES)/unknown_spare.tsv \
+	! $(PYTHON) scripts/picture_spares.py $(A0_16)/finish.def $(SPARE_PICTURE_CASES)/unknown_spare.tsv \
 	  $(SPARE_PICTURE_CASES)/unknown_spare.png --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(SPARE_PICTURE_CASES)/unknown_spare.log 2>&1
 	grep -q '^FAIL: 1 used spares of .* are not spare cells of ' $(SPARE_PICTURE_CASES)/unknown_spare.log
 	@echo "picture-spares-cases: a layout without spares and a used spare that the layout does not have are caught"

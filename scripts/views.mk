@@ -1,16 +1,16 @@
 # HAND-OFF VIEWS
 # Included by the Makefile after tools/tools.mk, which gives PNR, the layout tool's command, and after eco/vt.mk,
-# grade/grade.mk and eco/spare.mk, which name the released folders; the views are those of release 1.5. The views of a
+# grade/grade.mk and eco/spare.mk, which name the released folders; the views are those of release 1.6. The views of a
 # revision are written from its final database into FOLDER/views, never committed, and read back before the target
 # ends. `views` and `views-b0` are those of A0 and B0, `views-1ghz` those of the 1 GHz grade, each with the sign-off
 # configuration and the whole sign-off run of that layout.
-VIEWS_A0 ?= $(A0_15)
+VIEWS_A0 ?= $(A0_16)
 VIEWS_A0_CONFIG ?= $(CONFIG)
 VIEWS_SIGNOFF_A0 ?= build/signoff_a0
-VIEWS_B0 ?= $(B0_15)
+VIEWS_B0 ?= $(B0_16)
 VIEWS_B0_CONFIG ?= $(B0_CONFIG)
 VIEWS_SIGNOFF_B0 ?= build/signoff_b0
-VIEWS_1GHZ ?= $(GRADE_15)
+VIEWS_1GHZ ?= $(GRADE_16)
 VIEWS_1GHZ_CONFIG ?= $(GRADE_CONFIG)
 VIEWS_SIGNOFF_1GHZ ?= build/signoff_1ghz
 

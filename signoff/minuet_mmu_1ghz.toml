@@ -9,8 +9,8 @@ patience = 2
 # The final netlist is compared with the RTL as synthesis builds it at the A0 settings: the equivalence
 # checks compare next states, which the period does not change.
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_1ghz_1.5/finish.def"
-gds = "build/minuet_mmu_1ghz_1.5/finish.gds"
+def = "build/minuet_mmu_1ghz_1.6/finish.def"
+gds = "build/minuet_mmu_1ghz_1.6/finish.gds"
 
 [power]
 mode = "func"
@@ -87,6 +87,11 @@ reason = "asynchronous assertion at the pin, release through the two-flop reset 
 scheme = "synchroniser"
 from = ["u_ahb_slave.u_fabric_side.cross_req", "u_ahb_core_side.cross_ack"]
 reason = "request and acknowledge of the AHB command handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_fabric.u_second"]
+reason = "the core reset as the AHB slave takes it on fab_clk, read by the AHB core side through a two-flop synchroniser before it takes a request after a core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -215,8 +220,16 @@ name = "control1_hint_reads"
 patch = "tests/faults/control1_hint_reads.patch"
 fails = "bench:run/test=fabric_reset"
 
+# This one puts back the core side's rule of release 1.5, which takes a request once it has seen it low after its own
+# reset.
+
+[[fault]]
+name = "ahb_request_before_fabric_reset"
+patch = "tests/faults/ahb_request_before_fabric_reset.patch"
+fails = "bench:run/test=core_reset"
+
 # SPARE CELLS
-# The grade 1.5 is the swapped layout with the spare cells of eco/spares.tcl, which stand in free sites, tied low, and
+# The grade 1.6 is the swapped layout with the spare cells of eco/spares.tcl, which stand in free sites, tied low, and
 # drive nothing: every cell of the swapped layout keeps its place, the tree its cells and sinks, and the logic its
 # function.
 [frozen]

@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/minuet_mmu/synth.v"
-def = "build/minuet_mmu_b0_1.5/finish.def"
-gds = "build/minuet_mmu_b0_1.5/finish.gds"
+def = "build/minuet_mmu_b0_1.6/finish.def"
+gds = "build/minuet_mmu_b0_1.6/finish.gds"
 
 [power]
 mode = "func"
@@ -82,6 +82,11 @@ reason = "asynchronous assertion at the pin, release through the two-flop reset 
 scheme = "synchroniser"
 from = ["u_ahb_slave.u_fabric_side.cross_req", "u_ahb_core_side.cross_ack"]
 reason = "request and acknowledge of the AHB command handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_fabric.u_second"]
+reason = "the core reset as the AHB slave takes it on fab_clk, read by the AHB core side through a two-flop synchroniser before it takes a request after a core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -210,12 +215,20 @@ name = "control1_hint_reads"
 patch = "tests/faults/control1_hint_reads.patch"
 fails = "bench:run/test=fabric_reset"
 
+# This one puts back the core side's rule of release 1.5, which takes a request once it has seen it low after its own
+# reset.
+
+[[fault]]
+name = "ahb_request_before_fabric_reset"
+patch = "tests/faults/ahb_request_before_fabric_reset.patch"
+fails = "bench:run/test=core_reset"
+
 # RELEASE 1.2
 # LATE CHANGE
-# B0 1.5 is the timing ECO on A0's routed layout, swapped with A0's swaps where they hold at the B0 budgets and given the
-# spare cells on A0's clock leaves where they qualify. The specification's late change is judged against A0 1.5.
+# B0 1.6 is the timing ECO on A0's routed layout, swapped with A0's swaps where they hold at the B0 budgets and given the
+# spare cells on A0's clock leaves where they qualify. The specification's late change is judged against A0 1.6.
 [frozen]
-start = "build/minuet_mmu_a0_1.5/finish.def"
+start = "build/minuet_mmu_a0_1.6/finish.def"
 keep = ["clock_tree", "logic", "ports", "outline", "pins"]
 except = ["l2_*"]
 reason = "the specification's late change moves the L2 port from the west end to the reserved east slot of the north edge"
