@@ -143,8 +143,11 @@ foreach kind {input output} {
 # REPAIR AT THE B0 BUDGETS
 # Buffers, sizes and swaps of like pins only, with no cell moved and the clock tree left as it is. Hold repair pads only
 # the ends that miss, since every A0 end already met hold at sign-off, and it alone may use the delay cells.
+# Without -few_cells the setup repair first sizes every cell together for slack and area, paths that met included: on
+# B0 1.6 that pass took 15 cells down until 64 ends missed, and 1,131 buffers then mended them.
 proc repair_setup {} {
-  repair_timing -setup -setup_margin $::setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp
+  repair_timing -setup -setup_margin $::setup_margin -sequence "buffer,size,unbuffer,swap,vt_swap" -skip_last_gasp \
+    -few_cells -skip_cell_moves
 }
 proc repair_hold {} {
   repair_hold_with_delay_cells -hold_margin $::eco_hold_margin -hold_missed_only
