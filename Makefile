@@ -10,20 +10,15 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# A speed grade builds in a folder of its own, with its period in ps and its own layout and synthesis settings, which
+# A speed grade builds in a folder of its own, with its period in ps and its own layout settings, which
 # all enter the stamps.
 CLK_PERIOD_PS ?=
 GRADE_SETTINGS ?=
-GRADE_SYNTH ?=
-GRADE_NETLIST_EDIT ?=
 ifneq ($(CLK_PERIOD_PS),)
 export CLK_PERIOD_PS
 endif
 ifneq ($(GRADE_SETTINGS),)
 export GRADE_SETTINGS
-endif
-ifneq ($(GRADE_SYNTH),)
-export GRADE_SYNTH
 endif
 
 include tools/tools.mk
@@ -54,15 +49,15 @@ define extract_spef
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(GRADE_SYNTH) $(GRADE_NETLIST_EDIT)
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/reset_bypass.py
 
 $(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(LIBERTY) $(UTLB_ENTRIES)$(CLK_PERIOD_PS:%= %))
 
-# A grade's edit of the netlist keeps synthesis's own beside it.
+# The edit of the reset synchronisers' bypass keeps synthesis's own netlist beside it.
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(synthesize)
-	$(if $(GRADE_NETLIST_EDIT),cp $@ $(BUILD)/synth_gatesyn.v && $(PYTHON) $(GRADE_NETLIST_EDIT) $@)
+	cp $@ $(BUILD)/synth_gatesyn.v && $(PYTHON) tools/reset_bypass.py $@
 
 synth: $(BUILD)/synth.v
 

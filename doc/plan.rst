@@ -555,7 +555,11 @@ specification. The design provides it as follows.
 Full scan replaces every functional flop except the reset synchronisers by a
 scan flop after the floorplan. The synchronisers stay plain flops with an
 asynchronous clear, and ``scan_mode`` makes them pass their pin straight
-through. Chains are stitched by location after the first global placement, on
+through. Synthesis keeps each synchroniser as a cell of its own, and the
+consensus term that it builds into a bypass multiplexer is taken out of the
+netlist (``tools/reset_bypass.py``), since case analysis on ``scan_mode``
+cannot remove it and the raw pin would reach registers in functional mode.
+Chains are stitched by location after the first global placement, on
 the 20 ``scan_in`` and ``scan_out`` pairs. Each chain holds flops of one clock
 domain, at most 500 of them, and no chain ends on the first stage of a
 synchroniser. In ``shift`` both clock pins carry 10 ns, and ``scan_en`` and

@@ -11,7 +11,7 @@ GRADE_SETTINGS_FILE := grade/settings_1ghz.tcl
 # Setup slack in ps that every path of the grade keeps after the swap, derived in the plan (1 GHz speed grade).
 GRADE_GUARD := 15
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
-  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) GRADE_SYNTH=grade/synth_1ghz.tcl GRADE_NETLIST_EDIT=grade/reset_bypass.py
+  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 
@@ -45,15 +45,15 @@ grade-cases: $(GRADE_BUILD)/layout.done
 	perl -0pe 's/(OA222x\d_ASAP7_75t_\w+ \S+ \(\n    \.Y\(\\u_fabric_reset\.rst_sync_n \),(?:\n.*?){4}\n    \.C1\()\w+/$${1}scan_en/' \
 	  $(GRADE_BUILD)/synth_gatesyn.v > $(GRADE_BUILD)/cases/no_consensus.v
 	! cmp -s $(GRADE_BUILD)/synth_gatesyn.v $(GRADE_BUILD)/cases/no_consensus.v
-	! $(PYTHON) grade/reset_bypass.py $(GRADE_BUILD)/cases/no_consensus.v > $(GRADE_BUILD)/cases/no_consensus.log 2>&1
+	! $(PYTHON) tools/reset_bypass.py $(GRADE_BUILD)/cases/no_consensus.v > $(GRADE_BUILD)/cases/no_consensus.log 2>&1
 	grep -q 'FAIL reset_bypass: .* has no consensus term' $(GRADE_BUILD)/cases/no_consensus.log
 	sed 's/u_fabric_reset\.rst_sync_n /u_fabric_reset_rst_sync_n /' $(GRADE_BUILD)/synth_gatesyn.v > $(GRADE_BUILD)/cases/unnamed.v
-	! $(PYTHON) grade/reset_bypass.py $(GRADE_BUILD)/cases/unnamed.v > $(GRADE_BUILD)/cases/unnamed.log 2>&1
+	! $(PYTHON) tools/reset_bypass.py $(GRADE_BUILD)/cases/unnamed.v > $(GRADE_BUILD)/cases/unnamed.log 2>&1
 	grep -q 'FAIL reset_bypass: 3 of 4 synchroniser outputs' $(GRADE_BUILD)/cases/unnamed.log
 	perl -0pe 's/(\n  \S+ \S+ \(\n)(    \.Y\(\\u_fabric_reset\.rst_sync_n \),)/$${1}  $${2}/' \
 	  $(GRADE_BUILD)/synth_gatesyn.v > $(GRADE_BUILD)/cases/layout.v
 	! cmp -s $(GRADE_BUILD)/synth_gatesyn.v $(GRADE_BUILD)/cases/layout.v
-	! $(PYTHON) grade/reset_bypass.py $(GRADE_BUILD)/cases/layout.v > $(GRADE_BUILD)/cases/layout.log 2>&1
+	! $(PYTHON) tools/reset_bypass.py $(GRADE_BUILD)/cases/layout.v > $(GRADE_BUILD)/cases/layout.log 2>&1
 	grep -q 'FAIL reset_bypass: the driver of u_fabric_reset.rst_sync_n is not a cell' $(GRADE_BUILD)/cases/layout.log
 	@echo "grade-cases: a bypass without its consensus term, a netlist without the kept nets and a bypass cell out of form are caught"
 

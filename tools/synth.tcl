@@ -46,10 +46,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # placement brings. With 5% more, the lanes missed by up to 290 ps after global placement; with 15% more, by 34 ps.
 set_timing_derate -late 1.20 -cell_delay
 
-# A speed grade's own synthesis settings (GRADE_SYNTH) come last.
-if {[info exists ::env(GRADE_SYNTH)] && $::env(GRADE_SYNTH) ne ""} {
-  source $::env(GRADE_SYNTH)
-}
+# RESET SYNCHRONISERS
+# Each synchroniser keeps its output net and its scan bypass as a cell of its own, which tools/reset_bypass.py then
+# finds by that net. Otherwise synthesis folds the bypass into the logic behind it with a consensus term on the reset
+# pin that case analysis on scan_mode cannot remove, so the raw pin reaches registers in functional mode: fab_rst_n 79
+# fab_clk registers at 1,000 ps, and rst_n the AHB slave's read data at 850 ps once the core side read the slave's
+# copy of rst_n.
+set_dont_touch [get_cells {u_core_reset u_fabric_reset u_fabric_reset_edge u_core_reset_fabric}]
 
 synthesize -effort high -stages $out/synth_stages
 
