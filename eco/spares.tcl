@@ -286,8 +286,10 @@ puts "spares: $leaves_held register leaves kept free of spare flops, for setup u
 # this rule put twelve on one leaf of the grade, up to 64 um from its driver, and its clock skew rose from 61.2 to
 # 73.9 ps. Where every qualifying leaf is full (fab_clk on A0 and B0 has one), the least loaded takes the flop.
 set leaf_flops [dict create]
-# B0 is judged against A0 with the clock tree kept, so B0's base takes A0's base's leaf for a spare flop
-# (LEAF_MAP, "spare leaf" lines) wherever that leaf qualifies on B0 too, however many spare flops it has.
+# B0 is judged against A0 with the clock tree kept, so B0's base takes A0's base's leaf for every spare flop and
+# clock buffer (LEAF_MAP, "spare leaf" lines), also where that leaf would not qualify on B0 by its slacks: a leaf of
+# its own there would change the tree against A0 (on B0 1.6, lane 2 then took a clock buffer that A0 has not). The
+# timing after the spares is checked at their guard all the same.
 set leaf_map [dict create]
 if {[env_or LEAF_MAP ""] ne ""} {
   foreach line [split [string trim [read [open [env_or LEAF_MAP ""]]]] \n] {
@@ -295,18 +297,25 @@ if {[env_or LEAF_MAP ""] ne ""} {
   }
 }
 proc mapped_leaf {inst clock} {
-  if {![dict exists $::leaf_map [$inst getName]] || ![dict exists $::leaves $clock]} {
+  if {![dict exists $::leaf_map [$inst getName]]} {
     return ""
   }
   set name [dict get $::leaf_map [$inst getName]]
-  foreach net [dict get $::leaves $clock] {
-    if {[$net getName] eq $name} {
-      dict incr ::leaf_flops $name
-      return $net
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    fail "[$inst getName]: its mapped leaf $name is not a net here"
+  }
+  set qualifying {}
+  if {[dict exists $::leaves $clock]} {
+    foreach leaf [dict get $::leaves $clock] {
+      lappend qualifying [$leaf getName]
     }
   }
-  puts "spares: [$inst getName] cannot take its mapped leaf $name, which does not qualify here"
-  return ""
+  if {$name ni $qualifying} {
+    puts "spares: [$inst getName] takes its mapped leaf $name, which would not qualify here"
+  }
+  dict incr ::leaf_flops $name
+  return $net
 }
 # A cell's centre, and its Manhattan distance from a point.
 proc inst_centre {inst} {
