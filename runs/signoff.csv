@@ -3,19 +3,19 @@ minuet_mmu,bench_hit_translations_per_cycle,4
 minuet_mmu,bench_unified_hit_latency,7
 minuet_mmu,bench_utlb_hit_latency,4
 minuet_mmu,bench_utlb_hit_latency_3op,4
-minuet_mmu,cell_area_um2,8009.73
-minuet_mmu,core_area_um2,20821.5
-minuet_mmu,die_area_um2,21487.2
-minuet_mmu,excepted_endpoints,384
+minuet_mmu,cell_area_um2,7969.89
+minuet_mmu,core_area_um2,20832.5
+minuet_mmu,die_area_um2,21498.5
+minuet_mmu,excepted_endpoints,386
 minuet_mmu,exceptions,17
-minuet_mmu,hold_slack_ns,0.01189
+minuet_mmu,hold_slack_ns,0.012968
 minuet_mmu,max_delays_ns,1.764
 minuet_mmu,period_ns,1.176
-minuet_mmu,power_mw,38.4937
-minuet_mmu,setup_slack_ns,0.025475
-minuet_mmu,synth_cells,43829
-minuet_mmu,timed_endpoints,38059
-minuet_mmu,wire_length_um,481720
+minuet_mmu,power_mw,38.3675
+minuet_mmu,setup_slack_ns,0.025713
+minuet_mmu,synth_cells,43618
+minuet_mmu,timed_endpoints,38070
+minuet_mmu,wire_length_um,478226
 minuet_mmu_1ghz,bench_hit_translations_per_cycle,4
 minuet_mmu_1ghz,bench_unified_hit_latency,7
 minuet_mmu_1ghz,bench_utlb_hit_latency,4
