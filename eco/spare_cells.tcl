@@ -55,8 +55,15 @@ set spare_leaf_flops 2
 # edge, and a BUFx12f there 77.7 ps.
 set spare_clock_wire 60.0
 set spare_clock_buffer BUFx12f_ASAP7_75t_L
-set spare_clock_delay 30.0                  ;# ps at SS from the tap to the buffer's flops
-set spare_clock_skew 75.0                   ;# ps at SS, the 80 ps skew target less a margin
+# A far island's flops stand this far (um) from its nearest leaf driver instead (eco/spares.tcl, FLOPS OF A FAR
+# ISLAND), so the buffer below is only taken where that leaf is full. The flops behind such a buffer came 27.8 to
+# 37.6 ps after their tap's rising arrival on the 1.6 layouts, more the farther the tap (10.7 to 47.3 um); the delay
+# figures are at or above each of those six. The window is set on the rising edge, which the falling one exceeded by
+# 2.2 to 2.5 ps.
+set spare_clock_flop_wire 55.0
+set spare_clock_delay 28.5                  ;# ps at SS from a tap beside the buffer to its flops
+set spare_clock_delay_um 0.25               ;# ps more for each um from the tap to the buffer
+set spare_clock_skew 77.0                   ;# ps at SS on the rising edge, the 80 ps skew target less 3 ps
 
 # Keep-out round each macro, in um: its halo and the channels between macros.
 set spare_macro_clearance 6.0

@@ -400,18 +400,63 @@ proc clock_tap {clock x y} {
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {[llength $pin] != 1} continue
       set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq "" || $arrival + $::spare_clock_delay < $low || $arrival + $::spare_clock_delay > $high} continue
+      set delay [expr {$::spare_clock_delay + $::spare_clock_delay_um * double($d) / $::dbu}]
+      if {$arrival eq "" || $arrival + $delay < $low || $arrival + $delay > $high} continue
       set best $net
       set best_distance $d
       set best_arrival $arrival
+      set best_end [expr {$arrival + $delay}]
     }
   }
   if {$best eq ""} {
-    fail [format "no register leaf of %s arrives in time for a spare clock buffer, within %.1f to %.1f ps less %.1f ps" $clock $low $high $::spare_clock_delay]
+    fail [format "no register leaf of %s arrives in time for a spare clock buffer, within %.1f to %.1f ps less %.1f ps and %.2f ps/um" $clock $low $high $::spare_clock_delay $::spare_clock_delay_um]
   }
-  puts [format "spares: tap %s arrives at %.1f ps, window %.1f to %.1f ps" [$best getName] $best_arrival $low $high]
+  puts [format "spares: tap %s arrives at %.1f ps, the buffer's flops at %.1f ps, window %.1f to %.1f ps" [$best getName] $best_arrival $best_end $low $high]
   dict set ::tapped [$best getName] 1
   return [list $best $best_distance]
+}
+
+# FLOPS OF A FAR ISLAND
+# A spare flop stands at its island unless the island's nearest leaf driver is farther than spare_clock_wire. It then
+# stands on the way from the island to that driver, spare_clock_flop_wire from the driver, so that it hangs on the leaf
+# without a buffer and stays within a change's reach of its island. A buffer of the island's own, tapped from a leaf
+# pin, came 28 to 38 ps after its tap on the 1.6 layouts and took the grade's spread of clk to 80.8 ps. B0 puts each
+# flop toward A0's leaf for it.
+proc flop_point {name clock cx cy} {
+  set leaf ""
+  if {[dict exists $::leaf_map $name]} {
+    set leaf [$::block findNet [dict get $::leaf_map $name]]
+  }
+  if {$leaf eq "" || $leaf eq "NULL"} {
+    set best_distance 1e30
+    foreach net [dict get $::leaves $clock] {
+      set count [expr {[dict exists $::leaf_flops [$net getName]] ? [dict get $::leaf_flops [$net getName]] : 0}]
+      set d [leaf_distance $net $cx $cy]
+      if {$count < $::spare_leaf_flops && $d < $best_distance} {
+        set leaf $net
+        set best_distance $d
+      }
+    }
+  }
+  if {$leaf eq "" || $leaf eq "NULL"} {
+    return [list $cx $cy]
+  }
+  set distance [leaf_distance $leaf $cx $cy]
+  set limit [expr {$::spare_clock_flop_wire * $::dbu}]
+  if {$distance <= $::spare_clock_wire * $::dbu} {
+    return [list $cx $cy]
+  }
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [inst_centre [$iterm getInst]] dx dy
+    }
+  }
+  set fraction [expr {double($distance - $limit) / $distance}]
+  set x [expr {round($cx + ($dx - $cx) * $fraction)}]
+  set y [expr {round($cy + ($dy - $cy) * $fraction)}]
+  puts [format "spares: %s of the far island stands toward %s, %.1f um from its island" $name [$leaf getName] \
+    [expr {double(abs($x - $cx) + abs($y - $cy)) / $::dbu}]]
+  return [list $x $y]
 }
 
 # TIES
@@ -542,7 +587,13 @@ foreach {island spec} $spare_islands {
   set n 0
   foreach cell [lsort -integer -decreasing -index 1 $cells] {
     set kind [lindex $cell 0]
-    lappend insts [add_cell spare_${island}_[string tolower $kind]_$n ${kind}_ASAP7_75t_$spare_flavour $cx $cy]
+    set name spare_${island}_[string tolower $kind]_$n
+    if {[string match SDF* $kind]} {
+      lassign [flop_point $name $clock $cx $cy] x y
+    } else {
+      lassign [list $cx $cy] x y
+    }
+    lappend insts [add_cell $name ${kind}_ASAP7_75t_$spare_flavour $x $y]
     incr n
   }
   lassign [tie_inputs $island $clock $insts $cx $cy] tied ties clocked
