@@ -1192,13 +1192,16 @@ Clock, scan and ties
   on those that they capture, read on an extraction of the start
   (``spare_leaf_setup``, ``spare_leaf_hold``), and at most two spare flops
   while another leaf has room (``spare_leaf_flops``): twelve on one leaf of
-  the grade took its skew from 61.2 to 73.9 ps. On the grade no lane leaf
-  qualifies, so the lane islands' flops hang on leaves up to 83 um from
-  their driver; the skew stays 61.8 ps. B0 is judged against A0 with the
-  clock tree kept, so B0's base takes A0's base's leaf for each spare flop
-  where that leaf qualifies on B0 too; two flops of the command island do
-  not (their A0 leaf has under 40 ps on B0), and B0's sign-off lists them
-  under its frozen check's exceptions with that reason.
+  the grade took its skew from 61.2 to 73.9 ps. Where an island's nearest
+  qualifying leaf driver is more than 60 um away (flops 75 um from theirs read
+  60.97 ps of clock slew at TT on the grade 1.4), the island's flops stand on
+  the way to that driver, 55 um from it, and hang on the leaf: 15 to 21 um
+  from their island on A0 and B0 1.6, 25 to 57 um on the grade 1.6. A spare
+  clock buffer at the island, tried in release 1.5 and on the first 1.6
+  layouts, clocked its flops 28 to 38 ps after its tap and took the grade's
+  spread to 83.0 ps; it is left for a leaf that is full. B0 is judged against
+  A0 with the clock tree kept, so B0's base takes A0's leaf for each spare
+  flop, also where that leaf would not qualify on B0.
 - The unused spare flops are in no scan chain, and the base keeps the chains
   and their lengths. They hold no state of the design; the own scan checks
   count them apart. A spare flop that a change uses is a register of the
