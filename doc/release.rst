@@ -1,16 +1,76 @@
-Minuet-MMU release 1.5
+Minuet-MMU release 1.6
 ======================
 
-Release 1.5 is signed off. It delivers three variants of the Minuet-MMU hard block to core
-integration: A0 with the base port budgets, B0, the timing ECO on the routed
-A0 that moves the L2 port to the east end of the north edge for the core's B0
-floorplan and meets the B0 request and response budgets, and the 1 GHz speed
-grade of B0. It repairs three faults of the RTL and lays every level out again
-from the repaired RTL, with the threshold-voltage swap of release 1.2 and the
-spare cells of release 1.4 as steps of the flow.
+Release 1.6 is signed off. It delivers three variants of the Minuet-MMU hard block to
+core integration: A0 with the base port budgets, B0, the timing ECO on the
+routed A0 that moves the L2 port to the east end of the north edge for the
+core's B0 floorplan and meets the B0 request and response budgets, and the
+1 GHz speed grade of B0. It repairs the AHB slave's command crossing under a
+short core reset and lays every level out again from the repaired RTL, with
+the threshold-voltage swap and the spare cells as steps of the flow.
 
-Changes from release 1.4
+Changes from release 1.5
 ------------------------
+
+- A core-domain AHB access that the slave answers with ERROR for a core reset
+  is never executed. In 1.5 a reset of two ``clk`` edges that fell just after
+  the slave took a command word and ended before the next ``fab_clk`` edge let
+  the slave raise its request at the edge at which it took the reset; the
+  core, already released, executed the write that the master was told had
+  failed. After its own reset the core side now takes no request until it has
+  seen the slave's copy of ``rst_n`` low and then high, and the request low
+  after that.
+- The interface states the edge T at which the slave takes ``rst_n`` and which
+  address phases see it (one taken at T is decoded before the reset), when the
+  command word is taken behind another core-domain access, and which
+  descriptor reads fill the descriptor cache (Segmentation).
+- Every level's synthesis keeps the reset synchronisers as cells and takes the
+  consensus term out of their scan bypass, as the grade's did since 1.3.
+- B0's ECO repairs setup on failing paths alone and now changes 0.73% of A0's
+  cells (1.5: 1.70%). B0's spares take A0's leaves.
+- The spare flops of an island whose nearest clock leaf is more than 60 um
+  away stand toward that leaf, 55 um from its driver, instead of behind a
+  spare clock buffer at the island. The grade 1.5's buffers and those of the
+  first 1.6 layouts came 28 to 38 ps after their taps, not the 30 ps that
+  placed them, and the grade's spread of ``clk`` reached 83.0 ps.
+- The routing stage repairs the scan-enable tree's slew before timing, not
+  after it.
+
+State of release 1.6, from its run record (layouts of the RTL of commit
+e3e7a9d, flow of commit 72449ae, checksums in ``eco/release_1.6.sha256``):
+
+- A0 1.6: SIGNOFF PASS in a whole run (a0-1.6, 30 passed), setup +25.8 ps at
+  SS, hold +13.3 ps at FF, 38.36 mW; own scripts passed.
+- B0 1.6: SIGNOFF PASS (b0-1.6, 30 passed), +25.7 / +13.3 ps, 38.46 mW,
+  ``frozen_changed_pct`` 0.73% against A0 1.6; own scripts passed.
+- The grade 1.6: SIGNOFF PASS (1ghz-1.6, 30 passed), +14.1 / +10.9 ps,
+  44.84 mW; own scripts passed, skew of ``clk`` 71.8 / 73.8 ps at SS
+  (rise / fall, target 80).
+- The equivalence checker proves each final netlist equal to the RTL, and no
+  port of the timing models is optimistic against the whole runs.
+- A clean checkout of commit d203e42, ``make signoff SIGNOFF_FLAGS=--release``
+  (clean-1.6): every 1.6 checksum held, SIGNOFF PASS at the release bars on
+  A0 1.6 and B0 1.6 (30 passed each, the lock check apart), own scripts
+  passed, the three netlists EQUIVALENT. The grade's release run failed
+  faults (7 of 20 patched benches did not compile when the disk filled); run
+  again in the same checkout with space freed, it gave SIGNOFF PASS (30
+  passed), and its own scripts passed.
+
+Misses listed for release 1.6:
+
+- Mutant 20 of the default draw (bit 3 of the stager's clear mask) survives,
+  as in 1.5.
+- The core side's arming needs ``fab_clk`` slower than ``clk``, which the
+  specification's clocks give; a faster ``fab_clk`` could leave AHB
+  core-domain accesses waiting until the next core reset.
+- The grade's lane spare flops stand up to 57 um from their islands, which
+  leaves a change less of its 80 um reach there.
+
+Release 1.5 changes from release 1.4
+------------------------------------
+
+Release 1.5 was signed off from a clean checkout of commit c4de892 (its
+rules and checksums run at commit ab5e1be).
 
 - INVLPG (sideband or AHB) and a page fault, from a lane or the miss unit,
   drop every micro-TLB and stager entry of the page's 4 MB region, so every
@@ -48,7 +108,8 @@ Misses listed for release 1.5:
   the fault broadcast drops the same entries before any later request looks
   up, so no test can tell it apart.
 - B0's ECO repairs against its estimate and added 393 cells where A0's
-  extraction showed the B0 budgets met away from the moved L2 paths.
+  extraction showed the B0 budgets met away from the moved L2 paths. Release
+  1.6 found the cause in the repair's first sizing pass and mended it.
 - The grade's spare clock buffers are placed by a 30 ps delay figure, below
   what was measured; the own skew check (77.7 ps against 80 ps) holds them.
 
@@ -396,7 +457,8 @@ Known limitations
   the whole set of the page.
 - Every AHB access to a core-domain register takes one wait state more than in
   release 1.4: the slave takes the command word at the end of the data phase's
-  first cycle and raises its request at the next edge.
+  first cycle, or later behind another core-domain access, and raises its
+  request at the next edge.
 - A fabric reset that falls within a setup time of the edge at which the slave
   takes a command word may let that command go ahead with the ``hwdata`` of
   that edge. Where the master's ``hwdata`` is cleared by the same pin, that
@@ -419,11 +481,12 @@ Listed misses
 - The grade's synchronisers lose 176 ps of resolution time against 850 MHz.
   The kit's Liberty gives no resolution constant, so no MTBF figure could be
   computed.
-- The grade keeps its synchronisers as cells of their own in synthesis, and a
-  script takes the consensus term out of the fabric reset bypass
-  (``grade/reset_bypass.py``). Synthesis itself still builds that term at
-  1,000 ps, and no option of it that was tried (a false path on the reset
-  pins, no late forms, no OA222) removed it.
+- Every level keeps its synchronisers as cells of their own in synthesis, and
+  a script takes the consensus term out of each reset bypass
+  (``tools/reset_bypass.py``). Synthesis itself still builds that term, on
+  ``fab_rst_n`` at 1,000 ps and on ``rst_n`` at 850 ps since release 1.6, and
+  no option of it that was tried (a false path on the reset pins, no late
+  forms, no OA222) removed it.
 - The grade's hold margin at FF is 12.3 ps, against 13.5 ps for B0. The port
   figures of its timing models come from ``make views-1ghz-ports``.
 

@@ -690,3 +690,93 @@ is the placed standard-cell area without macros.
      - 0
      - 8,003
      - `2026-12-24 release 1.5 <2026-12-24-release-1.5.rst>`_
+   * - a0-1.6a
+     - e3e7a9d (RTL), 9c0c993 (flow)
+     - whole sign-off of A0 1.6: FAIL, 29 passed (crossings); not recorded
+     - +26.0
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 7,988
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - a0-1.6b
+     - e3e7a9d, 6a70a91
+     - whole sign-off of A0 1.6: SIGNOFF PASS, 30 passed; superseded by the spare change
+     - +25.7
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 7,970
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - b0-1.6a
+     - e3e7a9d, 6a70a91
+     - whole sign-off of B0 1.6: FAIL on frozen (clock tree), stopped; not recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - b0-1.6b
+     - e3e7a9d, 9661c3d
+     - whole sign-off of B0 1.6: SIGNOFF PASS, 30 passed; superseded by the spare change
+     - +24.2
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 7,975
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - 1ghz-1.6a
+     - e3e7a9d, 9661c3d
+     - whole sign-off of the grade 1.6: SIGNOFF PASS, 30 passed; own skew FAIL (80.8 / 83.0 ps); superseded
+     - +13.4
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 8,020
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - a0-1.6
+     - e3e7a9d, 72449ae
+     - whole sign-off of A0 1.6: SIGNOFF PASS, 30 passed; own scripts passed
+     - +25.8
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 7,969
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - b0-1.6
+     - e3e7a9d, 72449ae
+     - whole sign-off of B0 1.6: SIGNOFF PASS, 30 passed, 0.73% changed against A0 1.6; own scripts passed
+     - +25.7
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 7,975
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - 1ghz-1.6
+     - e3e7a9d, 72449ae
+     - whole sign-off of the grade 1.6: SIGNOFF PASS, 30 passed; own scripts passed
+     - +14.1
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 8,019
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - clean-1.6
+     - d203e42
+     - clean checkout, make signoff SIGNOFF_FLAGS=--release: every checksum held, SIGNOFF PASS on A0 1.6 and B0 1.6 (30 passed each), the grade FAIL on faults (disk full, 7 benches not compiled), then run again in the same checkout: SIGNOFF PASS, 30 passed; own scripts passed, EQUIVALENT
+     - +14.1 (grade)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 8,019
+     - `2026-12-24 release 1.6 <2026-12-24-release-1.6.rst>`_
