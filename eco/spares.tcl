@@ -327,16 +327,25 @@ proc inst_distance {inst x y} {
   return [expr {abs($cx - $x) + abs($cy - $y)}]
 }
 
-# The distance from a leaf's driver.
-proc leaf_distance {net x y} {
+# A leaf's driver, and the distance from it.
+proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [inst_distance [$iterm getInst] $x $y]
+      return [$iterm getInst]
     }
   }
-  return 0
+  return ""
 }
-proc nearest_leaf {clock x y} {
+proc leaf_distance {net x y} {
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  return [inst_distance $driver $x $y]
+}
+# The nearest leaf of a clock to a point and its distance: a leaf with room first; where every leaf is full, the least
+# loaded. nearest_leaf also counts the flop that takes it.
+proc pick_leaf {clock x y} {
   if {![dict exists $::leaves $clock]} {
     fail "no leaf net of $clock without a clock gate"
   }
@@ -344,7 +353,6 @@ proc nearest_leaf {clock x y} {
   set best_key {}
   foreach net [dict get $::leaves $clock] {
     set count [expr {[dict exists $::leaf_flops [$net getName]] ? [dict get $::leaf_flops [$net getName]] : 0}]
-    # a leaf with room first; where every leaf is full, the least loaded
     set load [expr {$count < $::spare_leaf_flops ? 0 : $count}]
     set d [leaf_distance $net $x $y]
     if {$best eq "" || $load < [lindex $best_key 0] || ($load == [lindex $best_key 0] && $d < [lindex $best_key 1])} {
@@ -352,7 +360,10 @@ proc nearest_leaf {clock x y} {
       set best_key [list $load $d]
     }
   }
-  set best_distance [lindex $best_key 1]
+  return [list $best [lindex $best_key 1]]
+}
+proc nearest_leaf {clock x y} {
+  lassign [pick_leaf $clock $x $y] best best_distance
   dict incr ::leaf_flops [$best getName]
   return [list $best $best_distance]
 }
@@ -423,34 +434,19 @@ proc clock_tap {clock x y} {
 # pin, came 28 to 38 ps after its tap on the 1.6 layouts and took the grade's spread of clk to 80.8 ps. B0 puts each
 # flop toward A0's leaf for it.
 proc flop_point {name clock cx cy} {
-  set leaf ""
+  set leaf "NULL"
   if {[dict exists $::leaf_map $name]} {
     set leaf [$::block findNet [dict get $::leaf_map $name]]
   }
-  if {$leaf eq "" || $leaf eq "NULL"} {
-    set best_distance 1e30
-    foreach net [dict get $::leaves $clock] {
-      set count [expr {[dict exists $::leaf_flops [$net getName]] ? [dict get $::leaf_flops [$net getName]] : 0}]
-      set d [leaf_distance $net $cx $cy]
-      if {$count < $::spare_leaf_flops && $d < $best_distance} {
-        set leaf $net
-        set best_distance $d
-      }
-    }
-  }
-  if {$leaf eq "" || $leaf eq "NULL"} {
-    return [list $cx $cy]
+  if {$leaf eq "NULL"} {
+    lassign [pick_leaf $clock $cx $cy] leaf
   }
   set distance [leaf_distance $leaf $cx $cy]
-  set limit [expr {$::spare_clock_flop_wire * $::dbu}]
   if {$distance <= $::spare_clock_wire * $::dbu} {
     return [list $cx $cy]
   }
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [inst_centre [$iterm getInst]] dx dy
-    }
-  }
+  lassign [inst_centre [leaf_driver $leaf]] dx dy
+  set limit [expr {$::spare_clock_flop_wire * $::dbu}]
   set fraction [expr {double($distance - $limit) / $distance}]
   set x [expr {round($cx + ($dx - $cx) * $fraction)}]
   set y [expr {round($cy + ($dy - $cy) * $fraction)}]
