@@ -462,8 +462,9 @@ GDT when ``sel[2]`` is 0 and from the LDT when it is 1. Every segment load reads
 the descriptor from memory, so a descriptor that software has rewritten takes
 effect at the next load without an invalidation. The descriptor cache is used
 only when its copy equals the 64 bits just read. Every descriptor read of
-LOAD_SEG, LOAD_LDTR or HINT_FAR that gets no ``l2_rsp_error`` is written into
-the entry of ``sel[10:3]``, whether or not the descriptor passes its checks.
+LOAD_SEG, LOAD_LDTR or HINT_FAR that gets no ``l2_rsp_error``, and of which the
+cache holds no equal copy, is written into the entry of ``sel[10:3]``, whether
+or not the descriptor passes its checks.
 Entries are dropped only by FLUSH (from the sideband, or from AHB with bit 0
 set), by the core reset and by a parity error. The block does not set the descriptor's accessed bit; system
 software presets it.

@@ -385,7 +385,8 @@ A segment load always reads its descriptor over the L2 port. The loader
 compares the 64 bits read with the descriptor cache's copy and uses the copy
 only when all 64 bits match. It then checks the descriptor and returns the new
 hidden value or a fault code. A LOAD_LDTR is handled the same way. HINT_FAR
-reads a descriptor into the cache and does not hold the lanes. The cache is
+reads a descriptor for the cache alone and does not hold the lanes. Which reads
+are written into the cache is stated in the interface, Segmentation. The cache is
 direct mapped on ``sel[10:3]``, tagged with TI, ``sel[15:11]`` and check bits
 of the table base.
 
