@@ -296,15 +296,24 @@ if {[env_or LEAF_MAP ""] ne ""} {
     dict set leaf_map [lindex $line 0] [lindex $line 1]
   }
 }
-proc mapped_leaf {inst clock} {
-  if {![dict exists $::leaf_map [$inst getName]]} {
+# The mapped leaf of a spare cell by its name, or "" where the map has none.
+proc mapped_net {cell} {
+  if {![dict exists $::leaf_map $cell]} {
     return ""
   }
-  set name [dict get $::leaf_map [$inst getName]]
+  set name [dict get $::leaf_map $cell]
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    fail "[$inst getName]: its mapped leaf $name is not a net here"
+    fail "$cell: its mapped leaf $name is not a net here"
   }
+  return $net
+}
+proc mapped_leaf {inst clock} {
+  set net [mapped_net [$inst getName]]
+  if {$net eq ""} {
+    return ""
+  }
+  set name [$net getName]
   set qualifying {}
   if {[dict exists $::leaves $clock]} {
     foreach leaf [dict get $::leaves $clock] {
@@ -434,11 +443,8 @@ proc clock_tap {clock x y} {
 # pin, came 28 to 38 ps after its tap on the 1.6 layouts and took the grade's spread of clk to 80.8 ps. B0 puts each
 # flop toward A0's leaf for it.
 proc flop_point {name clock cx cy} {
-  set leaf "NULL"
-  if {[dict exists $::leaf_map $name]} {
-    set leaf [$::block findNet [dict get $::leaf_map $name]]
-  }
-  if {$leaf eq "NULL"} {
+  set leaf [mapped_net $name]
+  if {$leaf eq ""} {
     lassign [pick_leaf $clock $cx $cy] leaf
   }
   set distance [leaf_distance $leaf $cx $cy]
